@@ -1,0 +1,70 @@
+// Shared sizes, scaling and register map
+package acq_pkg;
+
+    // transform
+    localparam int N_POINTS = 1024;
+    localparam int STAGES = 10;
+    localparam int LAGS = 512;
+
+    // step schedule
+    localparam int REPORT_LATENCY = 12544;
+    localparam int STRIDE_MIN = 314;
+    localparam int CONFIRM_STRIDE = 372;
+    localparam int CONFIRM_SLOTS = 22;
+    localparam int CONFIRM_PERIODS = 25;
+    localparam int PERIOD_SAMPLES = 8184;
+    localparam int CANDIDATES = 16;
+    localparam int E1_CHIPS = 4092;
+    localparam int L1C_CHIPS = 10230;
+
+    // combine weight in eighths
+    localparam int WEIGHT_MIN = 8;
+    localparam int WEIGHT_MAX = 12;
+
+    // E1-C secondary code, first chip in bit 24
+    localparam logic [24:0] SECONDARY_CODE = 25'b0011100000001010110110010;
+
+    // Scaling by word width. Bit s of a mask halves the outputs of stage s.
+    function automatic logic [9:0] forward_signal_halving(input int w);
+        return 10'b1010101010;
+    endfunction
+
+    function automatic logic [9:0] forward_replica_halving(input int w);
+        return 10'b1010101010;
+    endfunction
+
+    function automatic logic [9:0] inverse_halving(input int w);
+        return 10'b1010101010;
+    endfunction
+
+    // left shift of the 13-bit wiped sample into the W-bit word (negative: right)
+    function automatic int wipe_shift(input int w);
+        return w - 14;
+    endfunction
+
+    // replica sample amplitude
+    function automatic int replica_amplitude(input int w);
+        return 1 << (w - 5);
+    endfunction
+
+    // right shift of the cross-spectrum products
+    function automatic int cross_shift(input int w);
+        return w + 1;
+    endfunction
+
+    // right shift of the combined power per pass
+    function automatic int combine_shift(input int w);
+        return (2 * w > 26) ? 2 * w - 26 : 0;
+    endfunction
+
+    // largest pass count, so that that many full-scale passes fit in 31 bits
+    function automatic int pass_max(input int w);
+        return 16;
+    endfunction
+
+    // right shift from the W-bit BOC value to the 8-bit prompt
+    function automatic int prompt_shift(input int w);
+        return w - 8;
+    endfunction
+
+endpackage
