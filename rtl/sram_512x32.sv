@@ -11,7 +11,6 @@ module sram_512x32 (
     output logic [31:0] read_data
 );
 
-    logic [31:0] macro_dout0;
     logic [31:0] macro_dout1;
 
     // Read data leaves the macro after the falling edge, so it is captured
@@ -35,7 +34,7 @@ module sram_512x32 (
         .wmask0 (4'hf),
         .addr0  (write_address),
         .din0   (write_data),
-        .dout0  (macro_dout0),
+        .dout0  (),
         .clk1   (clk),
         .csb1   (~read_enable),
         .addr1  (read_address),

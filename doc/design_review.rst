@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock and power plans
+and the design's own hazards. Every finding below came with a failing case, and the plan was
+changed as stated. A finding stays open until the test or run in the last columns exists and
+passes.
+
+Bench runs are named by their plusarg (``+test=workload`` and so on). Rows marked *regression*
+are covered by bench runs or RTL assertions that the regression runs. Rows marked *not yet run*
+wait for a later stage of the flow. The assertions on ports and addresses in the memory wrappers
+and the 7-cycle lag latency in the combine unit are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - S = 312 with two bins alternating puts passes of one bin 624 samples apart. With a fixed
+       replica a peak at lag 400 moves to lag 7,960 on pass 2, so with M = 8 the surface sums
+       one signal pass and seven noise passes.
+     - high
+     - S is even and the replica starts at chip (256·w + a/2) mod code length for a snapshot
+       starting at count a, asked for on the ``rep_req_*`` handshake.
+     - ``test=dwell``, M ≥ 4 on a case with a known code phase. The peak lag stays put and the
+       surface equals the model's. ``test=l1c`` repeats it with the L1C code length.
+     - regression
+   * - R2
+     - 8,184 = 26·312 + 72, so the nearest boundary one period later drifts 72 lags a period and
+       only 6 of 25 prompts are usable. gcd(312, 8,184) = 24, so two candidates can need steps
+       960 cycles apart.
+     - high
+     - Confirm boundaries from a counter aligned to the primary period, S = 372 (22 slots),
+       candidate c in slot c.
+     - ``test=confirm`` with candidates in different windows, which checks that the confirm
+       steps of one candidate are exactly 8,184 samples apart.
+     - regression
+   * - R3
+     - A 125 Hz residual turns the prompt by π every 4 ms, so the right rotation sums to A
+       instead of 25A (28 dB down). At 10 Hz the prompt turns once in 25 periods and sums to 0.
+     - high
+     - Differential correlation, Σ p(n+1)·conj(p(n))·c(n+k)·c(n+k+1) over 24 pairs for each
+       rotation k.
+     - ``test=confirm`` with a 125 Hz residual and a known secondary-code phase, which the
+       confirm unit must report.
+     - regression
+   * - R4
+     - Parity banking puts R[k] and R[1024−k] in one bank for 170 of 511 pairs (bins 6 and 1018
+       are both in bank 0 while X_P[1020] is written there), three accesses of one bank in a
+       cycle.
+     - medium
+     - R[k] and R[1024−k] are read on port 1 in consecutive cycles and held. Port 0 only writes,
+       the snapshot buffer aside.
+     - RTL assertions of one operation per port and no read and write of one address in a
+       cycle, in every run. Transform results match the model.
+     - regression
+   * - R5
+     - At W = 16 one lag's power reaches 2·32,768² = 2^31 on the first pass. At W = 14 a
+       full-scale peak saturates by M = 16, and a strong bin and its neighbour tie at 2^31 − 1.
+     - medium
+     - A fixed per-pass shift set by W, M clamped so that M full-scale passes fit in 31 bits,
+       saturation on the first write too.
+     - ``test=fullscale`` at the largest M. The surface equals the model's, with no wrap.
+     - regression
+   * - R6
+     - With ``rpt_tready`` captured in a port flop, TREADY high, low, high makes the output
+       repeat a beat or lose one.
+     - high
+     - ``rpt_tready`` drives the output-register load enable and the queue read pointer
+       directly.
+     - ``test=tready`` with random TREADY and a protocol checker (every beat once, TVALID and
+       TDATA held while stalled).
+     - regression
+   * - R7
+     - A. A core reset with a request pending clears the acknowledge toggle, and ``reg_ack``
+       rises during the reset. B. After a core reset the core replays the last held access
+       (a START write restarts the search). C. ``reg_rst_n`` drops the request toggle and the
+       running core performs the held access.
+     - high
+     - The core half of the handshake is reset by ``reg_rst_n`` through its own synchronizer on
+       ``core_clk``. ``core_rst_n`` only holds off service.
+     - ``test=resets``, each domain alone in mid-access and an access in the first cycle after
+       each reset ends. No acknowledge during a core reset and no replayed write.
+       ``test=registers`` covers the handshake and every field.
+     - regression
+   * - R8
+     - TREADY low over four steps fills the queue. It rises three cycles before packet n is due,
+       and the backlog pushes packet n out five cycles late without a flag.
+     - medium
+     - The due packet always leaves at L. A queued packet starts only if both beats end before
+       the next due slot, and carries the late bit.
+     - ``test=tready`` with TREADY low over several steps, and an assertion that every packet
+       due while TREADY is high leaves at exactly L.
+     - regression
+   * - R9
+     - M = 4 and the first pass of a new dwell flagged replica late. Passes 2 to 4 add onto the
+       previous window's sum and old peaks come back as new candidates.
+     - medium
+     - A per-bin written bit, M clean passes per bin, flagged steps repeated, peaks taken on
+       the last clean pass.
+     - ``test=flagged_first`` withholds the replica of a dwell's first step. Surface and
+       candidates equal the model's.
+     - regression
+   * - R10
+     - S = 312 puts boundaries 12,480 ± 1 cycles apart against a 12,500-cycle step, so step
+       n+1's butterfly B writes PRN while step n's combine still reads it.
+     - medium
+     - S even and at least 314. A boundary during a running step is an overrun, skipped and
+       reported at L.
+     - ``test=workload`` at S = 314, and ``test=stride_clamp``, which writes a smaller S and
+       checks the clamp and the overrun bit.
+     - regression
+   * - R11
+     - With SIG flush with the west core edge and SURF with the east edge, 32 met3 side pins
+       of the 512x32 macros face the core boundary, and no orientation moves them.
+     - high
+     - Edge channels of about 40 um inside the west and east core edges, gaps of about 190 um,
+       SNAP and HIST clear of the channel ends.
+     - The first floorplan and global route, with every macro pin reached and no overflow at
+       the side faces. The floorplan check script holds the edge channels.
+     - not yet run
+   * - R12
+     - With 0 ns minimum input delay and a tree about 3 ns deep at ss, the 5% derates on the
+       unshared 1.8 ns plus 50 ps hold uncertainty exceed the port driver's 0.05 to 0.15 ns,
+       and a west-edge ``rep_*`` flop misses hold by about 0.08 ns.
+     - medium
+     - A port buffer and, where hold needs it, a delay cell between pin and port flop.
+     - Sign-off hold on the port paths at ss and ff.
+     - not yet run
+   * - R13
+     - The route from the north clock entry to SIG1's ``clk0`` is about 3.6 mm. ``clkbuf_8``
+       stages 500 um apart on met3 cost about 1 ns/mm at ss, and with a clock gate and two leaf
+       levels the far sinks reach 3.0 to 4.0 ns against the 3.5 ns limit.
+     - medium
+     - A placed met4 trunk of ``clkbuf_8`` stages 700 to 1,000 um apart, clock gates at its
+       taps, a 3.3 ns budget and an estimate at the first placement.
+     - The insertion-delay script at ss after the clock tree and after routing.
+     - not yet run
+   * - R14
+     - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
+       count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.
+     - medium
+     - No change to the limit. It is a ceiling at twice the estimate, because synthesis settings
+       alone move the count by half, and W is chosen from the trial synthesis. The detection
+       loss at the chosen W is recorded, and the planned size is corrected if the count stays
+       far from 38,000.
+     - The first synthesis count at W = 14, recorded in runs/.
+     - not yet run
+   * - R15
+     - Lesser findings:
+
+       * ``dout`` drives at most 27.6 fF
+       * taps over empty rows add about 0.1 mm²
+       * after a core reset alone the FIFO write side would replay stale samples
+       * block floating point would give passes different scales
+       * the combine needs four complex squares
+     - low
+     - All taken into the plan:
+
+       * capture flops within 80 um of the macro
+       * taps counted in the 44%
+       * both FIFO halves reset together
+       * fixed scaling
+       * eight real squarers
+     - Each item in order:
+
+       * sign-off electrical check
+       * the utilization script at the first placement
+       * ``test=resets``, core reset alone in mid-stream
+       * ``test=fullscale`` and every model comparison
+       * ``test=workload`` against the model
+     - first two items not yet run, the other three regression

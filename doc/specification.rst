@@ -1,0 +1,812 @@
+Dracaena-ACQ specification
+==========================
+
+Dracaena-ACQ finds the code phase and Doppler of Galileo E1 and GPS L1C pilot signals. Both are
+acquired with a BOC(1,1) replica, and the BOC(1,1) autocorrelation has side peaks half a chip
+either side of the main peak, only about 6 dB down. A plain power search can lock onto a side peak, so we combine two
+correlations per code phase and cancel the side peaks before anything is accumulated. The engine
+is one flat block (``dracaena_acq``) on sky130_fd_sc_hd with ten SRAM macros and about 38,000
+standard cells, clocked at 81.84 MHz (``core_clk``, 12.218 ns).
+
+What is seen at the ports and registers is specified in interface.rst, and the bit-exact
+arithmetic in arithmetic.rst.
+
+
+Search method
+-------------
+
+Parallel code-phase search
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples arrive at 2.046 Msps, two samples a chip, as 4-bit I and Q. One *step* takes a snapshot
+of the newest 1,024 samples, wipes off one Doppler hypothesis with the carrier NCO and
+correlates it against a 256-chip window of the code. The replica is 512 samples long and padded
+with 512 zeros, so a circular correlation over 1,024 points gives 512 valid lags, one every half
+chip. In other words, one step tests 256 chips of code phase at one Doppler bin, with 512
+samples (250 us) of coherent integration per lag.
+
+The correlation goes through the frequency domain. We transform the wiped snapshot and the
+replica block with 1,024-point radix-2 transforms, multiply the signal spectrum by the conjugate
+replica spectrum and transform back. Every lag of the window comes out of one inverse
+transform.
+
+Side-peak cancellation
+~~~~~~~~~~~~~~~~~~~~~~
+
+We use the ASPeCT combine from "ASPeCT: Unambiguous sine-BOC(n,n) acquisition/tracking technique
+for navigation applications". Section III shows that the correlation of the BOC(n,n) signal with
+the PRN code alone has two triangles sitting exactly on the side peaks of the BOC
+autocorrelation, so subtracting its square removes them. Section V gives the acquisition test
+built on it, a sum over noncoherent passes of the BOC power minus β times the BOC/PRN power.
+
+Each step therefore correlates against two replicas at once, the BOC(1,1) replica and the PRN-only
+replica. The two are real, so we pack them into one complex block (BOC in I, PRN in Q), transform
+it once and separate the two spectra by conjugate symmetry. For each lag l the combine unit
+forms
+
+.. code-block:: text
+
+   p(l) = |Y_B(l)|² − (w/8)·|Y_P(l)|²
+
+with the weight w between 8 and 12 (β from 1.0 to 1.5). Section V takes β = 1, and Section III
+shows that a narrow front-end filter misaligns the two correlations and needs a larger β (1.4
+for a 6 MHz double-sided filter), which is why the weight is programmable. Note that p(l) can be
+negative, so the surface holds signed words.
+
+Noncoherent accumulation and peaks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A *dwell* is one window and one pair of Doppler bins (2d, 2d+1). Steps alternate between the two
+bins until each has M clean passes, and the combine adds every pass of a bin into its half of the
+power surface (512 lags by two bins, signed 32-bit words with saturation). On the last clean pass
+of each bin the peak unit takes the combined values and keeps the best 16 candidates of the whole
+search (window, bin, lag, power), with the lags next to a kept candidate excluded. The exact
+offer and replacement rules are in the arithmetic document.
+
+Secondary-code confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The E1 pilot carries a 25-chip secondary code, one chip per 4 ms primary period. When CONFIRM is
+set, an E1 search is followed by a confirm dwell that checks every candidate against all 25
+rotations of that code. Each candidate gets one step per primary period for 25 periods at its own
+window, bin and lag. The combine stores the candidate's BOC-path prompt (8-bit I and Q) in the
+candidate history.
+
+The correlator is differential. A candidate sits in a search bin, so its residual Doppler can be
+several hundred hertz, and at 125 Hz the prompt turns by half a cycle every 4 ms. A coherent sum
+of 25 prompts against the right rotation then gives about A instead of 25A. The product
+p(n+1)·conj(p(n)) removes the common rotation, and for each rotation k we sum
+
+.. code-block:: text
+
+   C_k = Σ p(n+1)·conj(p(n))·c(n+k)·c(n+k+1),   n = 0..23
+
+and keep the rotation with the largest \|Re C_k\| + \|Im C_k\|. The rotation gives the secondary
+code phase, which the tracking channels need to start with a pilot-only coherent integration.
+L1C has no confirm dwell.
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_sample_fifo``
+     - acq_sample_fifo
+     - Port register and write side in ``smp_clk``, 16-entry FIFO with Gray pointers, read side
+       in ``core_clk``
+   * - ``u_snapshot``
+     - acq_snapshot
+     - Ring writes into ``u_snap``, sample counter, contiguity, the carrier NCO and wipe-off
+       (acq_nco)
+   * - ``u_replica``
+     - acq_replica
+     - Replica request, two 256-chip buffers, ``rep_*`` handshakes, late check
+   * - ``u_spectral``
+     - acq_spectral
+     - ``u_sig*``, ``u_boc*``, ``u_prn*``, address generator, butterflies A and B, twiddle
+       table, cross-spectrum unit
+   * - ``u_combine``
+     - acq_combine
+     - ``u_surf0``, ``u_surf1``, eight squarers, weighted subtraction, per-pass shift, surface
+       accumulators, step best, prompt capture
+   * - ``u_peak``
+     - acq_peak
+     - 16-entry sorted candidate list
+   * - ``u_confirm``
+     - acq_confirm
+     - ``u_hist``, differential rotation correlator, results for 16 candidates
+   * - ``u_report``
+     - acq_report
+     - Due-time tracking, packet assembly, four-packet queue, AXI4-Stream output
+   * - ``u_regfile``
+     - acq_regfile
+     - Control, status, configuration and result registers
+   * - ``u_reg_port``
+     - acq_reg_port
+     - Four-phase port in ``reg_clk``, toggle handshake into ``core_clk``
+   * - ``u_sequencer``
+     - acq_sequencer
+     - Search, dwell and confirm sequencing, boundaries, step phases
+
+Samples enter at the west edge, pass the FIFO and are written into the snapshot ring. At a
+boundary the sequencer starts a step. The first forward stage reads the snapshot through the
+wipe-off into butterfly A, while butterfly B transforms the replica block from the chip buffer.
+The cross-spectrum unit writes the BOC-path spectrum to ``u_boc*`` and the PRN-path spectrum over
+the replica spectrum in ``u_prn*``. Both inverse transforms run in lockstep, and the combine reads
+both path arrays for each lag and writes the surface. The step's best lag and power, with its
+flags, go to the report unit, which sends the packet at the east edge a fixed time after the
+step's time reference.
+
+
+Step schedule
+-------------
+
+A step runs in four phases. Butterflies A and B each do one radix-2 butterfly a cycle, so a
+transform stage takes 512 cycles plus the drain of the butterfly pipeline. Each stage drains
+before the next one reads, because the next stage reads what the last one wrote, and the drain
+must stay under 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Phase
+     - Cycles
+     - Work
+   * - Forward
+     - about 5,200
+     - 10 stages of at most 522 cycles. Butterfly A transforms the signal in ``u_sig*``, its
+       first stage fed from both snapshot ports through the wipe-off. Butterfly B transforms the
+       replica block in ``u_prn*`` in lockstep, its first stage fed from the chip buffer.
+   * - Cross
+     - about 1,050
+     - 513 bin pairs (k, 1024−k) at two cycles each, plus the multiplier pipeline. X_B goes to
+       ``u_boc*`` and X_P to ``u_prn*`` at the same addresses.
+   * - Inverse
+     - about 5,200
+     - 10 stages, butterfly A on ``u_boc*`` and B on ``u_prn*`` with the same addresses and
+       twiddles.
+   * - Combine
+     - about 260
+     - Two lags a cycle for 256 cycles, plus at most 7 cycles from a lag's path-array read to
+       its surface write.
+
+The sum is about 11,750 cycles from the time reference to the last surface write, against a bound
+of 12,500. This is the ``step_cycles`` figure, which the workload run prints as
+``FIGURE step_cycles N``. It is planned, not yet measured.
+
+Where the bound comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combine reads both path arrays for the same lag together, so it can only start after both
+inverse transforms end. The PRN array holds the replica spectrum, then X_P, then the PRN-path
+correlation, and the next step's butterfly B writes its new replica block there. Steps can
+therefore never overlap, and a step takes the sum of its phases. Counting one access per port per
+cycle, that sum is 20 stages of 512 cycles, 1,026 cross cycles and 256 combine cycles, 11,522 in
+all. The 12,500-cycle bound leaves 978 cycles (8%) for 20 stage drains, the cross and combine
+pipelines and the start of the step.
+
+A sample comes every 40 core cycles, so boundaries S samples apart are 40·S cycles apart, give or
+take one cycle from the asynchronous crossing. S = 312 would give 12,480 cycles, less than a
+step. The stride is therefore even and at least 314 (12,560 cycles), which leaves 59 cycles over
+the bound in the worst case. The search rate at that stride is one step every 153.5 us.
+For example, a full E1 search over 16 windows, 64 bins and M = 4 takes 16 × 32 × 8 = 4,096
+steps, about 629 ms.
+
+Report latency
+~~~~~~~~~~~~~~
+
+While TREADY is high, every step's packet leaves at the east edge exactly L = 12,544 core
+cycles after its time reference (the RTL value, ``REPORT_LATENCY`` in acq_pkg). L covers the
+12,500-cycle step and leaves 44 cycles to hand the step's best lag, power and flags to the report
+unit. Due slots are as far apart as boundaries, at least 12,559 cycles in a search and 14,879 in
+a confirm dwell, so two due packets never compete. Because a due slot is known L cycles ahead, the report unit can
+tell whether a queued packet still fits before it. The rules for queued, late and dropped
+packets are in the interface document.
+
+
+Memories and port use
+---------------------
+
+Every 512x32 macro is written only on port 0 and read only on port 1. Port 0's ``dout0`` faces an
+outer channel, far from the logic that would use it. The snapshot buffer is the exception. Both of
+its ports face the central channel, so port 0 also reads during the first forward stage.
+
+Every read has a fixed latency of two cycles. The address and enable are sampled at the edge
+that ends cycle t, ``dout`` changes after the falling edge, and the wrapper's capture flop holds
+the data in cycle t+2. Addresses in the transform arrays are split by parity. Address a (10 bits)
+lies in bank parity(a) at bank address a[9:1], and bank 0 is the ``*0`` macro. The two operands
+of every butterfly differ in one address bit, so they always lie in different banks.
+
+.. list-table:: Between steps
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Ring writes
+     - Idle
+   * - ``u_surf0``, ``u_surf1``
+     - Idle
+     - Register readout (SURF_DATA)
+   * - ``u_hist``
+     - Idle
+     - Confirm reads
+   * - Others
+     - Idle
+     - Idle
+
+.. list-table:: Forward stage 0
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Reads x[n+512], ring writes held
+     - Reads x[n]
+   * - ``u_sig0``, ``u_sig1``
+     - Butterfly A writes, one word per bank
+     - Idle
+   * - ``u_prn0``, ``u_prn1``
+     - Butterfly B writes, one word per bank
+     - Idle
+   * - ``u_surf0``, ``u_surf1``
+     - Idle
+     - Register readout
+   * - ``u_hist``
+     - Idle
+     - Confirm reads
+
+.. list-table:: Forward stages 1 to 9
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Ring writes (the FIFO drains)
+     - Idle
+   * - ``u_sig0``, ``u_sig1``
+     - Butterfly A writes, one word per bank
+     - Butterfly A reads, one word per bank
+   * - ``u_prn0``, ``u_prn1``
+     - Butterfly B writes, one word per bank
+     - Butterfly B reads, one word per bank
+   * - ``u_surf0``, ``u_surf1``
+     - Idle
+     - Register readout
+   * - ``u_hist``
+     - Idle
+     - Confirm reads
+
+.. list-table:: Cross spectra
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Ring writes
+     - Idle
+   * - ``u_sig0``, ``u_sig1``
+     - Idle
+     - S[k], then S[1024−k] in the next cycle
+   * - ``u_prn0``, ``u_prn1``
+     - X_P writes, one word a cycle
+     - R[k], then R[1024−k] in the next cycle
+   * - ``u_boc0``, ``u_boc1``
+     - X_B writes, one word a cycle
+     - Idle
+   * - ``u_surf0``, ``u_surf1``
+     - Idle
+     - Register readout
+   * - ``u_hist``
+     - Idle
+     - Confirm reads
+
+.. list-table:: Inverse stages 0 to 9
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Ring writes
+     - Idle
+   * - ``u_boc0``, ``u_boc1``
+     - Butterfly A writes, one word per bank
+     - Butterfly A reads, one word per bank
+   * - ``u_prn0``, ``u_prn1``
+     - Butterfly B writes, one word per bank
+     - Butterfly B reads, one word per bank
+   * - ``u_surf0``, ``u_surf1``
+     - Idle
+     - Register readout
+   * - ``u_hist``
+     - Idle
+     - Confirm reads
+
+.. list-table:: Combine
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro
+     - Port 0
+     - Port 1
+   * - ``u_snap``
+     - Ring writes
+     - Idle
+   * - ``u_boc0``, ``u_boc1``
+     - Idle
+     - Lags 2p and 2p+1, one in each bank
+   * - ``u_prn0``, ``u_prn1``
+     - Idle
+     - Lags 2p and 2p+1, one in each bank
+   * - ``u_surf0``, ``u_surf1``
+     - Surface writes, even lags in ``u_surf0``
+     - Old surface word (add passes)
+   * - ``u_hist``
+     - Prompt writes, I then Q (confirm steps)
+     - Confirm reads
+
+Why no port is overbooked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables give every port one owner in each phase, and every owner issues at most one access a
+cycle on it. A butterfly's two operands lie in different banks, so each bank sees one read and one
+write a cycle. The cross-spectrum unit needs four words per bin pair from each of two arrays, and
+for 170 of the 511 true pairs R[k] and R[1024−k] lie in the same bank. It therefore reads the two
+mirror words on port 1 in consecutive cycles and holds them, and writes the two results on port 0
+in consecutive cycles. That gives each array one read and one write a cycle whatever the banks.
+The combine reads lags 2p and 2p+1, which differ in bit 0 and so lie in different banks.
+
+Why no address is read and written in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrappers hold an assertion on this, and the schedule keeps it true by the following rules.
+
+* Within a transform stage every address is read once and written once, and its write comes a
+  fixed pipeline depth after its read. In the cycle of the write the read port is already on a
+  later butterfly with other addresses. A stage's first read waits for the previous stage's last
+  write, so stages never overlap.
+* In the cross phase every address of ``u_prn*`` is read once and then written once. Both mirror
+  words of a pair are read before either result is written, so R is never overwritten before its
+  mirror is read, and the reads in flight at a write belong to later pairs.
+* In the combine every surface address is read once and written once per pass, at most 7 cycles
+  later, while the reads have moved on to later lags. The register readout of the surface waits
+  while a combine pass runs.
+* The snapshot's port 0 either writes the ring or reads for stage 0, never both. Ring writes
+  resume only after the last stage-0 read has been issued.
+* The confirm unit reads the history of a candidate only after that candidate's 25th prompt
+  write, and prompt writes of other candidates go to other addresses. Every candidate's history
+  is written again only in the next confirm dwell, long after its computation has ended.
+
+
+Sample input and snapshot
+-------------------------
+
+Sample FIFO depth
+~~~~~~~~~~~~~~~~~
+
+During forward stage 0 both snapshot ports read, so ring writes wait in the FIFO. The hold lasts
+the 512 read cycles and the read pipeline, under 530 cycles (6.5 us). A sample arrives every
+488.8 ns (eight ``smp_clk`` cycles), so at most 14 samples arrive during the hold. The write side
+sees the read pointer through two ``smp_clk`` flops, less than one sample period late, which can
+cost one more entry. That makes 15 at most, and the FIFO has 16 entries (a power of two keeps the
+Gray pointers simple). After the hold the core drains the backlog within a few tens of cycles. A
+sample that finds the FIFO full is lost, the core side sees an overflow and the snapshots that
+span it are flagged.
+
+Boundaries
+~~~~~~~~~~
+
+Samples are written into ``u_snap`` at address (sample count mod 1024). The sample count counts
+samples written since the core reset. A boundary b occurs in the cycle in which the sample with
+count b−1 is written, and that ring-write cycle is the step's time reference. The snapshot then
+holds samples b−1024 to b−1, so its start count is a = b−1024 and its ring base is b mod 1024.
+
+Search boundaries are multiples of S in the absolute sample count. When START is written at count
+c0, the first boundary is (floor(c0/S) + 2)·S, which gives the first replica at least one full
+stride to arrive. Later boundaries follow every S samples.
+
+A snapshot is clean only if it holds 1,024 contiguous samples. After a FIFO overflow, a reset of
+the sample domain or a core reset the count of contiguous samples starts again. For example, with
+S = 314 and START at c0 = 157 right after a core reset, the first boundary is 628 and the first
+snapshot would start at −396, so that step is flagged as a sample gap.
+
+Replica
+~~~~~~~
+
+The replica must follow the snapshot. For a step in window w whose snapshot starts at count a,
+the replica starts at chip
+
+.. code-block:: text
+
+   (256·w + a/2) mod code length
+
+with a code length of 4,092 chips for E1 and 10,230 for L1C. The code advances by a/2 chips over
+a samples, so a given code phase lands on the same lag in every step of a dwell. This is why S
+must be even. The sequencer knows a one step ahead and requests the replica during the step
+before, or at once for the first step of a search. The code generator sends 256 chips with
+``rep_last`` on the 256th into the idle half of the double chip buffer, and the halves swap at the
+step start. If the half made active is incomplete or its ``rep_last`` was misplaced, the step is
+flagged as replica late.
+
+Note that code Doppler is not followed. At 4 kHz of Doppler the E1 code drifts by 2.6 chips a
+second, so over a 100 ms confirm dwell a candidate moves about half a lag, while a search dwell
+(a few milliseconds) is not affected.
+
+Flags and overrun
+~~~~~~~~~~~~~~~~~
+
+A step whose replica was late, or whose snapshot spans a gap, still runs and is reported at L
+with its flag set, but it writes nothing to the surface and offers nothing to the peak unit. A
+boundary that arrives while a step still runs is an overrun. That step is skipped and reported at
+L with the overrun flag. With S of at least 314 an overrun needs a step longer than its bound, so
+the flag guards the schedule rather than a normal case. A skipped search step is taken again at
+the next boundary. A skipped confirm step cannot be repeated and writes no history entry, so that
+entry keeps older content.
+
+
+Dwell and search order
+----------------------
+
+A search visits windows WINDOW_FIRST to WINDOW_FIRST + WINDOW_COUNT − 1, counted modulo the
+windows of the code (16 for E1, 40 for L1C). Within each window it takes the bin pairs 0 to
+BIN_COUNT/2 − 1. A bin's frequency word is DOPPLER_BASE + bin·DOPPLER_STEP.
+
+A dwell starts with bin 2d. After a clean step the next step takes the other bin, and after a
+flagged step the same bin again, because a flagged step counts for nothing. Once a bin has M
+clean passes, the remaining steps of the dwell take the other bin, until both have M. The first
+clean pass of a bin writes its surface half and later clean passes add to it, which a per-bin
+written bit tracks. A flagged first step therefore never adds onto the previous dwell's surface.
+The peak unit takes the last clean pass of each bin. After the search the surface holds the last
+dwell.
+
+
+Confirm dwell
+-------------
+
+The confirm boundaries come from a counter aligned to the primary period of 8,184 samples (4 ms).
+With S = 372 a period holds exactly 22 slots, and candidate c uses slot c, so slots 16 to 21 stay
+idle. Only the valid entries of the candidate list get slots, and an E1 search that ends with no
+candidate skips the confirm dwell. Candidate c's step in period n has the boundary
+
+.. code-block:: text
+
+   8184·(P0 + n) + 372·c,   n = 0..24
+
+where P0 is the first period with 8184·P0 ≥ b_last + 744 and b_last is the last search boundary.
+The 744 samples (two confirm strides) let the last search step finish and its peak offers settle
+before the first candidate's replica is requested. For example, with b_last = 100,000 the first
+confirm period is P0 = 13, candidate 0's first boundary is 106,392 and candidate 15's is 111,972.
+The dwell lasts 25 periods (100 ms).
+
+Each candidate's steps are exactly one period apart, so the replica start chip comes out the same
+modulo 4,092 and the candidate stays on its lag. A confirm step writes nothing to the surface. Its
+combine pass stores the candidate's prompt in ``u_hist`` at (candidate, period), or zero if the
+step is flagged, because the period cannot be repeated. After a candidate's 25th history write the
+confirm unit computes its 25 rotations. The newest result rides in the second beat of every
+later packet and stays readable in the CONFIRM registers.
+
+
+Word width and scaling
+----------------------
+
+The transform word width W sets the stored spectra, the butterflies and the cross spectra. Each
+32-bit word holds a W-bit I and a W-bit Q. W is planned at 14 and may be set between 12 and 16
+after the first synthesis. The scaling is a fixed halving pattern over the stages, with a fixed
+per-pass shift on the combined power, and the largest M is clamped so that M full-scale passes
+fit in 31 bits. Block floating point is not used, because all passes of a surface and all
+candidates must share one scale. The functions of W live in acq_pkg, and their values, the
+rounding and the detection loss at the chosen W are in the arithmetic document.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros dominate the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm²)
+   * - 512x32 (sky130_sram_2kbyte_1rw1r_32x512_8)
+     - 8
+     - 683.1 × 416.54
+     - 2.276
+   * - 1024x8 (sky130_sram_1kbyte_1rw1r_8x1024_8)
+     - 2
+     - 455.3 × 446.46
+     - 0.407
+   * - Standard cells and taps
+     -
+     -
+     - about 0.46
+
+At 44% starting utilization the 3.14 mm² need a core of 7.14 mm². With the width 1.6 times the
+height, the height is √(7.14/1.6) = 2.11 mm and the width 3.38 mm. The standard-cell figure counts
+about 0.1 mm² of taps over the empty rows, because at this utilization the taps are not
+negligible. The outline is fixed at RTL freeze.
+
+The same figures fall out of the macro rows. Across the width four 512x32 macros take 2,732 um,
+two edge channels of 40 um take 80 um and the remaining 570 um make three gaps of about 190 um.
+Across the height two macro rows take 833 um and two outer channels of 100 um take 200 um, which
+leaves about 1,075 um for the central channel.
+
+Macro rows
+~~~~~~~~~~
+
+.. code-block:: text
+
+     north pins over the gaps: reg_* inputs (west gap), clocks, resets, test_mode, scan_en
+     (middle gap), reg_ack, reg_rdata, scan_in, scan_out (east gap)
+    +--------------------------------------------------------------------------------+
+    |  outer channel: port-0 write registers and address drivers                      |
+    |  [ SIG0 ]  gap  [ BOC0 ]  gap  [ PRN0 ]  gap  [ SURF0 ]            north row, MX |
+    |                                                                                |
+    |  [SNAP] NCO  butterfly A  cross  butterfly B  combine  peak  [HIST]            |
+    |   sample FIFO  twiddle  sequencer  registers  confirm  report   central channel |
+    |                                                                                |
+    |  [ SIG1 ]  gap  [ BOC1 ]  gap  [ PRN1 ]  gap  [ SURF1 ]            south row, R0 |
+    |  outer channel                                                                 |
+    +--------------------------------------------------------------------------------+
+     west pins: smp_*, rep_*                                            east pins: rpt_*
+
+Bank 0 of every array is in the north row and bank 1 in the south row, facing each other across
+the central channel in data-flow order from west to east. The north row is mirrored (MX) so that
+in both rows port 1 (``dout1``, ``clk1``) faces the central channel and keeps the half-cycle read
+path short. Port 0 faces its outer channel and is written from registers placed there. SNAP and
+HIST stand in the central channel at its west and east ends, with both ports facing the logic.
+
+Each 512x32 has met3 pins on both side faces. Port 0's clock, select, write enable and seven
+address bits are on the west face, port 1's select and five address bits on the east face, and no
+orientation moves them. The outer columns therefore stand 40 um in from the west and east core
+edges, and SNAP and HIST keep the same margin from the ends of the channel. Port-1 address bits on
+the side and bottom edges are reached through the gaps. Signals use met1 to met4 only, so nothing
+routes over a macro and every connection runs in the channels and gaps. Placement blockages keep
+logic out of the gap mouths. The floorplan script finds the macros and pins by query and derives
+every coordinate from the core size.
+
+The logic is a thin layer. The central and outer channels offer about 3.9 mm² of free area for
+0.46 mm² of cells, so the channels are sized by routing and by the half-cycle read paths, not by
+cell area.
+
+Pins
+~~~~
+
+The pins sit where signals can reach the channels, since nothing routes over a macro. Their
+names and layers are listed in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Span available
+   * - West
+     - sample stream, replica request and chips
+     - 31
+     - central channel, about 1,075 um
+   * - East
+     - report stream
+     - 67
+     - central channel, about 1,075 um
+   * - North
+     - register port, scan, clocks and resets
+     - 97
+     - the three gaps, 570 um
+
+Even the east edge needs a pitch of only 16 um, so the pins set no size.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 vertical straps in the channels and met5 horizontal straps over the
+whole core, joined to each macro's met4 ring bars. The block's supply pins are the met5 strap
+ends on the west and east edges, where the chip grid joins it, so IR drop is analysed from those
+feed points. The macros draw 8 × 6 mA + 2 × 3 mA = 54 mA (estimates), and the block draws about
+150 mW at tt in all. The drop estimate is under 1.5%, against a limit of 3% per
+rail. It is planned, not measured.
+
+
+Clocking
+--------
+
+There are three clocks, asynchronous to each other in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Clock
+     - Frequency
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 81.84 MHz
+     - 12.218 ns
+     - Every macro and all processing, the registers
+   * - ``smp_clk``
+     - 16.368 MHz
+     - 61.094 ns
+     - Sample port register and FIFO write side
+   * - ``reg_clk``
+     - 40 MHz
+     - 25.0 ns
+     - Register-port handshake
+
+The periods are rounded down to the picosecond, so no target is relaxed by rounding. In ``shift``
+all three clock ports carry one 20 MHz tester clock (50 ns) and are timed as synchronous.
+
+``core_clk`` enters at the north edge over the middle gap and runs down the gap to the centre of
+the central channel. A placed trunk of ``clkbuf_8`` stages 700 to 1,000 um apart on met4 carries it
+east and west along the channel. The clock gates sit at the trunk's taps, and the tree builder
+makes only the leaf levels below them from ``clkbuf_2/4/8`` and ``clkinv_2/4/8``. No clock mux
+and no logic gate other than the clock gates sits on a clock net.
+
+The insertion delay limit is 3.5 ns at ss, and we budget 3.3 ns, keeping 0.2 ns for the error of the estimate.
+The longest route, to SIG1's ``clk0`` in the south-west corner, is about 3.6 mm. It passes about
+four trunk stages, a clock gate and two leaf levels, about 0.47 ns a level. A ``clkbuf_8`` at
+ss_100C_1v60 takes about 0.5 ns into 0.13 pF with a 0.22 ns input slew, so the trunk stages must
+stay short enough to keep their load near 0.1 pF. Short met3 stages cost about 1 ns a millimetre
+and would miss the limit. The latency is estimated at the first placement and measured after the
+tree and after routing.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp_4`` behind the clock_gate wrapper) stop the transform,
+cross-spectrum, combine, peak and confirm register groups between uses. The sequencer raises a
+group's enable at least one cycle before its start pulse and drops it only after the unit's busy
+has fallen. ``scan_en`` opens every gate.
+
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``smp_rst_n``, ``reg_rst_n``) with
+asynchronous assertion and a release synchronized by reset_sync on the domain's clock. A reset of
+one domain alone leaves the others running. The core half of the register handshake takes
+``reg_rst_n`` through its own reset_sync on ``core_clk``, and ``core_rst_n`` only holds off its
+service. Without this split, a reset of either side alone would replay or falsely acknowledge an
+access. Both halves of the sample FIFO reset when either ``smp_rst_n`` or ``core_rst_n`` is
+asserted, so no stale sample is written after a core reset. The outcome of each reset at the
+ports is in the interface document.
+
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Crossing
+     - Scheme
+     - Direction
+   * - Samples
+     - Gray-pointer FIFO, 16 entries, pointers through sync_2ff
+     - ``smp_clk`` to ``core_clk``
+   * - Register access
+     - Toggle request and acknowledge through sync_2ff, with held address and data
+     - ``reg_clk`` to ``core_clk`` and back
+   * - Single bits and resets
+     - sync_2ff, reset_sync
+     - into each domain
+
+Every crossing path gets ``set_max_delay`` of one ``core_clk`` period (12.218 ns) with hold cut.
+The held data of the toggle handshake and the FIFO entries are stable for at least two cycles of
+the receiving clock before they are used. The sign-off CDC check judges neither Gray coding nor
+reset-domain crossings, so the testbench resets each domain alone in mid-traffic.
+
+
+Scan
+----
+
+The block is full scan with eight chains balanced within 5% of each other and stitched by
+placement. Core-domain flops fill chains 0 to 6 and part of chain 7. The few sample-domain and
+register-domain flops share chain 7, with a lockup latch at each change of clock. In ``shift``,
+``test_mode`` = 1 bypasses the reset synchronizers and holds the resets inactive, and
+``scan_en`` = 1 opens every clock gate. A synchronizer's first stage never ends a chain. The RTL
+carries the scan ports, with ``scan_out`` tied low until scan insertion.
+
+
+Timing budget
+-------------
+
+All figures are at ss_100C_1v60 with 5% OCV derates, 0.37 ns setup uncertainty and 50 ps hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Budget
+   * - SRAM read, falling edge to capture flop
+     - 6.109 ns half period − 0.58 ns derated clock-to-output − 0.37 ns uncertainty − 0.3 ns
+       setup and skew leaves 4.8 ns, which is plenty. The limit is ``dout``'s 27.6 fF maximum
+       load, which allows about 80 um of wire, so the capture flop sits within 80 um of the
+       output pins with no logic before it.
+   * - SRAM write and address, full cycle
+     - Launched from the outer channel (port 0) or the central channel (port 1), up to about
+       700 um of wire around the macro, 0.11 ns derated setup.
+   * - Datapath
+     - 12.218 ns − 0.37 ns, divided by 1.05, leaves 11.3 ns a stage. We keep about 8 ns of logic
+       per stage and split every W × W product over two stages.
+   * - ``rep_*``
+     - 12.218 − 4.9 = 7.3 ns from the mean clock arrival, port flop at the pin.
+   * - ``rpt_*``
+     - 12.218 − 5.5 = 6.7 ns. ``rpt_tready`` fans out to the output-register load enable and the
+       queue read pointer without a port flop, and is the tightest input.
+   * - ``smp_*``
+     - 61.094 − 24.4 = 36.7 ns.
+   * - ``reg_*``
+     - 25.0 − 12.5 = 12.5 ns in and out.
+   * - Scan ports in ``shift``
+     - 50 − 20 = 30 ns.
+   * - Port hold
+     - Minimum delays are 0 ns against the mean clock arrival. With a tree about 3 ns deep, the
+       derates on its unshared part and the hold uncertainty exceed the port driver's delay by
+       about 0.08 ns, so a delay cell may sit between pin and port flop.
+
+SRAM timing rests on typical-only models (TT, 1.8 V, 25 C) with a 10% derate, so every SRAM
+figure above is an estimate. The macros' 0.04 ns maximum transition on address and mask pins
+cannot be met through several hundred microns of wire. It is listed as a macro-pin exception with
+that reason in the sign-off configuration, and the flow reads a run-time copy of the SRAM Liberty
+without it.
+
+
+Cell list
+---------
+
+The fab's high-volume line approves only part of sky130_fd_sc_hd. A build-time script derives a
+don't-use list from the installed Liberty, as marks only, so the kit's decks still apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Cells
+   * - Never used
+     - ``nand4*``, ``nor4*``, every ``*2111*`` cell, ``xor3*``, ``xnor3*``, ``fah*``, every
+       ``*_16`` cell
+   * - Only these on clock nets
+     - ``dlclkp_*``, ``sdlclkp_*``, ``clkbuf_2/4/8``, ``clkinv_2/4/8``, ``clkinvlp_2/4``
+
+The project's own script checks every checkpoint netlist (synthesis, floorplan, placement, clock
+tree, repair, routing, final and every ECO) against both rules and fails on any other instance.
+The multipliers and adders lose the complex and three-input cells that synthesis prefers, which
+costs area and some depth in the datapath stages.
+
+
+Status of the figures
+---------------------
+
+Every cycle count, cell area, delay and IR figure in this document is planned, and none is
+measured yet. Only the macro sizes and the Liberty figures are taken from the kit.
+The measured values will come from the workload run (``step_cycles``), the first synthesis (cell
+count and W), the first placement (utilization and insertion estimate), the clock tree and
+routing (insertion delay) and sign-off. Figures that rest on the SRAM models remain estimates
+after measurement.

@@ -1,0 +1,176 @@
+// Register port: four-phase handshake in reg_clk, toggle crossing into core_clk.
+// The reg_clk half holds address, data and direction for the whole access and
+// flips a request toggle; the core half serves it and flips an acknowledge
+// toggle back once the register file is done. We reset the core half with
+// reg_rst_n (through its own synchronizer) and never with core_rst_n, so that a
+// reset of either side alone can neither replay an access nor acknowledge one
+// that was not performed. A core reset only holds off service via core_ready.
+module acq_reg_port (
+    // register side
+    input  logic        reg_clk,
+    input  logic        reg_rst_n,
+    input  logic        reg_rst_in_n,
+    input  logic        test_mode,
+    input  logic        reg_req,
+    input  logic        reg_we,
+    input  logic [7:0]  reg_addr,
+    input  logic [31:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [31:0] reg_rdata,
+
+    // core side
+    input  logic        clk,
+    input  logic        core_rst_in_n,
+    input  logic        core_ready,
+    output logic        access_valid,
+    output logic        access_we,
+    output logic [7:0]  access_address,
+    output logic [31:0] access_wdata,
+    input  logic        access_done,
+    input  logic [31:0] access_rdata
+);
+
+    // reg_clk port flops
+    logic        req_port;
+    logic        we_port;
+    logic [7:0]  address_port;
+    logic [31:0] wdata_port;
+
+    always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            req_port     <= 1'b0;
+            we_port      <= 1'b0;
+            address_port <= '0;
+            wdata_port   <= '0;
+        end else begin
+            req_port     <= reg_req;
+            we_port      <= reg_we;
+            address_port <= reg_addr;
+            wdata_port   <= reg_wdata;
+        end
+    end
+
+    // reg_clk handshake
+    logic        request_toggle;
+    logic        waiting;
+    logic        held_we;
+    logic [7:0]  held_address;
+    logic [31:0] held_wdata;
+    logic        acknowledge_sync;
+    logic        core_ready_sync;
+    logic [31:0] core_rdata;
+    logic        acknowledge_toggle;
+
+    sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
+        .clk      (reg_clk),
+        .rst_n    (reg_rst_n),
+        .async_in (acknowledge_toggle),
+        .sync_out (acknowledge_sync)
+    );
+
+    // The core reset pin clears this at once and releases it two reg_clk
+    // cycles later, so an acknowledge still crossing when the core reset
+    // asserts is held until the core is out of reset.
+    reset_sync u_core_ready_sync (
+        .clk       (reg_clk),
+        .rst_in_n  (core_rst_in_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_ready_sync)
+    );
+
+    always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            request_toggle <= 1'b0;
+            waiting        <= 1'b0;
+            held_we        <= 1'b0;
+            held_address   <= '0;
+            held_wdata     <= '0;
+            reg_ack        <= 1'b0;
+            reg_rdata      <= '0;
+        end else begin
+            if (!waiting && !reg_ack && req_port) begin
+                held_we        <= we_port;
+                held_address   <= address_port;
+                held_wdata     <= wdata_port;
+                request_toggle <= ~request_toggle;
+                waiting        <= 1'b1;
+            end
+
+            if (waiting && acknowledge_sync == request_toggle && core_ready_sync) begin
+                waiting   <= 1'b0;
+                reg_ack   <= 1'b1;
+                reg_rdata <= core_rdata;
+            end
+
+            if (reg_ack && !req_port) begin
+                reg_ack <= 1'b0;
+            end
+        end
+    end
+
+    // core half reset from reg_rst_n
+    logic handshake_rst_n;
+
+    reset_sync u_handshake_reset (
+        .clk       (clk),
+        .rst_in_n  (reg_rst_in_n),
+        .test_mode (test_mode),
+        .rst_out_n (handshake_rst_n)
+    );
+
+    logic request_sync;
+
+    sync_2ff #(.WIDTH(1)) u_request_sync (
+        .clk      (clk),
+        .rst_n    (handshake_rst_n),
+        .async_in (request_toggle),
+        .sync_out (request_sync)
+    );
+
+    // core half
+    logic seen_toggle;
+    logic issued;
+    logic pending;
+    logic issue;
+
+    assign pending = seen_toggle != acknowledge_toggle;
+    assign issue   = core_ready && pending && !issued;
+
+    // An access cut off by a core reset never returns access_done, so issued
+    // is dropped while the core is in reset and the access goes out again
+    // afterwards. The register file performs a write in the same edge at which
+    // we take its access_done, so a write is never performed without its
+    // acknowledge toggle.
+    always_ff @(posedge clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            seen_toggle        <= 1'b0;
+            acknowledge_toggle <= 1'b0;
+            issued             <= 1'b0;
+            access_valid       <= 1'b0;
+            core_rdata         <= '0;
+        end else begin
+            if (request_sync != seen_toggle && !pending) begin
+                seen_toggle <= request_sync;
+            end
+
+            access_valid <= issue;
+
+            if (!core_ready) begin
+                issued <= 1'b0;
+            end else if (issue) begin
+                issued <= 1'b1;
+            end else if (issued && access_done) begin
+                issued             <= 1'b0;
+                acknowledge_toggle <= seen_toggle;
+                core_rdata         <= access_rdata;
+            end
+        end
+    end
+
+    // Held fields cross unsynchronized. They are stable from before the
+    // request toggle until the acknowledge, and access_valid qualifies them.
+    assign access_we      = held_we;
+    assign access_address = held_address;
+    assign access_wdata   = held_wdata;
+
+endmodule
