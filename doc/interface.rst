@@ -536,7 +536,7 @@ values copied at its START. Writes clamp as follows.
    * - STRIDE
      - max(314, value[15:0] with bit 0 cleared). A write of 312 stores 314, 401 stores 400.
    * - PASSES
-     - value[7:0] clamped to 1 .. pass_max(W), 16 at W = 14.
+     - value[7:0] clamped to 1 .. pass_max(W), which is 31 at every W.
    * - WEIGHT
      - value[3:0] clamped to 8 .. 12, the weight in eighths.
    * - WINDOW_FIRST

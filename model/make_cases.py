@@ -294,7 +294,7 @@ def cases(W):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--width", type=int, default=14, help="transform word width W")
+    parser.add_argument("--width", type=int, default=12, help="transform word width W")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
                                                       "cases"))
     args = parser.parse_args()

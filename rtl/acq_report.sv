@@ -78,82 +78,53 @@ module acq_report
     assign slot_clear = !pending_valid[head] || pending_timer[head] > TIMER_BITS'(1);
 
     // output stage
-    // rpt_tready is used here without a register, because a registered TREADY would repeat or
-    // lose a beat when it falls and rises again.
-    logic    load;
-    logic    holding_first;
-    logic    send_due;
-    logic    send_queued;
-    logic    start;
-    packet_t candidate;
-    logic    overflow_flag;
+    // The register processes read rpt_tready themselves rather than through a continuous
+    // assignment. Verilator runs these flops before it updates continuous logic, so a TREADY
+    // change made by a testbench process at the clock edge would reach us one edge after it
+    // reaches the bench's own monitor.
+    logic        holding_first;
+    logic        due_offer;
+    logic        queue_offer;
+    packet_t     candidate;
+    logic [63:0] second_beat;
+    logic        overflow_flag;
 
-    assign load = rpt_tready || !rpt_tvalid;
     assign holding_first = rpt_tvalid && !rpt_tlast;
-    assign send_due = due_ready && load && !holding_first;
-    assign send_queued = slot_clear && !queue_empty && load && !holding_first;
-    assign start = send_due || send_queued;
+    assign due_offer = due_ready && !holding_first;
+    assign queue_offer = slot_clear && !queue_empty && !holding_first;
     assign candidate = due ? pending_packet[head] : queue_packet[queue_read[1:0]];
 
-    logic [63:0] second_beat;
-
+    // stream and queue control
     always_ff @(posedge clk or negedge rst_n) begin
+        logic load;
+        logic start;
+        logic blocked;
+        logic drop;
         if (!rst_n) begin
             rpt_tvalid <= 1'b0;
             rpt_tlast <= 1'b0;
-        end else if (load) begin
-            rpt_tvalid <= holding_first || start;
-            rpt_tlast <= holding_first;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (load) begin
-            rpt_tdata <= holding_first ? second_beat : first_beat(candidate.beat0_upper,
-                                                                   candidate.beat0_lower,
-                                                                   !due, overflow_flag);
-        end
-        if (!holding_first) begin
-            second_beat <= candidate.beat1;
-        end
-    end
-
-    // queue pointers
-    logic push;
-
-    assign push = due_ready && !send_due && !queue_full;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             queue_write <= '0;
             queue_read <= '0;
-        end else begin
-            if (push) begin
-                queue_write <= queue_write + 1'b1;
-            end
-            if (send_queued) begin
-                queue_read <= queue_read + 1'b1;
-            end
-        end
-    end
-
-    // the entry behind the write pointer is free, so it is written whether or not the due packet leaves
-    always_ff @(posedge clk) begin
-        if (due_ready && !queue_full) begin
-            queue_packet[queue_write[1:0]] <= pending_packet[head];
-        end
-    end
-
-    // drops
-    logic drop;
-
-    assign drop = (due_ready && !send_due && queue_full) || due_missing;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             drop_count <= '0;
             overflow_flag <= 1'b0;
         end else begin
+            load = rpt_tready || !rpt_tvalid;
+            start = load && (due_offer || queue_offer);
+            blocked = due_ready && !(load && due_offer);
+            drop = (blocked && queue_full) || due_missing;
+
+            if (load) begin
+                rpt_tvalid <= holding_first || start;
+                rpt_tlast <= holding_first;
+            end
+
+            if (blocked && !queue_full) begin
+                queue_write <= queue_write + 1'b1;
+            end
+            if (load && queue_offer) begin
+                queue_read <= queue_read + 1'b1;
+            end
+
             if (drop && drop_count != '1) begin
                 drop_count <= drop_count + 1'b1;
             end
@@ -162,6 +133,24 @@ module acq_report
             end else if (start) begin
                 overflow_flag <= 1'b0;
             end
+        end
+    end
+
+    // beats and queue entries
+    always_ff @(posedge clk) begin
+        if (rpt_tready || !rpt_tvalid) begin
+            rpt_tdata <= holding_first ? second_beat : first_beat(candidate.beat0_upper,
+                                                                   candidate.beat0_lower,
+                                                                   !due, overflow_flag);
+        end
+        if (!holding_first) begin
+            second_beat <= candidate.beat1;
+        end
+
+        // The entry behind the write pointer is free, so it is written whether or not the due
+        // packet leaves.
+        if (due_ready && !queue_full) begin
+            queue_packet[queue_write[1:0]] <= pending_packet[head];
         end
     end
 
@@ -208,11 +197,9 @@ module acq_report
                 pending_timer[entry] <= pending_timer[entry] - 1'b1;
             end
             if (result_valid && !discard && result_index == entry) begin
-                pending_packet[entry] <= '{
-                    beat1: result_beat1,
-                    beat0_upper: result_beat0[55:50],
-                    beat0_lower: result_beat0[47:0]
-                };
+                pending_packet[entry].beat1       <= result_beat1;
+                pending_packet[entry].beat0_upper <= result_beat0[55:50];
+                pending_packet[entry].beat0_lower <= result_beat0[47:0];
             end
         end
     end

@@ -8,18 +8,16 @@ module acq_twiddle #(
     output logic signed [W-1:0] twiddle_im
 );
 
-    typedef logic [W-2:0] quarter_t [257];
-
-    // The casts round half away from zero, as the twiddle definition needs.
-    function automatic quarter_t quarter_wave();
-        quarter_t values;
-        for (int m = 0; m <= 256; m++) begin
-            values[m] = (W - 1)'(longint'((2.0 ** (W - 2)) * $cos(2.0 * 3.141592653589793 * m / 1024.0)));
-        end
-        return values;
+    // The cast rounds half away from zero, as the twiddle definition needs.
+    function automatic logic [W-2:0] quarter_wave(input int m);
+        return (W - 1)'(longint'((2.0 ** (W - 2)) * $cos(2.0 * 3.141592653589793 * m / 1024.0)));
     endfunction
 
-    localparam quarter_t COSINE = quarter_wave();
+    logic [W-2:0] cosine_table [257];
+
+    for (genvar m = 0; m <= 256; m++) begin : g_table
+        assign cosine_table[m] = quarter_wave(m);
+    end
 
     // fold the index
     // Above a quarter turn we use cos(2 pi k/1024) = -COSINE[512 - k] and
@@ -45,8 +43,8 @@ module acq_twiddle #(
     logic         negate_2;
 
     always_ff @(posedge clk) begin
-        cosine_value <= COSINE[cosine_index];
-        sine_value   <= COSINE[sine_index];
+        cosine_value <= cosine_table[cosine_index];
+        sine_value   <= cosine_table[sine_index];
         negate_2     <= negate_1;
     end
 

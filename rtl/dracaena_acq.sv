@@ -1,6 +1,6 @@
 // Dracaena-ACQ top level
 module dracaena_acq #(
-    parameter int W = 14
+    parameter int W = 12
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

@@ -1,0 +1,1801 @@
+`timescale 1ns/1ps
+
+// Dracaena-ACQ top-level testbench
+module dracaena_acq_tb;
+
+    // figures from the specification
+    localparam int          REPORT_LATENCY = 12544;
+    localparam int          STRIDE_MIN = 314;
+    localparam int          STRIDE_DEFAULT = 314;
+    localparam int          PERIOD_SAMPLES = 8184;
+    localparam int          CONFIRM_STRIDE = 372;
+    localparam int          CONFIRM_GUARD = 744;
+    localparam int          SNAPSHOT_SAMPLES = 1024;
+    localparam int          PASS_MAX = 31;
+    localparam logic [31:0] ID_VALUE = 32'h44524143;
+
+    // register map
+    localparam logic [7:0] ADDR_ID = 8'h00;
+    localparam logic [7:0] ADDR_CONTROL = 8'h01;
+    localparam logic [7:0] ADDR_STATUS = 8'h02;
+    localparam logic [7:0] ADDR_STRIDE = 8'h03;
+    localparam logic [7:0] ADDR_PASSES = 8'h04;
+    localparam logic [7:0] ADDR_WEIGHT = 8'h05;
+    localparam logic [7:0] ADDR_WINDOW_FIRST = 8'h06;
+    localparam logic [7:0] ADDR_WINDOW_COUNT = 8'h07;
+    localparam logic [7:0] ADDR_DOPPLER_BASE = 8'h08;
+    localparam logic [7:0] ADDR_DOPPLER_STEP = 8'h09;
+    localparam logic [7:0] ADDR_BIN_COUNT = 8'h0A;
+    localparam logic [7:0] ADDR_SURF_ADDR = 8'h0B;
+    localparam logic [7:0] ADDR_SURF_DATA = 8'h0C;
+    localparam logic [7:0] ADDR_STEP_COUNT = 8'h10;
+    localparam logic [7:0] ADDR_DROP_COUNT = 8'h11;
+    localparam logic [7:0] ADDR_OVERRUN_COUNT = 8'h12;
+    localparam logic [7:0] ADDR_FLAGGED_COUNT = 8'h13;
+    localparam logic [7:0] ADDR_STEP_CYCLES_MAX = 8'h14;
+    localparam logic [7:0] ADDR_CAND_BASE = 8'h20;
+    localparam logic [7:0] ADDR_CONFIRM_BASE = 8'h40;
+
+    localparam logic [31:0] CONTROL_START = 32'h1;
+    localparam logic [31:0] CONTROL_STOP = 32'h2;
+    localparam logic [31:0] CONTROL_CONFIRM = 32'h4;
+    localparam logic [31:0] CONTROL_SYSTEM = 32'h8;
+
+    // packet fields
+    localparam int BIT_REPLICA_LATE = 45;
+    localparam int BIT_SAMPLE_GAP = 46;
+    localparam int BIT_OVERRUN = 47;
+    localparam int BIT_LATE = 48;
+    localparam int BIT_OVERFLOW = 49;
+    localparam int BIT_CONFIRM = 50;
+    localparam int BIT_WRITTEN = 51;
+
+    // The time reference is the ring write of the boundary sample, which the bench only sees as
+    // the smp_clk edge that captures the sample at the port. Before the write can happen the
+    // sample needs one smp_clk cycle to the FIFO (5.0 core cycles), up to one cycle of phase and
+    // the two pointer synchronizer flops, so the first beat cannot be seen earlier than 7 cycles
+    // after L. The read side and the edge that samples TVALID add a fixed count that the
+    // interface leaves open, and we allow up to 5 cycles for it, so the absolute window cannot
+    // tell L from L + 2. The spacing check is tighter. On-time packets of a run must agree to
+    // within 2 cycles, and the crossing alone spreads them by about one.
+    localparam real FIFO_LATENCY_MIN = 7.0;
+    localparam real FIFO_LATENCY_MAX = 13.0;
+    localparam real SPACING_TOLERANCE = 2.0;
+
+    // bench sizes
+    localparam int MAX_SAMPLES = 1 << 19;
+    localparam int MAX_PACKETS = 2048;
+    localparam int MAX_WRITES = 256;
+    localparam int MAX_CHIPS = 16384;
+    localparam int REGISTER_TIMEOUT = 4000;
+    localparam int MAX_PRINTED_FAILURES = 60;
+
+    // clocks
+    localparam real SMP_PERIOD_NS = 61.094;
+    localparam real REG_PERIOD_NS = 25.0;
+    localparam int  SAMPLE_SPACING = 8;
+
+    real  core_period_ns = 12.218;
+    logic core_clk = 1'b0;
+    logic smp_clk = 1'b0;
+    logic reg_clk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        #2.3;
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        #7.9;
+        forever #(SMP_PERIOD_NS / 2.0) smp_clk = ~smp_clk;
+    end
+
+    initial begin
+        #4.6;
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+
+    // ports
+    logic        core_rst_n = 1'b0;
+    logic        smp_rst_n = 1'b0;
+    logic        reg_rst_n = 1'b0;
+    logic        smp_valid = 1'b0;
+    logic [7:0]  smp_data = 8'h00;
+    logic        rep_req_valid;
+    logic [13:0] rep_req_start;
+    logic        rep_req_ready;
+    logic        rep_valid;
+    logic        rep_chip;
+    logic        rep_last;
+    logic        rep_ready;
+    logic        rpt_tvalid;
+    logic [63:0] rpt_tdata;
+    logic        rpt_tlast;
+    logic        rpt_tready = 1'b1;
+    logic        reg_req = 1'b0;
+    logic        reg_we = 1'b0;
+    logic [7:0]  reg_addr = 8'h00;
+    logic [31:0] reg_wdata = 32'h0;
+    logic        reg_ack;
+    logic [31:0] reg_rdata;
+    logic [7:0]  scan_out;
+
+    dracaena_acq dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .smp_clk       (smp_clk),
+        .smp_rst_n     (smp_rst_n),
+        .reg_clk       (reg_clk),
+        .reg_rst_n     (reg_rst_n),
+        .smp_valid     (smp_valid),
+        .smp_data      (smp_data),
+        .rep_req_valid (rep_req_valid),
+        .rep_req_start (rep_req_start),
+        .rep_req_ready (rep_req_ready),
+        .rep_valid     (rep_valid),
+        .rep_chip      (rep_chip),
+        .rep_last      (rep_last),
+        .rep_ready     (rep_ready),
+        .rpt_tvalid    (rpt_tvalid),
+        .rpt_tdata     (rpt_tdata),
+        .rpt_tlast     (rpt_tlast),
+        .rpt_tready    (rpt_tready),
+        .reg_req       (reg_req),
+        .reg_we        (reg_we),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (8'h00),
+        .scan_out      (scan_out)
+    );
+
+    // run state
+    string test_name = "";
+    string case_name = "";
+    string fault_name = "";
+    int    seed = 1;
+    bit    verbose = 1'b0;
+    int    failures = 0;
+    bit    finished = 1'b0;
+    bit    reset_checks = 1'b0;
+    real   watchdog_ns = 2.0e6;
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
+
+    function automatic real core_period_ps();
+        return core_period_ns * 1000.0;
+    endfunction
+
+    function automatic void fail(input string message);
+        failures++;
+        if (failures <= MAX_PRINTED_FAILURES) begin
+            $display("BENCH FAIL: %s (at %0.3f ns)", message, $realtime);
+        end
+    endfunction
+
+    // case files
+    logic [31:0]    params [0:15];
+    logic [39:0]    write_list [0:MAX_WRITES-1];
+    logic [7:0]     sample_memory [0:MAX_SAMPLES-1];
+    logic           code_memory [0:MAX_CHIPS-1];
+    logic [63:0]    report_memory [0:2*MAX_PACKETS-1];
+    logic [31:0]    surface_memory [0:1023];
+    logic [31:0]    candidate_memory [0:31];
+    logic [31:0]    confirm_memory [0:15];
+    logic [16383:0] code_bits = '0;
+
+    int write_total = 0;
+    int sample_total = 0;
+    int start_count = 0;
+    int packet_total = 0;
+    int code_length = 4092;
+    int withheld_step = -1;
+    int candidate_total = 0;
+    int confirm_total = 0;
+    int withheld_request = -1;
+    bit withheld_release = 1'b0;
+    int misplaced_request = -1;
+
+    int expected_index [int];
+    int expected_first_step = 0;
+    int expected_last_search_step = 0;
+
+    function automatic bit file_exists(input string path);
+        int descriptor;
+        descriptor = $fopen(path, "r");
+        if (descriptor == 0) begin
+            return 1'b0;
+        end
+        $fclose(descriptor);
+        return 1'b1;
+    endfunction
+
+    function automatic bit load_file(input string name);
+        string path;
+        path = {"tests/cases/", case_name, "/", name};
+        if (!file_exists(path)) begin
+            fail($sformatf("case file %s is missing", path));
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic load_case();
+        string directory;
+        directory = {"tests/cases/", case_name, "/"};
+        for (int i = 0; i < 16; i++) begin
+            params[i] = '0;
+        end
+        for (int i = 0; i < MAX_SAMPLES; i++) begin
+            sample_memory[i] = 8'h00;
+        end
+        if (!load_file("params.hex") || !load_file("writes.hex") || !load_file("samples.hex")
+            || !load_file("code.hex") || !load_file("reports.hex") || !load_file("surface.hex")
+            || !load_file("candidates.hex") || !load_file("confirm.hex")) begin
+            finish_run();
+        end
+        $readmemh({directory, "params.hex"}, params);
+        $readmemh({directory, "writes.hex"}, write_list);
+        $readmemh({directory, "samples.hex"}, sample_memory);
+        $readmemh({directory, "code.hex"}, code_memory);
+        $readmemh({directory, "reports.hex"}, report_memory);
+        $readmemh({directory, "surface.hex"}, surface_memory);
+        $readmemh({directory, "candidates.hex"}, candidate_memory);
+        $readmemh({directory, "confirm.hex"}, confirm_memory);
+
+        write_total = int'(params[0]);
+        sample_total = int'(params[1]);
+        start_count = int'(params[2]);
+        packet_total = int'(params[3]);
+        code_length = int'(params[4]);
+        withheld_step = int'(params[5]) - 1;
+        candidate_total = int'(params[6]);
+        confirm_total = int'(params[7]);
+        if (write_total > MAX_WRITES || sample_total > MAX_SAMPLES || packet_total > MAX_PACKETS
+            || code_length > MAX_CHIPS || code_length < 256 || packet_total < 1) begin
+            fail($sformatf("case %s has sizes the bench cannot hold", case_name));
+            finish_run();
+        end
+        for (int i = 0; i < code_length; i++) begin
+            code_bits[i] = code_memory[i];
+        end
+
+        // expected packets by step number
+        expected_index.delete();
+        expected_first_step = int'(report_memory[0][15:0]);
+        expected_last_search_step = expected_first_step;
+        for (int i = 0; i < packet_total; i++) begin
+            int step;
+            step = int'(report_memory[2*i][15:0]);
+            if (expected_index.exists(step)) begin
+                fail($sformatf("case %s lists step %0d twice", case_name, step));
+            end
+            expected_index[step] = i;
+            if (!report_memory[2*i][BIT_CONFIRM] && step > expected_last_search_step) begin
+                expected_last_search_step = step;
+            end
+            if (report_memory[2*i][49:48] != 2'b00) begin
+                fail($sformatf("case %s sets the late or overflow bit of step %0d", case_name, step));
+            end
+        end
+        if (withheld_step >= 0) begin
+            withheld_request = withheld_step - expected_first_step;
+        end
+
+        // the run may take about as long as the samples last, plus the readout
+        watchdog_ns = real'(sample_total + 8 * SNAPSHOT_SAMPLES) * SAMPLE_SPACING * SMP_PERIOD_NS + 3.0e6;
+        $display("case %s: %0d writes, %0d samples, START at %0d, %0d packets, code %0d chips",
+                 case_name, write_total, sample_total, start_count, packet_total, code_length);
+    endtask
+
+    // code generator and report sink
+    int     generator_requests;
+    int     generator_errors;
+    logic   packet_strobe;
+    logic [63:0] packet_beat0;
+    logic [63:0] packet_beat1;
+    longint packet_present_ps;
+    int     monitor_broken;
+    int     monitor_errors;
+
+    acq_code_generator u_code_generator (
+        .clk               (core_clk),
+        .rst_n             (core_rst_n),
+        .code_bits         (code_bits),
+        .code_length       (code_length),
+        .withheld_request  (withheld_request),
+        .withheld_release  (withheld_release),
+        .misplaced_request (misplaced_request),
+        .rep_req_valid     (rep_req_valid),
+        .rep_req_start     (rep_req_start),
+        .rep_req_ready     (rep_req_ready),
+        .rep_ready         (rep_ready),
+        .rep_valid         (rep_valid),
+        .rep_chip          (rep_chip),
+        .rep_last          (rep_last),
+        .request_count     (generator_requests),
+        .error_count       (generator_errors)
+    );
+
+    acq_report_monitor u_report_monitor (
+        .clk               (core_clk),
+        .rst_n             (core_rst_n),
+        .armed             (reset_checks),
+        .tvalid            (rpt_tvalid),
+        .tdata             (rpt_tdata),
+        .tlast             (rpt_tlast),
+        .tready            (rpt_tready),
+        .packet_strobe     (packet_strobe),
+        .packet_beat0      (packet_beat0),
+        .packet_beat1      (packet_beat1),
+        .packet_present_ps (packet_present_ps),
+        .broken_packets    (monitor_broken),
+        .error_count       (monitor_errors)
+    );
+
+    // sample feeder
+    longint capture_ps [0:MAX_SAMPLES-1];
+    int     sample_count = 0;
+    int     data_index = 0;
+    bit     feed_enable = 1'b0;
+    bit     feed_uncounted = 1'b0;
+    int     feed_spacing = SAMPLE_SPACING;
+    bit     drive_counted = 1'b0;
+    event   slot_captured;
+
+    int     feed_idle = 0;
+
+    always @(posedge smp_clk) begin
+        if (smp_valid === 1'b1) begin
+            if (drive_counted) begin
+                capture_ps[sample_count] = now_ps();
+                sample_count++;
+                data_index++;
+            end
+            -> slot_captured;
+        end
+        drive_counted = 1'b0;
+
+        feed_idle++;
+        if (feed_enable && feed_idle >= feed_spacing) begin
+            feed_idle = 0;
+            smp_valid <= 1'b1;
+            if (feed_uncounted) begin
+                smp_data <= 8'h77;
+            end else begin
+                smp_data <= (data_index < sample_total) ? sample_memory[data_index] : 8'h00;
+                drive_counted = 1'b1;
+            end
+        end else begin
+            smp_valid <= 1'b0;
+        end
+    end
+
+    task automatic wait_for_samples(input int count);
+        while (sample_count < count) begin
+            @(sample_count);
+        end
+    endtask
+
+    task automatic wait_for_received(input int count);
+        while (received_count < count) begin
+            @(received_count);
+        end
+    endtask
+
+    task automatic wait_until_ps(input longint target);
+        longint remaining;
+        remaining = target - now_ps();
+        if (remaining > 0) begin
+            #(real'(remaining) / 1000.0);
+        end
+    endtask
+
+    // Wait until count samples are in and then until the given number of core cycles after the
+    // capture of sample count - 1.
+    task automatic wait_after_sample(input int count, input real cycles);
+        wait_for_samples(count);
+        wait_until_ps(capture_ps[count - 1] + longint'(cycles * core_period_ps()));
+    endtask
+
+    // register port
+    int     ack_rises = 0;
+    longint reg_edge_ps = -1;
+    logic   ack_seen = 1'b0;
+    logic   request_seen = 1'b0;
+    longint access_duration_ps = 0;
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            if (reset_checks && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
+                fail("reg_ack or reg_rdata not 0 during the register-domain reset");
+            end
+        end else begin
+            if ($isunknown(reg_ack)) begin
+                fail("reg_ack unknown");
+            end
+            if (reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+                ack_rises++;
+                if (request_seen !== 1'b1) begin
+                    fail("reg_ack rose without a request");
+                end
+                if (core_rst_n !== 1'b1) begin
+                    fail("reg_ack rose during the core reset");
+                end
+            end
+        end
+        ack_seen = reg_ack;
+        request_seen = reg_req;
+        reg_edge_ps = now_ps();
+    end
+
+    task automatic register_access(input bit write, input logic [7:0] address,
+                                   input logic [31:0] data, output logic [31:0] read_data,
+                                   input bit immediate = 1'b0);
+        int     waited;
+        int     rises;
+        longint start_ps;
+
+        // an immediate access raises the request now, between two reg_clk edges
+        if (immediate) begin
+            reg_req = 1'b1;
+            reg_we = write;
+            reg_addr = address;
+            reg_wdata = write ? data : 32'h0;
+        end else begin
+            if (now_ps() != reg_edge_ps) begin
+                @(posedge reg_clk);
+            end
+            reg_req <= 1'b1;
+            reg_we <= write;
+            reg_addr <= address;
+            reg_wdata <= write ? data : 32'h0;
+        end
+        start_ps = now_ps();
+        rises = ack_rises;
+
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("no reg_ack for the %s of address 0x%02h", write ? "write" : "read", address));
+            reg_req <= 1'b0;
+            read_data = 32'hdeadbeef;
+            return;
+        end
+        read_data = reg_rdata;
+        access_duration_ps = now_ps() - start_ps;
+        reg_req <= 1'b0;
+
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (reg_ack !== 1'b0 && waited < 100);
+        if (reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack stays high after the request for address 0x%02h fell", address));
+        end
+        if (ack_rises != rises + 1) begin
+            fail($sformatf("%0d acknowledges for one access to address 0x%02h", ack_rises - rises, address));
+        end
+    endtask
+
+    task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        register_access(1'b1, address, data, unused);
+    endtask
+
+    task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+        register_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected,
+                              input string what);
+        logic [31:0] value;
+        reg_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address,
+                           value, expected));
+        end
+    endtask
+
+    // core-domain port checks
+    bit search_active = 1'b0;
+    bit requests_allowed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            if (reset_checks && rep_req_valid !== 1'b0) begin
+                fail("rep_req_valid not low during the core reset");
+            end
+            if (reset_checks && rep_ready !== 1'b0) begin
+                fail("rep_ready not low during the core reset");
+            end
+        end else begin
+            if ($isunknown({rep_req_valid, rep_ready})) begin
+                fail("rep_req_valid or rep_ready unknown");
+            end
+            if (rep_req_valid === 1'b1 && !requests_allowed) begin
+                fail("replica request while no search runs");
+            end
+        end
+    end
+
+    // search context
+    int  stride = STRIDE_DEFAULT;
+    int  control_value = 0;
+    int  configured_weight = 8;
+    int  start_sample = 0;
+    int  first_boundary = 0;
+    int  first_step = 0;
+    int  confirm_first_period = 0;
+    int  request_base = 0;
+    bit  content_check = 1'b1;
+    bit  in_order = 1'b1;
+    bit  late_allowed = 1'b0;
+    bit  gap_active = 1'b0;
+    int  gap_count = 0;
+
+    // received packets
+    logic [63:0] received_beat0 [0:MAX_PACKETS-1];
+    logic [63:0] received_beat1 [0:MAX_PACKETS-1];
+    longint      received_present_ps [0:MAX_PACKETS-1];
+    int          received_boundary [0:MAX_PACKETS-1];
+    real         received_offset [0:MAX_PACKETS-1];
+    int          received_count = 0;
+    int          confirm_seen [0:15];
+    int          received_by_step [int];
+    real         offset_min = 1.0e9;
+    real         offset_max = -1.0e9;
+    real         offset_previous = 0.0;
+    bit          offset_started = 1'b0;
+    real         due_offset = 0.5 * (FIFO_LATENCY_MIN + FIFO_LATENCY_MAX);
+    bit          due_offset_known = 1'b0;
+
+    function automatic int search_boundary(input int step);
+        return first_boundary + (step - first_step) * stride;
+    endfunction
+
+    function automatic string describe(input logic [63:0] beat0);
+        return $sformatf("step %0d window %0d bin %0d pass %0d lag %0d flags %b%b%b%b%b confirm %0d written %0d",
+                         beat0[15:0], beat0[21:16], beat0[27:22], beat0[35:28], beat0[44:36],
+                         beat0[49], beat0[48], beat0[47], beat0[46], beat0[45], beat0[50], beat0[51]);
+    endfunction
+
+    function automatic void handle_packet(input logic [63:0] beat0, input logic [63:0] beat1,
+                                          input longint present_ps);
+        int          step;
+        int          index;
+        int          boundary;
+        int          candidate;
+        real         offset;
+        logic [63:0] mask;
+
+        step = int'(beat0[15:0]);
+        if (!search_active) begin
+            fail($sformatf("packet while no search runs: %s", describe(beat0)));
+            return;
+        end
+        if (received_count >= MAX_PACKETS) begin
+            fail("too many packets");
+            return;
+        end
+        index = received_count;
+        received_count++;
+        received_beat0[index] = beat0;
+        received_beat1[index] = beat1;
+        received_present_ps[index] = present_ps;
+        if (received_by_step.exists(step)) begin
+            fail($sformatf("step %0d reported twice", step));
+        end
+        received_by_step[step] = index;
+
+        // boundary of the step
+        if (beat0[BIT_CONFIRM]) begin
+            candidate = int'(beat0[55:52]);
+            boundary = PERIOD_SAMPLES * (confirm_first_period + confirm_seen[candidate])
+                       + CONFIRM_STRIDE * candidate;
+            confirm_seen[candidate]++;
+        end else begin
+            boundary = search_boundary(step);
+        end
+        received_boundary[index] = boundary;
+
+        // content against the model
+        if (content_check && !(gap_active && boundary > gap_count)) begin
+            if (!expected_index.exists(step)) begin
+                fail($sformatf("packet for a step the model does not have: %s", describe(beat0)));
+            end else begin
+                int expected;
+                expected = expected_index[step];
+                if (in_order && expected != index) begin
+                    fail($sformatf("packet %0d is step %0d, the model's packet %0d is step %0d",
+                                   index, step, index, report_memory[2*index][15:0]));
+                end
+                mask = late_allowed ? ~(64'h3 << BIT_LATE) : '1;
+                if ((beat0 & mask) !== (report_memory[2*expected] & mask)) begin
+                    fail($sformatf("beat 0 differs from the model: got %s, expected %s",
+                                   describe(beat0), describe(report_memory[2*expected])));
+                end
+                if (beat1 !== report_memory[2*expected+1]) begin
+                    fail($sformatf("beat 1 of step %0d is %016h, expected %016h", step, beat1,
+                                   report_memory[2*expected+1]));
+                end
+            end
+        end
+
+        // sample-gap flags around a sample-domain reset
+        if (gap_active && boundary > gap_count) begin
+            bit spans;
+            spans = boundary - gap_count < SNAPSHOT_SAMPLES;
+            if (beat0[BIT_SAMPLE_GAP] != spans) begin
+                fail($sformatf("step %0d with boundary %0d, %0d samples after the gap, has sample gap %0d",
+                               step, boundary, boundary - gap_count, beat0[BIT_SAMPLE_GAP]));
+            end
+            if (!spans && beat0[47:45] != 3'b000) begin
+                fail($sformatf("step %0d after the gap is still flagged: %s", step, describe(beat0)));
+            end
+        end
+
+        // report latency
+        if (boundary < 1 || boundary > sample_count) begin
+            fail($sformatf("step %0d reported before its boundary sample %0d was fed", step, boundary));
+            received_offset[index] = 0.0;
+            return;
+        end
+        offset = real'(present_ps - capture_ps[boundary - 1]) / core_period_ps() - REPORT_LATENCY;
+        received_offset[index] = offset;
+        if (verbose) begin
+            $display("packet %s boundary %0d offset %0.3f", describe(beat0), boundary, offset);
+        end
+        if (!beat0[BIT_LATE]) begin
+            if (offset < FIFO_LATENCY_MIN || offset > FIFO_LATENCY_MAX) begin
+                fail($sformatf("step %0d left %0.2f cycles after L from its boundary sample, outside %0.1f..%0.1f",
+                               step, offset, FIFO_LATENCY_MIN, FIFO_LATENCY_MAX));
+            end
+            if (offset_started && (offset - offset_previous > SPACING_TOLERANCE
+                                   || offset_previous - offset > SPACING_TOLERANCE)) begin
+                fail($sformatf("step %0d: packet spacing differs from the boundary spacing by %0.2f cycles",
+                               step, offset - offset_previous));
+            end
+            offset_previous = offset;
+            offset_started = 1'b1;
+            if (!due_offset_known && offset >= FIFO_LATENCY_MIN && offset <= FIFO_LATENCY_MAX) begin
+                due_offset = offset;
+                due_offset_known = 1'b1;
+            end
+            if (offset < offset_min) begin
+                offset_min = offset;
+            end
+            if (offset > offset_max) begin
+                offset_max = offset;
+            end
+        end else if (!late_allowed) begin
+            fail($sformatf("late flag with TREADY held high: %s", describe(beat0)));
+        end else if (offset_started && offset <= offset_min) begin
+            fail($sformatf("step %0d is flagged late but left before its due slot", step));
+        end
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (packet_strobe) begin
+            handle_packet(packet_beat0, packet_beat1, packet_present_ps);
+        end
+    end
+
+    // search control
+    task automatic clear_packets();
+        received_count = 0;
+        received_by_step.delete();
+        for (int i = 0; i < 16; i++) begin
+            confirm_seen[i] = 0;
+        end
+        offset_started = 1'b0;
+    endtask
+
+    function automatic int stored_stride(input logic [31:0] value);
+        int even;
+        even = int'(value[15:0]) & ~1;
+        return (even < STRIDE_MIN) ? STRIDE_MIN : even;
+    endfunction
+
+    task automatic configure_from_case();
+        control_value = 0;
+        stride = STRIDE_DEFAULT;
+        configured_weight = 8;
+        for (int i = 0; i < write_total; i++) begin
+            logic [7:0]  address;
+            logic [31:0] data;
+            address = write_list[i][39:32];
+            data = write_list[i][31:0];
+            if (address == ADDR_CONTROL) begin
+                control_value = int'(data & ~(CONTROL_START | CONTROL_STOP));
+                data = data & ~(CONTROL_START | CONTROL_STOP);
+            end
+            if (address == ADDR_STRIDE) begin
+                stride = stored_stride(data);
+            end
+            if (address == ADDR_WEIGHT) begin
+                configured_weight = int'(data[3:0]);
+            end
+            reg_write(address, data);
+        end
+    endtask
+
+    // START when the count is c0, first boundary at (floor(c0/S) + 2)·S
+    task automatic start_search();
+        int phase;
+        clear_packets();
+        start_sample = sample_count;
+        phase = start_sample % stride;
+        if (phase < 4 || phase > stride - 4) begin
+            fail($sformatf("START at count %0d is too close to a stride boundary", start_sample));
+        end
+        first_boundary = (start_sample / stride + 2) * stride;
+        first_step = expected_first_step;
+        confirm_first_period = (search_boundary(expected_last_search_step) + CONFIRM_GUARD
+                                + PERIOD_SAMPLES - 1) / PERIOD_SAMPLES;
+        search_active = 1'b1;
+        requests_allowed = 1'b1;
+        request_base = generator_requests;
+        reg_write(ADDR_CONTROL, control_value | CONTROL_START);
+    endtask
+
+    // All packets of the case, or a failure once the last one is overdue.
+    task automatic wait_for_packets(input int count);
+        int     last_boundary;
+        longint deadline;
+        last_boundary = search_boundary(expected_last_search_step);
+        if (confirm_total > 0 || report_memory[2*(packet_total-1)][BIT_CONFIRM]) begin
+            last_boundary = PERIOD_SAMPLES * (confirm_first_period + 25);
+        end
+        while (received_count < count && sample_count < last_boundary) begin
+            @(received_count or sample_count);
+        end
+        if (received_count >= count) begin
+            return;
+        end
+        deadline = capture_ps[last_boundary - 1]
+                   + longint'((REPORT_LATENCY + 4 * stride * 40) * core_period_ps());
+        fork
+            begin
+                fork
+                    wait_for_received(count);
+                    wait_until_ps(deadline);
+                join_any
+                disable fork;
+            end
+        join
+        if (received_count < count) begin
+            fail($sformatf("only %0d of %0d packets arrived", received_count, count));
+        end
+    endtask
+
+    // results
+    task automatic check_surface();
+        int mismatches;
+        mismatches = 0;
+        for (int i = 0; i < 1024; i++) begin
+            logic [31:0] value;
+            reg_write(ADDR_SURF_ADDR, i);
+            reg_read(ADDR_SURF_DATA, value);
+            if (value !== surface_memory[i]) begin
+                mismatches++;
+                if (mismatches <= 8) begin
+                    fail($sformatf("surface slot %0d lag %0d is %0d, expected %0d", i / 512, i % 512,
+                                   $signed(value), $signed(surface_memory[i])));
+                end
+            end
+        end
+        if (mismatches > 8) begin
+            fail($sformatf("%0d surface words differ from the model", mismatches));
+        end
+    endtask
+
+    task automatic check_candidates();
+        for (int c = 0; c < 16; c++) begin
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c), candidate_memory[2*c], $sformatf("CAND_POS %0d", c));
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c + 1), candidate_memory[2*c+1], $sformatf("CAND_POWER %0d", c));
+        end
+        if (confirm_total > 0) begin
+            for (int c = 0; c < 16; c++) begin
+                reg_expect(ADDR_CONFIRM_BASE + 8'(c), confirm_memory[c], $sformatf("CONFIRM %0d", c));
+            end
+        end
+    endtask
+
+    task automatic check_counters();
+        int overruns;
+        int flagged;
+        overruns = 0;
+        flagged = 0;
+        for (int i = 0; i < packet_total; i++) begin
+            overruns += int'(report_memory[2*i][BIT_OVERRUN]);
+            flagged += int'(report_memory[2*i][BIT_REPLICA_LATE] | report_memory[2*i][BIT_SAMPLE_GAP]);
+        end
+        reg_expect(ADDR_STATUS, 32'h2 | (32'(candidate_total) << 4), "STATUS after the search");
+        reg_expect(ADDR_STEP_COUNT, 32'(packet_total), "STEP_COUNT");
+        reg_expect(ADDR_OVERRUN_COUNT, 32'(overruns), "OVERRUN_COUNT");
+        reg_expect(ADDR_FLAGGED_COUNT, 32'(flagged), "FLAGGED_COUNT");
+        if (!late_allowed) begin
+            reg_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT");
+        end
+    endtask
+
+    // Request j belongs to the j-th step of the search and starts at (256·w + a/2) mod length.
+    task automatic check_replica_requests();
+        int steps;
+        steps = 0;
+        for (int i = 0; i < received_count; i++) begin
+            int step;
+            int request;
+            int window;
+            int snapshot_start;
+            int expected;
+            step = int'(received_beat0[i][15:0]);
+            request = request_base + step - first_step;
+            window = int'(received_beat0[i][21:16]);
+            snapshot_start = received_boundary[i] - SNAPSHOT_SAMPLES;
+            expected = (256 * window + snapshot_start / 2) % code_length;
+            if (expected < 0) begin
+                expected += code_length;
+            end
+            if (request >= 0 && request < 4096 && request < generator_requests) begin
+                if (u_code_generator.request_start[request] != expected) begin
+                    fail($sformatf("replica for step %0d starts at chip %0d, expected %0d", step,
+                                   u_code_generator.request_start[request], expected));
+                end
+            end else begin
+                fail($sformatf("no replica request for step %0d", step));
+            end
+            steps++;
+        end
+        $display("replica: %0d requests for %0d steps", generator_requests - request_base, steps);
+        if (generator_requests - request_base != steps) begin
+            fail($sformatf("%0d replica requests for %0d steps", generator_requests - request_base, steps));
+        end
+    endtask
+
+    task automatic report_latency_summary();
+        if (offset_started) begin
+            $display("report latency: %0d packets left L + %0.2f to L + %0.2f cycles after their boundary sample's port edge",
+                     received_count, offset_min, offset_max);
+        end
+    endtask
+
+    // Before START nothing depends on the sample rate, so we feed four times faster up to shortly
+    // before c_start to save simulation time.
+    localparam int PREFILL_SPACING = 2;
+
+    task automatic prefill();
+        feed_spacing = PREFILL_SPACING;
+        wait_for_samples(start_count - 32);
+        feed_spacing = SAMPLE_SPACING;
+        wait_for_samples(start_count);
+    endtask
+
+    // The withheld replica arrives only once its step has started, so that step runs replica late.
+    task automatic release_withheld_replica();
+        withheld_release = 1'b0;
+        if (withheld_step >= 0) begin
+            wait_after_sample(search_boundary(withheld_step), 200.0);
+            withheld_release = 1'b1;
+        end
+    endtask
+
+    // one search of the case, compared with the model
+    task automatic run_case_search(input bit surface = 1'b1);
+        configure_from_case();
+        prefill();
+        start_search();
+        fork
+            release_withheld_replica();
+        join_none
+        wait_for_packets(packet_total);
+        if (surface) begin
+            check_surface();
+        end
+        check_candidates();
+        check_counters();
+        check_replica_requests();
+        report_latency_summary();
+    endtask
+
+    task automatic power_on_reset(input bit feed = 1'b1);
+        core_rst_n = 1'b0;
+        smp_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        rpt_tready = 1'b1;
+        repeat (4) @(posedge smp_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        @(negedge smp_clk);
+        smp_rst_n = 1'b1;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_checks = 1'b1;
+        repeat (8) @(posedge smp_clk);
+        feed_enable = feed;
+    endtask
+
+    // workload: throughput through the SURF_DATA wait
+    longint poll_ack_ps [$];
+    longint poll_duration_ps [$];
+    bit     polling = 1'b0;
+    bit     polling_done = 1'b0;
+
+    task automatic poll_surface();
+        logic [31:0] value;
+        reg_write(ADDR_SURF_ADDR, 32'h0);
+        while (polling) begin
+            reg_read(ADDR_SURF_DATA, value);
+            poll_ack_ps.push_back(now_ps());
+            poll_duration_ps.push_back(access_duration_ps);
+        end
+        polling_done = 1'b1;
+    endtask
+
+    // STEP_CYCLES_MAX gives the figure, and we bound it from outside as well. The time reference
+    // is the packet's first beat less L. A step ends before the acknowledge of the SURF_DATA read
+    // that had to wait for its combine pass, but no more than one plain read time before it.
+    task automatic report_step_cycles();
+        logic [31:0] register_value;
+        longint      shortest;
+        real         upper_bound;
+        real         lower_bound;
+        int          measured;
+        shortest = 64'h7fffffffffffffff;
+        foreach (poll_duration_ps[i]) begin
+            if (poll_duration_ps[i] < shortest) begin
+                shortest = poll_duration_ps[i];
+            end
+        end
+        upper_bound = 0.0;
+        lower_bound = 0.0;
+        measured = 0;
+        for (int p = 0; p < received_count; p++) begin
+            longint reference_ps;
+            if (received_beat0[p][47:45] != 3'b000 || received_beat0[p][BIT_LATE]) begin
+                continue;
+            end
+            reference_ps = received_present_ps[p] - longint'(REPORT_LATENCY * core_period_ps());
+            foreach (poll_ack_ps[i]) begin
+                if (poll_ack_ps[i] > reference_ps && poll_ack_ps[i] <= received_present_ps[p]
+                    && poll_duration_ps[i] > 2 * shortest) begin
+                    real upper;
+                    real lower;
+                    upper = real'(poll_ack_ps[i] - reference_ps) / core_period_ps();
+                    lower = real'(poll_ack_ps[i] - shortest - reference_ps) / core_period_ps();
+                    if (upper > upper_bound) begin
+                        upper_bound = upper;
+                    end
+                    if (lower > lower_bound) begin
+                        lower_bound = lower;
+                    end
+                    measured++;
+                    break;
+                end
+            end
+        end
+
+        reg_read(ADDR_STEP_CYCLES_MAX, register_value);
+        $display("FIGURE step_cycles %0d", register_value[15:0]);
+        if (measured != received_count) begin
+            fail($sformatf("only %0d of %0d steps showed a SURF_DATA read waiting for the combine pass",
+                           measured, received_count));
+            return;
+        end
+        $display("longest step seen from the ports: %0d to %0d cycles, STEP_CYCLES_MAX %0d",
+                 $rtoi(lower_bound), $rtoi(upper_bound + 0.999), register_value[15:0]);
+        if (real'(register_value[15:0]) < lower_bound - SPACING_TOLERANCE
+            || real'(register_value[15:0]) > upper_bound + SPACING_TOLERANCE) begin
+            fail($sformatf("STEP_CYCLES_MAX %0d lies outside the %0.1f to %0.1f cycles seen from the ports",
+                           register_value[15:0], lower_bound, upper_bound));
+        end
+    endtask
+
+    // Later writes take effect at the next START, so these must not change the search.
+    task automatic rewrite_configuration();
+        reg_write(ADDR_STRIDE, 32'd400);
+        reg_write(ADDR_PASSES, 32'd2);
+        reg_write(ADDR_WEIGHT, 32'd12);
+        reg_write(ADDR_WINDOW_FIRST, 32'd5);
+        reg_write(ADDR_WINDOW_COUNT, 32'd3);
+        reg_write(ADDR_DOPPLER_BASE, 32'h12345678);
+        reg_write(ADDR_DOPPLER_STEP, 32'h00abcdef);
+        reg_write(ADDR_BIN_COUNT, 32'd6);
+        reg_write(ADDR_CONTROL, (32'(control_value) ^ (CONTROL_CONFIRM | CONTROL_SYSTEM)) | CONTROL_START);
+        reg_expect(ADDR_STRIDE, 32'd400, "STRIDE written during the search");
+        reg_expect(ADDR_BIN_COUNT, 32'd6, "BIN_COUNT written during the search");
+        reg_expect(ADDR_CONTROL, 32'(control_value) ^ (CONTROL_CONFIRM | CONTROL_SYSTEM),
+                   "CONTROL after START during the search");
+    endtask
+
+    task automatic test_workload();
+        case_name = (case_name == "") ? "workload" : case_name;
+        load_case();
+        power_on_reset();
+        configure_from_case();
+        wait_for_samples(start_count);
+        start_search();
+        rewrite_configuration();
+        polling = 1'b1;
+        fork
+            poll_surface();
+        join_none
+        wait_for_packets(packet_total);
+        polling = 1'b0;
+        wait (polling_done);
+        report_step_cycles();
+        check_surface();
+        check_candidates();
+        check_counters();
+        check_replica_requests();
+        report_latency_summary();
+    endtask
+
+    // TREADY patterns
+    int     random_state = 1;
+    longint tready_low_start [$];
+    longint tready_low_end [$];
+    bit     tready_low = 1'b0;
+
+    function automatic int next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >>> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    task automatic drive_tready(input bit value);
+        rpt_tready <= value;
+        if (!value && !tready_low) begin
+            tready_low_start.push_back(now_ps());
+            tready_low = 1'b1;
+        end else if (value && tready_low) begin
+            tready_low_end.push_back(now_ps());
+            tready_low = 1'b0;
+        end
+    endtask
+
+    // due time of the search step with index i, from the first on-time packet's offset
+    function automatic longint due_ps(input int i);
+        return capture_ps[first_boundary + i * stride - 1]
+               + longint'((REPORT_LATENCY + due_offset) * core_period_ps());
+    endfunction
+
+    task automatic wait_due(input int i, input int cycles);
+        wait_for_samples(first_boundary + i * stride);
+        wait_until_ps(due_ps(i) + longint'(cycles * core_period_ps()));
+    endtask
+
+    // Drive TREADY every cycle (0 low, 1 high, 2 random) until the given number of cycles after
+    // the due slot of search step i.
+    task automatic drive_tready_until(input int mode, input int i, input int cycles);
+        int boundary;
+        boundary = first_boundary + i * stride;
+        forever begin
+            @(posedge core_clk);
+            drive_tready(mode == 2 ? next_random() % 2 == 0 : mode == 1);
+            if (sample_count >= boundary
+                && now_ps() >= due_ps(i) + longint'(cycles * core_period_ps())) begin
+                break;
+            end
+        end
+        if (verbose) begin
+            $display("%0.3f ns: TREADY mode %0d ends, %0d cycles after step %0d is due", $realtime,
+                     mode, cycles, i);
+        end
+    endtask
+
+    // Steps 2 to 8 meet TREADY low: 2 waits in the output register, 3 to 6 fill the queue and 7
+    // and 8 are dropped. Two shorter stalls follow, each with one packet waiting and one queued.
+    // The three stalls end 4, 3 and 2 cycles before a due slot. A queued packet that starts too
+    // late delays the due packet only when TREADY rises exactly 3 cycles before, and our due
+    // estimate is good to about one cycle, so one of the three hits that case.
+    task automatic tready_schedule();
+        while (received_count < 1) begin
+            @(posedge core_clk);
+            drive_tready(next_random() % 2 == 0);
+        end
+        drive_tready_until(2, 1, 200);
+        drive_tready_until(0, 9, -4);
+        drive_tready_until(1, 9, 200);
+        drive_tready_until(0, 12, -3);
+        drive_tready_until(1, 12, 200);
+        drive_tready_until(0, 15, -2);
+        drive_tready_until(2, packet_total - 1, 50);
+        @(posedge core_clk);
+        drive_tready(1'b1);
+    endtask
+
+    // Queue rules as seen from outside. A late packet starts early enough to clear the next due
+    // slot, a dropped step found four older packets still waiting, the overflow bit marks the
+    // first packet loaded after a drop, and every step due while TREADY was high left on time.
+    task automatic check_queue_rules();
+        int     dropped;
+        longint previous_present;
+        dropped = 0;
+        for (int i = 0; i < packet_total; i++) begin
+            int     step;
+            longint due;
+            bit     high;
+            step = int'(report_memory[2*i][15:0]);
+            due = due_ps(step - first_step);
+
+            high = 1'b1;
+            foreach (tready_low_start[k]) begin
+                longint low_end;
+                low_end = (k < tready_low_end.size()) ? tready_low_end[k] : 64'h7fffffffffffffff;
+                if (tready_low_start[k] <= due + longint'(2.0 * core_period_ps())
+                    && low_end >= due - longint'(4.0 * core_period_ps())) begin
+                    high = 1'b0;
+                end
+            end
+
+            if (!received_by_step.exists(step)) begin
+                int waiting;
+                dropped++;
+                if (high) begin
+                    fail($sformatf("step %0d was due while TREADY was high but never left", step));
+                end
+                waiting = 0;
+                for (int p = 0; p < received_count; p++) begin
+                    if (int'(received_beat0[p][15:0]) < step && received_present_ps[p] > due) begin
+                        waiting++;
+                    end
+                end
+                if (waiting < 4) begin
+                    fail($sformatf("step %0d was dropped with only %0d older packets waiting", step, waiting));
+                end
+            end else begin
+                int p;
+                p = received_by_step[step];
+                if (high && received_beat0[p][BIT_LATE]) begin
+                    fail($sformatf("step %0d was due while TREADY was high but left late", step));
+                end
+                if (received_beat0[p][BIT_LATE]) begin
+                    longint next_due;
+                    next_due = 64'h7fffffffffffffff;
+                    for (int j = 0; j <= packet_total && first_boundary + j * stride <= sample_count; j++) begin
+                        longint slot;
+                        slot = due_ps(j);
+                        if (slot > received_present_ps[p] - longint'(0.5 * core_period_ps()) && slot < next_due) begin
+                            next_due = slot;
+                        end
+                    end
+                    if (received_present_ps[p] > next_due - longint'(core_period_ps())) begin
+                        fail($sformatf("late step %0d started too close to the next due slot", step));
+                    end
+                end
+            end
+        end
+
+        // overflow bit: a drop since the previous packet was loaded
+        previous_present = 0;
+        for (int p = 0; p < received_count; p++) begin
+            bit drop_between;
+            drop_between = 1'b0;
+            for (int i = 0; i < packet_total; i++) begin
+                int step;
+                step = int'(report_memory[2*i][15:0]);
+                if (!received_by_step.exists(step)) begin
+                    longint due;
+                    due = due_ps(step - first_step);
+                    if (due > previous_present && due < received_present_ps[p]) begin
+                        drop_between = 1'b1;
+                    end
+                end
+            end
+            if (received_beat0[p][BIT_OVERFLOW] != drop_between) begin
+                fail($sformatf("step %0d has queue overflow %0d, expected %0d", received_beat0[p][15:0],
+                               received_beat0[p][BIT_OVERFLOW], drop_between));
+            end
+            previous_present = received_present_ps[p];
+        end
+
+        $display("queue: %0d packets sent, %0d dropped, %0d late", received_count, dropped,
+                 count_late());
+        reg_expect(ADDR_DROP_COUNT, 32'(dropped), "DROP_COUNT");
+        if (dropped == 0) begin
+            fail("the TREADY stall dropped no packet");
+        end
+    endtask
+
+    function automatic int count_late();
+        int late;
+        late = 0;
+        for (int p = 0; p < received_count; p++) begin
+            late += int'(received_beat0[p][BIT_LATE]);
+        end
+        return late;
+    endfunction
+
+    task automatic test_tready();
+        case_name = (case_name == "") ? "flagged_first" : case_name;
+        load_case();
+        random_state = (seed == 0) ? 32'h1234567 : seed;
+        if (packet_total < 16) begin
+            fail($sformatf("case %s has %0d steps, the TREADY schedule needs 16", case_name, packet_total));
+            finish_run();
+        end
+        power_on_reset();
+        configure_from_case();
+        prefill();
+        late_allowed = 1'b1;
+        in_order = 1'b0;
+        start_search();
+        fork
+            tready_schedule();
+            release_withheld_replica();
+        join_none
+        wait_for_packets_or_drops();
+        check_queue_rules();
+        check_candidates();
+        report_latency_summary();
+    endtask
+
+    // with drops, the search is over once the last step's due slot has passed
+    task automatic wait_for_packets_or_drops();
+        wait_due(packet_total - 1, 200);
+        while (rpt_tvalid === 1'b1) begin
+            @(posedge core_clk);
+        end
+        repeat (10) @(posedge core_clk);
+    endtask
+
+    // resets, each alone in mid-traffic
+    task automatic align_after_slot(input real smp_cycles);
+        @(slot_captured);
+        #(smp_cycles * SMP_PERIOD_NS);
+    endtask
+
+    task automatic register_reset_during_access();
+        logic [31:0] value;
+        int          probe;
+        probe = (configured_weight == 11) ? 9 : 11;
+
+        // write in flight when reg_rst_n falls
+        @(posedge reg_clk);
+        reg_req <= 1'b1;
+        reg_we <= 1'b1;
+        reg_addr <= ADDR_WEIGHT;
+        reg_wdata <= 32'(probe);
+        @(posedge reg_clk);
+        #3.0;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+        repeat (4) @(posedge reg_clk);
+        #(REG_PERIOD_NS / 2.0);
+        reg_rst_n = 1'b1;
+
+        // access in the first cycle after the reset
+        register_access(1'b0, ADDR_WEIGHT, 32'h0, value, 1'b1);
+        if (value !== 32'(configured_weight)) begin
+            fail($sformatf("WEIGHT reads %0d after the register-domain reset, expected %0d (write abandoned)",
+                           value, configured_weight));
+        end
+        repeat (20) @(posedge reg_clk);
+        reg_expect(ADDR_WEIGHT, 32'(configured_weight), "WEIGHT after the abandoned write");
+        reg_expect(ADDR_ID, ID_VALUE, "ID after the register-domain reset");
+    endtask
+
+    task automatic sample_reset_in_flow();
+        align_after_slot(4.5);
+        smp_rst_n = 1'b0;
+        feed_uncounted = 1'b1;
+        gap_count = sample_count;
+        gap_active = 1'b1;
+        repeat (10) @(slot_captured);
+        #(1.5 * SMP_PERIOD_NS);
+        smp_rst_n = 1'b1;
+        feed_uncounted = 1'b0;
+
+        // sample in the first cycle after the reset, which the port must not take
+        smp_valid = 1'b1;
+        smp_data = 8'h77;
+        $display("sample-domain reset: gap after sample %0d", gap_count);
+    endtask
+
+    bit pending_done = 1'b0;
+
+    task automatic core_reset_pulse(input bit pending_write);
+        logic [31:0] value;
+        align_after_slot(3.5);
+        if (pending_write) begin
+            pending_done = 1'b0;
+            fork
+                begin
+                    register_access(1'b1, ADDR_WEIGHT, 32'd10, value, 1'b1);
+                    pending_done = 1'b1;
+                end
+                begin
+                    #0.5;
+                    core_rst_n = 1'b0;
+                end
+            join_none
+            #1.0;
+        end else begin
+            core_rst_n = 1'b0;
+        end
+        search_active = 1'b0;
+        requests_allowed = 1'b0;
+        feed_uncounted = 1'b1;
+        sample_count = 0;
+        data_index = 0;
+        repeat (30) @(posedge core_clk);
+        if (reg_ack === 1'b1) begin
+            fail("reg_ack high during the core reset");
+        end
+        align_after_slot(1.5);
+        core_rst_n = 1'b1;
+        feed_uncounted = 1'b0;
+    endtask
+
+    task automatic check_defaults(input string when);
+        reg_expect(ADDR_ID, ID_VALUE, {"ID ", when});
+        reg_expect(ADDR_CONTROL, 32'h0, {"CONTROL ", when});
+        reg_expect(ADDR_STATUS, 32'h0, {"STATUS ", when});
+        reg_expect(ADDR_STRIDE, 32'd314, {"STRIDE ", when});
+        reg_expect(ADDR_PASSES, 32'd4, {"PASSES ", when});
+        reg_expect(ADDR_WINDOW_FIRST, 32'd0, {"WINDOW_FIRST ", when});
+        reg_expect(ADDR_WINDOW_COUNT, 32'd1, {"WINDOW_COUNT ", when});
+        reg_expect(ADDR_DOPPLER_BASE, 32'd0, {"DOPPLER_BASE ", when});
+        reg_expect(ADDR_DOPPLER_STEP, 32'd0, {"DOPPLER_STEP ", when});
+        reg_expect(ADDR_BIN_COUNT, 32'd2, {"BIN_COUNT ", when});
+        reg_expect(ADDR_STEP_COUNT, 32'd0, {"STEP_COUNT ", when});
+        reg_expect(ADDR_DROP_COUNT, 32'd0, {"DROP_COUNT ", when});
+        reg_expect(ADDR_OVERRUN_COUNT, 32'd0, {"OVERRUN_COUNT ", when});
+        reg_expect(ADDR_FLAGGED_COUNT, 32'd0, {"FLAGGED_COUNT ", when});
+        reg_expect(ADDR_STEP_CYCLES_MAX, 32'd0, {"STEP_CYCLES_MAX ", when});
+        for (int c = 0; c < 16; c++) begin
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c), 32'h0, $sformatf("CAND_POS %0d %s", c, when));
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c + 1), 32'h0, $sformatf("CAND_POWER %0d %s", c, when));
+            reg_expect(ADDR_CONFIRM_BASE + 8'(c), 32'h0, $sformatf("CONFIRM %0d %s", c, when));
+        end
+    endtask
+
+    task automatic test_resets();
+        logic [31:0] value;
+        case_name = (case_name == "") ? "workload" : case_name;
+        load_case();
+        watchdog_ns = watchdog_ns * 2.0 + real'(start_count) * SAMPLE_SPACING * SMP_PERIOD_NS;
+        power_on_reset();
+        configure_from_case();
+        wait_for_samples(start_count);
+        start_search();
+
+        // register-domain reset in the middle of step 1
+        wait_after_sample(search_boundary(first_step + 1), 5000.0);
+        register_reset_during_access();
+
+        // sample-domain reset in the middle of step 2
+        wait_after_sample(search_boundary(first_step + 2), 5000.0);
+        sample_reset_in_flow();
+        wait_after_sample(gap_count + SNAPSHOT_SAMPLES + stride, REPORT_LATENCY + 200.0);
+        if (received_count < 6) begin
+            fail($sformatf("only %0d packets before the core reset", received_count));
+        end
+        begin
+            bit clean_after_gap;
+            clean_after_gap = 1'b0;
+            for (int p = 0; p < received_count; p++) begin
+                if (received_boundary[p] - gap_count >= SNAPSHOT_SAMPLES) begin
+                    clean_after_gap = 1'b1;
+                end
+            end
+            if (!clean_after_gap) begin
+                fail("no step after the sample gap was reported");
+            end
+        end
+
+        // core reset in the middle of a step, with a write pending
+        wait_after_sample(search_boundary(int'(received_beat0[received_count-1][15:0]) + 1), 5000.0);
+        gap_active = 1'b0;
+        core_reset_pulse(1'b1);
+        wait (pending_done);
+        reg_expect(ADDR_WEIGHT, 32'd10, "WEIGHT written while the core was in reset");
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after the core reset");
+        reg_expect(ADDR_STRIDE, 32'd314, "STRIDE after the core reset");
+
+        // core reset after a START write, which must not be replayed
+        requests_allowed = 1'b1;
+        reg_write(ADDR_CONTROL, CONTROL_START);
+        reg_expect(ADDR_STATUS, 32'h5, "STATUS after START at the defaults");
+        repeat (200) @(posedge core_clk);
+        core_reset_pulse(1'b0);
+        register_access(1'b0, ADDR_STATUS, 32'h0, value, 1'b1);
+        if (value !== 32'h0) begin
+            fail($sformatf("STATUS reads 0x%08h in the first access after the core reset (START replayed?)", value));
+        end
+        repeat (400) @(posedge reg_clk);
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS well after the core reset");
+        check_defaults("after the second core reset");
+
+        // whole case from the core reset, which also shows that no stale sample was written
+        content_check = 1'b1;
+        run_case_search(1'b0);
+    endtask
+
+    // registers
+    task automatic clamp_check(input logic [7:0] address, input logic [31:0] written,
+                               input logic [31:0] stored, input string name);
+        reg_write(address, written);
+        reg_expect(address, stored, $sformatf("%s written with 0x%08h", name, written));
+    endtask
+
+    task automatic test_registers();
+        logic [31:0] value;
+        int          unmapped [$];
+        watchdog_ns = 2.0e6;
+        power_on_reset(1'b0);
+        check_defaults("after reset");
+        reg_expect(ADDR_WEIGHT, 32'd8, "WEIGHT after reset");
+        reg_expect(ADDR_SURF_ADDR, 32'd0, "SURF_ADDR after reset");
+
+        // stride
+        clamp_check(ADDR_STRIDE, 32'd312, 32'd314, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd313, 32'd314, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd315, 32'd314, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd316, 32'd316, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd0, 32'd314, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd1001, 32'd1000, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'hffff, 32'hfffe, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'hffff0140, 32'h140, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'h00010000, 32'd314, "STRIDE");
+
+        // passes
+        clamp_check(ADDR_PASSES, 32'd0, 32'd1, "PASSES");
+        clamp_check(ADDR_PASSES, 32'd1, 32'd1, "PASSES");
+        clamp_check(ADDR_PASSES, 32'(PASS_MAX), 32'(PASS_MAX), "PASSES");
+        clamp_check(ADDR_PASSES, 32'(PASS_MAX + 1), 32'(PASS_MAX), "PASSES");
+        clamp_check(ADDR_PASSES, 32'hff, 32'(PASS_MAX), "PASSES");
+        clamp_check(ADDR_PASSES, 32'hffffff05, 32'd5, "PASSES");
+
+        // weight
+        clamp_check(ADDR_WEIGHT, 32'd0, 32'd8, "WEIGHT");
+        clamp_check(ADDR_WEIGHT, 32'd7, 32'd8, "WEIGHT");
+        clamp_check(ADDR_WEIGHT, 32'd12, 32'd12, "WEIGHT");
+        clamp_check(ADDR_WEIGHT, 32'd13, 32'd12, "WEIGHT");
+        clamp_check(ADDR_WEIGHT, 32'd15, 32'd12, "WEIGHT");
+        clamp_check(ADDR_WEIGHT, 32'hfffffff9, 32'd9, "WEIGHT");
+
+        // window and bins
+        clamp_check(ADDR_WINDOW_FIRST, 32'd63, 32'd63, "WINDOW_FIRST");
+        clamp_check(ADDR_WINDOW_FIRST, 32'hffffffc7, 32'd7, "WINDOW_FIRST");
+        clamp_check(ADDR_WINDOW_COUNT, 32'd0, 32'd1, "WINDOW_COUNT");
+        clamp_check(ADDR_WINDOW_COUNT, 32'd64, 32'd64, "WINDOW_COUNT");
+        clamp_check(ADDR_WINDOW_COUNT, 32'd65, 32'd64, "WINDOW_COUNT");
+        clamp_check(ADDR_WINDOW_COUNT, 32'd127, 32'd64, "WINDOW_COUNT");
+        clamp_check(ADDR_WINDOW_COUNT, 32'hffffff85, 32'd5, "WINDOW_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd0, 32'd2, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd1, 32'd2, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd5, 32'd4, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd64, 32'd64, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd65, 32'd64, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'd127, 32'd64, "BIN_COUNT");
+        clamp_check(ADDR_BIN_COUNT, 32'hffffff86, 32'd6, "BIN_COUNT");
+
+        // frequency words and surface address
+        clamp_check(ADDR_DOPPLER_BASE, 32'ha5c3e10f, 32'ha5c3e10f, "DOPPLER_BASE");
+        clamp_check(ADDR_DOPPLER_STEP, 32'h5a3c1ef0, 32'h5a3c1ef0, "DOPPLER_STEP");
+        clamp_check(ADDR_SURF_ADDR, 32'h3ff, 32'h3ff, "SURF_ADDR");
+        clamp_check(ADDR_SURF_ADDR, 32'hfffff801, 32'h001, "SURF_ADDR");
+
+        // control: START and STOP read 0
+        clamp_check(ADDR_CONTROL, 32'hffffffec, 32'h0c, "CONTROL");
+        clamp_check(ADDR_CONTROL, 32'h10, 32'h10, "CONTROL");
+        clamp_check(ADDR_CONTROL, 32'h0, 32'h0, "CONTROL");
+
+        // read-only registers ignore writes
+        reg_write(ADDR_ID, 32'h0);
+        reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+        reg_write(ADDR_STATUS, 32'hffffffff);
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
+        reg_write(ADDR_STEP_COUNT, 32'hffff);
+        reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after a write");
+        reg_write(ADDR_DROP_COUNT, 32'hffff);
+        reg_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a write");
+        reg_write(ADDR_OVERRUN_COUNT, 32'hffff);
+        reg_expect(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
+        reg_write(ADDR_FLAGGED_COUNT, 32'hffff);
+        reg_expect(ADDR_FLAGGED_COUNT, 32'h0, "FLAGGED_COUNT after a write");
+        reg_write(ADDR_STEP_CYCLES_MAX, 32'hffff);
+        reg_expect(ADDR_STEP_CYCLES_MAX, 32'h0, "STEP_CYCLES_MAX after a write");
+        reg_write(ADDR_CAND_BASE, 32'hffffffff);
+        reg_expect(ADDR_CAND_BASE, 32'h0, "CAND_POS 0 after a write");
+        reg_write(ADDR_CAND_BASE + 8'd1, 32'hffffffff);
+        reg_expect(ADDR_CAND_BASE + 8'd1, 32'h0, "CAND_POWER 0 after a write");
+        reg_write(ADDR_CONFIRM_BASE, 32'hffffffff);
+        reg_expect(ADDR_CONFIRM_BASE, 32'h0, "CONFIRM 0 after a write");
+
+        // known values in every writable register, then unmapped addresses
+        reg_write(ADDR_STRIDE, 32'd500);
+        reg_write(ADDR_PASSES, 32'd6);
+        reg_write(ADDR_WEIGHT, 32'd10);
+        reg_write(ADDR_WINDOW_FIRST, 32'd3);
+        reg_write(ADDR_WINDOW_COUNT, 32'd2);
+        reg_write(ADDR_DOPPLER_BASE, 32'h11111111);
+        reg_write(ADDR_DOPPLER_STEP, 32'h22222222);
+        reg_write(ADDR_BIN_COUNT, 32'd8);
+        reg_write(ADDR_SURF_ADDR, 32'd5);
+        unmapped = '{8'h0d, 8'h0e, 8'h0f, 8'h15, 8'h1f, 8'h50, 8'h7f, 8'h80, 8'h81, 8'h83,
+                     8'h84, 8'h85, 8'h88, 8'h89, 8'h8a, 8'h8b, 8'ha0, 8'hc0, 8'hc4, 8'hff};
+        foreach (unmapped[i]) begin
+            reg_write(8'(unmapped[i]), 32'hffffffff);
+            reg_expect(8'(unmapped[i]), 32'h0, $sformatf("unmapped address 0x%02h", unmapped[i]));
+        end
+        reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
+        reg_expect(ADDR_STRIDE, 32'd500, "STRIDE after unmapped writes");
+        reg_expect(ADDR_PASSES, 32'd6, "PASSES after unmapped writes");
+        reg_expect(ADDR_WEIGHT, 32'd10, "WEIGHT after unmapped writes");
+        reg_expect(ADDR_WINDOW_FIRST, 32'd3, "WINDOW_FIRST after unmapped writes");
+        reg_expect(ADDR_WINDOW_COUNT, 32'd2, "WINDOW_COUNT after unmapped writes");
+        reg_expect(ADDR_DOPPLER_BASE, 32'h11111111, "DOPPLER_BASE after unmapped writes");
+        reg_expect(ADDR_DOPPLER_STEP, 32'h22222222, "DOPPLER_STEP after unmapped writes");
+        reg_expect(ADDR_BIN_COUNT, 32'd8, "BIN_COUNT after unmapped writes");
+        reg_expect(ADDR_SURF_ADDR, 32'd5, "SURF_ADDR after unmapped writes");
+        reg_read(ADDR_SURF_DATA, value);
+
+        // START and STOP with no samples: STOP before the first boundary ends the search
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after STOP while idle");
+        requests_allowed = 1'b1;
+        reg_write(ADDR_CONTROL, CONTROL_START | CONTROL_STOP);
+        reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after START with STOP");
+        reg_expect(ADDR_STATUS, 32'h5, "STATUS after START with STOP while idle");
+        reg_write(ADDR_CONTROL, CONTROL_START | CONTROL_SYSTEM);
+        reg_expect(ADDR_CONTROL, CONTROL_SYSTEM, "CONTROL after START while busy");
+        reg_expect(ADDR_STATUS, 32'h5, "STATUS after START while busy");
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        repeat (40) @(posedge reg_clk);
+        reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after STOP");
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after STOP before the first boundary");
+        reg_expect(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after STOP before the first boundary");
+        requests_allowed = 1'b0;
+        repeat (100) @(posedge core_clk);
+
+        // a core reset restores the defaults and leaves the register port alone
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (10) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        check_defaults("after a core reset");
+        reg_expect(ADDR_WEIGHT, 32'd8, "WEIGHT after a core reset");
+        reg_expect(ADDR_SURF_ADDR, 32'd0, "SURF_ADDR after a core reset");
+    endtask
+
+    // stride clamp and overrun
+    task automatic test_stride_clamp();
+        int overrun_boundary;
+        int search_start;
+        case_name = (case_name == "") ? "stride_clamp" : case_name;
+        load_case();
+        watchdog_ns = watchdog_ns + 2.0e6;
+        power_on_reset();
+        clamp_check(ADDR_STRIDE, 32'd312, 32'd314, "STRIDE");
+        clamp_check(ADDR_STRIDE, 32'd313, 32'd314, "STRIDE");
+        run_case_search(1'b0);
+        if (stride != STRIDE_MIN) begin
+            fail($sformatf("case %s runs at S = %0d, not at the clamp", case_name, stride));
+        end
+
+        // Feed the second stride of a new search four times faster, so that its boundary comes
+        // about 3,900 cycles after the first one while that step still runs.
+        content_check = 1'b0;
+        in_order = 1'b0;
+        search_start = sample_count + stride / 2 - (sample_count % stride);
+        if (search_start < sample_count + 4) begin
+            search_start += stride;
+        end
+        wait_for_samples(search_start);
+        start_search();
+        overrun_boundary = first_boundary + stride;
+        wait_for_samples(first_boundary + 26);
+        feed_spacing = 2;
+        wait_for_samples(overrun_boundary);
+        feed_spacing = SAMPLE_SPACING;
+        wait_for_received(3);
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        for (int p = 0; p < 3; p++) begin
+            bit expect_overrun;
+            expect_overrun = received_boundary[p] == overrun_boundary;
+            if (received_beat0[p][BIT_OVERRUN] != expect_overrun) begin
+                fail($sformatf("overrun flag %0d on %s", received_beat0[p][BIT_OVERRUN], describe(received_beat0[p])));
+            end
+            if (expect_overrun && received_beat0[p][BIT_WRITTEN]) begin
+                fail("the overrun step wrote the surface");
+            end
+        end
+        reg_expect(ADDR_OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after one overrun");
+        report_latency_summary();
+    endtask
+
+    // a dwell holds its peak lag
+    task automatic check_dwell_case();
+        int strongest_window;
+        int strongest_bin;
+        int strongest_lag;
+        int passes;
+        if (!candidate_memory[0][31]) begin
+            fail("dwell case has no candidate");
+            return;
+        end
+        strongest_window = int'(candidate_memory[0][29:24]);
+        strongest_bin = int'(candidate_memory[0][21:16]);
+        strongest_lag = int'(candidate_memory[0][8:0]);
+        passes = 0;
+        for (int i = 0; i < packet_total; i++) begin
+            logic [63:0] beat0;
+            beat0 = report_memory[2*i];
+            if (int'(beat0[21:16]) == strongest_window && int'(beat0[27:22]) == strongest_bin
+                && beat0[47:45] == 3'b000) begin
+                passes++;
+                if (int'(beat0[44:36]) != strongest_lag) begin
+                    fail($sformatf("model's pass %0d of the signal bin peaks at lag %0d, not %0d",
+                                   passes, beat0[44:36], strongest_lag));
+                end
+            end
+        end
+        if (passes < 4) begin
+            fail($sformatf("dwell case has %0d passes of the signal bin, at least 4 are needed", passes));
+        end
+        $display("dwell: signal at window %0d bin %0d lag %0d over %0d passes", strongest_window,
+                 strongest_bin, strongest_lag, passes);
+    endtask
+
+    task automatic check_flagged_first_case();
+        int index;
+        if (withheld_step < 0 || !expected_index.exists(withheld_step)) begin
+            fail("flagged_first case withholds no replica");
+            return;
+        end
+        index = expected_index[withheld_step];
+        if (!report_memory[2*index][BIT_REPLICA_LATE] || report_memory[2*index][BIT_WRITTEN]) begin
+            fail($sformatf("model's withheld step is %s", describe(report_memory[2*index])));
+        end
+    endtask
+
+    // confirm steps of one candidate are one period apart at the port
+    task automatic check_confirm_spacing();
+        int confirm_packets;
+        confirm_packets = 0;
+        for (int c = 0; c < 16; c++) begin
+            int previous;
+            previous = -1;
+            for (int p = 0; p < received_count; p++) begin
+                if (received_beat0[p][BIT_CONFIRM] && int'(received_beat0[p][55:52]) == c) begin
+                    confirm_packets++;
+                    if (previous >= 0) begin
+                        real spacing;
+                        real boundary_spacing;
+                        spacing = real'(received_present_ps[p] - received_present_ps[previous]) / core_period_ps();
+                        boundary_spacing = real'(capture_ps[received_boundary[p] - 1]
+                                                 - capture_ps[received_boundary[previous] - 1]) / core_period_ps();
+                        if (received_boundary[p] - received_boundary[previous] != PERIOD_SAMPLES
+                            || spacing - boundary_spacing > SPACING_TOLERANCE
+                            || boundary_spacing - spacing > SPACING_TOLERANCE) begin
+                            fail($sformatf("candidate %0d confirm steps %0.1f cycles apart, boundaries %0.1f",
+                                           c, spacing, boundary_spacing));
+                        end
+                    end
+                    previous = p;
+                end
+            end
+        end
+        if (confirm_packets != 25 * candidate_total) begin
+            fail($sformatf("%0d confirm packets for %0d candidates", confirm_packets, candidate_total));
+        end
+    endtask
+
+    // finish
+    task automatic finish_run();
+        int total;
+        if (finished) begin
+            return;
+        end
+        finished = 1'b1;
+        total = failures + monitor_errors + generator_errors;
+        if (monitor_broken > 0 && test_name != "resets") begin
+            $display("BENCH FAIL: %0d packets cut short", monitor_broken);
+            total++;
+        end
+        if (total == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failed checks in %s", total, test_name);
+        end
+        $finish;
+    endtask
+
+    initial begin : watchdog
+        #1;
+        forever begin
+            #(100000.0);
+            if ($realtime > watchdog_ns) begin
+                fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+                finish_run();
+            end
+        end
+    end
+
+    initial begin : main
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("fault=%s", fault_name));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        $display("test %s, core_clk period %0.3f ns", test_name, core_period_ns);
+        case (test_name)
+            "workload": begin
+                test_workload();
+            end
+            "tready": begin
+                test_tready();
+            end
+            "resets": begin
+                test_resets();
+            end
+            "registers": begin
+                test_registers();
+            end
+            "stride_clamp": begin
+                test_stride_clamp();
+            end
+            "dwell", "flagged_first", "fullscale", "confirm", "l1c": begin
+                case_name = (case_name == "") ? test_name : case_name;
+                load_case();
+                if (test_name == "dwell") begin
+                    check_dwell_case();
+                end
+                if (test_name == "flagged_first") begin
+                    check_flagged_first_case();
+                    if (fault_name == "last") begin
+                        misplaced_request = withheld_request;
+                        withheld_request = -1;
+                    end
+                end
+                if (test_name == "fullscale" && stored_passes(configured_passes_in_case()) != PASS_MAX) begin
+                    fail($sformatf("fullscale case runs M = %0d, not the largest M", configured_passes_in_case()));
+                end
+                power_on_reset();
+                run_case_search(test_name != "confirm" && fault_name == "");
+                if (test_name == "confirm") begin
+                    check_confirm_spacing();
+                end
+            end
+            default: begin
+                fail($sformatf("unknown test '%s'", test_name));
+            end
+        endcase
+        finish_run();
+    end
+
+    function automatic int stored_passes(input int written);
+        int passes;
+        passes = written & 8'hff;
+        return (passes < 1) ? 1 : (passes > PASS_MAX) ? PASS_MAX : passes;
+    endfunction
+
+    function automatic int configured_passes_in_case();
+        int passes;
+        passes = 4;
+        for (int i = 0; i < write_total; i++) begin
+            if (write_list[i][39:32] == ADDR_PASSES) begin
+                passes = int'(write_list[i][7:0]);
+            end
+        end
+        return passes;
+    endfunction
+
+endmodule
