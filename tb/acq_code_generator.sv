@@ -37,6 +37,11 @@ module acq_code_generator (
     logic [13:0] held_start;
     bit          verbose;
 
+    logic        ready_next;
+    logic        valid_next;
+    logic        chip_next;
+    logic        last_next;
+
     function automatic bit chip_at(input int start, input int offset);
         return code_bits[(start + offset) % code_length];
     endfunction
@@ -63,16 +68,29 @@ module acq_code_generator (
         ready_wait = 0;
         held_start = '0;
         verbose = $test$plusargs("verbose");
+        ready_next = 1'b0;
+        valid_next = 1'b0;
+        chip_next = 1'b0;
+        last_next = 1'b0;
+    end
+
+    // The ports change on the falling edge, half a cycle after the rising edge that decided them,
+    // so that no flop of the block can see a new value at the edge that produced it.
+    always @(negedge clk) begin
+        rep_req_ready = ready_next;
+        rep_valid = valid_next;
+        rep_chip = chip_next;
+        rep_last = last_next;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
 
             // the generator is reset with the core, so nothing of an old request is replayed
-            rep_req_ready <= 1'b0;
-            rep_valid <= 1'b0;
-            rep_chip <= 1'b0;
-            rep_last <= 1'b0;
+            ready_next = 1'b0;
+            valid_next = 1'b0;
+            chip_next = 1'b0;
+            last_next = 1'b0;
             pending_start.delete();
             pending_index.delete();
             active = 1'b0;
@@ -108,7 +126,7 @@ module acq_code_generator (
                         request_count++;
                         taken = 1'b1;
                         released = 1'b0;
-                        rep_req_ready <= 1'b1;
+                        ready_next = 1'b1;
                     end
                 end else if (ready_wait > 0) begin
                     $display("BENCH FAIL: rep_req_valid fell before rep_req_ready at %0.3f ns", $realtime);
@@ -123,7 +141,7 @@ module acq_code_generator (
                     error_count++;
                 end
                 if (released && rep_req_ready) begin
-                    rep_req_ready <= 1'b0;
+                    ready_next = 1'b0;
                     taken = 1'b0;
                     ready_wait = 0;
                 end
@@ -149,13 +167,13 @@ module acq_code_generator (
                 active = 1'b1;
             end
             if (active) begin
-                rep_valid <= 1'b1;
-                rep_chip <= chip_at(active_start, chip_number);
-                rep_last <= chip_number == active_length - 1;
+                valid_next = 1'b1;
+                chip_next = chip_at(active_start, chip_number);
+                last_next = chip_number == active_length - 1;
             end else begin
-                rep_valid <= 1'b0;
-                rep_chip <= 1'b0;
-                rep_last <= 1'b0;
+                valid_next = 1'b0;
+                chip_next = 1'b0;
+                last_next = 1'b0;
             end
         end
     end

@@ -347,6 +347,8 @@ module dracaena_acq_tb;
     bit     feed_uncounted = 1'b0;
     int     feed_spacing = SAMPLE_SPACING;
     bit     drive_counted = 1'b0;
+    bit     sample_reset = 1'b1;
+    int     release_offers = 0;
     event   slot_captured;
 
     int     feed_idle = 0;
@@ -360,20 +362,32 @@ module dracaena_acq_tb;
             end
             -> slot_captured;
         end
+    end
+
+    // Every input changes on the falling edge of its own clock. Verilator can apply a write made
+    // at the rising edge before the flops behind the clock gates have sampled, so those would
+    // see the new value one edge early. The sample-domain reset is driven here as well, which
+    // lets the first slots after its release carry samples that the port must not take.
+    always @(negedge smp_clk) begin
+        smp_rst_n = !sample_reset;
         drive_counted = 1'b0;
 
         feed_idle++;
-        if (feed_enable && feed_idle >= feed_spacing) begin
+        if (smp_rst_n && release_offers > 0) begin
+            smp_valid = 1'b1;
+            smp_data = 8'h77;
+            release_offers--;
+        end else if (feed_enable && feed_idle >= feed_spacing) begin
             feed_idle = 0;
-            smp_valid <= 1'b1;
+            smp_valid = 1'b1;
             if (feed_uncounted) begin
-                smp_data <= 8'h77;
+                smp_data = 8'h77;
             end else begin
-                smp_data <= (data_index < sample_total) ? sample_memory[data_index] : 8'h00;
+                smp_data = (data_index < sample_total) ? sample_memory[data_index] : 8'h00;
                 drive_counted = 1'b1;
             end
         end else begin
-            smp_valid <= 1'b0;
+            smp_valid = 1'b0;
         end
     end
 
@@ -406,7 +420,6 @@ module dracaena_acq_tb;
 
     // register port
     int     ack_rises = 0;
-    longint reg_edge_ps = -1;
     logic   ack_seen = 1'b0;
     logic   request_seen = 1'b0;
     longint access_duration_ps = 0;
@@ -432,7 +445,6 @@ module dracaena_acq_tb;
         end
         ack_seen = reg_ack;
         request_seen = reg_req;
-        reg_edge_ps = now_ps();
     end
 
     task automatic register_access(input bit write, input logic [7:0] address,
@@ -442,21 +454,14 @@ module dracaena_acq_tb;
         int     rises;
         longint start_ps;
 
-        // an immediate access raises the request now, between two reg_clk edges
-        if (immediate) begin
-            reg_req = 1'b1;
-            reg_we = write;
-            reg_addr = address;
-            reg_wdata = write ? data : 32'h0;
-        end else begin
-            if (now_ps() != reg_edge_ps) begin
-                @(posedge reg_clk);
-            end
-            reg_req <= 1'b1;
-            reg_we <= write;
-            reg_addr <= address;
-            reg_wdata <= write ? data : 32'h0;
+        // an immediate access raises the request now, and the caller keeps it off the rising edge
+        if (!immediate) begin
+            @(negedge reg_clk);
         end
+        reg_req = 1'b1;
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = write ? data : 32'h0;
         start_ps = now_ps();
         rises = ack_rises;
 
@@ -467,13 +472,15 @@ module dracaena_acq_tb;
         end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
         if (reg_ack !== 1'b1) begin
             fail($sformatf("no reg_ack for the %s of address 0x%02h", write ? "write" : "read", address));
-            reg_req <= 1'b0;
+            @(negedge reg_clk);
+            reg_req = 1'b0;
             read_data = 32'hdeadbeef;
             return;
         end
         read_data = reg_rdata;
         access_duration_ps = now_ps() - start_ps;
-        reg_req <= 1'b0;
+        @(negedge reg_clk);
+        reg_req = 1'b0;
 
         waited = 0;
         do begin
@@ -911,14 +918,14 @@ module dracaena_acq_tb;
 
     task automatic power_on_reset(input bit feed = 1'b1);
         core_rst_n = 1'b0;
-        smp_rst_n = 1'b0;
+        sample_reset = 1'b1;
         reg_rst_n = 1'b0;
         rpt_tready = 1'b1;
         repeat (4) @(posedge smp_clk);
         @(negedge reg_clk);
         reg_rst_n = 1'b1;
-        @(negedge smp_clk);
-        smp_rst_n = 1'b1;
+        sample_reset = 1'b0;
+        @(posedge smp_rst_n);
         @(negedge core_clk);
         core_rst_n = 1'b1;
         reset_checks = 1'b1;
@@ -1056,7 +1063,7 @@ module dracaena_acq_tb;
     endfunction
 
     task automatic drive_tready(input bit value);
-        rpt_tready <= value;
+        rpt_tready = value;
         if (!value && !tready_low) begin
             tready_low_start.push_back(now_ps());
             tready_low = 1'b1;
@@ -1083,7 +1090,7 @@ module dracaena_acq_tb;
         int boundary;
         boundary = first_boundary + i * stride;
         forever begin
-            @(posedge core_clk);
+            @(negedge core_clk);
             drive_tready(mode == 2 ? next_random() % 2 == 0 : mode == 1);
             if (sample_count >= boundary
                 && now_ps() >= due_ps(i) + longint'(cycles * core_period_ps())) begin
@@ -1103,7 +1110,7 @@ module dracaena_acq_tb;
     // estimate is good to about one cycle, so one of the three hits that case.
     task automatic tready_schedule();
         while (received_count < 1) begin
-            @(posedge core_clk);
+            @(negedge core_clk);
             drive_tready(next_random() % 2 == 0);
         end
         drive_tready_until(2, 1, 200);
@@ -1113,7 +1120,7 @@ module dracaena_acq_tb;
         drive_tready_until(1, 12, 200);
         drive_tready_until(0, 15, -2);
         drive_tready_until(2, packet_total - 1, 50);
-        @(posedge core_clk);
+        @(negedge core_clk);
         drive_tready(1'b1);
     endtask
 
@@ -1204,7 +1211,7 @@ module dracaena_acq_tb;
 
         $display("queue: %0d packets sent, %0d dropped, %0d late", received_count, dropped,
                  count_late());
-        reg_expect(ADDR_DROP_COUNT, 32'(dropped), "DROP_COUNT");
+        reg_expect(ADDR_DROP_COUNT, 32'(drops_before_start + dropped), "DROP_COUNT after the search");
         if (dropped == 0) begin
             fail("the TREADY stall dropped no packet");
         end
@@ -1219,6 +1226,60 @@ module dracaena_acq_tb;
         return late;
     endfunction
 
+    // DROP_COUNT counts drops since the core reset, and a packet still waiting in the queue is
+    // not dropped. We read it while the first stall still holds steps in the output register and
+    // the queue. TREADY has been low since before the first of them was due, so of the n steps
+    // due since then one waits in the output register, four wait in the queue and the rest are
+    // dropped.
+    int drops_before_start = 0;
+
+    task automatic check_drops_during_stall(input int step);
+        logic [31:0] value;
+        longint      stall_start;
+        int          due_in_stall;
+        wait_due(step, 200);
+        if (!tready_low) begin
+            fail($sformatf("TREADY is not low 200 cycles after step %0d is due", step));
+            return;
+        end
+        stall_start = tready_low_start[tready_low_start.size() - 1];
+        due_in_stall = 0;
+        for (int i = 0; i <= step; i++) begin
+            if (due_ps(i) > stall_start) begin
+                due_in_stall++;
+            end
+        end
+        reg_read(ADDR_DROP_COUNT, value);
+        if (!tready_low) begin
+            fail("TREADY rose during the DROP_COUNT read in the stall");
+        end
+        $display("stall: %0d steps due since TREADY fell, DROP_COUNT %0d", due_in_stall, value);
+        if (due_in_stall < 6 || value !== 32'(drops_before_start + due_in_stall - 5)) begin
+            fail($sformatf("DROP_COUNT reads %0d with %0d steps due in the stall, expected %0d",
+                           value, due_in_stall, drops_before_start + due_in_stall - 5));
+        end
+    endtask
+
+    // START does not clear DROP_COUNT and a core reset does.
+    task automatic check_drops_after_search();
+        logic [31:0] value;
+        reg_read(ADDR_DROP_COUNT, value);
+        requests_allowed = 1'b1;
+        reg_write(ADDR_CONTROL, CONTROL_START);
+        reg_expect(ADDR_DROP_COUNT, value, "DROP_COUNT after START");
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        reg_expect(ADDR_DROP_COUNT, value, "DROP_COUNT after STOP");
+        repeat (100) @(posedge core_clk);
+        search_active = 1'b0;
+        requests_allowed = 1'b0;
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (10) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reg_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
+    endtask
+
     task automatic test_tready();
         case_name = (case_name == "") ? "flagged_first" : case_name;
         load_case();
@@ -1232,15 +1293,18 @@ module dracaena_acq_tb;
         prefill();
         late_allowed = 1'b1;
         in_order = 1'b0;
+        reg_read(ADDR_DROP_COUNT, drops_before_start);
         start_search();
         fork
             tready_schedule();
             release_withheld_replica();
         join_none
+        check_drops_during_stall(8);
         wait_for_packets_or_drops();
         check_queue_rules();
         check_candidates();
         report_latency_summary();
+        check_drops_after_search();
     endtask
 
     // with drops, the search is over once the last step's due slot has passed
@@ -1249,7 +1313,7 @@ module dracaena_acq_tb;
         while (rpt_tvalid === 1'b1) begin
             @(posedge core_clk);
         end
-        repeat (10) @(posedge core_clk);
+        repeat (40) @(posedge core_clk);
     endtask
 
     // resets, each alone in mid-traffic
@@ -1263,19 +1327,20 @@ module dracaena_acq_tb;
         int          probe;
         probe = (configured_weight == 11) ? 9 : 11;
 
-        // write in flight when reg_rst_n falls
-        @(posedge reg_clk);
-        reg_req <= 1'b1;
-        reg_we <= 1'b1;
-        reg_addr <= ADDR_WEIGHT;
-        reg_wdata <= 32'(probe);
+        // The reset falls 3 ns after the port has taken the write, long before the write could
+        // reach the core, so the write must be abandoned.
+        @(negedge reg_clk);
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = ADDR_WEIGHT;
+        reg_wdata = 32'(probe);
         @(posedge reg_clk);
         #3.0;
         reg_rst_n = 1'b0;
         reg_req = 1'b0;
         reg_we = 1'b0;
         repeat (4) @(posedge reg_clk);
-        #(REG_PERIOD_NS / 2.0);
+        @(negedge reg_clk);
         reg_rst_n = 1'b1;
 
         // access in the first cycle after the reset
@@ -1289,20 +1354,19 @@ module dracaena_acq_tb;
         reg_expect(ADDR_ID, ID_VALUE, "ID after the register-domain reset");
     endtask
 
+    // The feeder applies the reset at the next falling edge of smp_clk and offers a sample in each
+    // of the first two cycles after the release, and the port must take neither.
     task automatic sample_reset_in_flow();
-        align_after_slot(4.5);
-        smp_rst_n = 1'b0;
+        align_after_slot(4.25);
+        sample_reset = 1'b1;
         feed_uncounted = 1'b1;
         gap_count = sample_count;
         gap_active = 1'b1;
         repeat (10) @(slot_captured);
-        #(1.5 * SMP_PERIOD_NS);
-        smp_rst_n = 1'b1;
+        #(0.25 * SMP_PERIOD_NS);
+        release_offers = 2;
+        sample_reset = 1'b0;
         feed_uncounted = 1'b0;
-
-        // sample in the first cycle after the reset, which the port must not take
-        smp_valid = 1'b1;
-        smp_data = 8'h77;
         $display("sample-domain reset: gap after sample %0d", gap_count);
     endtask
 
@@ -1310,23 +1374,19 @@ module dracaena_acq_tb;
 
     task automatic core_reset_pulse(input bit pending_write);
         logic [31:0] value;
-        align_after_slot(3.5);
+        align_after_slot(3.25);
         if (pending_write) begin
             pending_done = 1'b0;
+            @(negedge reg_clk);
             fork
                 begin
                     register_access(1'b1, ADDR_WEIGHT, 32'd10, value, 1'b1);
                     pending_done = 1'b1;
                 end
-                begin
-                    #0.5;
-                    core_rst_n = 1'b0;
-                end
             join_none
-            #1.0;
-        end else begin
-            core_rst_n = 1'b0;
         end
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
         search_active = 1'b0;
         requests_allowed = 1'b0;
         feed_uncounted = 1'b1;
@@ -1336,7 +1396,8 @@ module dracaena_acq_tb;
         if (reg_ack === 1'b1) begin
             fail("reg_ack high during the core reset");
         end
-        align_after_slot(1.5);
+        align_after_slot(1.25);
+        @(negedge core_clk);
         core_rst_n = 1'b1;
         feed_uncounted = 1'b0;
     endtask
@@ -1578,7 +1639,6 @@ module dracaena_acq_tb;
     // stride clamp and overrun
     task automatic test_stride_clamp();
         int overrun_boundary;
-        int search_start;
         case_name = (case_name == "") ? "stride_clamp" : case_name;
         load_case();
         watchdog_ns = watchdog_ns + 2.0e6;
@@ -1592,14 +1652,7 @@ module dracaena_acq_tb;
 
         // Feed the second stride of a new search four times faster, so that its boundary comes
         // about 3,900 cycles after the first one while that step still runs.
-        content_check = 1'b0;
-        in_order = 1'b0;
-        search_start = sample_count + stride / 2 - (sample_count % stride);
-        if (search_start < sample_count + 4) begin
-            search_start += stride;
-        end
-        wait_for_samples(search_start);
-        start_search();
+        start_unmodelled_search();
         overrun_boundary = first_boundary + stride;
         wait_for_samples(first_boundary + 26);
         feed_spacing = 2;
@@ -1617,8 +1670,42 @@ module dracaena_acq_tb;
                 fail("the overrun step wrote the surface");
             end
         end
+        if (!received_by_step.exists(first_step + 1)) begin
+            fail("the skipped step was not reported");
+        end
         reg_expect(ADDR_OVERRUN_COUNT, 32'd1, "OVERRUN_COUNT after one overrun");
         report_latency_summary();
+    endtask
+
+    // Start a search at a count half a stride from a boundary, with no model to compare against.
+    task automatic start_unmodelled_search();
+        int search_start;
+        content_check = 1'b0;
+        in_order = 1'b0;
+        search_start = sample_count + stride / 2 - (sample_count % stride);
+        if (search_start < sample_count + 4) begin
+            search_start += stride;
+        end
+        wait_for_samples(search_start);
+        start_search();
+    endtask
+
+    // WINDOW_FIRST 41 is L1C window 1, so the first step and its replica belong to window 1.
+    task automatic check_window_wrap();
+        int expected_start;
+        reg_write(ADDR_WINDOW_FIRST, 32'd41);
+        reg_write(ADDR_WINDOW_COUNT, 32'd2);
+        start_unmodelled_search();
+        wait_for_received(1);
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        expected_start = (256 + (first_boundary - SNAPSHOT_SAMPLES) / 2) % code_length;
+        if (received_beat0[0][21:16] != 6'd1) begin
+            fail($sformatf("WINDOW_FIRST 41 of L1C gives %s, expected window 1", describe(received_beat0[0])));
+        end
+        if (u_code_generator.request_start[request_base] != expected_start) begin
+            fail($sformatf("WINDOW_FIRST 41 of L1C requests chip %0d, expected %0d",
+                           u_code_generator.request_start[request_base], expected_start));
+        end
     endtask
 
     // a dwell holds its peak lag
@@ -1772,6 +1859,9 @@ module dracaena_acq_tb;
                 run_case_search(test_name != "confirm" && fault_name == "");
                 if (test_name == "confirm") begin
                     check_confirm_spacing();
+                end
+                if (test_name == "l1c") begin
+                    check_window_wrap();
                 end
             end
             default: begin
