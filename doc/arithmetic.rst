@@ -4,7 +4,8 @@ Arithmetic and scaling
 Every step runs the same fixed-point chain: carrier wipe-off, a 1,024-point forward transform of
 the signal block and of the replica block, two cross spectra, two inverse transforms in lockstep
 and the combine. Each word between those stages is a complex pair of W-bit signed values, and
-the scaling of every stage is fixed by W alone. We do not use block floating point, because all
+the scaling of every stage is fixed by W alone. W is 12, the top's default parameter, and the
+rules below hold for every W from 12 to 16. We do not use block floating point, because all
 passes of a dwell and all candidates of a search must share one scale.
 
 The scaling keeps the same fraction of full scale (FS = 2\ :sup:`W−1`) at every stage for every W,
@@ -32,7 +33,7 @@ halves the outputs of stage s.
 
    * - function
      - value
-     - W = 14
+     - W = 12
    * - ``forward_signal_halving``
      - 10'b1010101111 (stages 0, 1, 2, 3, 5, 7, 9)
      - same
@@ -44,22 +45,22 @@ halves the outputs of stage s.
      - same
    * - ``wipe_shift``
      - W − 12 (left)
-     - 2
+     - 0
    * - ``replica_amplitude``
      - 2\ :sup:`W−4`
-     - 1,024
+     - 256
    * - ``cross_shift``
      - W − 1
-     - 13
+     - 11
    * - ``combine_shift``
      - max(0, 2W − 27)
-     - 1
+     - 0
    * - ``pass_max``
      - 31
      - 31
    * - ``prompt_shift``
      - W − 10
-     - 4
+     - 2
 
 Samples and wipe-off
 --------------------
@@ -74,8 +75,9 @@ wipe-off multiplies by e\ :sup:`−jφ`::
 
 The largest table entry pair is cos = sin = 90, so \|yI\| and \|yQ\| never exceed 8 · 180 = 1,440.
 Shifting left by W − 12 places that bound at 1,440 / 2,048 = 0.70 FS, so the stage-0 word is exact
-and can never saturate. At the usual AGC level the stage-0 words have an rms of
-2.5 · 127 · 2\ :sup:`W−12` per component, which is FS/6.4.
+and can never saturate. At W = 12 there is no shift, and the wiped sample is the stage-0 word. At
+the usual AGC level the stage-0 words have an rms of 2.5 · 127 · 2\ :sup:`W−12` per component,
+which is FS/6.4 (318 LSB at W = 12).
 
 Truncating the phase to six bits lags it by half an entry (2.8°) on average. That constant
 rotation does not matter to the power or to the differential confirm. The spread of ±2.8° around
@@ -86,8 +88,9 @@ Replica block
 
 Replica samples 0..511 come from the window's 256 chips, two samples a chip. Chip bit 0 is +1 and
 bit 1 is −1. The PRN value is the chip and the BOC value is the chip times +1 on even samples and
-−1 on odd ones. I carries BOC and Q carries PRN, both times 2\ :sup:`W−4` (FS/8), and samples
-512..1023 are zero. The zero upper half matters for the transform scaling below.
+−1 on odd ones. I carries BOC and Q carries PRN, both times 2\ :sup:`W−4` (FS/8, which is 256 at
+W = 12), and samples 512..1023 are zero. The zero upper half matters for the transform scaling
+below.
 
 Transforms
 ----------
@@ -134,10 +137,11 @@ Inverse
 
        Y_B[l] = conj(Σ y[n + l]·boc[n]) · 127 · 2^(W−21)
 
-   where y is the wiped sample in LSBs and boc is ±1. At W = 14 the gain is 127/128, so the
-   inverse output reads directly as the correlation sum. The noise floor is FS/143 rms per
-   component (57 LSB at W = 14, 14 LSB at W = 12). A clean full-scale signal peaks at 0.54 FS,
-   which is about 38 dB above that floor, so no GNSS signal saturates the correlation.
+   where y is the wiped sample in LSBs and boc is ±1. At W = 12 the gain is 127/512, so the
+   inverse output reads as a quarter of the correlation sum (at W = 14 it would read directly
+   as the sum). The noise floor is FS/143 rms per component, which is 14 LSB at W = 12. A clean
+   full-scale signal peaks at 0.54 FS, which is about 38 dB above that floor, so no GNSS signal
+   saturates the correlation.
 
 Cross spectra
 -------------
@@ -169,15 +173,16 @@ The first clean pass of a bin writes sat32(v) and later clean passes write sat32
 steps write nothing.
 
 pB is at most 2\ :sup:`2W−1` and w · pP at most 12 · 2\ :sup:`2W−1`, which needs 2W + 3 bits, so
-d lies between −1.5 · 2\ :sup:`2W−1` and 2\ :sup:`2W−1` (2W + 1 bits signed). With
-combine_shift = max(0, 2W − 27), one full-scale pass is at most 2\ :sup:`26` for W ≥ 14,
-2\ :sup:`25` at W = 13 and 2\ :sup:`23` at W = 12. Thirty-one such passes stay below 2\ :sup:`31`
-(31 · 2\ :sup:`26` = 2\ :sup:`30.95`), so ``pass_max`` is 31 for every W and the PASSES register is
-clamped to it. That limit keeps the surface free of saturation at W = 16, where an unshifted pass
-alone would reach 2\ :sup:`31`. A full-scale PRN-only input makes v negative by up to 1.5 times
-that bound, so beyond 21 passes such a lag saturates at −2\ :sup:`31` rather than wrapping. Real
-inputs stay far from both ends. A clean full-scale BOC signal gives at most 2\ :sup:`23.2` a pass
-at W ≥ 14, so 31 passes reach 2\ :sup:`28.1`.
+d lies between −1.5 · 2\ :sup:`2W−1` and 2\ :sup:`2W−1` (2W + 1 bits signed, 25 bits at W = 12).
+With combine_shift = max(0, 2W − 27), one full-scale pass is at most 2\ :sup:`26` for W ≥ 14,
+2\ :sup:`25` at W = 13 and 2\ :sup:`23` at W = 12, where the shift is 0. Thirty-one such passes stay
+below 2\ :sup:`31` (31 · 2\ :sup:`26` = 2\ :sup:`30.95`), so ``pass_max`` is 31 for every W and the
+PASSES register is clamped to it. That limit keeps the surface free of saturation at W = 16, where
+an unshifted pass alone would reach 2\ :sup:`31`. A full-scale PRN-only input makes v negative by up
+to 1.5 times that bound, so beyond 21 passes such a lag saturates at −2\ :sup:`31` rather than
+wrapping. Real inputs stay far from both ends. At W = 12 a clean full-scale BOC signal gives at most
+2\ :sup:`20.2` a pass, so 31 passes reach 2\ :sup:`25.1` and the surface keeps about six bits of
+headroom.
 
 Weight
 ^^^^^^
@@ -216,9 +221,10 @@ Prompt and confirm
 ------------------
 
 In a confirm step the combine stores the BOC-path value at the candidate's lag as an 8-bit
-prompt, sat8(rnd(Y_B, W − 10)) per component. At the usual input level the prompt noise is
-3.5 LSB rms and a 45 dB-Hz signal gives about 14 LSB. Prompts saturate from about 0.25 FS, roughly
-19 dB stronger, and the clipping leaves the signs of the secondary code intact.
+prompt, sat8(rnd(Y_B, W − 10)) per component, a shift by 2 at W = 12. At the usual input level
+the prompt noise is 3.5 LSB rms and a 45 dB-Hz signal gives about 14 LSB. Prompts saturate from
+about 0.25 FS, roughly 19 dB stronger, and the clipping leaves the signs of the secondary code
+intact.
 
 The residual carrier turns the prompt from period to period (half a turn per period at 125 Hz),
 so a coherent sum over 25 periods would cancel. The confirm correlates differentially instead.
@@ -298,8 +304,9 @@ any W, and the confirm named the rotation in 20 of 20 trials at each W with a 12
      - 32 of 32
 
 The combine needs eight W × W squarers at every W, and the weighted PRN power is 2W + 3 bits
-wide. The loss is small at every W because the floor keeps at least 14 LSB. The choice of W can
-rest on area, and W = 12 costs about 0.03 dB.
+wide. The loss is small at every W because the floor keeps at least 14 LSB, so W could be chosen
+on area after the first synthesis (the specification, section "Word width and scaling"). The
+chosen W = 12 costs 0.026 dB of correlator SNR, against 0.005 dB at W = 14.
 
 Reference model
 ---------------

@@ -7,10 +7,15 @@ and the design's own hazards. Every finding below came with a failing case, and 
 changed as stated. A finding stays open until the test or run in the last columns exists and
 passes.
 
-Bench runs are named by their plusarg (``+test=workload`` and so on). Rows marked *regression*
-are covered by bench runs or RTL assertions that the regression runs. Rows marked *not yet run*
-wait for a later stage of the flow. The assertions on ports and addresses in the memory wrappers
-and the 7-cycle lag latency in the combine unit are active in every run.
+Bench runs are named by their plusargs (``test=workload`` and so on). Rows marked *passes* are
+covered by bench runs or RTL assertions, and every one of those runs passes under the sign-off
+command's bench check. The check holds eleven runs: ``test=workload``, ``test=tready seed=1``,
+``test=resets``, ``test=registers``, ``test=dwell``, ``test=flagged_first``,
+``test=flagged_first fault=last``, ``test=fullscale``, ``test=stride_clamp``, ``test=l1c`` and
+``test=confirm``. The assertions on ports and addresses in the memory wrappers and the 7-cycle lag
+latency in the combine unit are active in every run. Rows marked *not yet run* wait for a later
+stage of the flow. The first placement is in progress, and there is no clock tree or routing
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +36,7 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        starting at count a, asked for on the ``rep_req_*`` handshake.
      - ``test=dwell``, M ≥ 4 on a case with a known code phase. The peak lag stays put and the
        surface equals the model's. ``test=l1c`` repeats it with the L1C code length.
-     - regression
+     - passes
    * - R2
      - 8,184 = 26·312 + 72, so the nearest boundary one period later drifts 72 lags a period and
        only 6 of 25 prompts are usable. gcd(312, 8,184) = 24, so two candidates can need steps
@@ -41,7 +46,7 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        candidate c in slot c.
      - ``test=confirm`` with candidates in different windows, which checks that the confirm
        steps of one candidate are exactly 8,184 samples apart.
-     - regression
+     - passes, slow (see below)
    * - R3
      - A 125 Hz residual turns the prompt by π every 4 ms, so the right rotation sums to A
        instead of 25A (28 dB down). At 10 Hz the prompt turns once in 25 periods and sums to 0.
@@ -50,7 +55,7 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        rotation k.
      - ``test=confirm`` with a 125 Hz residual and a known secondary-code phase, which the
        confirm unit must report.
-     - regression
+     - passes, slow (see below)
    * - R4
      - Parity banking puts R[k] and R[1024−k] in one bank for 170 of 511 pairs (bins 6 and 1018
        are both in bank 0 while X_P[1020] is written there), three accesses of one bank in a
@@ -60,7 +65,7 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        the snapshot buffer aside.
      - RTL assertions of one operation per port and no read and write of one address in a
        cycle, in every run. Transform results match the model.
-     - regression
+     - passes
    * - R5
      - At W = 16 one lag's power reaches 2·32,768² = 2^31 on the first pass. At W = 14 a
        full-scale peak saturates by M = 16, and a strong bin and its neighbour tie at 2^31 − 1.
@@ -68,16 +73,16 @@ and the 7-cycle lag latency in the combine unit are active in every run.
      - A fixed per-pass shift set by W, M clamped so that M full-scale passes fit in 31 bits,
        saturation on the first write too.
      - ``test=fullscale`` at the largest M. The surface equals the model's, with no wrap.
-     - regression
+     - passes
    * - R6
      - With ``rpt_tready`` captured in a port flop, TREADY high, low, high makes the output
        repeat a beat or lose one.
      - high
      - ``rpt_tready`` drives the output-register load enable and the queue read pointer
        directly.
-     - ``test=tready`` with random TREADY and a protocol checker (every beat once, TVALID and
-       TDATA held while stalled).
-     - regression
+     - ``test=tready seed=1`` with random TREADY and a protocol checker (every beat once,
+       TVALID and TDATA held while stalled).
+     - passes
    * - R7
      - A. A core reset with a request pending clears the acknowledge toggle, and ``reg_ack``
        rises during the reset. B. After a core reset the core replays the last held access
@@ -89,25 +94,26 @@ and the 7-cycle lag latency in the combine unit are active in every run.
      - ``test=resets``, each domain alone in mid-access and an access in the first cycle after
        each reset ends. No acknowledge during a core reset and no replayed write.
        ``test=registers`` covers the handshake and every field.
-     - regression
+     - passes
    * - R8
      - TREADY low over four steps fills the queue. It rises three cycles before packet n is due,
        and the backlog pushes packet n out five cycles late without a flag.
      - medium
      - The due packet always leaves at L. A queued packet starts only if both beats end before
        the next due slot, and carries the late bit.
-     - ``test=tready`` with TREADY low over several steps, and an assertion that every packet
-       due while TREADY is high leaves at exactly L.
-     - regression
+     - ``test=tready seed=1`` with TREADY low over several steps, and an assertion that every
+       packet due while TREADY is high leaves at exactly L.
+     - passes
    * - R9
      - M = 4 and the first pass of a new dwell flagged replica late. Passes 2 to 4 add onto the
        previous window's sum and old peaks come back as new candidates.
      - medium
      - A per-bin written bit, M clean passes per bin, flagged steps repeated, peaks taken on
        the last clean pass.
-     - ``test=flagged_first`` withholds the replica of a dwell's first step. Surface and
-       candidates equal the model's.
-     - regression
+     - ``test=flagged_first`` delivers the replica of a dwell's first step after that step has
+       started, and ``fault=last`` ends it one chip early. Surface and candidates equal the
+       model's.
+     - passes
    * - R10
      - S = 312 puts boundaries 12,480 ± 1 cycles apart against a 12,500-cycle step, so step
        n+1's butterfly B writes PRN while step n's combine still reads it.
@@ -116,7 +122,7 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        reported at L.
      - ``test=workload`` at S = 314, and ``test=stride_clamp``, which writes a smaller S and
        checks the clamp and the overrun bit.
-     - regression
+     - passes, longest step 11,701 cycles
    * - R11
      - With SIG flush with the west core edge and SURF with the east edge, 32 met3 side pins
        of the 512x32 macros face the core boundary, and no orientation moves them.
@@ -151,8 +157,10 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        alone move the count by half, and W is chosen from the trial synthesis. The detection
        loss at the chosen W is recorded, and the planned size is corrected if the count stays
        far from 38,000.
-     - The first synthesis count at W = 14, recorded in runs/.
-     - not yet run
+     - The first synthesis count at W = 14, recorded in the run record "Run 001: first
+       synthesis and the choice of W".
+     - done, 81,770 cells at W = 14, far above the 45,000 to 50,000 expected. W = 12 (71,532
+       cells) was chosen and the planned size corrected to about 72,000.
    * - R15
      - Lesser findings:
 
@@ -176,4 +184,15 @@ and the 7-cycle lag latency in the combine unit are active in every run.
        * ``test=resets``, core reset alone in mid-stream
        * ``test=fullscale`` and every model comparison
        * ``test=workload`` against the model
-     - first two items not yet run, the other three regression
+     - first two items not yet run, the other three pass
+
+Run time and mutants
+--------------------
+
+The bench check records about 126 s of run time for the eleven runs, and the ``confirm`` run
+alone takes about 140 s, because its 25 periods are 103 ms of simulated time. Both are over the
+40 s that the sign-off tool suggests, above which gate-level simulation and mutant runs become
+slow.
+
+The bench's mutant run met both bars, with 26 of 30 mutants caught over all modules and 16 of 20
+in the control logic. Its survivors are listed in the top-level testbench notes.

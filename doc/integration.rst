@@ -2,9 +2,10 @@ Integration notes
 =================
 
 Dracaena-ACQ is placed on the chip as one hard block (``dracaena_acq``). Its planned outline is
-about 3.40 × 2.13 mm, a 3.38 × 2.11 mm core with a 10 um margin. Signals inside use met1 to met4 and power uses met4 and met5, so no chip
-signal can cross the block. Every connection is made at the pins on the west, east and north
-edges, and the supplies join at the met5 strap ends on the west and east edges.
+about 3.40 × 2.13 mm, a 3.38 × 2.11 mm core with a 10 um margin. Signals inside use met1 to met4 and
+power uses met4 and met5, so no chip signal can cross the block. Every connection is made at the
+pins on the west, east and north edges, and the supplies join at the met5 strap ends on the west and
+east edges.
 
 
 Views
@@ -131,23 +132,26 @@ Replica interface
 The code generator runs on ``core_clk``. Its outputs must arrive at the block's pins at most
 4.9 ns after the clock edge, and it must capture ``rep_req_valid``, ``rep_req_start`` and
 ``rep_ready`` within 4.9 ns of their pins. Both figures are against the mean clock arrival at the
-block's registers, with 0 ns minimum delay. The block asks for one 256-chip window per step and
-the generator must deliver the window, ``rep_last`` on the 256th chip, before the next snapshot
-boundary, about 12,500 core cycles at the shortest stride. A late or malformed window does not
-stop the block, which reports the step with its replica-late bit.
+block's registers, with 0 ns minimum delay. The block asks for one 256-chip window per step with
+a four-phase request and acknowledge on ``rep_req_valid`` and ``rep_req_ready``, so the generator
+must drop ``rep_req_ready`` once it sees ``rep_req_valid`` fall. It must deliver the window,
+``rep_last`` on the 256th chip, before the next snapshot boundary, about 12,500 core cycles at the
+shortest stride. A late or malformed window does not stop the block, which reports the step with
+its replica-late bit.
 
 
 Report interface
 ----------------
 
 The block is an AXI4-Stream master with 64-bit TDATA and TLAST, and no other sideband signals.
-Each packet has two beats. A packet leaves exactly 12,544 core cycles after the cycle in which
-its snapshot's last sample is written into the snapshot buffer, as long as ``rpt_tready`` is
-high at the due slot. With
-``rpt_tready`` low the block queues up to four packets, marks them late and drops the rest with a
-count. ``rpt_tready`` enters the block without a port flop and drives the output load enable. It must
-arrive within 5.5 ns of the clock edge, and the channels get 5.5 ns to capture the block's
-outputs.
+Each packet has two beats. A packet leaves exactly 12,544 core cycles (the RTL value, not yet
+frozen) after the cycle in which its snapshot's last sample is written into the snapshot buffer,
+as long as ``rpt_tready`` is high at the due slot. The channels time-tag from the sample port, so
+they must add the sample crossing from the ``smp_clk`` edge that takes the sample to that write,
+which the interface document gives under "Sample stream". With ``rpt_tready`` low the block
+queues up to four packets, marks them late and drops the rest with a count. ``rpt_tready``
+enters the block without a port flop and drives the output load enable. It must arrive within
+5.5 ns of the clock edge, and the channels get 5.5 ns to capture the block's outputs.
 
 
 Register port

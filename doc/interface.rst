@@ -80,7 +80,7 @@ driven by ``sky130_fd_sc_hd__buf_4``, every output sees 20 fF, and minimum delay
      - 1
      - core_clk
      - 4.9 ns
-     - Replica request pending
+     - Replica request, four-phase
    * - ``rep_req_start``
      - out
      - 14
@@ -92,7 +92,7 @@ driven by ``sky130_fd_sc_hd__buf_4``, every output sees 20 fF, and minimum delay
      - 1
      - core_clk
      - 4.9 ns
-     - Code generator takes the request
+     - Acknowledge of the request, four-phase
    * - ``rep_valid``
      - in
      - 1
@@ -212,6 +212,12 @@ nominal 2.046 Msps (one cycle in eight). There is no backpressure. A sample that
 gap. The sample count used for boundaries counts samples written into the snapshot ring since
 the core reset, so a lost sample is not counted.
 
+A sample is written into the ring about 9 to 10 core cycles after the ``smp_clk`` edge at which
+the port takes it. The testbench measures 8.95 to 10.02 core cycles, as the time from that edge
+for the boundary sample to beat 0 of the step's packet, less L. The figure spreads over about
+one cycle because the crossing is asynchronous. The tracking channels time-tag from the port, so
+they must add it to L (see the report stream below).
+
 
 Replica request and chip stream
 -------------------------------
@@ -220,10 +226,10 @@ For every step the block asks the code generator for a 256-chip window of the se
 (4,092 chips for E1, 10,230 for L1C). How the start chip is computed and when a request is made is
 in the specification.
 
-The request is a four-phase handshake, because both sides are registered at the pins.
-``rep_req_valid`` rises with ``rep_req_start``, and both hold until the block sees
-``rep_req_ready`` high. ``rep_req_valid`` then falls, and the generator must drop
-``rep_req_ready`` before the block raises the next request.
+The request is a four-phase request and acknowledge, because both ``rep_req_valid`` and
+``rep_req_ready`` are registered at the pins. ``rep_req_valid`` rises with ``rep_req_start``, and
+both hold until the block sees ``rep_req_ready`` high. ``rep_req_valid`` then falls, and the
+generator must drop ``rep_req_ready`` before the block raises the next request.
 
 The generator answers with the chips in order, chip ``rep_req_start`` first. A chip is taken in
 every cycle in which ``rep_valid`` and ``rep_ready`` are both high at the pins. ``rep_ready``
@@ -232,6 +238,10 @@ takes more than 256 chips for one request. A fill ends at the 256th chip or at a
 ``rep_last`` high, whichever comes first, and it counts as complete only if the 256th chip
 carries ``rep_last``. The chips go into the idle half of a double buffer, which the next step's
 start makes active. A step whose half is not complete at its start runs flagged as replica late.
+Chips that arrive after the start still go into that half, but the step stays flagged. It writes
+nothing, and a search step is repeated at the next boundary. For example, the testbench holds
+back one window of the ``flagged_first`` case and releases it 200 core cycles after its step's
+boundary, and that step is reported replica late and then repeated.
 
 The generator has until the next boundary to deliver, about 12,500 core cycles at the shortest
 stride, so one chip every few dozen cycles is enough.
@@ -240,13 +250,14 @@ stride, so one chip every few dozen cycles is enough.
 Report stream
 -------------
 
-Each step produces one packet of two 64-bit beats, with ``rpt_tlast`` high on beat 1. The packet
-of a step with time reference T is *due* in cycle T + L, where L = 12,544 core cycles (the frozen
-RTL value). Its beat 0 is on ``rpt_tdata`` with ``rpt_tvalid`` high in exactly cycle T + L if, in
-cycle T + L − 1, the output register is empty or holds a beat 1 that is taken in that cycle. That
+Each step produces one packet of two 64-bit beats, with ``rpt_tlast`` high on beat 1. The packet of
+a step with time reference T is *due* in cycle T + L, where L = 12,544 core cycles (the RTL value,
+not yet frozen). Its beat 0 is on ``rpt_tdata`` with ``rpt_tvalid`` high in exactly cycle T + L if,
+in cycle T + L − 1, the output register is empty or holds a beat 1 that is taken in that cycle. That
 is always the case while ``rpt_tready`` stays high. Beat 1 follows in the cycle after beat 0 is
-taken. The tracking channels time-tag code phase from this count, so L is the same for every
-step.
+taken. The tracking channels time-tag code phase from this count, so L is the same for every step.
+Counted from the ``smp_clk`` edge at which the port takes the boundary sample, the packet is due
+later by the sample crossing given under the sample stream.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -463,7 +474,7 @@ read-only registers are ignored.
      - STEP_CYCLES_MAX
      - RO
      - 0
-     - [15:0] longest step since START
+     - [15:0] longest step since START, in core cycles
    * - 0x20 + 2c
      - CAND_POS c
      - RO
@@ -564,8 +575,9 @@ OVERRUN_COUNT counts skipped steps and FLAGGED_COUNT the steps that ran flagged 
 sample gap, so an overrun is counted only once. STEP_COUNT, OVERRUN_COUNT and FLAGGED_COUNT wrap
 at 16 bits, and DROP_COUNT stops at 65,535.
 
-STEP_CYCLES_MAX holds the longest step since START in core cycles, from its time reference to its
-last surface write, or to the end of its combine pass when it writes nothing.
+STEP_CYCLES_MAX holds the longest step since START in core cycles, from its time reference to the
+end of its combine pass, and stops at 65,535. The last surface write of a step falls inside its
+combine pass.
 
 
 Requests that meet

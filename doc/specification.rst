@@ -2,14 +2,14 @@ Dracaena-ACQ specification
 ==========================
 
 Dracaena-ACQ finds the code phase and Doppler of Galileo E1 and GPS L1C pilot signals. Both are
-acquired with a BOC(1,1) replica, and the BOC(1,1) autocorrelation has side peaks half a chip
-either side of the main peak, only about 6 dB down. A plain power search can lock onto a side peak, so we combine two
-correlations per code phase and cancel the side peaks before anything is accumulated. The engine
-is one flat block (``dracaena_acq``) on sky130_fd_sc_hd with ten SRAM macros and about 38,000
-standard cells, clocked at 81.84 MHz (``core_clk``, 12.218 ns).
+acquired with a BOC(1,1) replica, and the BOC(1,1) autocorrelation has side peaks half a chip either
+side of the main peak, only about 6 dB down. A plain power search can lock onto a side peak, so we
+combine two correlations per code phase and cancel the side peaks before anything is accumulated.
+The engine is one flat block (``dracaena_acq``) on sky130_fd_sc_hd with ten SRAM macros and about
+72,000 standard cells at a word width of W = 12, clocked at 81.84 MHz (``core_clk``, 12.218 ns).
 
-What is seen at the ports and registers is specified in interface.rst, and the bit-exact
-arithmetic in arithmetic.rst.
+What is seen at the ports and registers is specified in the interface document, and the
+bit-exact arithmetic in the arithmetic document.
 
 
 Search method
@@ -154,32 +154,45 @@ must stay under 10 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 14 12 12 62
 
    * - Phase
-     - Cycles
+     - Planned
+     - Measured
      - Work
    * - Forward
      - about 5,200
+     - 5,196
      - 10 stages of at most 522 cycles. Butterfly A transforms the signal in ``u_sig*``, its
        first stage fed from both snapshot ports through the wipe-off. Butterfly B transforms the
        replica block in ``u_prn*`` in lockstep, its first stage fed from the chip buffer.
    * - Cross
      - about 1,050
+     - 1,036
      - 513 bin pairs (k, 1024−k) at two cycles each, plus the multiplier pipeline. X_B goes to
        ``u_boc*`` and X_P to ``u_prn*`` at the same addresses.
    * - Inverse
      - about 5,200
+     - 5,193
      - 10 stages, butterfly A on ``u_boc*`` and B on ``u_prn*`` with the same addresses and
        twiddles.
    * - Combine
      - about 260
-     - Two lags a cycle for 256 cycles, plus at most 7 cycles from a lag's path-array read to
-       its surface write.
+     - 267
+     - Two lags a cycle for 256 cycles. Each lag's surface write comes exactly 7 cycles after
+       its path-array read.
 
-The sum is about 11,750 cycles from the time reference to the last surface write, against a bound
-of 12,500. This is the ``step_cycles`` figure, which the workload run prints as
-``FIGURE step_cycles N``. It is planned, not yet measured.
+The phase figures were measured in unit simulation, on unit benches that are not part of the
+repository, and the combine figure counts the cycles in which its busy is high. The whole step
+is measured by the top-level testbench. Its workload run reads STEP_CYCLES_MAX, the longest step
+from its time reference to the end of its combine pass, and prints it as
+
+.. code-block:: text
+
+   FIGURE step_cycles 11701
+
+This is the ``step_cycles`` figure of the sign-off bench check. It lies 799 cycles inside the
+12,500-cycle bound, and the four phases add up to 11,692 of it.
 
 Where the bound comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,25 +203,25 @@ correlation, and the next step's butterfly B writes its new replica block there.
 therefore never overlap, and a step takes the sum of its phases. Counting one access per port per
 cycle, that sum is 20 stages of 512 cycles, 1,026 cross cycles and 256 combine cycles, 11,522 in
 all. The 12,500-cycle bound leaves 978 cycles (8%) for 20 stage drains, the cross and combine
-pipelines and the start of the step.
+pipelines and the start of the step, and the measured step spends 179 of them.
 
 A sample comes every 40 core cycles, so boundaries S samples apart are 40·S cycles apart, give or
-take one cycle from the asynchronous crossing. S = 312 would give 12,480 cycles, less than a
-step. The stride is therefore even and at least 314 (12,560 cycles), which leaves 59 cycles over
-the bound in the worst case. The search rate at that stride is one step every 153.5 us.
-For example, a full E1 search over 16 windows, 64 bins and M = 4 takes 16 × 32 × 8 = 4,096
+take one cycle from the asynchronous crossing. S = 312 would give 12,480 cycles, less than a step.
+The stride is therefore even and at least 314 (12,560 cycles), which leaves 59 cycles over the bound
+in the worst case and 858 over the measured step. The search rate at that stride is one step every
+153.5 us. For example, a full E1 search over 16 windows, 64 bins and M = 4 takes 16 × 32 × 8 = 4,096
 steps, about 629 ms.
 
 Report latency
 ~~~~~~~~~~~~~~
 
-While TREADY is high, every step's packet leaves at the east edge exactly L = 12,544 core
-cycles after its time reference (the RTL value, ``REPORT_LATENCY`` in acq_pkg). L covers the
-12,500-cycle step and leaves 44 cycles to hand the step's best lag, power and flags to the report
-unit. Due slots are as far apart as boundaries, at least 12,559 cycles in a search and 14,879 in
-a confirm dwell, so two due packets never compete. Because a due slot is known L cycles ahead, the report unit can
-tell whether a queued packet still fits before it. The rules for queued, late and dropped
-packets are in the interface document.
+While TREADY is high, every step's packet leaves at the east edge exactly L = 12,544 core cycles
+after its time reference (``REPORT_LATENCY`` in acq_pkg, the RTL value, not yet frozen). L covers
+the 12,500-cycle step and leaves 44 cycles to hand the step's best lag, power and flags to the
+report unit. Due slots are as far apart as boundaries, at least 12,559 cycles in a search and 14,879
+in a confirm dwell, so two due packets never compete. Because a due slot is known L cycles ahead,
+the report unit can tell whether a queued packet still fits before it. The rules for queued, late
+and dropped packets are in the interface document.
 
 
 Memories and port use
@@ -507,12 +520,35 @@ Word width and scaling
 ----------------------
 
 The transform word width W sets the stored spectra, the butterflies and the cross spectra. Each
-32-bit word holds a W-bit I and a W-bit Q. W is planned at 14 and may be set between 12 and 16
-after the first synthesis. The scaling is a fixed halving pattern over the stages, with a fixed
+32-bit word holds a W-bit I and a W-bit Q. W can lie between 12 and 16, and it is set to 12, the
+default parameter of the top. The scaling is a fixed halving pattern over the stages, with a fixed
 per-pass shift on the combined power, and the largest M is clamped so that M full-scale passes
 fit in 31 bits. Block floating point is not used, because all passes of a surface and all
 candidates must share one scale. The functions of W live in acq_pkg, and their values, the
 rounding and the detection loss at the chosen W are in the arithmetic document.
+
+W was chosen from the first synthesis (run record "Run 001: first synthesis and the choice of
+W"), which used the delay-oriented ABC script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Cells
+     - Cell area (mm²)
+     - Correlator SNR loss (dB)
+   * - 14
+     - 81,770
+     - 0.541
+     - 0.005
+   * - 12
+     - 71,532
+     - 0.488
+     - 0.026
+
+Both counts are far above the 38,000 cells first estimated, and W = 12 is the end of the range
+nearest that estimate. The loss is the reference model's figure from ``model/scaling_study.py``.
+The planned size is corrected to about 72,000 cells rather than padded or cut.
 
 
 Floorplan
@@ -547,7 +583,8 @@ The macros dominate the area.
 At 44% starting utilization the 3.14 mm² need a core of 7.14 mm². With the width 1.6 times the
 height, the height is √(7.14/1.6) = 2.11 mm and the width 3.38 mm. The standard-cell figure counts
 about 0.1 mm² of taps over the empty rows, because at this utilization the taps are not
-negligible. The outline is fixed at RTL freeze.
+negligible. The cell area of the first synthesis is given under "Word width and scaling", and
+the utilization after placement is planned, not yet measured. The outline is fixed at RTL freeze.
 
 The same figures fall out of the macro rows. Across the width four 512x32 macros take 2,732 um,
 two edge channels of 40 um take 80 um and the remaining 570 um make three gaps of about 190 um.
@@ -667,13 +704,13 @@ east and west along the channel. The clock gates sit at the trunk's taps, and th
 makes only the leaf levels below them from ``clkbuf_2/4/8`` and ``clkinv_2/4/8``. No clock mux
 and no logic gate other than the clock gates sits on a clock net.
 
-The insertion delay limit is 3.5 ns at ss, and we budget 3.3 ns, keeping 0.2 ns for the error of the estimate.
-The longest route, to SIG1's ``clk0`` in the south-west corner, is about 3.6 mm. It passes about
-four trunk stages, a clock gate and two leaf levels, about 0.47 ns a level. A ``clkbuf_8`` at
+The insertion delay limit is 3.5 ns at ss, and we budget 3.3 ns, keeping 0.2 ns for the error of the
+estimate. The longest route, to SIG1's ``clk0`` in the south-west corner, is about 3.6 mm. It passes
+about four trunk stages, a clock gate and two leaf levels, about 0.47 ns a level. A ``clkbuf_8`` at
 ss_100C_1v60 takes about 0.5 ns into 0.13 pF with a 0.22 ns input slew, so the trunk stages must
-stay short enough to keep their load near 0.1 pF. Short met3 stages cost about 1 ns a millimetre
-and would miss the limit. The latency is estimated at the first placement and measured after the
-tree and after routing.
+stay short enough to keep their load near 0.1 pF. Short met3 stages cost about 1 ns a millimetre and
+would miss the limit. The latency is estimated at the first placement and measured after the tree
+and after routing.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp_4`` behind the clock_gate wrapper) stop the transform,
 cross-spectrum, combine, peak and confirm register groups between uses. The sequencer raises a
@@ -804,9 +841,24 @@ costs area and some depth in the datapath stages.
 Status of the figures
 ---------------------
 
-Every cycle count, cell area, delay and IR figure in this document is planned, and none is
-measured yet. Only the macro sizes and the Liberty figures are taken from the kit.
-The measured values will come from the workload run (``step_cycles``), the first synthesis (cell
-count and W), the first placement (utilization and insertion estimate), the clock tree and
-routing (insertion delay) and sign-off. Figures that rest on the SRAM models remain estimates
-after measurement.
+The macro sizes and the Liberty figures are taken from the kit. The following figures are
+measured so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Source
+   * - Phase cycles of a step
+     - Unit simulation
+   * - ``step_cycles``
+     - Workload run of the top-level testbench under the sign-off bench check
+   * - Cell count and cell area, choice of W
+     - First synthesis at W = 14 and W = 12
+
+Every other cycle count, area, delay, power and IR figure in this document is planned, not yet
+measured. The utilization and the insertion-delay estimate will come from the first placement,
+the insertion delay from the clock tree and routing, and power, IR drop and timing from sign-off.
+The report latency L is the RTL value and is not yet frozen. Figures that rest on the SRAM models
+remain estimates after measurement.
