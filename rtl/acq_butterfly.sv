@@ -5,11 +5,13 @@
 // transform (decimation in time) the twiddle multiplies b first. Outputs
 // appear in the fourth cycle after their inputs. While cross_mode is set the
 // multiplier is lent to the cross-spectrum phase, which supplies its own
-// operands and takes the unrounded product.
+// operands and takes the unrounded product. The mode is registered here a
+// cycle after cross_mode and steers the multiplier from that flop.
 module acq_butterfly #(
     parameter int W = 14
 ) (
     input  logic                  clk,
+    input  logic                  rst_n,
     input  logic                  inverse,
     input  logic                  halve,
     input  logic [2*W-1:0]        in_a,
@@ -73,6 +75,22 @@ module acq_butterfly #(
         end
     end
 
+    // multiplier mode
+    // cross_mode comes from the cross unit with a fanout of several hundred, so
+    // each butterfly keeps its own copy next to the multiplier. The one-cycle
+    // lag is safe because the cross phase first uses the multiplier three
+    // cycles after cross_mode rises, and the transform only after it has fallen
+    // and the sequencer has started the inverse phase.
+    logic cross_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cross_select <= 1'b0;
+        end else begin
+            cross_select <= cross_mode;
+        end
+    end
+
     // twiddle product, or the cross product
     logic                   shift_more;
     logic signed [FULL-1:0] bias;
@@ -84,7 +102,7 @@ module acq_butterfly #(
     assign shift_more = halve && !inverse;
 
     always_comb begin
-        if (cross_mode) begin
+        if (cross_select) begin
             multiply_factor_re      = signed'(cross_factor[2*W+1:W+1]);
             multiply_factor_im      = signed'(cross_factor[W:0]);
             multiply_coefficient_re = signed'(cross_coefficient[2*W-1:W]);
@@ -103,7 +121,7 @@ module acq_butterfly #(
         .W (W)
     ) u_multiply (
         .clk            (clk),
-        .conjugate      (cross_mode),
+        .conjugate      (cross_select),
         .factor_re      (multiply_factor_re),
         .factor_im      (multiply_factor_im),
         .coefficient_re (multiply_coefficient_re),

@@ -4,8 +4,8 @@
 // holds eight half-width real products and the second adds them and the
 // caller's rounding bias into the real and imaginary sums. With conjugate set
 // the result is conj(coefficient) * factor. The sums leave unrounded, so the
-// caller picks the shift, and the bias and mode are only read in the second
-// stage.
+// caller picks the shift. The mode is taken with the operands and the bias is
+// only read in the second stage.
 module acq_complex_multiply #(
     parameter int W = 14
 ) (
@@ -44,8 +44,10 @@ module acq_complex_multiply #(
     logic signed [PART-1:0] ri_high;
     logic signed [PART-1:0] ir_low;
     logic signed [PART-1:0] ir_high;
+    logic                   conjugate_held;
 
     always_ff @(posedge clk) begin
+        conjugate_held <= conjugate;
         rr_low  <= PART'(factor_re) * PART'(low_re);
         rr_high <= PART'(factor_re) * PART'(high_re);
         ii_low  <= PART'(factor_im) * PART'(low_im);
@@ -63,17 +65,17 @@ module acq_complex_multiply #(
     logic [FULL-1:0]        flip_ri;
     logic signed [FULL-1:0] carry;
 
-    assign flip_ii = {FULL{!conjugate}};
-    assign flip_ri = {FULL{conjugate}};
+    assign flip_ii = {FULL{!conjugate_held}};
+    assign flip_ri = {FULL{conjugate_held}};
     assign carry = (FULL'(1) <<< LOW) + FULL'(1);
 
     always_ff @(posedge clk) begin
         product_re <= (FULL'(rr_high) <<< LOW) + FULL'(rr_low)
             + signed'((FULL'(ii_high) ^ flip_ii) <<< LOW) + signed'(FULL'(ii_low) ^ flip_ii)
-            + (conjugate ? FULL'(0) : carry) + bias;
+            + (conjugate_held ? FULL'(0) : carry) + bias;
         product_im <= (FULL'(ir_high) <<< LOW) + FULL'(ir_low)
             + signed'((FULL'(ri_high) ^ flip_ri) <<< LOW) + signed'(FULL'(ri_low) ^ flip_ri)
-            + (conjugate ? carry : FULL'(0)) + bias;
+            + (conjugate_held ? carry : FULL'(0)) + bias;
     end
 
 endmodule

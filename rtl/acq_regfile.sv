@@ -1,9 +1,11 @@
 // Control and status registers, result readout and the surface readout.
-// An access is captured and served the next cycle. A SURF_DATA read waits for
-// the combine unit. A new access during that wait supersedes it, which can only
-// happen after a register-side reset abandoned the read. access_done is
-// combinational with the register write, so a core reset can never separate a
-// write from its acknowledge.
+// An access is captured and served the next cycle. A write is acknowledged in
+// its serve cycle, since access_done is combinational with the register write,
+// so a core reset can never separate a write from its acknowledge. A read is
+// acknowledged one cycle later, once the peak list entry has been registered,
+// and a SURF_DATA read waits for the combine unit. A new access during either
+// wait supersedes the read, which can only happen after a register-side reset
+// abandoned it.
 module acq_regfile #(
     parameter int W = 14
 ) (
@@ -102,10 +104,13 @@ module acq_regfile #(
     logic        serve;
     logic        surf_access;
     logic        surf_return;
+    logic        read_step;
+    logic        read_return;
 
     assign serve       = pending_valid && !surf_waiting && !candidate_read;
     assign surf_access = !pending_we && pending_address == ADDR_SURF_DATA;
     assign surf_return = surf_waiting && surf_read_done && !superseded && !access_valid;
+    assign read_return = read_step && !pending_valid && !access_valid;
 
     // write clamps
     logic [15:0] stride_even;
@@ -152,10 +157,28 @@ module acq_regfile #(
         end
     end
 
+    // peak list entry
+    // The entry is registered every cycle and read in the cycle after serve,
+    // because the index comes from the sequencer through the shared read port.
+    logic        held_valid;
+    logic [5:0]  held_window;
+    logic [5:0]  held_bin;
+    logic [8:0]  held_lag;
+    logic [31:0] held_power;
+
+    assign peak_index = candidate_read ? candidate_index : pending_address[4:1];
+
+    always_ff @(posedge clk) begin
+        held_valid  <= entry_valid;
+        held_window <= entry_window;
+        held_bin    <= entry_bin;
+        held_lag    <= entry_lag;
+        held_power  <= entry_power;
+    end
+
     // read multiplexer
     logic [31:0] read_value;
 
-    assign peak_index    = candidate_read ? candidate_index : pending_address[4:1];
     assign confirm_index = pending_address[3:0];
 
     always_comb begin
@@ -179,11 +202,11 @@ module acq_regfile #(
             ADDR_FLAGGED_COUNT: read_value = {16'd0, flagged_count};
             ADDR_STEP_CYCLES:   read_value = {16'd0, step_cycles_max};
             default: begin
-                if (pending_address[7:5] == 3'b001 && entry_valid) begin
+                if (pending_address[7:5] == 3'b001 && held_valid) begin
                     if (pending_address[0]) begin
-                        read_value = entry_power;
+                        read_value = held_power;
                     end else begin
-                        read_value = {1'b1, 1'b0, entry_window, 2'b00, entry_bin, 7'd0, entry_lag};
+                        read_value = {1'b1, 1'b0, held_window, 2'b00, held_bin, 7'd0, held_lag};
                     end
                 end
                 if (pending_address[7:4] == 4'h4 && result_valid) begin
@@ -204,8 +227,10 @@ module acq_regfile #(
             surf_waiting      <= 1'b0;
             superseded        <= 1'b0;
             surf_read_request <= 1'b0;
+            read_step         <= 1'b0;
         end else begin
             access_ready <= 1'b1;
+            read_step    <= serve && !pending_we && !surf_access;
 
             if (serve) begin
                 pending_valid <= 1'b0;
@@ -233,7 +258,7 @@ module acq_regfile #(
         end
     end
 
-    assign access_done  = (serve && !surf_access) || surf_return;
+    assign access_done  = (serve && pending_we) || read_return || surf_return;
     assign access_rdata = surf_waiting ? surf_read_data : (pending_we ? 32'd0 : read_value);
 
     // register writes

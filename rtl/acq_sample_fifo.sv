@@ -181,7 +181,10 @@ module acq_sample_fifo (
     end
 
     // head entry
+    // The gap bit leaves without the pop term. The snapshot reads it only with its own read
+    // strobe, and leaving pop out avoids a path from the flush flag through the snapshot's
+    // read decision and back into its run-length counter.
     assign data = storage[read_binary[3:0]][7:0];
-    assign overflow = pop && storage[read_binary[3:0]][8];
+    assign overflow = not_empty && storage[read_binary[3:0]][8];
 
 endmodule

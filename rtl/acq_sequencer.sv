@@ -865,12 +865,14 @@ module acq_sequencer (
                           || (replan && armed);
 
     assign chip_sum        = {1'b0, next_window, 8'd0} + {1'b0, (run_state == RUN_SEARCH || run_state == RUN_SETUP) ? chip_offset : slot_chip_offset};
-    assign candidate_read  = plan_state == PLAN_CANDIDATE;
     assign candidate_index = slot_candidate;
 
+    // candidate_read is kept as its own flop, set exactly in PLAN_CANDIDATE,
+    // because it selects the peak list index at the head of the register read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             plan_state         <= PLAN_IDLE;
+            candidate_read     <= 1'b0;
             plan_again         <= 1'b0;
             multiply_count     <= '0;
             multiply_bin       <= '0;
@@ -885,6 +887,7 @@ module acq_sequencer (
             replica_start_chip <= '0;
         end else begin
             replica_request <= 1'b0;
+            candidate_read  <= 1'b0;
 
             if (plan_trigger && plan_busy) begin
                 plan_again <= 1'b1;
@@ -897,6 +900,7 @@ module acq_sequencer (
                         if (run_state == RUN_CONFIRM || run_state == RUN_CONFIRM_SETUP) begin
                             next_candidate <= slot_candidate;
                             next_period    <= slot_period;
+                            candidate_read <= 1'b1;
                             plan_state     <= PLAN_CANDIDATE;
                         end else begin
                             next_window    <= window;

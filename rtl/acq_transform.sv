@@ -333,6 +333,7 @@ module acq_transform #(
         .W (W)
     ) u_butterfly_a (
         .clk               (clk),
+        .rst_n             (rst_n),
         .inverse           (inverse),
         .halve             (halve_a),
         .in_a              (a_in_a),
@@ -352,6 +353,7 @@ module acq_transform #(
         .W (W)
     ) u_butterfly_b (
         .clk               (clk),
+        .rst_n             (rst_n),
         .inverse           (inverse),
         .halve             (halve_b),
         .in_a              (b_in_a),
