@@ -1,0 +1,55 @@
+# Placement: scan flops, global placement, port buffers, electrical repair and legalization
+
+source flow/load.tcl
+load_design $flow_dir/pdn.odb
+load_settings
+
+# scan flops
+if {$scan_replace_enabled} {
+    scan_replace
+}
+step_done scan_replace
+
+# The SDC is read after scan replacement, which renews the register lists of its
+# crossing bounds. The flow leaves scan_en and test_mode free so that their nets are
+# buffered and repaired like any other.
+set flow_test_free 1
+read_sdc constraints/dracaena_acq.sdc
+
+# global placement
+# Nets are reweighted for timing once, late enough that the wires are near their final
+# length. The placer's own repair stays virtual, because buffers inserted while the
+# cells still overlap bloat the netlist, and each such pass costs minutes at this size.
+global_placement -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow \
+    -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+step_done global_placement
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell ${cell_prefix}buf_2
+repair_design -slew_margin 10 -cap_margin 10
+step_done repair_design
+
+# Tie cells beside some cells break npc.2, so they get a site of room on each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+step_done detailed_placement
+
+# supplies of the new cells
+global_connect
+
+# timing at ss_100C_1v60
+estimate_parasitics -placement
+set reports $flow_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_checkpoint place
