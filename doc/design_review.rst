@@ -131,7 +131,8 @@ yet.
        SNAP and HIST clear of the channel ends.
      - The first floorplan and global route, with every macro pin reached and no overflow at
        the side faces. The floorplan check script holds the edge channels.
-     - not yet run
+     - floorplan done (run 003: edge channels 40.0 um, checked by the floorplan script);
+       global route not yet run
    * - R12
      - With 0 ns minimum input delay and a tree about 3 ns deep at ss, the 5% derates on the
        unshared 1.8 ns plus 50 ps hold uncertainty exceed the port driver's 0.05 to 0.15 ns,
@@ -148,7 +149,7 @@ yet.
      - A placed met4 trunk of ``clkbuf_8`` stages 700 to 1,000 um apart, clock gates at its
        taps, a 3.3 ns budget and an estimate at the first placement.
      - The insertion-delay script at ss after the clock tree and after routing.
-     - not yet run
+     - open: the placement estimate (run 003) is 3.766 ns, over the limit; no tree yet
    * - R14
      - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
        count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.

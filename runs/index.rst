@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are setup figures at
+ss_100C_1v60 with the 5% derates and 0.37 ns of uncertainty, from the stage's own report
+(placement parasitics before routing). Hold is the worst hold slack with ideal clocks
+before the clock tree. Overflow and DRC need global and detailed routing and stay empty
+until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - W
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, core)
+     - Record
+   * - 001
+     - 41c392d with the flow scripts of 590362d in draft
+     - synthesis
+     - 14 and 12
+     - 81,770 and 71,532
+     -
+     -
+     -
+     -
+     -
+     -
+     - 001-first-synthesis.rst
+   * - 002
+     - 41c392d with the flow scripts of 590362d in draft
+     - placement
+     - 14
+     - 81,770 (synthesis)
+     - -2.295
+     - -68.668
+     - +0.302
+     -
+     -
+     - 7,762,000
+     - 002-first-placement.rst
+   * - 003
+     - 590362d
+     - placement
+     - 12
+     - 71,293 (synthesis), 141,697 placed instances with taps
+     - -0.449
+     - -0.449
+     - +0.283
+     -
+     -
+     - 7,628,795
+     - 003-placement.rst
