@@ -45,9 +45,8 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # slew limit
-# The SRAM views limit their address and mask pins to 0.04 ns, which no cell meets, and
-# their tables stop there. Those pins are held to this design limit instead, which keeps
-# them within twice the views' own default of 0.5 ns for their other pins.
+# The SRAM views limit their address and mask pins to 0.04 ns, which no cell meets.
+# Those pins are held to this design limit instead, like every other pin.
 set_max_transition 0.75 [current_design]
 
 # derates

@@ -2,7 +2,7 @@
 
 # design and build
 set design_top dracaena_acq
-# transform word width; empty keeps the RTL default
+# transform word width, empty for the RTL default
 set word_width [expr {[info exists ::env(W)] ? $::env(W) : ""}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
@@ -36,6 +36,9 @@ foreach master $macro_masters {
 }
 
 # synthesis
+# ABC maps the whole netlist for delay, with buffering and sizing. At W = 12 this
+# placed at -0.45 ns of setup slack, where ABC's default script placed at -7.4 ns
+# with 40% fewer cells. An empty script selects the default.
 set synth_clock_period_ps 12218
 set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set synth_keep_units 1
@@ -47,9 +50,9 @@ set aspect_ratio 1.6
 set die_margin 10.0
 
 # Repair buffers and upsizing at the first placement, as a fraction of the
-# synthesized and scan cell area. The outline is derived until RTL freeze and
-# then fixed here as {width height} in um.
-set placement_growth 0.10
+# synthesized and scan cell area (17% at W = 12). The outline is derived until
+# RTL freeze and then fixed here as {width height} in um.
+set placement_growth 0.17
 set core_size {}
 
 # floorplan: macro rows, west to east, bank 0 in the north row
@@ -64,12 +67,12 @@ set edge_channel 40.0
 set outer_channel 100.0
 set macro_halo 4.0
 set row_min_width 14.0
+set tap_distance 14.0
 
 # An SRAM top edge 0.8 um above a multiple of 6.9 um (the global routing tile)
 # was found to route, where 2.5 and 3.6 um above one overflowed.
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
-set tap_distance 14.0
 
 # floorplan: pins by edge
 set pin_layer(horizontal) met3
