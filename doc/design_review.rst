@@ -149,7 +149,8 @@ yet.
      - A placed met4 trunk of ``clkbuf_8`` stages 700 to 1,000 um apart, clock gates at its
        taps, a 3.3 ns budget and an estimate at the first placement.
      - The insertion-delay script at ss after the clock tree and after routing.
-     - open: the placement estimate (run 003) is 3.766 ns, over the limit; no tree yet
+     - open: the placement estimates (runs 003 and 004) are 3.766 and 3.778 ns, over the
+       limit; no tree yet
    * - R14
      - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
        count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.

@@ -56,5 +56,17 @@ until then.
      - +0.283
      -
      -
-     - 7,628,795
+     - 7,629,000
      - 003-placement.rst
+   * - 004
+     - e282712
+     - placement
+     - 12
+     - 71,293 (synthesis), 143,093 placed instances with taps
+     - -0.159
+     - -0.190
+     - +0.292
+     -
+     -
+     - 7,711,000
+     - 004-placement.rst
