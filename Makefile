@@ -6,7 +6,7 @@ CONFIG := signoff/dracaena_acq.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test bench early xcheck xcheck-bad cases clean
+.PHONY: all test bench early xcheck xcheck-bad cases clean signoff own-checks scan-shift-final clock-insertion-final xcheck-final
 
 all: place
 
@@ -19,7 +19,7 @@ cases:
 
 # function checks on the sources
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed database
 early: place
@@ -32,6 +32,28 @@ xcheck: $(FLOW_DIR)/synth.v xcheck-bad
 xcheck-bad: $(FLOW_DIR)/synth.v
 	@if bash scripts/xcheck.sh $< $(BUILD)/xcheck_bad +no_reset > /dev/null; then \
 		echo "xcheck passed a design that was never reset"; exit 1; fi
+
+# The whole level from a clean checkout to GDS, the sign-off command on all of it, and
+# the project's own checks. A failure of either part fails the target after both ran.
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift-final clock-insertion-final xcheck-final check-floorplan clock-insertion-bad scan-shift-bad xcheck-bad cell-list-bad
+
+scan-shift-final: $(FLOW_DIR)/final.odb
+	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(BUILD)/scan_shift_final
+
+# insertion delay and skew at ss on the routed layout, with the parasitics that the
+# sign-off run extracted
+clock-insertion-final: $(FLOW_DIR)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(wildcard $(BUILD)/signoff/full/parasitics/ss_100C_1v60*.spef) \
+		$(FLOW_ENV) $(OPENROAD) scripts/clock_insertion.tcl | tee $(BUILD)/clock_insertion_final.log
+
+xcheck-final: $(FLOW_DIR)/final.odb
+	bash scripts/xcheck.sh $(FLOW_DIR)/final.v $(BUILD)/xcheck_final
 
 # the test command that CI runs
 test: bench place early check-floorplan check-cells xcheck

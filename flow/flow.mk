@@ -1,4 +1,4 @@
-# Yosys and OpenROAD stages through global placement, included by the top Makefile.
+# Yosys and OpenROAD stages from synthesis to the final layout, included by the top Makefile.
 # A stage is redone only when the content of its inputs changes: each one keeps a
 # hash of its inputs in FLOW_DIR/STAGE.inputs, rewritten only when it differs.
 
@@ -17,19 +17,36 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) W=$(W) TMPDIR=/tmp
 
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBERTY = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master)_TT_1p8V_25C.lib)
+SRAM_LEF = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)
+SRAM_GDS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 FLOW_COMMON = flow/settings.tcl scripts/cell_list.py flow/flow.mk
 FLOW_INPUTS_synth = flow/synth.tcl $(FLOW_COMMON) $(FLOW_RTL) $(FLOW_DIR)/dont_use.txt
-FLOW_INPUTS_floorplan = flow/floorplan.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/synth.v $(SRAM_LIBERTY)
+SRAM_KIT_LEF = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master).lef)
+FLOW_INPUTS_floorplan = flow/floorplan.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/synth.v $(SRAM_LIBERTY) $(SRAM_KIT_LEF)
 FLOW_INPUTS_pdn = flow/pdn.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.odb
 FLOW_INPUTS_place = flow/place.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/pdn.odb
+FLOW_INPUTS_scan = flow/scan.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/place.odb
+FLOW_INPUTS_cts = flow/cts.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/scan.odb
+FLOW_INPUTS_repair = flow/repair.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/cts.odb
+FLOW_INPUTS_groute = flow/groute.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/repair.odb
+FLOW_INPUTS_droute = flow/droute.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/groute.odb
+FLOW_INPUTS_final = flow/final.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/droute.odb
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-bad check-cells cell-list-bad clock-estimate flow-inputs
+.PHONY: synth floorplan pdn place scan cts repair groute droute final gds check-floorplan check-floorplan-bad check-cells cell-list-bad clock-estimate flow-inputs scan-shift scan-shift-bad clock-insertion
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+scan: $(FLOW_DIR)/scan.odb
+cts: $(FLOW_DIR)/cts.odb
+repair: $(FLOW_DIR)/repair.odb
+groute: $(FLOW_DIR)/groute.odb
+droute: $(FLOW_DIR)/droute.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # input hashes
 $(FLOW_DIR)/%.inputs: flow-inputs
@@ -38,9 +55,15 @@ $(FLOW_DIR)/%.inputs: flow-inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FLOW_DIR)/synth.inputs: $(FLOW_DIR)/dont_use.txt
-$(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth.v $(SRAM_LIBERTY)
+$(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth.v $(SRAM_LIBERTY) $(SRAM_KIT_LEF)
 $(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/scan.inputs: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/scan.odb
+$(FLOW_DIR)/repair.inputs: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/groute.inputs: $(FLOW_DIR)/repair.odb
+$(FLOW_DIR)/droute.inputs: $(FLOW_DIR)/groute.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/droute.odb
 
 # run-time views
 $(FLOW_DIR)/dont_use.txt: scripts/cell_list.py $(CELL_LIBERTY)
@@ -52,6 +75,13 @@ $(FLOW_DIR)/dont_use.txt: scripts/cell_list.py $(CELL_LIBERTY)
 $(KIT_DIR)/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(KIT_DIR)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The SRAM LEFs give no antenna data, so the router would leave their inputs
+# unprotected. The run-time copies give each input a gate area, and the antenna
+# repair then protects the nets into the macros.
+$(KIT_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(KIT_DIR)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Runs a stage's tool with its log, then the cell-list check on its checkpoint.
 define flow_stage
@@ -78,6 +108,54 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(call flow_stage,place,$(OPENROAD) flow/place.tcl,$@)
 	@grep -E "^(wns|tns|worst slack)" $(FLOW_DIR)/place.log
 
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
+	$(call flow_stage,scan,$(OPENROAD) flow/scan.tcl,$@)
+	@grep -E "^scan: [0-9]+ flops|^(wns|tns)" $(FLOW_DIR)/scan.log
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	$(call flow_stage,cts,$(OPENROAD) flow/cts.tcl,$@)
+	@grep -E "^cts: trunk" $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.inputs
+	$(call flow_stage,repair,$(OPENROAD) flow/repair.tcl,$@)
+	@grep -A2 -E "^repair: (slow|fast) corner" $(FLOW_DIR)/repair.log
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.inputs
+	$(call flow_stage,groute,$(OPENROAD) flow/groute.tcl,$@)
+	@grep -E "Total overflow|^groute:|worst slack" $(FLOW_DIR)/groute.log | tail -8
+
+$(FLOW_DIR)/droute.odb: $(FLOW_DIR)/droute.inputs
+	$(call flow_stage,droute,$(OPENROAD) flow/droute.tcl,$@)
+	@grep -E "Total number of violations|violations = " $(FLOW_DIR)/droute.log | tail -2
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(call flow_stage,final,$(OPENROAD) flow/final.tcl,$@)
+
+# The layer file names its LEFs from the DEF's folder, so it is written for build/flow.
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef) $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef) $(SRAM_LEF) \
+		--reference-dir $(abspath $(FLOW_DIR)) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	klayout -zz -rd design_name=dracaena_acq -rd in_def=$(FLOW_DIR)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -i -E "error" $(FLOW_DIR)/gds.log && { rm -f $@; exit 1; } || true
+
+# scan shift through every chain, and the check's own bad cases
+scan-shift: $(FLOW_DIR)/scan.odb scan-shift-bad
+	scripts/scan_shift.sh $(FLOW_DIR)/scan.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_shift
+
+scan-shift-bad: $(FLOW_DIR)/scan.odb
+	@for mode in swap move; do \
+	  $(PYTHON) tests/cases/scan_chains_bad.py $$mode $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_chains_$$mode.txt || exit 1; \
+	  if scripts/scan_shift.sh $(FLOW_DIR)/scan.v $(FLOW_DIR)/scan_chains_$$mode.txt $(FLOW_DIR)/scan_shift_$$mode > $(FLOW_DIR)/scan_shift_$$mode.log 2>&1; \
+	  then echo "scan_shift passed a chain list with a $$mode"; exit 1; fi; \
+	  grep -E "^SCAN FAIL: [0-9]+ output errors" $(FLOW_DIR)/scan_shift_$$mode.log || exit 1; done
+
 # floorplan and scan targets on the placed design, and the check's own bad case
 check-floorplan: $(FLOW_DIR)/place.odb check-floorplan-bad
 	$(FLOW_ENV) CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -97,6 +175,17 @@ check-cells: $(FLOW_DIR)/place.odb cell-list-bad
 cell-list-bad:
 	@if $(PYTHON) scripts/cell_list.py check tests/cases/cell_list_bad.v; then \
 		echo "cell_list passed a bad netlist"; exit 1; fi
+
+# Insertion delay and skew of the built tree at ss, and the check's own bad case: the
+# tree builder's own tree over the whole clock, without the trunk, misses the limit.
+clock-insertion: $(FLOW_DIR)/cts.odb clock-insertion-bad
+	CHECK_ODB=$< $(FLOW_ENV) $(OPENROAD) scripts/clock_insertion.tcl | tee $(FLOW_DIR)/clock_insertion.log
+
+clock-insertion-bad: $(FLOW_DIR)/scan.odb
+	$(FLOW_ENV) $(OPENROAD) tests/cases/clock_tree_stock.tcl > $(FLOW_DIR)/clock_tree_stock.log 2>&1
+	@if CHECK_ODB=$(FLOW_DIR)/clock_tree_stock.odb $(FLOW_ENV) $(OPENROAD) scripts/clock_insertion.tcl > $(FLOW_DIR)/clock_insertion_bad.log 2>&1; then \
+		cat $(FLOW_DIR)/clock_insertion_bad.log; echo "clock_insertion passed the stock tree"; exit 1; \
+	else grep "over the limit" $(FLOW_DIR)/clock_insertion_bad.log; fi
 
 # clock insertion delay along the planned trunk
 clock-estimate: $(FLOW_DIR)/place.odb

@@ -15,9 +15,21 @@ proc load_design {source} {
             read_lef $lef
         }
     }
-    read_liberty $cell_liberty
-    foreach liberty $macro_liberty {
-        read_liberty $liberty
+    # After the clock tree, stages time the slow and the fast corner together. The
+    # SRAMs have a typical view only, which both corners read with derates.
+    if {[info exists ::timing_corners] && $::timing_corners} {
+        define_corners slow fast
+        read_liberty -corner slow $cell_liberty
+        read_liberty -corner fast $::cell_liberty_fast
+        foreach liberty $macro_liberty {
+            read_liberty -corner slow $liberty
+            read_liberty -corner fast $liberty
+        }
+    } else {
+        read_liberty $cell_liberty
+        foreach liberty $macro_liberty {
+            read_liberty $liberty
+        }
     }
     if {[file extension $source] ne ".odb"} {
         read_verilog $source

@@ -14,6 +14,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_liberty $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_liberty_fast $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set cell_prefix sky130_fd_sc_hd__
 set site_name unithd
 set tap_cell ${cell_prefix}tapvpwrvgnd_1
@@ -25,12 +26,13 @@ set dont_use_file $flow_dir/dont_use.txt
 set flow_dont_use [list ${cell_prefix}lpflow_* ${cell_prefix}probe_p_* ${cell_prefix}probec_p_*]
 
 # SRAM macros, with the run-time Liberty copies that drop the 0.04 ns pin slew limit
+# and the run-time LEF copies that give their inputs an antenna gate area
 set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set macro_lef {}
 set macro_liberty_kit {}
 set macro_liberty {}
 foreach master $macro_masters {
-    lappend macro_lef $pdk_dir/sky130_sram_macros/lef/$master.lef
+    lappend macro_lef $kit_dir/$master.lef
     lappend macro_liberty_kit $pdk_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib
     lappend macro_liberty $kit_dir/${master}_TT_1p8V_25C.lib
 }
@@ -108,7 +110,50 @@ set place_density 0.60
 set place_reweight_overflow 30
 set scan_replace_enabled 1
 
+# scan
+set scan_chain_count 8
+set scan_balance 0.05
+set scan_lockup_cell ${cell_prefix}dlxtn_1
+set scan_port_buffer ${cell_prefix}buf_2
+# first stage of every synchronizer wrapper, with a bit index for a bus
+set scan_first_stage_pattern {\.stage1(\\\[[0-9]+\\\])?\$}
+
 # clock trunk estimate
-set trunk_buffer ${cell_prefix}clkbuf_8
 set trunk_stage_min 700.0
 set trunk_stage_max 1000.0
+
+# clock tree
+# The core_clk tree is built by flow/cts.tcl from clock inverters and clock buffers of
+# drive 4 and 8 only, as the approved list allows on clock nets. Fanouts and extents
+# keep every stage's load near 0.15 pF, where a clkinv_8 takes about 0.3 ns at ss.
+set trunk_buffer ${cell_prefix}clkbuf_8
+set trunk_inverter ${cell_prefix}clkinv_8
+set mid_inverter ${cell_prefix}clkinv_8
+set leaf_inverter ${cell_prefix}clkinv_8
+set free_buffer ${cell_prefix}clkbuf_4
+set leaf_fanout 40
+set leaf_extent 100.0
+set driver_fanout 16
+set mid_fanout 5
+set mid_extent 400.0
+set branch_fanout 4
+set branch_extent 500.0
+set trunk_fanout 2
+set trunk_extent 500.0
+
+# The small smp_clk and reg_clk trees are left to the tree builder.
+set leaf_root_buffer ${cell_prefix}clkbuf_8
+set leaf_buffers [list ${cell_prefix}clkbuf_2 ${cell_prefix}clkbuf_4 ${cell_prefix}clkbuf_8]
+set leaf_cluster_size 20
+set leaf_cluster_diameter 60
+
+# timing repair after the tree, at the slow and fast corners
+set setup_margin 0.0
+set hold_margin 0.10
+
+# routing
+# Global-route capacity kept back on met1 to met4, so that detailed routing finds room
+# at the cell pins and in the crowded central channel.
+set route_adjustment {0.45 0.35 0.15 0.10}
+set droute_iterations 64
+set fill_cells [list ${cell_prefix}fill_1 ${cell_prefix}fill_2 ${cell_prefix}fill_4 ${cell_prefix}fill_8]

@@ -1,0 +1,55 @@
+# Global routing, timing repair on the routed estimate, and antenna repair
+
+set timing_corners 1
+source flow/load.tcl
+load_design $flow_dir/repair.odb
+load_settings
+set flow_test_free 1
+set clock_tree_built 1
+read_sdc constraints/dracaena_acq.sdc
+
+# layers
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+    -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+foreach layer $signal_layers adjustment $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+step_done global_route
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+global_connect
+step_done repair_timing
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $flow_dir/groute_antenna.rpt
+global_connect
+step_done repair_antennas
+
+estimate_parasitics -global_routing
+set reports $flow_dir/groute_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
+foreach corner {slow fast} {
+    puts "groute: $corner corner"
+    report_worst_slack -max -corner $corner -digits 3
+    report_worst_slack -min -corner $corner -digits 3
+}
+report_tns -digits 3
+report_design_area
+
+write_checkpoint groute
