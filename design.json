@@ -25,7 +25,8 @@
     "rtl/reset_sync.sv",
     "rtl/sram_1024x8.sv",
     "rtl/sram_512x32.sv",
-    "rtl/sync_2ff.sv"
+    "rtl/sync_2ff.sv",
+    "rtl/sync_reset.sv"
   ],
   "inc": [],
   "clocks": [

@@ -13,6 +13,10 @@ package acq_pkg;
     localparam int E1_CHIPS = 4092;
     localparam int L1C_CHIPS = 10230;
 
+    // Room in chips at both ends of a confirm replica for the code Doppler correction. A confirm
+    // slot is used only if its start chip lies in DRIFT_MARGIN .. E1_CHIPS - 256 - DRIFT_MARGIN.
+    localparam int DRIFT_MARGIN = 32;
+
     // combine weight in eighths
     localparam int WEIGHT_MIN = 8;
     localparam int WEIGHT_MAX = 12;

@@ -1,15 +1,15 @@
 // Register port: four-phase handshake in reg_clk, toggle crossing into core_clk.
 // The reg_clk half holds address, data and direction for the whole access and
 // flips a request toggle; the core half serves it and flips an acknowledge
-// toggle back once the register file is done. We reset the core half with
-// reg_rst_n (through its own synchronizer) and never with core_rst_n, so that a
-// reset of either side alone can neither replay an access nor acknowledge one
-// that was not performed. A core reset only holds off service via core_ready.
+// toggle back once the register file is done. We reset the core half
+// synchronously from reg_rst_n, brought into core_clk for assertion and release,
+// and never with core_rst_n, so that a reset of either side alone can neither
+// replay an access nor acknowledge one that was not performed. A core reset only
+// holds off service via core_ready.
 module acq_reg_port (
     // register side
     input  logic        reg_clk,
     input  logic        reg_rst_n,
-    input  logic        reg_rst_in_n,
     input  logic        test_mode,
     input  logic        reg_req,
     input  logic        reg_we,
@@ -20,6 +20,7 @@ module acq_reg_port (
 
     // core side
     input  logic        clk,
+    input  logic        handshake_rst_n,
     input  logic        core_rst_in_n,
     input  logic        core_ready,
     output logic        access_valid,
@@ -78,20 +79,18 @@ module acq_reg_port (
         .rst_out_n (core_ready_sync)
     );
 
+    logic take;
+
+    assign take = !waiting && !reg_ack && req_port;
+
     always_ff @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             request_toggle <= 1'b0;
             waiting        <= 1'b0;
-            held_we        <= 1'b0;
-            held_address   <= '0;
-            held_wdata     <= '0;
             reg_ack        <= 1'b0;
             reg_rdata      <= '0;
         end else begin
-            if (!waiting && !reg_ack && req_port) begin
-                held_we        <= we_port;
-                held_address   <= address_port;
-                held_wdata     <= wdata_port;
+            if (take) begin
                 request_toggle <= ~request_toggle;
                 waiting        <= 1'b1;
             end
@@ -108,24 +107,27 @@ module acq_reg_port (
         end
     end
 
-    // core half reset from reg_rst_n
-    logic handshake_rst_n;
+    // The held fields have no reset. The core half can still serve the access for
+    // a few cycles after reg_rst_n falls, and a cleared field would turn it into a
+    // write of other data or to another register.
+    always_ff @(posedge reg_clk) begin
+        if (take) begin
+            held_we      <= we_port;
+            held_address <= address_port;
+            held_wdata   <= wdata_port;
+        end
+    end
 
-    reset_sync u_handshake_reset (
-        .clk       (clk),
-        .rst_in_n  (reg_rst_in_n),
-        .test_mode (test_mode),
-        .rst_out_n (handshake_rst_n)
-    );
+    // The request toggle takes three stages, one more than handshake_rst_n, so the
+    // core half is in reset before a toggle flipped by reg_rst_n reaches it.
+    logic [2:0] request_stages;
+    logic       request_sync;
 
-    logic request_sync;
+    always_ff @(posedge clk) begin
+        request_stages <= {request_stages[1:0], request_toggle};
+    end
 
-    sync_2ff #(.WIDTH(1)) u_request_sync (
-        .clk      (clk),
-        .rst_n    (handshake_rst_n),
-        .async_in (request_toggle),
-        .sync_out (request_sync)
-    );
+    assign request_sync = request_stages[2];
 
     // core half
     logic seen_toggle;
@@ -141,13 +143,12 @@ module acq_reg_port (
     // afterwards. The register file performs a write in the same edge at which
     // we take its access_done, so a write is never performed without its
     // acknowledge toggle.
-    always_ff @(posedge clk or negedge handshake_rst_n) begin
+    always_ff @(posedge clk) begin
         if (!handshake_rst_n) begin
             seen_toggle        <= 1'b0;
             acknowledge_toggle <= 1'b0;
             issued             <= 1'b0;
             access_valid       <= 1'b0;
-            core_rdata         <= '0;
         end else begin
             if (request_sync != seen_toggle && !pending) begin
                 seen_toggle <= request_sync;
@@ -162,8 +163,14 @@ module acq_reg_port (
             end else if (issued && access_done) begin
                 issued             <= 1'b0;
                 acknowledge_toggle <= seen_toggle;
-                core_rdata         <= access_rdata;
             end
+        end
+    end
+
+    // read data, used by the register side only after the acknowledge toggle
+    always_ff @(posedge clk) begin
+        if (issued && access_done) begin
+            core_rdata <= access_rdata;
         end
     end
 

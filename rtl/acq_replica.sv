@@ -1,8 +1,8 @@
 // Replica request and chip buffer.
-// A request is passed to the code generator on a four-phase handshake, and the 256 chips that
-// answer it are shifted into the fill half of a 2 x 256-bit buffer, which the next swap makes
-// active. A half counts as complete only when its 256th chip carries rep_last, and a swap onto a
-// half that is not complete raises late for that step.
+// A request goes to the code generator on a valid/ready handshake, and the 256 chips that answer
+// it are shifted into the fill half of a 2 x 256-bit buffer, which the next swap makes active. A
+// half counts as complete only when its 256th chip carries rep_last, and a swap onto a half that
+// is not complete raises late for that step.
 module acq_replica (
     input  logic        clk,
     input  logic        rst_n,
@@ -32,7 +32,6 @@ module acq_replica (
     assign unused_scan_en = scan_en;
 
     // port registers
-    logic request_ready;
     logic chip_valid;
     logic chip_value;
     logic chip_last;
@@ -40,11 +39,9 @@ module acq_replica (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_ready <= 1'b0;
             chip_valid <= 1'b0;
             ready_sent <= 1'b0;
         end else begin
-            request_ready <= rep_req_ready;
             chip_valid <= rep_valid;
             ready_sent <= rep_ready;
         end
@@ -76,45 +73,21 @@ module acq_replica (
         end
     end
 
-    // Request handshake. rep_req_valid is held until rep_req_ready is seen high, and the next
-    // request waits until rep_req_ready is seen low again, because both ports are registered.
-    typedef enum logic [1:0] {
-        REQUEST_IDLE,
-        REQUEST_ASSERTED,
-        REQUEST_RELEASED
-    } request_state_t;
+    // Request handshake. rep_req_ready is not registered at the pin and clears rep_req_valid in
+    // the transfer cycle, so a generator that holds it high sees exactly one transfer per request.
+    // The processes read rep_req_ready themselves, because Verilator evaluates these flops before
+    // continuous logic and would see a change made by the testbench at the edge one edge late.
+    logic filling;
 
-    request_state_t request_state;
-    logic           filling;
-    logic           taken;
-
-    assign issue = request_state == REQUEST_IDLE && pending && !request && !filling;
-    assign taken = request_state == REQUEST_ASSERTED && request_ready;
+    assign issue = !rep_req_valid && pending && !request && !filling;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            request_state <= REQUEST_IDLE;
             rep_req_valid <= 1'b0;
-        end else begin
-            case (request_state)
-                REQUEST_IDLE: begin
-                    if (issue) begin
-                        request_state <= REQUEST_ASSERTED;
-                        rep_req_valid <= 1'b1;
-                    end
-                end
-                REQUEST_ASSERTED: begin
-                    if (request_ready) begin
-                        request_state <= REQUEST_RELEASED;
-                        rep_req_valid <= 1'b0;
-                    end
-                end
-                default: begin
-                    if (!request_ready) begin
-                        request_state <= REQUEST_IDLE;
-                    end
-                end
-            endcase
+        end else if (issue) begin
+            rep_req_valid <= 1'b1;
+        end else if (rep_req_ready) begin
+            rep_req_valid <= 1'b0;
         end
     end
 
@@ -141,6 +114,7 @@ module acq_replica (
     assign next_active = active_half ^ swap;
 
     always_ff @(posedge clk or negedge rst_n) begin
+        logic taken;
         if (!rst_n) begin
             active_half <= 1'b0;
             fill_half <= 1'b1;
@@ -149,6 +123,8 @@ module acq_replica (
             complete <= '0;
             late <= 1'b0;
         end else begin
+            taken = rep_req_valid && rep_req_ready;
+
             if (taken) begin
                 filling <= 1'b1;
                 chip_count <= '0;
@@ -185,7 +161,8 @@ module acq_replica (
         if (!rst_n) begin
             rep_ready <= 1'b0;
         end else begin
-            rep_ready <= (filling && !fill_end && chips_taken < 9'(CHIPS)) || taken;
+            rep_ready <= (filling && !fill_end && chips_taken < 9'(CHIPS))
+                         || (rep_req_valid && rep_req_ready);
         end
     end
 

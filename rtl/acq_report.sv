@@ -1,9 +1,9 @@
 // Report packets on AXI4-Stream.
 // Every step reference starts a countdown of REPORT_LATENCY cycles, and the result that arrives
 // during it is held until it runs out. The due packet goes straight to the output registers when
-// they can take a new packet, and otherwise waits in a four-packet queue with the late bit set. A
-// queued packet starts only where both its beats fit before the next due slot, so it never delays
-// a due packet while TREADY is high.
+// they can take a new packet, and otherwise waits in a four-packet queue. A queued packet starts
+// only where both its beats fit before the next due slot, so it never delays a due packet while
+// TREADY is high. The late bit rides in beat 1 and is set when beat 0 was taken after its due cycle.
 module acq_report
     import acq_pkg::*;
 (
@@ -30,23 +30,31 @@ module acq_report
     // beat 0, one cycle before it is valid at the port.
     localparam logic [TIMER_BITS-1:0] TIMER_LOAD = TIMER_BITS'(REPORT_LATENCY - 2);
 
-    // beat 0 without its zero byte and the late and overflow bits, which are set here
+    // packet without its zero bits and the late and overflow bits, which are set here
     typedef struct packed {
-        logic [63:0] beat1;
+        logic [62:0] beat1;
+        logic        beat0_restart;
         logic [5:0]  beat0_upper;
         logic [47:0] beat0_lower;
     } packet_t;
 
-    function automatic logic [63:0] first_beat(input logic [5:0] upper, input logic [47:0] lower,
-                                               input logic late_bit, input logic overflow_bit);
-        return {8'd0, upper, overflow_bit, late_bit, lower};
+    function automatic logic [63:0] first_beat(input logic restart_bit, input logic [5:0] upper,
+                                               input logic [47:0] lower, input logic overflow_bit);
+        return {7'd0, restart_bit, upper, overflow_bit, 1'b0, lower};
+    endfunction
+
+    // The magnitude arrives in [63:42], laid out as in the CONFIRM registers, and leaves in
+    // [63:43] above the late bit. It stays below 24 * 4 * 128^2 < 2^21, so the top bit is
+    // dropped without saturation.
+    function automatic logic [63:0] second_beat_out(input logic [62:0] beat, input logic late_bit);
+        return {beat[62:42], late_bit, beat[41:0]};
     endfunction
 
     // no function in this unit is gated, so scan_en has no load here
     logic unused_scan_en;
     logic [9:0] unused_result_bits;
     assign unused_scan_en = scan_en;
-    assign unused_result_bits = {result_beat0[63:56], result_beat0[49:48]};
+    assign unused_result_bits = {result_beat0[63:57], result_beat0[49:48], result_beat1[63]};
 
     // outstanding steps, oldest at head
     logic [1:0]            pending_valid;
@@ -86,8 +94,9 @@ module acq_report
     logic        due_offer;
     logic        queue_offer;
     packet_t     candidate;
-    logic [63:0] second_beat;
+    logic [62:0] second_beat;
     logic        overflow_flag;
+    logic        due_shown;
 
     assign holding_first = rpt_tvalid && !rpt_tlast;
     assign due_offer = due_ready && !holding_first;
@@ -107,6 +116,7 @@ module acq_report
             queue_read <= '0;
             drop_count <= '0;
             overflow_flag <= 1'b0;
+            due_shown <= 1'b0;
         end else begin
             load = rpt_tready || !rpt_tvalid;
             start = load && (due_offer || queue_offer);
@@ -117,6 +127,9 @@ module acq_report
                 rpt_tvalid <= holding_first || start;
                 rpt_tlast <= holding_first;
             end
+
+            // beat 0 of the due packet on show in its due cycle
+            due_shown <= load && due_offer;
 
             if (blocked && !queue_full) begin
                 queue_write <= queue_write + 1'b1;
@@ -139,9 +152,9 @@ module acq_report
     // beats and queue entries
     always_ff @(posedge clk) begin
         if (rpt_tready || !rpt_tvalid) begin
-            rpt_tdata <= holding_first ? second_beat : first_beat(candidate.beat0_upper,
-                                                                   candidate.beat0_lower,
-                                                                   !due, overflow_flag);
+            rpt_tdata <= holding_first ? second_beat_out(second_beat, !due_shown)
+                                       : first_beat(candidate.beat0_restart, candidate.beat0_upper,
+                                                    candidate.beat0_lower, overflow_flag);
         end
         if (!holding_first) begin
             second_beat <= candidate.beat1;
@@ -197,9 +210,10 @@ module acq_report
                 pending_timer[entry] <= pending_timer[entry] - 1'b1;
             end
             if (result_valid && !discard && result_index == entry) begin
-                pending_packet[entry].beat1       <= result_beat1;
-                pending_packet[entry].beat0_upper <= result_beat0[55:50];
-                pending_packet[entry].beat0_lower <= result_beat0[47:0];
+                pending_packet[entry].beat1         <= result_beat1[62:0];
+                pending_packet[entry].beat0_restart <= result_beat0[56];
+                pending_packet[entry].beat0_upper   <= result_beat0[55:50];
+                pending_packet[entry].beat0_lower   <= result_beat0[47:0];
             end
         end
     end
@@ -212,6 +226,10 @@ module acq_report
         end
         assert (!due_missing)
             else $error("acq_report: result missing at the due slot");
+        if (result_valid) begin
+            assert (!result_beat1[63])
+                else $error("acq_report: confirm magnitude over 21 bits");
+        end
     end
 
 endmodule

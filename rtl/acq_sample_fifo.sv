@@ -10,6 +10,7 @@ module acq_sample_fifo (
     input  logic       test_mode,
     input  logic       smp_clk,
     input  logic       smp_rst_n,
+    input  logic       smp_core_rst_n,
     input  logic       smp_valid,
     input  logic [7:0] smp_data,
     input  logic       read,
@@ -63,17 +64,6 @@ module acq_sample_fifo (
         sample_data <= smp_data;
     end
 
-    // half running, seen by the core side
-    logic smp_active;
-
-    always_ff @(posedge smp_clk or negedge smp_half_rst_n) begin
-        if (!smp_half_rst_n) begin
-            smp_active <= 1'b0;
-        end else begin
-            smp_active <= 1'b1;
-        end
-    end
-
     // write pointer
     logic [POINTER_BITS-1:0] write_binary;
     logic [POINTER_BITS-1:0] write_gray;
@@ -118,24 +108,14 @@ module acq_sample_fifo (
 
     // ---------------------------------------------------------------- core domain
 
-    // The sample-half state comes across as a level and clears the core half synchronously.
-    // An asynchronous clear here would change not_empty and data in mid-cycle under the
-    // snapshot, which is not reset by smp_rst_n.
-    logic smp_active_core;
+    // The sample-domain reset arrives already synchronized to clk and clears the core half
+    // synchronously. An asynchronous clear here would change not_empty and data in mid-cycle
+    // under the snapshot, which is not reset by smp_rst_n.
     logic flush;
 
-    sync_2ff #(
-        .WIDTH (1)
-    ) u_smp_active_sync (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .async_in (smp_active),
-        .sync_out (smp_active_core)
-    );
+    assign flush = !smp_core_rst_n;
 
-    assign flush = !smp_active_core;
-
-    // The write pointer takes one stage more than the flush level. A reset of the sample half
+    // The write pointer takes one stage more than smp_core_rst_n. A reset of the sample half
     // clears the write pointer in several bits at once, and the extra stage makes sure the
     // flush masks not_empty before any such value reaches the compare.
     logic [POINTER_BITS-1:0] write_gray_sync;

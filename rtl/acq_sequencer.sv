@@ -1,9 +1,11 @@
 // Search, dwell and confirm-dwell sequencing.
 // Snapshot boundaries come from the sample count: multiples of the stride in a
-// search, and fixed slots of the primary period in the confirm dwell. Each
-// boundary either starts a step (forward, cross, inverse, combine, then the
-// report result) or, while a step still runs, is skipped as an overrun. The
+// search, and slots of the primary period in the confirm dwell. Each boundary
+// either starts a step (forward, cross, inverse, combine, then the report
+// result) or, while a step still runs, is skipped as an overrun. The
 // parameters and the replica of the next step are worked out one step ahead.
+// A sample gap that ends a contiguous run sets the search up again as if
+// START had been written at that sample count.
 module acq_sequencer (
     input  logic        clk,
     input  logic        rst_n,
@@ -114,9 +116,24 @@ module acq_sequencer (
     localparam logic [3:0]  DRAIN_CYCLES    = 4'd8;
 
     // The snapshot of a confirm step starts 1024 samples before a boundary
-    // that sits on 8184 * P + 372 * c, and 8184 samples are exactly one E1
-    // code, so its replica offset is (186 * c - 512) mod 4092 for every period.
+    // that sits on 8184 * P + 372 * s, and 8184 samples are exactly one E1
+    // code, so its replica offset is (186 * s - 512) mod 4092 for every period.
     localparam logic [13:0] CONFIRM_OFFSET0 = 14'(E1_CHIPS - 512);
+
+    // confirm slots and the start chips whose 256 chips stay in one period
+    localparam int          SLOTS             = PERIOD_SAMPLES / CONFIRM_STRIDE;
+    localparam logic [4:0]  SLOT_LAST         = 5'(SLOTS - 1);
+    localparam logic [13:0] CONFIRM_START_MIN = 14'(DRIFT_MARGIN);
+    localparam logic [13:0] CONFIRM_START_MAX = 14'(E1_CHIPS - 256 - DRIFT_MARGIN);
+
+    // (256 w + offset) mod length, for an offset below the length
+    function automatic logic [13:0] replica_chip(input logic [5:0]  window_index,
+                                                 input logic [13:0] offset,
+                                                 input logic [13:0] length);
+        logic [14:0] sum;
+        sum = {1'b0, window_index, 8'd0} + {1'b0, offset};
+        return (sum >= {1'b0, length}) ? 14'(sum - {1'b0, length}) : sum[13:0];
+    endfunction
 
     typedef enum logic [2:0] {
         RUN_IDLE,
@@ -142,9 +159,15 @@ module acq_sequencer (
         PLAN_IDLE,
         PLAN_CANDIDATE,
         PLAN_MULTIPLY,
-        PLAN_CHIP,
-        PLAN_WRAP
+        PLAN_CHIP
     } plan_state_t;
+
+    typedef enum logic [1:0] {
+        ASSIGN_IDLE,
+        ASSIGN_READ,
+        ASSIGN_WINDOW,
+        ASSIGN_SCAN
+    } assign_state_t;
 
     typedef enum logic [1:0] {
         COMPUTE_IDLE,
@@ -155,6 +178,7 @@ module acq_sequencer (
     run_state_t     run_state;
     step_state_t    step_state;
     plan_state_t    plan_state;
+    assign_state_t  assign_state;
     compute_state_t compute_state;
 
     // configuration copied at START
@@ -244,13 +268,33 @@ module acq_sequencer (
     logic [13:0] stride_chips;
 
     // confirm position of the next boundary
-    logic [3:0]  slot_candidate;
-    logic [4:0]  slot_period;
-    logic [13:0] slot_chip_offset;
-    logic [4:0]  confirm_count;
-    logic        last_slot;
+    logic [4:0]       slot;
+    logic [3:0]       slot_candidate;
+    logic [4:0]       slot_period;
+    logic [13:0]      slot_chip_offset;
+    logic             slot_walk;
+    logic [SLOTS-1:0] slot_taken;
+    logic [3:0]       slot_owner [SLOTS];
+    logic [4:0]       slot_final;
+    logic [4:0]       confirm_count;
+    logic             last_slot;
 
-    assign last_slot = slot_period == LAST_PERIOD && {1'b0, slot_candidate} == confirm_count - 5'd1;
+    assign last_slot = slot_period == LAST_PERIOD && slot == slot_final;
+
+    // slot choice, candidates in list order
+    logic [3:0]  assign_candidate;
+    logic [5:0]  assign_window;
+    logic [4:0]  assign_slot;
+    logic [13:0] assign_offset;
+    logic [13:0] assign_chip;
+    logic [13:0] assign_offset_sum;
+    logic        assign_fit;
+
+    // restart after a sample gap
+    logic        contiguous_seen;
+    logic        restart;
+    logic        restart_mark;
+    logic        restart_clear;
 
     // next step, planned one step ahead
     logic [5:0]  next_window;
@@ -271,6 +315,7 @@ module acq_sequencer (
     logic        step_late;
     logic        step_gap;
     logic        step_clean;
+    logic        step_restart;
     logic        evaluate;
     logic        busy_seen;
     logic        combine_phase_enable;
@@ -285,6 +330,7 @@ module acq_sequencer (
     logic [5:0]  skip_bin;
     logic [3:0]  skip_candidate;
     logic [7:0]  skip_passes;
+    logic        skip_restart;
     logic        skip_emit;
 
     // evaluation of the running step
@@ -312,7 +358,7 @@ module acq_sequencer (
     logic [2:0]  multiply_count;
     logic [5:0]  multiply_bin;
     logic [31:0] multiply_term;
-    logic [14:0] chip_sum;
+    logic [13:0] plan_offset;
 
     assign plan_busy = plan_state != PLAN_IDLE;
 
@@ -472,7 +518,11 @@ module acq_sequencer (
                         setup_step <= 3'd1;
                     end else if (setup_step == 3'd1 && !divide_busy) begin
                         setup_step <= 3'd2;
-                    end else if (setup_step == 3'd2 && !plan_busy) begin
+                    end else if (setup_step == 3'd2 && assign_state == ASSIGN_IDLE) begin
+                        setup_step <= 3'd3;
+                    end else if (setup_step == 3'd3 && !slot_walk) begin
+                        setup_step <= 3'd4;
+                    end else if (setup_step == 3'd4 && !plan_busy) begin
                         run_state <= RUN_CONFIRM;
                     end
                 end
@@ -500,8 +550,48 @@ module acq_sequencer (
                     run_state <= RUN_IDLE;
                 end
             endcase
+
+            // The step running at the gap finishes, but no other step of
+            // this round starts, and the new round keeps the counters.
+            if (restart) begin
+                busy        <= 1'b1;
+                start_count <= sample_count;
+                setup_step  <= '0;
+                run_state   <= RUN_SETUP;
+            end
+
+            // list and results of the old round go at the first new step
+            if (step_launch && restart_clear) begin
+                peak_clear    <= 1'b1;
+                confirm_clear <= 1'b1;
+            end
         end
     end
+
+    // A gap ends a contiguous run exactly when contiguous falls, in the ring
+    // write of the first sample after the loss. A gap inside a shorter run
+    // needs no restart, because no step since the last gap was clean.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            contiguous_seen <= 1'b0;
+            restart_mark    <= 1'b0;
+            restart_clear   <= 1'b0;
+        end else begin
+            contiguous_seen <= contiguous;
+            if (boundary_hit || run_state == RUN_IDLE) begin
+                restart_mark <= 1'b0;
+            end
+            if (step_launch || run_state == RUN_IDLE) begin
+                restart_clear <= 1'b0;
+            end
+            if (restart) begin
+                restart_mark  <= 1'b1;
+                restart_clear <= 1'b1;
+            end
+        end
+    end
+
+    assign restart = contiguous_seen && !contiguous && run_state != RUN_IDLE && !stop_requested;
 
     always_comb begin
         phase = 2'd0;
@@ -523,6 +613,21 @@ module acq_sequencer (
     assign chip_offset_sum  = chip_offset + stride_chips;
     assign slot_offset_sum  = slot_chip_offset + SLOT_CHIPS;
 
+    // next slot, or the first slot of the next period after the last taken one
+    task automatic advance_slot();
+        if (slot == slot_final) begin
+            slot             <= '0;
+            slot_period      <= slot_period + 5'd1;
+            slot_chip_offset <= CONFIRM_OFFSET0;
+            period_base      <= period_following;
+            boundary         <= period_following;
+        end else begin
+            slot             <= slot + 5'd1;
+            slot_chip_offset <= (slot_offset_sum >= E1_LENGTH) ? slot_offset_sum - E1_LENGTH : slot_offset_sum;
+            boundary         <= boundary + {16'd0, SLOT_STRIDE};
+        end
+    endtask
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             boundary             <= '0;
@@ -538,9 +643,11 @@ module acq_sequencer (
             written              <= '0;
             chip_offset          <= '0;
             stride_chips         <= '0;
+            slot                 <= '0;
             slot_candidate       <= '0;
             slot_period          <= '0;
             slot_chip_offset     <= '0;
+            slot_walk            <= 1'b0;
         end else begin
             // search setup
             if (run_state == RUN_SETUP) begin
@@ -583,12 +690,26 @@ module acq_sequencer (
                 end
             end
             if (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd0) begin
-                slot_candidate   <= '0;
+                slot             <= '0;
                 slot_period      <= '0;
                 slot_chip_offset <= CONFIRM_OFFSET0;
             end
-            if (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd2 && !plan_busy) begin
+            if (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd2 && assign_state == ASSIGN_IDLE) begin
+                slot_walk <= 1'b1;
+            end
+            if (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd4 && !plan_busy) begin
                 armed <= !stop_requested;
+            end
+
+            // Slots are walked one a cycle up to the next taken one, well
+            // before its boundary, and the planner waits for the walk.
+            if (slot_walk) begin
+                if (slot_taken[slot]) begin
+                    slot_walk      <= 1'b0;
+                    slot_candidate <= slot_owner[slot];
+                end else begin
+                    advance_slot();
+                end
             end
 
             // next boundary
@@ -597,16 +718,9 @@ module acq_sequencer (
                 if (run_state == RUN_CONFIRM) begin
                     if (last_slot) begin
                         armed <= 1'b0;
-                    end else if ({1'b0, slot_candidate} == confirm_count - 5'd1) begin
-                        slot_candidate       <= '0;
-                        slot_period          <= slot_period + 5'd1;
-                        slot_chip_offset     <= CONFIRM_OFFSET0;
-                        period_base          <= period_following;
-                        boundary             <= period_following;
                     end else begin
-                        slot_candidate       <= slot_candidate + 4'd1;
-                        slot_chip_offset     <= (slot_offset_sum >= E1_LENGTH) ? slot_offset_sum - E1_LENGTH : slot_offset_sum;
-                        boundary             <= boundary + {16'd0, SLOT_STRIDE};
+                        advance_slot();
+                        slot_walk <= 1'b1;
                     end
                 end else begin
                     chip_offset          <= (chip_offset_sum >= code_length) ? chip_offset_sum - code_length : chip_offset_sum;
@@ -618,8 +732,12 @@ module acq_sequencer (
                 armed <= 1'b0;
             end
 
+            if (restart) begin
+                armed <= 1'b0;
+            end
+
             // dwell bookkeeping once the running step's flags are known
-            if (evaluate && !step_confirm) begin
+            if (evaluate && !step_confirm && run_state == RUN_SEARCH) begin
                 if (clean) begin
                     clean_passes[bin_select] <= passes_after;
                     written[bin_select]      <= 1'b1;
@@ -674,6 +792,7 @@ module acq_sequencer (
             step_late              <= 1'b0;
             step_gap               <= 1'b0;
             step_clean             <= 1'b0;
+            step_restart           <= 1'b0;
             surface_mode           <= SURFACE_NONE;
             peak_enable            <= 1'b0;
             prompt_enable          <= 1'b0;
@@ -701,6 +820,7 @@ module acq_sequencer (
                         step_bin               <= next_bin;
                         step_candidate         <= next_candidate;
                         step_period            <= next_period;
+                        step_restart           <= restart_mark;
                         prompt_lag             <= next_lag;
                         step_state             <= STEP_BEGIN;
                     end
@@ -861,14 +981,16 @@ module acq_sequencer (
     end
 
     assign plan_trigger = (run_state == RUN_SETUP && setup_step == 3'd3 && !divide_busy)
-                          || (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd1 && !divide_busy)
+                          || (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd3 && !slot_walk)
                           || (replan && armed);
 
-    assign chip_sum        = {1'b0, next_window, 8'd0} + {1'b0, (run_state == RUN_SEARCH || run_state == RUN_SETUP) ? chip_offset : slot_chip_offset};
-    assign candidate_index = slot_candidate;
+    // one place for the replica start chip of every step
+    assign plan_offset     = (run_state == RUN_SEARCH || run_state == RUN_SETUP) ? chip_offset : slot_chip_offset;
+    assign candidate_index = (assign_state != ASSIGN_IDLE) ? assign_candidate : slot_candidate;
 
-    // candidate_read is kept as its own flop, set exactly in PLAN_CANDIDATE,
-    // because it selects the peak list index at the head of the register read.
+    // candidate_read is kept as its own flop, set exactly in PLAN_CANDIDATE and
+    // ASSIGN_WINDOW, because it selects the peak list index at the head of the
+    // register read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             plan_state         <= PLAN_IDLE;
@@ -887,15 +1009,15 @@ module acq_sequencer (
             replica_start_chip <= '0;
         end else begin
             replica_request <= 1'b0;
-            candidate_read  <= 1'b0;
+            candidate_read  <= assign_state == ASSIGN_READ;
 
-            if (plan_trigger && plan_busy) begin
+            if (plan_trigger && (plan_busy || slot_walk)) begin
                 plan_again <= 1'b1;
             end
 
             case (plan_state)
                 PLAN_IDLE: begin
-                    if (plan_trigger || plan_again) begin
+                    if ((plan_trigger || plan_again) && !slot_walk) begin
                         plan_again <= 1'b0;
                         if (run_state == RUN_CONFIRM || run_state == RUN_CONFIRM_SETUP) begin
                             next_candidate <= slot_candidate;
@@ -941,17 +1063,7 @@ module acq_sequencer (
                 end
 
                 PLAN_CHIP: begin
-                    replica_start_chip <= chip_sum[13:0];
-                    if (chip_sum >= {1'b0, code_length}) begin
-                        plan_state <= PLAN_WRAP;
-                    end else begin
-                        replica_request <= 1'b1;
-                        plan_state      <= PLAN_IDLE;
-                    end
-                end
-
-                PLAN_WRAP: begin
-                    replica_start_chip <= replica_start_chip - code_length;
+                    replica_start_chip <= replica_chip(next_window, plan_offset, code_length);
                     replica_request    <= 1'b1;
                     plan_state         <= PLAN_IDLE;
                 end
@@ -974,6 +1086,84 @@ module acq_sequencer (
     logic        step_result;
 
     assign step_result   = step_state == STEP_COMBINE && busy_seen && !combine_busy;
+
+    // Confirm slots. In list order, every candidate takes the first free slot
+    // whose replica start chip lies in CONFIRM_START_MIN .. CONFIRM_START_MAX,
+    // so that its 256 chips never run over the end of the primary code period.
+    // A window has at most two other slots, so a slot is found by slot 17.
+    assign assign_chip       = replica_chip(assign_window, assign_offset, E1_LENGTH);
+    assign assign_fit        = !slot_taken[assign_slot] && assign_chip >= CONFIRM_START_MIN
+                               && assign_chip <= CONFIRM_START_MAX;
+    assign assign_offset_sum = assign_offset + SLOT_CHIPS;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            assign_state     <= ASSIGN_IDLE;
+            assign_candidate <= '0;
+            assign_window    <= '0;
+            assign_slot      <= '0;
+            assign_offset    <= '0;
+            slot_taken       <= '0;
+            slot_final       <= '0;
+        end else begin
+            case (assign_state)
+                ASSIGN_IDLE: begin
+                    if (run_state == RUN_CONFIRM_SETUP && setup_step == 3'd0) begin
+                        assign_candidate <= '0;
+                        slot_taken       <= '0;
+                        slot_final       <= '0;
+                        assign_state     <= ASSIGN_READ;
+                    end
+                end
+
+                ASSIGN_READ: begin
+                    assign_state <= ASSIGN_WINDOW;
+                end
+
+                ASSIGN_WINDOW: begin
+                    assign_window <= entry_window;
+                    assign_slot   <= '0;
+                    assign_offset <= CONFIRM_OFFSET0;
+                    assign_state  <= ASSIGN_SCAN;
+                end
+
+                ASSIGN_SCAN: begin
+                    if (assign_fit) begin
+                        slot_taken[assign_slot] <= 1'b1;
+                        if (assign_slot > slot_final) begin
+                            slot_final <= assign_slot;
+                        end
+                        if ({1'b0, assign_candidate} == confirm_count - 5'd1) begin
+                            assign_state <= ASSIGN_IDLE;
+                        end else begin
+                            assign_candidate <= assign_candidate + 4'd1;
+                            assign_state     <= ASSIGN_READ;
+                        end
+                    end else begin
+                        assign_slot   <= assign_slot + 5'd1;
+                        assign_offset <= (assign_offset_sum >= E1_LENGTH) ? assign_offset_sum - E1_LENGTH : assign_offset_sum;
+                    end
+                end
+
+                default: begin
+                    assign_state <= ASSIGN_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (assign_state == ASSIGN_SCAN && assign_fit) begin
+            slot_owner[assign_slot] <= assign_candidate;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (assign_state == ASSIGN_SCAN) begin
+            assert (assign_fit || assign_slot != SLOT_LAST)
+                else $error("acq_sequencer: no confirm slot left");
+        end
+    end
 
     // longest step, time reference to the end of its combine pass
     logic [15:0] step_cycles;
@@ -1001,10 +1191,10 @@ module acq_sequencer (
     assign result_power  = (step_clean && !step_confirm) ? best_power : 32'd0;
     assign newest_fields = {newest_magnitude, newest_valid, newest_candidate, newest_rotation, 32'd0};
 
-    assign step_beat0 = {8'd0, step_candidate, step_clean && !step_confirm, step_confirm, 2'b00, 1'b0,
+    assign step_beat0 = {7'd0, step_restart, step_candidate, step_clean && !step_confirm, step_confirm, 2'b00, 1'b0,
                          step_gap, step_late, result_lag, step_passes, step_bin, step_window, step_number};
     assign step_beat1 = newest_fields | {32'd0, result_power};
-    assign skip_beat0 = {8'd0, skip_candidate, 1'b0, skip_confirm, 2'b00, 1'b1,
+    assign skip_beat0 = {7'd0, skip_restart, skip_candidate, 1'b0, skip_confirm, 2'b00, 1'b1,
                          2'b00, 9'd0, skip_passes, skip_bin, skip_window, skip_number};
     assign skip_beat1 = newest_fields;
 
@@ -1017,6 +1207,7 @@ module acq_sequencer (
             skip_bin       <= '0;
             skip_candidate <= '0;
             skip_passes    <= '0;
+            skip_restart   <= 1'b0;
             result_valid   <= 1'b0;
             result_beat0   <= '0;
             result_beat1   <= '0;
@@ -1041,13 +1232,15 @@ module acq_sequencer (
                     skip_bin       <= next_bin;
                     skip_candidate <= next_candidate;
                     skip_passes    <= (run_state == RUN_CONFIRM) ? 8'd0 : clean_passes[bin_select];
+                    skip_restart   <= restart_mark;
                 end
                 if (skip_count != 3'd7) begin
                     skip_count <= skip_count + 3'd1;
                 end
             end else if (skip_emit) begin
-                skip_count  <= skip_count - 3'd1;
-                skip_number <= skip_number + 16'd1;
+                skip_count   <= skip_count - 3'd1;
+                skip_number  <= skip_number + 16'd1;
+                skip_restart <= 1'b0;
             end
         end
     end
@@ -1066,9 +1259,12 @@ module acq_sequencer (
         end else begin
             confirm_compute <= 1'b0;
 
-            if (step_result && step_confirm && step_period == LAST_PERIOD) begin
+            if (step_result && step_confirm && step_period == LAST_PERIOD && !restart_clear) begin
                 compute_pending   <= 1'b1;
                 compute_candidate <= step_candidate;
+            end
+            if (restart) begin
+                compute_pending <= 1'b0;
             end
 
             case (compute_state)
@@ -1106,7 +1302,7 @@ module acq_sequencer (
     logic surf_read_hold;
     logic clear_enable;
 
-    assign clear_enable = run_state == RUN_SETUP;
+    assign clear_enable = run_state == RUN_SETUP || restart_clear || peak_clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

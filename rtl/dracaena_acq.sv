@@ -48,7 +48,10 @@ module dracaena_acq #(
     // resets
     logic core_rst_sync_n;
     logic smp_rst_sync_n;
+    // the register-domain reset is also sampled as data by u_reg_core_reset
+    /* verilator lint_off SYNCASYNCNET */
     logic reg_rst_sync_n;
+    /* verilator lint_on SYNCASYNCNET */
 
     reset_sync u_core_reset (
         .clk       (core_clk),
@@ -69,6 +72,25 @@ module dracaena_acq #(
         .rst_in_n  (reg_rst_n),
         .test_mode (test_mode),
         .rst_out_n (reg_rst_sync_n)
+    );
+
+    // The sample-domain and register-domain resets reach core logic only through these, as
+    // synchronous resets, so that they never clear a core flop in mid-cycle.
+    logic smp_core_rst_n;
+    logic reg_core_rst_n;
+
+    sync_reset u_smp_core_reset (
+        .clk       (core_clk),
+        .rst_in_n  (smp_rst_sync_n),
+        .test_mode (test_mode),
+        .rst_out_n (smp_core_rst_n)
+    );
+
+    sync_reset u_reg_core_reset (
+        .clk       (core_clk),
+        .rst_in_n  (reg_rst_sync_n),
+        .test_mode (test_mode),
+        .rst_out_n (reg_core_rst_n)
     );
 
     // Scan chains are stitched by the flow, which also drives scan_out.
@@ -96,18 +118,19 @@ module dracaena_acq #(
     logic [2*W-1:0] wiped_b;
 
     acq_sample_fifo u_sample_fifo (
-        .clk       (core_clk),
-        .rst_n     (core_rst_sync_n),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .smp_clk   (smp_clk),
-        .smp_rst_n (smp_rst_sync_n),
-        .smp_valid (smp_valid),
-        .smp_data  (smp_data),
-        .read      (fifo_read),
-        .data      (fifo_data),
-        .not_empty (fifo_not_empty),
-        .overflow  (fifo_overflow)
+        .clk            (core_clk),
+        .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .smp_clk        (smp_clk),
+        .smp_rst_n      (smp_rst_sync_n),
+        .smp_core_rst_n (smp_core_rst_n),
+        .smp_valid      (smp_valid),
+        .smp_data       (smp_data),
+        .read           (fifo_read),
+        .data           (fifo_data),
+        .not_empty      (fifo_not_empty),
+        .overflow       (fifo_overflow)
     );
 
     acq_snapshot #(
@@ -376,25 +399,25 @@ module dracaena_acq #(
     logic [31:0] access_rdata;
 
     acq_reg_port u_reg_port (
-        .reg_clk        (reg_clk),
-        .reg_rst_n      (reg_rst_sync_n),
-        .reg_rst_in_n   (reg_rst_n),
-        .test_mode      (test_mode),
-        .reg_req        (reg_req),
-        .reg_we         (reg_we),
-        .reg_addr       (reg_addr),
-        .reg_wdata      (reg_wdata),
-        .reg_ack        (reg_ack),
-        .reg_rdata      (reg_rdata),
-        .clk            (core_clk),
-        .core_rst_in_n  (core_rst_n),
-        .core_ready     (access_ready),
-        .access_valid   (access_valid),
-        .access_we      (access_we),
-        .access_address (access_address),
-        .access_wdata   (access_wdata),
-        .access_done    (access_done),
-        .access_rdata   (access_rdata)
+        .reg_clk         (reg_clk),
+        .reg_rst_n       (reg_rst_sync_n),
+        .test_mode       (test_mode),
+        .reg_req         (reg_req),
+        .reg_we          (reg_we),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ack         (reg_ack),
+        .reg_rdata       (reg_rdata),
+        .clk             (core_clk),
+        .handshake_rst_n (reg_core_rst_n),
+        .core_rst_in_n   (core_rst_n),
+        .core_ready      (access_ready),
+        .access_valid    (access_valid),
+        .access_we       (access_we),
+        .access_address  (access_address),
+        .access_wdata    (access_wdata),
+        .access_done     (access_done),
+        .access_rdata    (access_rdata)
     );
 
     // registers
