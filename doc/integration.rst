@@ -132,9 +132,12 @@ Replica interface
 The code generator runs on ``core_clk``. Its outputs must arrive at the block's pins at most
 4.9 ns after the clock edge, and it must capture ``rep_req_valid``, ``rep_req_start`` and
 ``rep_ready`` within 4.9 ns of their pins. Both figures are against the mean clock arrival at the
-block's registers, with 0 ns minimum delay. The block asks for one 256-chip window per step with
-a four-phase request and acknowledge on ``rep_req_valid`` and ``rep_req_ready``, so the generator
-must drop ``rep_req_ready`` once it sees ``rep_req_valid`` fall. It must deliver the window,
+block's registers, with 0 ns minimum delay. The block asks for one 256-chip window per step on
+a valid and ready handshake. A request transfers in the cycle in which ``rep_req_valid`` and
+``rep_req_ready`` are both high, so the generator may hold ``rep_req_ready`` high or raise it after
+it sees ``rep_req_valid``. ``rep_req_ready`` is not registered at the pin, because it clears
+``rep_req_valid`` in the transfer cycle, so its 4.9 ns input budget feeds that register's logic
+directly. The generator must deliver the window,
 ``rep_last`` on the 256th chip, before the next snapshot boundary, about 12,500 core cycles at the
 shortest stride. A late or malformed window does not stop the block, which reports the step with
 its replica-late bit.
@@ -149,7 +152,9 @@ frozen) after the cycle in which its snapshot's last sample is written into the 
 as long as ``rpt_tready`` is high at the due slot. The channels time-tag from the sample port, so
 they must add the sample crossing from the ``smp_clk`` edge that takes the sample to that write,
 which the interface document gives under "Sample stream". With ``rpt_tready`` low the block
-queues up to four packets, marks them late and drops the rest with a count. ``rpt_tready``
+queues up to four packets and drops the rest with a count. Any packet whose first beat is not
+taken in its due cycle carries the late bit (beat 1, bit 42), whether it waited in the queue or
+in the output register, so a channel must not time-tag a packet that has it. ``rpt_tready``
 enters the block without a port flop and drives the output load enable. It must arrive within
 5.5 ns of the clock edge, and the channels get 5.5 ns to capture the block's outputs.
 

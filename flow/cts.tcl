@@ -18,6 +18,8 @@ proc to_dbu {microns} {
     return [expr {round($microns * $dbu)}]
 }
 
+# Nets take the name of their driver with _out, since a netlist cannot give a cell and
+# a net one name.
 proc new_cell {master_name name x y} {
     global db block
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
@@ -141,7 +143,7 @@ foreach cluster $clusters {
     set name clock_cluster_[llength $cluster_inputs]
     lassign [centroid $cluster] x y
     set inverter [new_cell $leaf_inverter $name $x $y]
-    set cluster_net [odb::dbNet_create $block $name]
+    set cluster_net [odb::dbNet_create $block ${name}_out]
     connect $inverter Y $cluster_net
     lappend cluster_inputs [list [$inverter findITerm A] $x $y]
 
@@ -155,7 +157,7 @@ foreach cluster $clusters {
             lassign [centroid $chunk] chunk_x chunk_y
             if {$group eq "free"} {
                 set driver [new_cell $free_buffer ${name}_free_$part $chunk_x $chunk_y]
-                set net [odb::dbNet_create $block ${name}_free_$part]
+                set net [odb::dbNet_create $block ${name}_free_${part}_out]
                 connect $driver A $cluster_net
                 connect $driver X $net
                 incr free_drivers
@@ -190,7 +192,7 @@ foreach group [bisect_points $cluster_inputs $mid_fanout $mid_extent] {
     set name clock_mid_[llength $mid_inputs]
     lassign [centroid $group] x y
     set inverter [new_cell $mid_inverter $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     connect $inverter Y $net
     foreach member $group {
         [lindex $member 0] connect $net
@@ -203,7 +205,7 @@ foreach group [bisect_points $mid_inputs $branch_fanout $branch_extent] {
     set name clock_branch_[llength $branch_inputs]
     lassign [centroid $group] x y
     set inverter [new_cell $trunk_inverter $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     connect $inverter Y $net
     foreach member $group {
         [lindex $member 0] connect $net
@@ -214,14 +216,14 @@ foreach group [bisect_points $mid_inputs $branch_fanout $branch_extent] {
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root [new_cell $trunk_inverter clock_root $entry_x [expr {$core_y1 - 12.0}]]
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block clock_root_out]
 connect $root A $clock_net
 connect $root Y $root_net
 set trunks 0
 foreach group [bisect_points $branch_inputs $trunk_fanout $trunk_extent] {
     set name clock_trunk_$trunks
     set buffer [new_cell $trunk_buffer $name $entry_x $channel_y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     connect $buffer A $root_net
     connect $buffer X $net
     foreach member $group {

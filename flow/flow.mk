@@ -156,16 +156,20 @@ scan-shift-bad: $(FLOW_DIR)/scan.odb
 	  then echo "scan_shift passed a chain list with a $$mode"; exit 1; fi; \
 	  grep -E "^SCAN FAIL: [0-9]+ output errors" $(FLOW_DIR)/scan_shift_$$mode.log || exit 1; done
 
-# floorplan and scan targets on the placed design, and the check's own bad case
-check-floorplan: $(FLOW_DIR)/place.odb check-floorplan-bad
+# floorplan and scan targets on the placed and stitched design, and the check's own bad cases
+check-floorplan: $(FLOW_DIR)/scan.odb check-floorplan-bad
 	$(FLOW_ENV) CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with one bank turned.
-check-floorplan-bad: $(FLOW_DIR)/place.odb
+check-floorplan-bad: $(FLOW_DIR)/scan.odb
 	$(FLOW_ENV) $(OPENROAD) tests/cases/floorplan_turned_macro.tcl
 	@if $(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
 		cat $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan passed a turned bank"; exit 1; \
 	else grep FAIL $(FLOW_DIR)/check_floorplan_bad.log; fi
+	$(FLOW_ENV) $(OPENROAD) tests/cases/scan_chain_broken.tcl
+	@if $(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/broken_chain.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_chain_bad.log 2>&1; then \
+		cat $(FLOW_DIR)/check_chain_bad.log; echo "check_floorplan passed a broken scan chain"; exit 1; \
+	else grep FAIL $(FLOW_DIR)/check_chain_bad.log; fi
 
 # The stages check every checkpoint as they write it; this repeats the check on
 # the placed database and shows it failing on its bad netlist.

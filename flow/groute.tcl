@@ -46,8 +46,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 foreach corner {slow fast} {
     puts "groute: $corner corner"
-    report_worst_slack -max -corner $corner -digits 3
-    report_worst_slack -min -corner $corner -digits 3
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 3
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 3
 }
 report_tns -digits 3
 report_design_area

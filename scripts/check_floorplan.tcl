@@ -319,6 +319,149 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 2]"
 
+# Scan chains, traced in the database from each scan_in port through the SCD pins and
+# the lockup latches to scan_out. Skipped only on a database placed before stitching.
+proc net_of_port {name} {
+    global block
+    return [[$block findBTerm $name] getNet]
+}
+
+# SCD pins and lockup-latch inputs on a net, through any repair buffers and delay cells
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
+            lappend loads $inst
+        } elseif {[regexp {__(buf|dlygate|dlymetal|clkbuf)} $master] && [$inst findITerm X] ne "NULL"} {
+            set loads [concat $loads [scan_loads [[$inst findITerm X] getNet]]]
+        }
+    }
+    return $loads
+}
+
+# true when the net reaches an output port, through buffers
+proc reaches_port {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|dlygate|dlymetal)} [[$inst getMaster] getName]] && [$inst findITerm X] ne "NULL"} {
+            if {[reaches_port [[$inst findITerm X] getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc clock_port_of {inst} {
+    global block
+    set pin [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm GATE_N]}]
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return unknown
+        }
+        set input NULL
+        foreach name {A CLK} {
+            if {[$driver findITerm $name] ne "NULL"} {
+                set input [$driver findITerm $name]
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            return unknown
+        }
+        set net [$input getNet]
+    }
+    return unknown
+}
+
+set stitched 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCD]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        incr stitched
+    }
+}
+if {$stitched == 0} {
+    puts "check_floorplan: scan chains not stitched in $database, chain checks skipped"
+} else {
+    set lengths {}
+    set chain_failures {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set net [net_of_port "scan_in\[$chain\]"]
+        set length 0
+        set previous ""
+        set last ""
+        set seen {}
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set element [lindex $loads 0]
+            if {[dict exists $seen [$element getName]]} {
+                lappend chain_failures "chain $chain loops at [$element getName]"
+                break
+            }
+            dict set seen [$element getName] 1
+            set domain [clock_port_of $element]
+            set is_latch [string match *dlxtn* [[$element getMaster] getName]]
+            if {!$is_latch} {
+                if {$previous ne "" && $domain ne $previous && ![string match *dlxtn* [[$last getMaster] getName]]} {
+                    lappend chain_failures "chain $chain changes from $previous to $domain at [$element getName] without a lockup latch"
+                }
+                set previous $domain
+                incr length
+            }
+            set last $element
+            set next NULL
+            foreach output {Q Q_N} {
+                set pin [$element findITerm $output]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                    if {[llength [scan_loads [$pin getNet]]] || [reaches_port [$pin getNet]]} {
+                        set next [$pin getNet]
+                    }
+                }
+            }
+            if {$next eq "NULL"} {
+                lappend chain_failures "chain $chain stops at [$element getName]"
+                break
+            }
+            set net $next
+        }
+        if {![reaches_port $net]} {
+            lappend chain_failures "chain $chain does not reach a scan_out port after $length flops"
+        }
+        if {$last ne "" && [regexp $scan_first_stage_pattern [$last getName]]} {
+            lappend chain_failures "chain $chain ends on the synchronizer first stage [$last getName]"
+        }
+        lappend lengths $length
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    verdict [expr {[llength $chain_failures] == 0}] scan_chains "[llength $lengths] chains traced [join [lrange $chain_failures 0 2] {, }]"
+    verdict [expr {$shortest > 0 && ($longest - $shortest) <= $scan_balance * $longest}] scan_balance \
+        "chain lengths $lengths (plan within [expr {100 * $scan_balance}]%)"
+}
+
 if {$failures} {
     puts "check_floorplan: FAIL ($failures items) on $database"
     exit 1
