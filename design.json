@@ -3,6 +3,7 @@
   "files": [
     "rtl/acq_pkg.sv",
     "rtl/acq_butterfly.sv",
+    "rtl/acq_code_drift.sv",
     "rtl/acq_combine.sv",
     "rtl/acq_complex_multiply.sv",
     "rtl/acq_confirm.sv",

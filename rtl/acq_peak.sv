@@ -17,6 +17,7 @@ module acq_peak (
     input  logic [5:0]  offer_bin,
     input  logic [8:0]  offer_lag,
     input  logic [31:0] offer_power,
+    input  logic [31:0] offer_boundary,
 
     input  logic [3:0]  index,
     output logic        entry_valid,
@@ -24,6 +25,7 @@ module acq_peak (
     output logic [5:0]  entry_bin,
     output logic [8:0]  entry_lag,
     output logic [31:0] entry_power,
+    output logic [31:0] entry_boundary,
     output logic [4:0]  count
 );
 
@@ -44,6 +46,7 @@ module acq_peak (
     logic [5:0]  bin [ENTRIES];
     logic [8:0]  lag [ENTRIES];
     logic [31:0] power [ENTRIES];
+    logic [31:0] found_boundary [ENTRIES];
 
     // offer register
     logic        held_valid;
@@ -192,6 +195,8 @@ module acq_peak (
         end
     end
 
+    // The boundary of the offering step holds until the next step starts, long
+    // after its last offer is applied, so it is stored without a copy.
     always_ff @(posedge gated_clk) begin
         for (int i = 0; i < ENTRIES; i++) begin
             if (insert_here[i]) begin
@@ -199,11 +204,13 @@ module acq_peak (
                 bin[i] <= applied_bin;
                 lag[i] <= applied_lag;
                 power[i] <= applied_power;
+                found_boundary[i] <= offer_boundary;
             end else if (move_down[i]) begin
                 window[i] <= window[i-1];
                 bin[i] <= bin[i-1];
                 lag[i] <= lag[i-1];
                 power[i] <= power[i-1];
+                found_boundary[i] <= found_boundary[i-1];
             end
         end
     end
@@ -214,6 +221,7 @@ module acq_peak (
     assign entry_bin = valid[index] ? bin[index] : 6'd0;
     assign entry_lag = valid[index] ? lag[index] : 9'd0;
     assign entry_power = valid[index] ? power[index] : 32'd0;
+    assign entry_boundary = found_boundary[index];
 
     // valid entries form a prefix of the list
     always_comb begin

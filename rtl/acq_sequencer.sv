@@ -81,7 +81,9 @@ module acq_sequencer (
     input  logic [5:0]  entry_window,
     input  logic [5:0]  entry_bin,
     input  logic [8:0]  entry_lag,
+    input  logic [31:0] entry_boundary,
     input  logic [4:0]  candidate_count,
+    output logic [31:0] offer_boundary,
 
     // confirm
     output logic        confirm_clock_enable,
@@ -159,7 +161,8 @@ module acq_sequencer (
         PLAN_IDLE,
         PLAN_CANDIDATE,
         PLAN_MULTIPLY,
-        PLAN_CHIP
+        PLAN_CHIP,
+        PLAN_DRIFT
     } plan_state_t;
 
     typedef enum logic [1:0] {
@@ -303,6 +306,7 @@ module acq_sequencer (
     logic [3:0]  next_candidate;
     logic [4:0]  next_period;
     logic [31:0] next_frequency;
+    logic [31:0] next_detection;
 
     // running step
     logic [15:0] step_number;
@@ -355,10 +359,18 @@ module acq_sequencer (
     // planner requests
     logic        plan_again;
     logic        plan_busy;
+    logic        plan_confirm;
     logic [2:0]  multiply_count;
     logic [5:0]  multiply_bin;
     logic [31:0] multiply_term;
     logic [13:0] plan_offset;
+
+    // code drift
+    logic              drift_start;
+    logic              drift_done;
+    logic signed [6:0] drift_chip_shift;
+    logic [8:0]        drift_prompt_lag;
+    logic [31:0]       step_boundary;
 
     assign plan_busy = plan_state != PLAN_IDLE;
 
@@ -1064,8 +1076,23 @@ module acq_sequencer (
 
                 PLAN_CHIP: begin
                     replica_start_chip <= replica_chip(next_window, plan_offset, code_length);
-                    replica_request    <= 1'b1;
-                    plan_state         <= PLAN_IDLE;
+                    if (plan_confirm) begin
+                        plan_state <= PLAN_DRIFT;
+                    end else begin
+                        replica_request <= 1'b1;
+                        plan_state      <= PLAN_IDLE;
+                    end
+                end
+
+                // The slot margin keeps the corrected start chip inside 0 .. 3836,
+                // so the move needs no wrap.
+                PLAN_DRIFT: begin
+                    if (drift_done) begin
+                        replica_start_chip <= replica_start_chip + 14'(drift_chip_shift);
+                        next_lag           <= drift_prompt_lag;
+                        replica_request    <= 1'b1;
+                        plan_state         <= PLAN_IDLE;
+                    end
                 end
 
                 default: begin
@@ -1074,6 +1101,42 @@ module acq_sequencer (
             endcase
         end
     end
+
+    // code drift of a confirm step since its candidate's detection
+    assign plan_confirm   = run_state == RUN_CONFIRM || run_state == RUN_CONFIRM_SETUP;
+    assign offer_boundary = step_boundary;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drift_start <= 1'b0;
+        end else begin
+            drift_start <= plan_state == PLAN_CHIP && plan_confirm;
+        end
+    end
+
+    // The peak list keeps the boundary of the step that made each entry, and
+    // the planner takes it for the candidate being planned.
+    always_ff @(posedge clk) begin
+        if (plan_state == PLAN_CANDIDATE) begin
+            next_detection <= entry_boundary;
+        end
+        if (step_launch) begin
+            step_boundary <= boundary;
+        end
+    end
+
+    acq_code_drift u_code_drift (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (drift_start),
+        .frequency       (next_frequency),
+        .present_count   (boundary),
+        .detection_count (next_detection),
+        .lag             (next_lag),
+        .done            (drift_done),
+        .chip_shift      (drift_chip_shift),
+        .prompt_lag      (drift_prompt_lag)
+    );
 
     // overrun record and report results
     logic [63:0] step_beat0;

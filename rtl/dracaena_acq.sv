@@ -308,26 +308,30 @@ module dracaena_acq #(
     logic [5:0]  entry_bin;
     logic [8:0]  entry_lag;
     logic [31:0] entry_power;
+    logic [31:0] entry_boundary;
+    logic [31:0] offer_boundary;
     logic [4:0]  candidate_count;
 
     acq_peak u_peak (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .scan_en      (scan_en),
-        .clock_enable (peak_clock_enable),
-        .clear        (peak_clear),
-        .offer_valid  (offer_valid),
-        .offer_window (offer_window),
-        .offer_bin    (offer_bin),
-        .offer_lag    (offer_lag),
-        .offer_power  (offer_power),
-        .index        (peak_index),
-        .entry_valid  (entry_valid),
-        .entry_window (entry_window),
-        .entry_bin    (entry_bin),
-        .entry_lag    (entry_lag),
-        .entry_power  (entry_power),
-        .count        (candidate_count)
+        .clk            (core_clk),
+        .rst_n          (core_rst_sync_n),
+        .scan_en        (scan_en),
+        .clock_enable   (peak_clock_enable),
+        .clear          (peak_clear),
+        .offer_valid    (offer_valid),
+        .offer_window   (offer_window),
+        .offer_bin      (offer_bin),
+        .offer_lag      (offer_lag),
+        .offer_power    (offer_power),
+        .offer_boundary (offer_boundary),
+        .index          (peak_index),
+        .entry_valid    (entry_valid),
+        .entry_window   (entry_window),
+        .entry_bin      (entry_bin),
+        .entry_lag      (entry_lag),
+        .entry_power    (entry_power),
+        .entry_boundary (entry_boundary),
+        .count          (candidate_count)
     );
 
     // confirm
@@ -560,7 +564,9 @@ module dracaena_acq #(
         .entry_window           (entry_window),
         .entry_bin              (entry_bin),
         .entry_lag              (entry_lag),
+        .entry_boundary         (entry_boundary),
         .candidate_count        (candidate_count),
+        .offer_boundary         (offer_boundary),
         .confirm_clock_enable   (confirm_clock_enable),
         .confirm_compute        (confirm_compute),
         .confirm_candidate      (confirm_candidate),
