@@ -240,6 +240,53 @@ magnitude never saturates. With the rotation k, confirm period n (absolute perio
 secondary chip (n + k) mod 25 at the candidate's code phase. A flagged confirm step stores a
 prompt of 0.
 
+Code drift
+----------
+
+The code drift D of a confirm step (specification, "Code Doppler") comes from the bin's frequency
+word F, read as a signed 32-bit number, and the elapsed count e = (a − a_det) mod 2\ :sup:`32`,
+read as unsigned. The time from detection to the confirm step must therefore stay below
+2\ :sup:`32` samples (35 minutes). Of the 64-bit product F·e only the upper word is kept::
+
+    h = floor(F·e / 2^32)
+    x = min(max(h + 49665, 0), 98560)
+    D = floor(x / 770) − 64
+
+Because 49,665 is 385 + 64 · 770, floor(x/770) − 64 equals floor((F·e + 385·2\ :sup:`32`) /
+(770·2\ :sup:`32`)), which is F·e/(770·2\ :sup:`32`) rounded half up. The clamp of x to
+0..128 · 770 limits D to −64..64. For example, F = 10,496,010 (5 kHz) and e = 961,620 (0.47 s) give
+h = 2,349, x = 52,014 and D = 67 − 64 = 3 (the exact quotient is 3.05). With F negated, h is
+−2,350 and D is −3.
+
+We use no reciprocal of 770. The unit forms h with a shift-add multiplier, one bit of e a cycle,
+and divides x by 770 exactly in eight restoring steps, so D has no error beyond its own rounding.
+With q = D + 64 the prompt lag and the start chip move are::
+
+    l' = l XOR q[0]
+    move = floor(q / 2) − 32 + (q[0] AND NOT l[0])
+
+which is (D + l′ − l)/2, from −32 to 32 chips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width
+   * - F
+     - 32 bits signed
+   * - e
+     - 32 bits unsigned
+   * - accumulator for h
+     - 33 bits signed (h itself fits 32)
+   * - x and the division remainder
+     - 18 bits (x needs 17, and each restoring step shifts it left)
+   * - q
+     - 8 bits unsigned, 0..128
+   * - start chip move
+     - 7 bits signed
+   * - prompt lag l′
+     - 9 bits
+
 Detection loss and widths
 -------------------------
 

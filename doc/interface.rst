@@ -5,10 +5,11 @@ Dracaena-ACQ has four neighbours. The front end streams samples in at the west e
 generator answers replica requests at the west edge, the tracking channels take report packets
 at the east edge and a register master on the north edge configures and reads the engine. Every
 ``core_clk`` port is registered at the pin, with only a port buffer and possibly a hold delay cell
-between pin and flop. The one exception is ``rpt_tready``, which drives the output-register load
-enable and the queue read pointer directly, because a registered TREADY cannot serve an
-AXI4-Stream master. The ``reg_*`` ports are registered in ``reg_clk`` and the ``smp_*`` ports in
-``smp_clk``.
+between pin and flop. There are two exceptions, the two ready inputs of valid/ready handshakes.
+``rpt_tready`` drives the output-register load enable and the queue read pointer directly, and
+``rep_req_ready`` clears the ``rep_req_valid`` register directly, because a registered ready
+cannot end a transfer in the cycle it is taken. The ``reg_*`` ports are registered in ``reg_clk``
+and the ``smp_*`` ports in ``smp_clk``.
 
 
 Ports
@@ -80,7 +81,7 @@ driven by ``sky130_fd_sc_hd__buf_4``, every output sees 20 fF, and minimum delay
      - 1
      - core_clk
      - 4.9 ns
-     - Replica request, four-phase
+     - Replica request, valid/ready
    * - ``rep_req_start``
      - out
      - 14
@@ -92,7 +93,7 @@ driven by ``sky130_fd_sc_hd__buf_4``, every output sees 20 fF, and minimum delay
      - 1
      - core_clk
      - 4.9 ns
-     - Acknowledge of the request, four-phase
+     - The generator takes the request, not registered
    * - ``rep_valid``
      - in
      - 1
@@ -210,7 +211,10 @@ The front end sends one sample in every ``smp_clk`` cycle in which ``smp_valid``
 nominal 2.046 Msps (one cycle in eight). There is no backpressure. A sample that finds the
 16-entry FIFO full is lost, and the steps whose snapshots span the loss are flagged as a sample
 gap. The sample count used for boundaries counts samples written into the snapshot ring since
-the core reset, so a lost sample is not counted.
+the core reset, so a lost sample is not counted. After at least 1,024 contiguous samples, a gap
+restarts a running search from its first window and bin pair. The first packet of the restarted
+round carries the restart bit. The exact rule is in the specification under "Restart after a
+sample gap".
 
 A sample is written into the ring about 9 to 10 core cycles after the ``smp_clk`` edge at which
 the port takes it. The testbench measures 8.95 to 10.02 core cycles, as the time from that edge
@@ -226,10 +230,12 @@ For every step the block asks the code generator for a 256-chip window of the se
 (4,092 chips for E1, 10,230 for L1C). How the start chip is computed and when a request is made is
 in the specification.
 
-The request is a four-phase request and acknowledge, because both ``rep_req_valid`` and
-``rep_req_ready`` are registered at the pins. ``rep_req_valid`` rises with ``rep_req_start``, and
-both hold until the block sees ``rep_req_ready`` high. ``rep_req_valid`` then falls, and the
-generator must drop ``rep_req_ready`` before the block raises the next request.
+The request is a valid/ready transfer as in AXI4-Stream. It transfers at every rising edge of
+``core_clk`` at which ``rep_req_valid`` and ``rep_req_ready`` are both high at the pins.
+``rep_req_valid`` rises with ``rep_req_start``, and both hold until the transfer. ``rep_req_valid``
+is low in the cycle after the transfer, so a generator that holds ``rep_req_ready`` high all the
+time still gets exactly one transfer per request. The generator may also raise ``rep_req_ready``
+only after it has seen ``rep_req_valid``.
 
 The generator answers with the chips in order, chip ``rep_req_start`` first. A chip is taken in
 every cycle in which ``rep_valid`` and ``rep_ready`` are both high at the pins. ``rep_ready``
@@ -265,13 +271,18 @@ Backpressure
 A queue of four packets absorbs ``rpt_tready`` low. A due packet that cannot enter the output
 register at L goes into the queue, and if the queue is full it is dropped, DROP_COUNT counts it
 and the next packet sent carries the queue-overflow bit. A queued packet starts only if both of
-its beats can end before the next due slot, and it carries the late bit. Queued packets leave in
-step order among themselves, but a due packet never waits for the queue, so a packet that leaves
-at L can overtake older queued packets. The receiver orders packets by their step number.
+its beats can end before the next due slot. Queued packets leave in step order among themselves,
+but a due packet never waits for the queue, so a packet that leaves at L can overtake older queued
+packets. The receiver orders packets by their step number.
 
 The output follows AXI4-Stream. Once ``rpt_tvalid`` is high, it and ``rpt_tdata`` and
 ``rpt_tlast`` hold until a cycle in which ``rpt_tready`` is high, and every beat is sent exactly
 once.
+
+A packet is late when its beat 0 is taken in any cycle other than its due cycle T + L. This
+covers every queued packet and a packet whose beat 0 waited in the output register for
+``rpt_tready``. The late bit is in beat 1, because beat 0 is already on the pins when its
+transfer is decided. Every packet whose beat 0 is taken at T + L has the late bit at 0.
 
 Beat 0
 ~~~~~~
@@ -308,8 +319,8 @@ Beat 0
      - overrun
      - The boundary came while the previous step ran, and this step was skipped
    * - [48]
-     - late
-     - The packet went through the queue and left after its due cycle
+     -
+     - Zero
    * - [49]
      - queue overflow
      - A packet was dropped since the last packet sent
@@ -322,7 +333,10 @@ Beat 0
    * - [55:52]
      - candidate
      - Candidate of a confirm step, 0 otherwise
-   * - [63:56]
+   * - [56]
+     - restart
+     - First packet of a search round that a sample gap restarted
+   * - [63:57]
      -
      - Zero
 
@@ -348,9 +362,12 @@ Beat 1
    * - [41]
      - result valid
      - A confirm result exists since the search started
-   * - [63:42]
+   * - [42]
+     - late
+     - Beat 0 of this packet was taken after its due cycle
+   * - [63:43]
      - magnitude
-     - Magnitude of that result
+     - Magnitude of that result, 21 bits
 
 A step's best is the largest surface value written in the step (after the add), with the lowest
 lag on a tie. The power can be negative, since the combine subtracts the PRN-path power. The
@@ -613,16 +630,17 @@ Where it says the order is free, the testbench must accept either outcome.
    * - A counter read as its event happens
      - Order free. The read returns the value before or after the event.
    * - Replica request while the previous fill runs
-     - The new request waits until the previous fill has ended and the request handshake is back
-       at rest, and then ``rep_req_valid`` rises. A further request before that replaces the
-       waiting start chip. A fill that a step start overtakes goes on into the half that became
-       active, so that step is flagged replica late.
+     - The new request waits until the previous request has transferred and its fill has ended,
+       and then ``rep_req_valid`` rises. A further request before that replaces the waiting start
+       chip, but never the start chip of a request already on the pins. A fill that a step start
+       overtakes goes on into the half that became active, so that step is flagged replica late.
    * - ``rpt_tready`` low at a due slot
      - If the output register is free in cycle T + L − 1 (empty, or its beat 1 is taken then),
-       beat 0 enters it and is shown at T + L as usual, without the late bit, and waits there for
-       ``rpt_tready``. If the output
-       still holds a beat that is not taken, the due packet goes into the queue with the late
-       bit, or is dropped if the queue is full.
+       beat 0 enters it and is shown at T + L as usual and waits there for ``rpt_tready``. Unless
+       beat 0 is taken at T + L, beat 1 carries the late bit. For example, with the queue empty
+       and ``rpt_tready`` low from T + L until T + L + 300, beat 0 is taken at T + L + 300 and
+       the packet is late. If the output still holds a beat that is not taken, the due packet goes
+       into the queue, or is dropped if the queue is full.
    * - Queued packet against the next due slot
      - A queued packet's beat 0 is shown in cycle t only if t ≤ D − 2, where D is the next due
        cycle, so that beat 1 can be taken by D − 1. If ``rpt_tready`` then falls, the due packet
@@ -637,14 +655,22 @@ Where it says the order is free, the testbench must accept either outcome.
    * - Register access during a core reset
      - Waits with ``reg_ack`` low and is performed once the core is out of reset, on the reset
        values.
+   * - Sample gap while a search runs
+     - After at least 1,024 contiguous samples the search restarts. The running step finishes and
+       reports normally, later boundaries of the old round start nothing, and the new round
+       begins as if START had been written when the first sample after the gap was written. A
+       gap within 1,024 samples of the previous one only flags the steps that span it.
 
 
 Resets
 ------
 
 A reset of one domain alone leaves the other two running. No port accepts a transfer while the
-logic behind it is in reset. A domain leaves reset on the second or third rising edge of its own
-clock after its reset pin rises, depending on where the release falls against the clock.
+logic behind it is in reset. Each reset pin must stay low for at least one cycle of its own clock.
+A domain leaves reset on the second or third rising edge of its own clock after its reset pin
+rises, depending on where the release falls against the clock. ``smp_rst_n`` and ``reg_rst_n``
+reach the core logic behind the sample FIFO and the register port only a few core cycles after
+the pin, in assertion as well as release. The exact count is under Resets in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -662,12 +688,13 @@ clock after its reset pin rises, depending on where the release falls against th
    * - ``smp_rst_n``
      - No samples are taken and both halves of the FIFO reset. The sample count stops, so no
        boundary occurs, and the steps after the reset are flagged as a sample gap until 1,024
-       contiguous samples have been written. A search in progress goes on.
+       contiguous samples have been written. A search in progress restarts with the first sample
+       written after the reset, unless fewer than 1,024 contiguous samples came before it.
    * - ``reg_rst_n``
-     - An access in flight is abandoned and never acknowledged. A write that had reached the core
-       before the reset may have been performed, and one that had not is not. No access is
-       replayed after the reset. The core registers keep their values, and ``reg_ack`` and
-       ``reg_rdata`` are 0.
+     - An access in flight is abandoned and never acknowledged. A write that the core takes
+       before the reset reaches it is performed in full, and any other write is not performed at
+       all. No access is replayed after the reset. The core registers keep their values, and
+       ``reg_ack`` and ``reg_rdata`` are 0.
 
 The ports with a handshake simply hold off until their logic is out of reset. A register access
 or a replica transfer started in the first cycle after a reset pin rises is therefore served

@@ -117,7 +117,7 @@ Units and data flow
        accumulators, step best, prompt capture
    * - ``u_peak``
      - acq_peak
-     - 16-entry sorted candidate list
+     - 16-entry sorted candidate list, with the detection boundary of every entry
    * - ``u_confirm``
      - acq_confirm
      - ``u_hist``, differential rotation correlator, results for 16 candidates
@@ -132,7 +132,8 @@ Units and data flow
      - Four-phase port in ``reg_clk``, toggle handshake into ``core_clk``
    * - ``u_sequencer``
      - acq_sequencer
-     - Search, dwell and confirm sequencing, boundaries, step phases
+     - Search, dwell and confirm sequencing, boundaries, step phases, code drift of the confirm
+       steps (acq_code_drift)
 
 Samples enter at the west edge, pass the FIFO and are written into the snapshot ring. At a
 boundary the sequencer starts a step. The first forward stage reads the snapshot through the
@@ -453,14 +454,14 @@ the replica starts at chip
 with a code length of 4,092 chips for E1 and 10,230 for L1C. The code advances by a/2 chips over
 a samples, so a given code phase lands on the same lag in every step of a dwell. This is why S
 must be even. The sequencer knows a one step ahead and requests the replica during the step
-before, or at once for the first step of a search. The code generator sends 256 chips with
-``rep_last`` on the 256th into the idle half of the double chip buffer, and the halves swap at the
-step start. If the half made active is incomplete or its ``rep_last`` was misplaced, the step is
-flagged as replica late.
+before, or at once for the first step of a search or of a restarted round. The code generator
+sends 256 chips with ``rep_last`` on the 256th into the idle half of the double chip buffer, and
+the halves swap at the step start. If the half made active is incomplete or its ``rep_last`` was
+misplaced, the step is flagged as replica late.
 
-Note that code Doppler is not followed. At 4 kHz of Doppler the E1 code drifts by 2.6 chips a
-second, so over a 100 ms confirm dwell a candidate moves about half a lag, while a search dwell
-(a few milliseconds) is not affected.
+The code Doppler does not matter within a search dwell, which lasts a few milliseconds. Between
+a candidate's detection and its confirm steps it does, and the confirm dwell corrects the start
+chip for it (see "Code Doppler" under "Confirm dwell").
 
 Flags and overrun
 ~~~~~~~~~~~~~~~~~
@@ -471,7 +472,63 @@ boundary that arrives while a step still runs is an overrun. That step is skippe
 L with the overrun flag. With S of at least 314 an overrun needs a step longer than its bound, so
 the flag guards the schedule rather than a normal case. A skipped search step is taken again at
 the next boundary. A skipped confirm step cannot be repeated and writes no history entry, so that
-entry keeps older content.
+entry keeps older content. A gap that ends a long contiguous run also restarts the search, as
+described next.
+
+Restart after a sample gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample count counts only the samples written, so every lost sample shifts the later snapshots
+by one sample against the signal. Passes taken before the loss then no longer add up with passes
+taken after it, and the lag of a candidate found before it points to the wrong code phase. We
+therefore start the search again.
+
+Let g be the count of the first sample written after a loss, whether the loss came from a full
+FIFO or from ``smp_rst_n``. The gap restarts the search when both of these hold:
+
+* the samples before it had run contiguously for at least 1,024 samples, which means the
+  snapshot unit still reported a contiguous run when sample g was written, and
+* BUSY is 1 and no STOP is pending, in the search as well as in the confirm dwell.
+
+A restart does the following.
+
+* A step that is running finishes and reports normally. A boundary b with b ≤ g + 1 still takes
+  its step, because sample g may itself be the boundary sample. No later boundary of the old round
+  starts or skips a step, so it gets neither a step number nor a packet.
+* The search is set up again as if START had been written while the sample count read g + 1,
+  with the configuration copied at the original START. The first boundary of the new round is
+  therefore (floor((g + 1)/S) + 2)·S, and its replica is requested at once, a full stride ahead.
+  The round begins at WINDOW_FIRST and bin pair 0 with no clean passes and no written bits.
+* The candidate list and the confirm results are cleared at the start of the first step of the
+  new round. A confirm result due from a step of the old round is not computed.
+* The first packet of the new round carries the restart bit, beat 0 bit [56]. Every other packet
+  has it at 0, so each restarting gap shows exactly once.
+* The step, overrun and flagged counters, STEP_CYCLES_MAX and DONE are left alone, and step
+  numbers go on counting. The surface is not cleared, because the first clean pass of each bin
+  writes it.
+
+The steps whose snapshots span the gap are flagged as a sample gap and repeated as usual, so at
+S < 1,024 the new round starts with flagged steps. A gap that comes fewer than 1,024 samples after
+the previous one (or after a core reset) does not restart anything, because no step since that
+previous gap can have been clean. It only flags the steps that span it. The confirm history is not
+erased either, because every confirm step of the next dwell writes its entry, or zero when
+flagged.
+
+The replica for the first boundary of the old round that starts nothing has often been requested
+already. The request for a step is made a few cycles after the previous step starts, before the
+next sample is written, or during the setup for the first step of a round. So it has been made if
+that boundary is the first of its round, or if g ≥ b for the boundary b of the last step that
+started. Such a request stays in the sequence of requests although no step uses it. Outcomes are
+not defined for a gap while the search winds down, less than 372 samples after its last boundary,
+because they depend on when the last step ends.
+
+For example, take S = 314 with START at count 1,413, so that the first boundaries are 1,884, 2,198
+and 2,512. Ten samples are lost in step 2, and the first sample after the loss is written as count
+2,662. The old round has run steps 0 to 2, and the boundary at 2,826 starts nothing. The new round
+behaves as if START had come at 2,663, so its first boundary is (8 + 2)·314 = 3,140. That step is
+step 3 and carries the restart bit. It and the step at 3,454 are flagged as a sample gap, being 478
+and 792 samples after the gap, and the step at 3,768 is the first clean pass. The replicas were
+requested for 1,884, 2,198, 2,512, 2,826 (unused) and then 3,140 onwards.
 
 
 Dwell and search order
@@ -487,33 +544,160 @@ clean passes, the remaining steps of the dwell take the other bin, until both ha
 clean pass of a bin writes its surface half and later clean passes add to it, which a per-bin
 written bit tracks. A flagged first step therefore never adds onto the previous dwell's surface.
 The peak unit takes the last clean pass of each bin. After the search the surface holds the last
-dwell.
+dwell. A restart after a sample gap begins the order again at WINDOW_FIRST and bin pair 0.
 
 
 Confirm dwell
 -------------
 
 The confirm boundaries come from a counter aligned to the primary period of 8,184 samples (4 ms).
-With S = 372 a period holds exactly 22 slots, and candidate c uses slot c, so slots 16 to 21 stay
-idle. Only the valid entries of the candidate list get slots, and an E1 search that ends with no
+With S = 372 a period holds exactly 22 slots, numbered 0 to 21. Slot s has its boundary 372·s
+samples into the period, and the replica of a step in slot s for window w starts at chip
+
+.. code-block:: text
+
+   (256·w + 186·s − 512) mod 4092
+
+in every period, before the code Doppler correction. A start chip above 3,836 (4,092 − 256) would
+make the 256 replica chips run over the end of the primary code, where the secondary code can
+change sign. The correction moves the start chip by up to 32 chips either way, so a slot suits a
+window only if its start chip lies between 32 and 3,804. Candidates take slots in list order,
+candidate 0 first. Each takes the first free slot that suits its own window and keeps it for all
+25 periods. The unsuitable start chips of a window span 319 chips and slots lie 186 chips apart, so
+at most two slots are unsuitable for any window and 16 candidates always fit. Within a period the
+steps run in slot order, which need not be candidate order.
+
+For example, let candidates 0 and 1 lie in window 1 and candidate 2 in window 0. Window 1 cannot
+use slot 0 (chip 3,836, inside the margin) or slot 1 (chip 4,022), so candidates 0 and 1 take
+slots 2 and 3 (chips 116 and 302). Candidate 2 takes slot 0 (chip 3,580 for window 0), and every
+period runs candidates 2, 0 and 1 in that order. Note that window 0 could not use slot 2 (chip
+3,952).
+
+Only the valid entries of the candidate list get slots, and an E1 search that ends with no
 candidate skips the confirm dwell. Candidate c's step in period n has the boundary
 
 .. code-block:: text
 
-   8184·(P0 + n) + 372·c,   n = 0..24
+   8184·(P0 + n) + 372·s(c),   n = 0..24
 
-where P0 is the first period with 8184·P0 ≥ b_last + 744 and b_last is the last search boundary.
-The 744 samples (two confirm strides) let the last search step finish and its peak offers settle
-before the first candidate's replica is requested. For example, with b_last = 100,000 the first
-confirm period is P0 = 13, candidate 0's first boundary is 106,392 and candidate 15's is 111,972.
-The dwell lasts 25 periods (100 ms).
+where s(c) is its slot, P0 is the first period with 8184·P0 ≥ b_last + 744 and b_last is the last
+search boundary. The 744 samples (two confirm strides) let the last search step finish and its
+peak offers settle before the first replica of the dwell is requested. For example, with
+b_last = 100,000 the first confirm period is P0 = 13, so slot 0's first boundary is 106,392 and
+slot 21's is 114,204. The dwell lasts 25 periods (100 ms).
 
-Each candidate's steps are exactly one period apart, so the replica start chip comes out the same
-modulo 4,092 and the candidate stays on its lag. A confirm step writes nothing to the surface. Its
+Each candidate's steps are exactly one period apart, so the uncorrected start chip comes out the
+same modulo 4,092 in every period. A confirm step writes nothing to the surface. Its
 combine pass stores the candidate's prompt in ``u_hist`` at (candidate, period), or zero if the
 step is flagged, because the period cannot be repeated. After a candidate's 25th history write the
 confirm unit computes its 25 rotations. The newest result rides in the second beat of every
 later packet and stays readable in the CONFIRM registers.
+
+Code Doppler
+~~~~~~~~~~~~
+
+The code reaches us faster or slower than 1.023 Mchip/s by the same ratio as the carrier, so a
+carrier Doppler f at L1 moves the code phase by f/1540 chips a second. The replica start follows
+only the sample count, so a candidate stays on its lag only at zero Doppler. With positive Doppler
+the code arrives early, and the signal's lag falls by one for every half chip gained. At +5 kHz
+the drift is 3.25 chips a second. An E1 search of 16 windows and three bin pairs at M = 31 and
+S = 324 takes 2,976 steps (0.47 s), so a candidate found in its first dwell has moved 1.5 chips
+when its confirm dwell starts, and it moves another 0.32 chip during the dwell. The main peak of
+the BOC(1,1) correlation falls to zero a third of a chip off, so such a candidate would fail its
+confirm.
+
+Each candidate therefore keeps its detection count a_det, the snapshot start count of the step
+whose peak offer made its entry (the last clean pass of its bin). For a confirm step with snapshot
+start a, the drift since detection in half chips is
+
+.. code-block:: text
+
+   D = round(F·(a − a_det) / (770·2^32)),   limited to −64..64
+
+where F is the bin's frequency word read as a signed number. The bin's Doppler is
+F·2.046 MHz/2\ :sup:`32` and 1,540 is exactly 1575.42/1.023, so D is the drift at the bin centre
+without approximation. The bit-exact form is in the arithmetic document. The correction moves the
+replica start chip by whole chips and the prompt lag by the odd half chip. The prompt lag
+l′ = l XOR (D mod 2) stays in the candidate's lag pair (2p, 2p + 1), and the start chip becomes
+
+.. code-block:: text
+
+   (256·w + a/2 + (D + l′ − l)/2) mod 4092
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - Candidate lag l
+     - Prompt lag l′
+     - Start chip moves by
+   * - 3
+     - 300
+     - 301
+     - +2
+   * - 3
+     - 201
+     - 200
+     - +1
+   * - −3
+     - 300
+     - 301
+     - −1
+   * - −3
+     - 201
+     - 200
+     - −2
+
+The limit of 64 half chips keeps the move within 32 chips, which is the slot margin above. It is
+reached 4.97 s after detection at 10 kHz and 9.9 s after detection at 5 kHz, and later steps keep
+the limit, so such a candidate will likely fail its confirm. The peak unit stores the boundary of
+the detection step (a_det + 1,024) with each entry, which gives the same differences. The
+sequencer works out D for every confirm step while it plans the step, which takes 41 cycles in
+acq_code_drift.
+
+The correction follows the bin centre, so a residual Doppler δf still drifts by δf/1540 chips a
+second (0.16 chip a second at 250 Hz). The prompt also stays on the half-chip grid. The detection
+lag can be a quarter chip from the true code phase and the rounding of D adds up to another
+quarter chip, so at the worst moment the prompt is half a chip off.
+
+``model/drift_study.py`` checks the sign and the outcome. For the sign it places a clean +5 kHz signal at lag
+300 of window 4 and takes two snapshots 961,620 samples (0.47 s) apart. The peak moves from lag
+300 to lag 297, D is 3, and the corrected replica puts the peak on the prompt lag 301. It then runs
+the search above with a 48 dB-Hz signal at 5,060 Hz in bin 5 of the first window, secondary-code
+rotation 17, and the confirm dwell that follows. The noise column gives the largest magnitude
+among the candidates that are neither the signal nor its neighbouring bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Correction
+     - D over the dwell
+     - Rotation
+     - Magnitude
+     - Largest noise magnitude
+   * - Without code Doppler
+     - Off
+     - 0
+     - 17
+     - 9,113
+     - 620
+   * - With code Doppler
+     - Off
+     - 0
+     - 0
+     - 158
+     - 496
+   * - With code Doppler
+     - On
+     - 3 to 4
+     - 17
+     - 1,696
+     - 392
+
+With the correction the candidate names its rotation at four times the largest noise magnitude.
+It stays 7 dB below the signal without code Doppler, because its prompt wanders up to half a chip
+off as described above. This is one trial, not a detection statistic.
 
 
 Word width and scaling
@@ -723,12 +907,66 @@ Resets
 
 Each domain has its own active-low reset (``core_rst_n``, ``smp_rst_n``, ``reg_rst_n``) with
 asynchronous assertion and a release synchronized by reset_sync on the domain's clock. A reset of
-one domain alone leaves the others running. The core half of the register handshake takes
-``reg_rst_n`` through its own reset_sync on ``core_clk``, and ``core_rst_n`` only holds off its
-service. Without this split, a reset of either side alone would replay or falsely acknowledge an
-access. Both halves of the sample FIFO reset when either ``smp_rst_n`` or ``core_rst_n`` is
-asserted, so no stale sample is written after a core reset. The outcome of each reset at the
-ports is in the interface document.
+one domain alone leaves the others running. The outcome of each reset at the ports is in the
+interface document.
+
+Foreign resets in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_rst_n`` and ``reg_rst_n`` never clear a ``core_clk`` flop asynchronously. A clear in
+mid-cycle could let the register file take half of a write, or change the FIFO head under the
+snapshot. We take each domain's own synchronized reset through two more flops on ``core_clk``
+(sync_reset, whose flops have no reset) and use the result as a synchronous reset. In the top level
+these are ``smp_core_rst_n`` and ``reg_core_rst_n``, active low. They change only at rising edges
+of ``core_clk``, in assertion as well as release, and ``test_mode`` holds them inactive like every
+other reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Effect of ``smp_rst_n`` or ``reg_rst_n`` falling
+     - Rising edge of ``core_clk`` after the pin falls
+   * - ``smp_core_rst_n`` or ``reg_core_rst_n`` falls
+     - second, or third when the fall comes too close to the first edge
+   * - The core half of the FIFO or of the register handshake is cleared
+     - the next one, so the third or fourth
+
+The release works the same way. ``smp_core_rst_n`` or ``reg_core_rst_n`` rises at the second or
+third rising edge of ``core_clk`` after the domain's own synchronized reset is released.
+``smp_core_rst_n`` also masks the FIFO's not-empty flag directly, so no sample is read in a cycle in
+which it is low.
+
+A reset pin stays low for at least one cycle of its own clock (a requirement of the interface),
+so the domain's synchronized reset lasts at least two of its own cycles (50 ns for ``reg_clk``)
+and the core-side reset at least three core cycles.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The core half of the register handshake is reset by ``reg_core_rst_n`` and never by
+``core_rst_n``, which only holds off its service. Without this split, a reset of either side alone
+would replay or falsely acknowledge an access. Three points make a reset of the register side
+alone safe:
+
+- The request toggle passes three flops into ``core_clk``, one more than the reset. A toggle that
+  ``reg_rst_n`` flips back to 0 therefore reaches the core half no earlier than the reset, and
+  the synchronous reset wins in that edge, so the access is not replayed.
+- The held address, data and direction have no reset. Until ``reg_core_rst_n`` takes effect the
+  core half can still issue an access that was in flight, and the register file then performs it
+  with the fields the master wrote. An access not issued by then is not performed at all.
+- The core half clears its acknowledge toggle at most four core edges (49 ns) after the pin
+  falls. The register side samples that toggle again only one ``reg_clk`` cycle after its own
+  release, at least 75 ns after the pin falls, so a stale acknowledge never ends a new access.
+
+Sample FIFO
+~~~~~~~~~~~
+
+Both halves of the sample FIFO reset when either ``smp_rst_n`` or ``core_rst_n`` is asserted, so
+no stale sample is written after a core reset. The sample half is cleared asynchronously in its
+own domain and the core half by ``smp_core_rst_n``. The write pointer passes one flop more than
+``smp_core_rst_n``, so a pointer cleared in several bits at once reaches the compare only while
+the flag is already masked.
 
 
 Clock-domain crossings
@@ -745,11 +983,15 @@ Clock-domain crossings
      - Gray-pointer FIFO, 16 entries, pointers through sync_2ff
      - ``smp_clk`` to ``core_clk``
    * - Register access
-     - Toggle request and acknowledge through sync_2ff, with held address and data
+     - Toggle request through three flops and acknowledge through sync_2ff, with held address
+       and data
      - ``reg_clk`` to ``core_clk`` and back
    * - Single bits and resets
      - sync_2ff, reset_sync
      - into each domain
+   * - ``smp_rst_n`` and ``reg_rst_n`` into the core
+     - sync_reset on the domain's synchronized reset, applied as a synchronous reset
+     - ``smp_clk`` and ``reg_clk`` to ``core_clk``
 
 Every crossing path gets ``set_max_delay`` of one ``core_clk`` period (12.218 ns) with hold cut.
 The held data of the toggle handshake and the FIFO entries are stable for at least two cycles of
@@ -793,6 +1035,8 @@ uncertainty.
        per stage and split every W × W product over two stages.
    * - ``rep_*``
      - 12.218 − 4.9 = 7.3 ns from the mean clock arrival, port flop at the pin.
+       ``rep_req_ready`` has no port flop. It passes a few gates to the ``rep_req_valid``
+       register, the fill state and the ``rep_ready`` register.
    * - ``rpt_*``
      - 12.218 − 5.5 = 6.7 ns. ``rpt_tready`` fans out to the output-register load enable and the
        queue read pointer without a port flop, and is the tightest input.

@@ -12,12 +12,17 @@ CHIPS_PER_STEP = 256
 CANDIDATES = 16
 STRIDE_MIN = 314
 CONFIRM_STRIDE = 372
+CONFIRM_SLOTS = 22
 CONFIRM_PERIODS = 25
 PERIOD_SAMPLES = 8184
 CODE_LENGTH = {0: 4092, 1: 10230}
+CONFIRM_START_MAX = CODE_LENGTH[0] - CHIPS_PER_STEP
 WINDOWS_PER_CODE = {0: 16, 1: 40}
 WEIGHT_MIN = 8
 WEIGHT_MAX = 12
+DRIFT_DIVISOR = 770
+DRIFT_LIMIT = 64
+DRIFT_MARGIN = DRIFT_LIMIT // 2
 SECONDARY_CODE = "0011100000001010110110010"
 
 
@@ -317,35 +322,36 @@ class PeakList:
     def __init__(self):
         self.entries = []
 
-    def offer(self, window, bin_index, lag, power):
+    def offer(self, window, bin_index, lag, power, time=0):
         for index, entry in enumerate(self.entries):
             if entry["window"] == window and entry["bin"] == bin_index \
                     and abs(entry["lag"] - lag) <= 2:
                 if power > entry["power"]:
                     del self.entries[index]
-                    self._insert(window, bin_index, lag, power)
+                    self._insert(window, bin_index, lag, power, time)
                 return
 
         if len(self.entries) < CANDIDATES:
-            self._insert(window, bin_index, lag, power)
+            self._insert(window, bin_index, lag, power, time)
         elif power > self.entries[-1]["power"]:
             self.entries.pop()
-            self._insert(window, bin_index, lag, power)
+            self._insert(window, bin_index, lag, power, time)
 
-    def _insert(self, window, bin_index, lag, power):
+    def _insert(self, window, bin_index, lag, power, time):
         position = len(self.entries)
         while position > 0 and self.entries[position - 1]["power"] < power:
             position -= 1
-        entry = {"window": window, "bin": bin_index, "lag": lag, "power": power}
+        entry = {"window": window, "bin": bin_index, "lag": lag, "power": power, "time": time}
         self.entries.insert(position, entry)
 
-    def offer_pass(self, window, bin_index, written):
-        """Offers of one last clean pass, lag pairs in increasing order."""
+    def offer_pass(self, window, bin_index, written, time=0):
+        """Offers of one last clean pass, lag pairs in increasing order. `time` is the snapshot
+        start count of that pass, kept with every entry it makes."""
         for lag in range(0, LAGS, 2):
             if written[lag + 1] > written[lag]:
-                self.offer(window, bin_index, lag + 1, int(written[lag + 1]))
+                self.offer(window, bin_index, lag + 1, int(written[lag + 1]), time)
             else:
-                self.offer(window, bin_index, lag, int(written[lag]))
+                self.offer(window, bin_index, lag, int(written[lag]), time)
 
     def registers(self):
         """CAND_POS and CAND_POWER words for entries 0..15."""
@@ -365,6 +371,22 @@ class PeakList:
 def prompt(YB, lag, W):
     value = np.asarray(YB, dtype=np.int64)[lag]
     return sat(rnd(value, prompt_shift(W)), 8)
+
+
+def code_drift(frequency, elapsed):
+    """Code drift in half chips after `elapsed` samples in a bin of NCO word `frequency`:
+    round(F * elapsed / (770 * 2^32)), half up, limited to +-DRIFT_LIMIT."""
+    signed = ((frequency + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
+    high = (signed * (elapsed & 0xFFFFFFFF)) >> 32
+    drift = (high + DRIFT_DIVISOR // 2) // DRIFT_DIVISOR
+    return min(max(drift, -DRIFT_LIMIT), DRIFT_LIMIT)
+
+
+def drift_correction(lag, drift):
+    """(replica chip shift, prompt lag) for a drift in half chips. The odd half chip flips the
+    lag within its pair (2p, 2p + 1), so the prompt lag never leaves 0..511."""
+    prompt_lag = lag ^ (drift & 1)
+    return (drift + prompt_lag - lag) // 2, prompt_lag
 
 
 def secondary_chip(index):
@@ -442,6 +464,7 @@ def beat0(step_number, window, bin_index, passes, lag, flags):
     word |= flags.get("confirm", 0) << 50
     word |= flags.get("written", 0) << 51
     word |= (flags.get("candidate", 0) & 0xF) << 52
+    word |= flags.get("restart", 0) << 56
     return word
 
 
@@ -452,7 +475,7 @@ def beat1(power, newest):
         word |= (rotation & 0x1F) << 32
         word |= (candidate & 0xF) << 37
         word |= 1 << 41
-        word |= (magnitude & 0x3FFFFF) << 42
+        word |= (magnitude & 0x1FFFFF) << 43
     return word
 
 
@@ -463,22 +486,112 @@ def search_boundaries(config, start_count):
         first += config.stride
 
 
-def simulate(config, samples, code, start_count, withheld_step=None):
+def confirm_slots(entries):
+    """Confirm slot of each candidate. In list order, each takes the first free slot whose
+    replica stays inside the primary code period when the drift correction moves it by up to
+    DRIFT_MARGIN chips either way."""
+    slots = []
+    for entry in entries:
+        for slot in range(CONFIRM_SLOTS):
+            chip = replica_start(entry["window"], CONFIRM_STRIDE * slot - POINTS, CODE_LENGTH[0])
+            if slot not in slots and DRIFT_MARGIN <= chip <= CONFIRM_START_MAX - DRIFT_MARGIN:
+                slots.append(slot)
+                break
+        else:
+            raise AssertionError("no confirm slot left")
+    return slots
+
+
+def spans_gap(boundary, gaps):
+    """The snapshot before `boundary` holds a gap (the core reset counts as a gap at 0)."""
+    return any(boundary - POINTS < gap < boundary for gap in [0] + list(gaps))
+
+
+def restart_gaps(gaps, start_count):
+    """Gaps that restart the search: those after START that end a run of at least 1,024
+    contiguous samples."""
+    restarts = []
+    previous = 0
+    for gap in sorted(gaps):
+        if gap - previous >= POINTS and gap >= start_count:
+            restarts.append(gap)
+        previous = gap
+    return restarts
+
+
+class _Round:
+    """Where a search round stands against the next restarting gap g (the count of the first
+    sample written after the loss). A boundary b starts a step only while b - 1 <= g, and the
+    replica of the next step is requested at a step start only if g has not been written yet."""
+
+    def __init__(self, gap, restarted):
+        self.gap = gap
+        self.restarted = restarted
+        self.previous = None
+
+    def requested(self):
+        return self.previous is None or self.gap is None or self.gap >= self.previous
+
+    def halted(self, boundary):
+        return self.gap is not None and boundary - 1 > self.gap
+
+    def flags(self, boundary, gaps, withheld):
+        flags = {}
+        if withheld:
+            flags["replica_late"] = 1
+        if spans_gap(boundary, gaps):
+            flags["sample_gap"] = 1
+        if self.restarted:
+            flags["restart"] = 1
+            self.restarted = False
+        self.previous = boundary
+        return flags
+
+
+def simulate(config, samples, code, start_count, withheld_step=None, follow_drift=True, gaps=()):
     """Whole search (and confirm dwell): reports, surface, candidates and confirm results.
 
-    samples are smp_data bytes from count 0; withheld_step is the step number whose replica the
-    testbench withholds (that step is flagged replica late).
+    samples are smp_data bytes by sample count (samples written, so a loss is already cut out)
+    from count 0; withheld_step is the step number whose replica the testbench withholds (that
+    step is flagged replica late). gaps are the counts of the first samples written after each
+    loss. A restarting gap starts the search again as if START had been written at count gap + 1.
+    follow_drift=False leaves out the code Doppler correction of the confirm steps, for studies
+    only.
     """
-    W = config.W
+    record = {"surface": np.zeros((2, LAGS), dtype=np.int64), "reports": [], "boundaries": [],
+              "replica_starts": [], "prompt_lags": [], "steps": 0}
     samples_iq = unpack_samples(samples)
+    pending = restart_gaps(gaps, start_count)
+    round_start = start_count
+    restarted = False
+
+    while True:
+        gap = pending.pop(0) if pending else None
+        result = _search_round(config, samples_iq, code, round_start, withheld_step,
+                               follow_drift, gaps, _Round(gap, restarted), record)
+        if result is not None:
+            if gap is not None and gap < result["last_boundary"] + CONFIRM_STRIDE:
+                raise ValueError(f"gap at {gap} falls while the search winds down")
+            return result
+        round_start = gap + 1
+        restarted = True
+
+
+def _search_round(config, samples_iq, code, start_count, withheld_step, follow_drift, gaps,
+                  progress, record):
+    """One search round from START (or a restart) at start_count; None if a gap stopped it."""
+    W = config.W
     code_length = config.code_length()
     assert len(code) == code_length
     windows = WINDOWS_PER_CODE[config.system]
 
-    surface = np.zeros((2, LAGS), dtype=np.int64)
+    surface = record["surface"]
     peaks = PeakList()
-    reports = []
-    step_number = 0
+    reports = record["reports"]
+    replica_starts = record["replica_starts"]
+    prompt_lags = record["prompt_lags"]
+    boundaries = record["boundaries"]
+    step_number = record["steps"]
     boundary_source = search_boundaries(config, start_count)
     boundary = None
 
@@ -494,13 +607,18 @@ def simulate(config, samples, code, start_count, withheld_step=None):
                 bin_index = 2 * pair + slot
                 boundary = next(boundary_source)
                 start = boundary - POINTS
-                flags = {}
                 written = None
+                chip = replica_start(window, start, code_length)
+                if progress.requested():
+                    replica_starts.append(chip)
+                if progress.halted(boundary):
+                    record["steps"] = step_number
+                    return None
+                flags = progress.flags(boundary, gaps, step_number == withheld_step)
+                boundaries.append(boundary)
 
-                if step_number == withheld_step:
-                    flags["replica_late"] = 1
-                else:
-                    chips = replica_chips(code, replica_start(window, start, code_length))
+                if "replica_late" not in flags and "sample_gap" not in flags:
+                    chips = replica_chips(code, chip)
                     v, _, _ = step(snapshot(samples_iq, boundary), config.frequency(bin_index),
                                    chips, config.weight, W)
                     written = accumulate(surface[slot], v, clean[slot] == 0)
@@ -508,13 +626,13 @@ def simulate(config, samples, code, start_count, withheld_step=None):
                     clean[slot] += 1
                     flags["written"] = 1
                     if clean[slot] == config.passes:
-                        peaks.offer_pass(window, bin_index, written)
+                        peaks.offer_pass(window, bin_index, written, start)
 
                 lag, power = step_best(written)
                 reports.append((beat0(step_number, window, bin_index, clean[slot], lag, flags),
                                 beat1(power, None)))
                 step_number += 1
-                if "replica_late" not in flags:
+                if written is not None:
                     slot ^= 1
 
     # confirm dwell
@@ -522,21 +640,38 @@ def simulate(config, samples, code, start_count, withheld_step=None):
     if config.confirm:
         first_period = -(-(boundary + 2 * CONFIRM_STRIDE) // PERIOD_SAMPLES)
         history = np.zeros((CANDIDATES, CONFIRM_PERIODS, 2), dtype=np.int64)
+        if progress.gap is not None and boundary - 1 <= progress.gap < boundary + CONFIRM_STRIDE:
+            raise ValueError(f"gap at {progress.gap} falls before the confirm setup")
+        progress.previous = None
         candidates = list(peaks.entries)
+        slots = confirm_slots(candidates)
+        order = sorted(range(len(candidates)), key=lambda index: slots[index])
         newest = None
         for period in range(CONFIRM_PERIODS):
-            for index, entry in enumerate(candidates):
-                boundary = PERIOD_SAMPLES * (first_period + period) + CONFIRM_STRIDE * index
+            for index in order:
+                entry = candidates[index]
+                boundary = PERIOD_SAMPLES * (first_period + period) + CONFIRM_STRIDE * slots[index]
                 start = boundary - POINTS
-                flags = {"confirm": 1, "candidate": index}
+                drift = 0
+                if follow_drift:
+                    drift = code_drift(config.frequency(entry["bin"]), start - entry["time"])
+                shift, prompt_lag = drift_correction(entry["lag"], drift)
+                chip = (replica_start(entry["window"], start, code_length) + shift) % code_length
+                if progress.requested():
+                    replica_starts.append(chip)
+                if progress.halted(boundary):
+                    record["steps"] = step_number
+                    return None
+                prompt_lags.append(prompt_lag)
+                flags = progress.flags(boundary, gaps, step_number == withheld_step)
+                flags.update({"confirm": 1, "candidate": index})
+                boundaries.append(boundary)
 
-                if step_number == withheld_step:
-                    flags["replica_late"] = 1
-                else:
-                    chips = replica_chips(code, replica_start(entry["window"], start, code_length))
+                if "replica_late" not in flags and "sample_gap" not in flags:
+                    chips = replica_chips(code, chip)
                     _, YB, _ = step(snapshot(samples_iq, boundary), config.frequency(entry["bin"]),
                                     chips, config.weight, W)
-                    history[index, period] = prompt(YB, entry["lag"], W)
+                    history[index, period] = prompt(YB, prompt_lag, W)
 
                 reports.append((beat0(step_number, entry["window"], entry["bin"], 0, 0, flags),
                                 beat1(0, newest)))
@@ -555,6 +690,9 @@ def simulate(config, samples, code, start_count, withheld_step=None):
         "candidates": peaks.registers(),
         "candidate_entries": list(peaks.entries),
         "confirm": confirm_words,
+        "replica_starts": replica_starts,
+        "prompt_lags": prompt_lags,
+        "boundaries": boundaries,
         "last_boundary": boundary,
         "steps": step_number,
     }
