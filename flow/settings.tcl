@@ -52,10 +52,11 @@ set aspect_ratio 1.6
 set die_margin 10.0
 
 # Repair buffers and upsizing at the first placement, as a fraction of the
-# synthesized and scan cell area (17% at W = 12). The outline is derived until
-# RTL freeze and then fixed here as {width height} in um.
+# synthesized and scan cell area (17% at W = 12). The outline was derived from it until
+# RTL freeze, and is fixed from then on as {width height} in um: the core the frozen
+# RTL's synthesis gave (75,403 cells, 7.840 mm2).
 set placement_growth 0.17
-set core_size {}
+set core_size {3541.08 2214.08}
 
 # floorplan: macro rows, west to east, bank 0 in the north row
 set north_row {u_sig0 u_boc0 u_prn0 u_surf0}
@@ -156,4 +157,5 @@ set hold_margin 0.10
 # at the cell pins and in the crowded central channel.
 set route_adjustment {0.45 0.35 0.15 0.10}
 set droute_iterations 64
+set antenna_rounds 3
 set fill_cells [list ${cell_prefix}fill_1 ${cell_prefix}fill_2 ${cell_prefix}fill_4 ${cell_prefix}fill_8]

@@ -45,3 +45,50 @@ reason = "lockup latches where a scan chain changes clock domain"
 # 1024x8, at 1.8 V), added to what their views give, so the drop is not understated.
 [power]
 macro_mw = { "sky130_sram_2kbyte_1rw1r_32x512_8" = 10.8, "sky130_sram_1kbyte_1rw1r_8x1024_8" = 5.4 }
+
+# Clock-domain crossings. Every entry is for the func mode; shift only shifts the chains.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge_toggle", "u_reg_port.request_toggle", "u_sample_fifo.read_binary[4]", "u_sample_fifo.read_gray", "u_sample_fifo.u_write_pointer_sync.async_in"]
+reason = "toggles of the register handshake and Gray pointers of the sample FIFO, each into a two-flop synchronizer; read_binary[4] is the read pointer's top bit, which equals the Gray top bit and was merged with it in synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_smp_reset.stage1", "u_smp_reset.stage2"]
+reason = "sample-domain reset synchronizer, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+reason = "register-domain reset synchronizer, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_reg_port.u_core_ready_sync.stage1", "u_reg_port.u_core_ready_sync.stage2"]
+reason = "core reset synchronizer, and the register side's copy that holds off requests while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2", "u_smp_reset.stage2"]
+reason = "each domain's synchronized reset, taken into the other domains only through their reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.storage"]
+to = ["u_snapshot.contiguous", "u_snapshot.port0_write_data", "u_snapshot.run_length"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_we", "u_reg_port.access_wdata", "u_reg_port.access_address"]
+to = ["u_regfile.pending_we", "u_regfile.pending_wdata", "u_regfile.confirm_index", "u_regfile.pending_address"]
+reason = "register access held in reg_clk until acknowledged, taken in core_clk after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in core_clk until the request ends, taken in reg_clk after the synchronized acknowledge toggle"
