@@ -81,13 +81,14 @@
       "+test=tready +seed=1",
       "+test=resets",
       "+test=registers",
-      "+test=dwell",
+      "+test=dwell +ready=held",
       "+test=flagged_first",
       "+test=flagged_first +fault=last",
       "+test=fullscale",
       "+test=stride_clamp",
       "+test=l1c",
-      "+test=confirm"
+      "+test=confirm +case=confirm_drift",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,13 +9,12 @@ passes.
 
 Bench runs are named by their plusargs (``test=workload`` and so on). Rows marked *passes* are
 covered by bench runs or RTL assertions, and every one of those runs passes under the sign-off
-command's bench check. The check holds eleven runs: ``test=workload``, ``test=tready seed=1``,
-``test=resets``, ``test=registers``, ``test=dwell``, ``test=flagged_first``,
-``test=flagged_first fault=last``, ``test=fullscale``, ``test=stride_clamp``, ``test=l1c`` and
-``test=confirm``. The assertions on ports and addresses in the memory wrappers and the 7-cycle lag
-latency in the combine unit are active in every run. Rows marked *not yet run* wait for a later
-stage of the flow. The first placement is in progress, and there is no clock tree or routing
-yet.
+command's bench check. The check holds twelve runs, the most it allows: ``test=workload``,
+``test=tready seed=1``, ``test=resets``, ``test=registers``, ``test=dwell ready=held``,
+``test=flagged_first``, ``test=flagged_first fault=last``, ``test=fullscale``,
+``test=stride_clamp``, ``test=l1c``, ``test=confirm case=confirm_drift`` and ``test=restart``.
+The assertions on ports and addresses in the memory wrappers and the 7-cycle lag latency in the
+combine unit are active in every run. The layout rows name the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +42,8 @@ yet.
        960 cycles apart.
      - high
      - Confirm boundaries from a counter aligned to the primary period, S = 372 (22 slots),
-       candidate c in slot c.
-     - ``test=confirm`` with candidates in different windows, which checks that the confirm
+       one slot for each candidate (R18 gives the rule for choosing it).
+     - ``test=confirm case=confirm_drift`` with candidates in different windows, which checks that the confirm
        steps of one candidate are exactly 8,184 samples apart.
      - passes, slow (see below)
    * - R3
@@ -53,7 +52,7 @@ yet.
      - high
      - Differential correlation, Σ p(n+1)·conj(p(n))·c(n+k)·c(n+k+1) over 24 pairs for each
        rotation k.
-     - ``test=confirm`` with a 125 Hz residual and a known secondary-code phase, which the
+     - ``test=confirm case=confirm_drift`` with a 125 Hz residual and a known secondary-code phase, which the
        confirm unit must report.
      - passes, slow (see below)
    * - R4
@@ -187,6 +186,91 @@ yet.
        * ``test=fullscale`` and every model comparison
        * ``test=workload`` against the model
      - first two items not yet run, the other three pass
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases. Each held for the
+design as it then stood, and each was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - With ``rep_req_ready`` registered at the pin, a code generator that holds it high sees
+       each request accepted twice. The second 256-chip answer fills the next step's buffer,
+       that replica starts 157 chips early at S = 314, and the peak moves by 314 lags with no
+       flag.
+     - high
+     - A valid and ready handshake. ``rep_req_ready`` clears ``rep_req_valid`` directly, so it
+       is the second ``core_clk`` port without a pin register.
+     - ``test=dwell ready=held`` holds ``rep_req_ready`` high from reset. Every run checks one
+       transfer and one fill per request and ``rep_req_valid`` low after its transfer.
+     - passes
+   * - R17
+     - The replica start follows only the sample count, so at 5 kHz a candidate found early in
+       a 0.47 s search has moved 1.5 chips when its confirm dwell starts, and it moves 0.32 chip
+       more during the dwell. The BOC prompt falls to zero at 1/3 chip.
+     - high
+     - Each candidate keeps its detection count. Every confirm step moves the replica start by
+       the whole chips and the prompt lag by the half chip of the drift since detection,
+       computed from the bin's NCO word.
+     - ``test=confirm case=confirm_drift``, with bins at ±50 kHz and corrections up to ±7
+       half chips, compares every corrected start chip with the model. The model study in
+       ``model/drift_study.py`` finds the right rotation at +5 kHz only with the correction.
+     - passes
+   * - R18
+     - With candidate c in slot c, a candidate in window 0 in slot 2 gets a replica from chip
+       3,952 that spans two primary periods. When the secondary code changes sign between them
+       the prompt falls to 9%, and the candidate is lost or gets the wrong rotation.
+     - medium
+     - Each candidate takes the first free slot whose start chip lies between 32 and 3,804,
+       which keeps the replica and its drift correction inside one period.
+     - The ``confirm_drift`` run, in which window 6 loses slot 15 to the margin and candidate 15
+       takes slot 17. Every E1 confirm request must start at chip 3,836 or below.
+     - passes
+   * - R19
+     - After a sample gap the sample count runs behind real time. A satellite at lag 200 in
+       five clean passes comes back at lag 163 in the next five, the surface holds two
+       half-height peaks, and no later packet carries a flag.
+     - high
+     - A gap after a contiguous run restarts the search from its first window and bin pair,
+       clears passes, written bits, candidates and confirm results, and marks the first packet
+       of the new round with the restart bit.
+     - ``test=restart`` loses 10 samples in step 2 and matches the model's restarted search in
+       full. ``test=resets`` checks one restart bit for each ``smp_rst_n`` pulse and FIFO
+       overflow.
+     - passes
+   * - R20
+     - ``reg_rst_n`` and ``smp_rst_n`` cleared core-domain handshake and FIFO flops
+       asynchronously. Near a ``core_clk`` edge a register write's enable fell at different
+       times at the 32 register bits, and the sample counter's enable could collapse mid-edge.
+     - high
+     - Both resets reach ``core_clk`` logic only through two-flop synchronizers
+       (``sync_reset``) and change there only after a clock edge. The request toggle passes one
+       stage more than the reset.
+     - ``test=resets`` cuts a register write with ``reg_rst_n`` at 24 phases against
+       ``core_clk`` and pulses ``smp_rst_n`` at 8. Each write is performed whole or not at all
+       and none is replayed. The sign-off crossings check holds each raw reset to its
+       synchronizer chain.
+     - passes. A zero-delay simulation cannot show a race at an edge, and the bench may not
+       look inside the design, so no check watches the internal resets themselves.
+   * - R21
+     - A packet due while ``rpt_tready`` is low, with an empty queue, enters the output
+       register at L without the late bit and leaves 300 cycles later, so a channel that
+       subtracts L is 3.75 chips off.
+     - medium
+     - The late bit moves to beat 1 and is set whenever beat 0 is not taken in its due cycle.
+     - ``test=tready seed=1`` holds TREADY low 300 cycles past a due slot with an empty queue.
+       The late bit of every packet is checked against the rule.
+     - passes
 
 Run time and mutants
 --------------------

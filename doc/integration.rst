@@ -147,8 +147,7 @@ Report interface
 ----------------
 
 The block is an AXI4-Stream master with 64-bit TDATA and TLAST, and no other sideband signals.
-Each packet has two beats. A packet leaves exactly 12,544 core cycles (the RTL value, not yet
-frozen) after the cycle in which its snapshot's last sample is written into the snapshot buffer,
+Each packet has two beats. A packet leaves exactly 12,544 core cycles (frozen with the RTL) after the cycle in which its snapshot's last sample is written into the snapshot buffer,
 as long as ``rpt_tready`` is high at the due slot. The channels time-tag from the sample port, so
 they must add the sample crossing from the ``smp_clk`` edge that takes the sample to that write,
 which the interface document gives under "Sample stream". With ``rpt_tready`` low the block

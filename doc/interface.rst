@@ -257,8 +257,8 @@ Report stream
 -------------
 
 Each step produces one packet of two 64-bit beats, with ``rpt_tlast`` high on beat 1. The packet of
-a step with time reference T is *due* in cycle T + L, where L = 12,544 core cycles (the RTL value,
-not yet frozen). Its beat 0 is on ``rpt_tdata`` with ``rpt_tvalid`` high in exactly cycle T + L if,
+a step with time reference T is *due* in cycle T + L, where L = 12,544 core cycles, frozen with the
+RTL at commit 7eb01e8. Its beat 0 is on ``rpt_tdata`` with ``rpt_tvalid`` high in exactly cycle T + L if,
 in cycle T + L − 1, the output register is empty or holds a beat 1 that is taken in that cycle. That
 is always the case while ``rpt_tready`` stays high. Beat 1 follows in the cycle after beat 0 is
 taken. The tracking channels time-tag code phase from this count, so L is the same for every step.

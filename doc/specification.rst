@@ -217,7 +217,7 @@ Report latency
 ~~~~~~~~~~~~~~
 
 While TREADY is high, every step's packet leaves at the east edge exactly L = 12,544 core cycles
-after its time reference (``REPORT_LATENCY`` in acq_pkg, the RTL value, not yet frozen). L covers
+after its time reference (``REPORT_LATENCY`` in acq_pkg, frozen with the RTL). L covers
 the 12,500-cycle step and leaves 44 cycles to hand the step's best lag, power and flags to the
 report unit. Due slots are as far apart as boundaries, at least 12,559 cycles in a search and 14,879
 in a confirm dwell, so two due packets never compete. Because a due slot is known L cycles ahead,
@@ -1101,8 +1101,7 @@ measured so far.
    * - Cell count and cell area, choice of W
      - First synthesis at W = 14 and W = 12
 
-Every other cycle count, area, delay, power and IR figure in this document is planned, not yet
-measured. The utilization and the insertion-delay estimate will come from the first placement,
-the insertion delay from the clock tree and routing, and power, IR drop and timing from sign-off.
-The report latency L is the RTL value and is not yet frozen. Figures that rest on the SRAM models
-remain estimates after measurement.
+Every other cycle count, area, delay, power and IR figure in this document is planned. The
+measured layout figures are in the run records and the README, which name the run that made
+each one. The report latency L was frozen with the RTL at commit 7eb01e8. Figures that rest on
+the SRAM models remain estimates after measurement.

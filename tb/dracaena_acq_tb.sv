@@ -13,6 +13,10 @@ module dracaena_acq_tb;
     localparam int          SNAPSHOT_SAMPLES = 1024;
     localparam int          PASS_MAX = 31;
     localparam logic [31:0] ID_VALUE = 32'h44524143;
+    localparam int          E1_CODE_LENGTH = 4092;
+    localparam int          E1_START_LIMIT = 3836;
+    localparam int          DRIFT_MARGIN = 32;
+    localparam int          CONFIRM_SLOTS = 22;
 
     // register map
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -40,15 +44,17 @@ module dracaena_acq_tb;
     localparam logic [31:0] CONTROL_STOP = 32'h2;
     localparam logic [31:0] CONTROL_CONFIRM = 32'h4;
     localparam logic [31:0] CONTROL_SYSTEM = 32'h8;
+    localparam logic [31:0] CONTROL_CONTINUOUS = 32'h10;
 
     // packet fields
     localparam int BIT_REPLICA_LATE = 45;
     localparam int BIT_SAMPLE_GAP = 46;
     localparam int BIT_OVERRUN = 47;
-    localparam int BIT_LATE = 48;
     localparam int BIT_OVERFLOW = 49;
     localparam int BIT_CONFIRM = 50;
     localparam int BIT_WRITTEN = 51;
+    localparam int BIT_RESTART = 56;
+    localparam int BIT_LATE = 42;
 
     // The time reference is the ring write of the boundary sample, which the bench only sees as
     // the smp_clk edge that captures the sample at the port. Before the write can happen the
@@ -74,6 +80,8 @@ module dracaena_acq_tb;
     localparam real SMP_PERIOD_NS = 61.094;
     localparam real REG_PERIOD_NS = 25.0;
     localparam int  SAMPLE_SPACING = 8;
+
+    localparam longint CORE_START_PS = 2300;
 
     real  core_period_ns = 12.218;
     logic core_clk = 1'b0;
@@ -199,6 +207,12 @@ module dracaena_acq_tb;
     int candidate_total = 0;
     int confirm_total = 0;
     int withheld_request = -1;
+    int request_base = 0;
+    int rises_base = 0;
+    int fills_base = 0;
+    int replica_start_total = 0;
+    logic [31:0] replica_start_memory [0:4095];
+    localparam logic [31:0] NO_START = 32'hffffffff;
     bit withheld_release = 1'b0;
     int misplaced_request = -1;
 
@@ -248,6 +262,17 @@ module dracaena_acq_tb;
         $readmemh({directory, "surface.hex"}, surface_memory);
         $readmemh({directory, "candidates.hex"}, candidate_memory);
         $readmemh({directory, "confirm.hex"}, confirm_memory);
+        replica_start_total = 0;
+        if (file_exists({directory, "replica_starts.hex"})) begin
+            for (int i = 0; i < 4096; i++) begin
+                replica_start_memory[i] = NO_START;
+            end
+            $readmemh({directory, "replica_starts.hex"}, replica_start_memory);
+            while (replica_start_total < 4096 && replica_start_memory[replica_start_total] != NO_START) begin
+                replica_start_total++;
+            end
+            $display("case %s: %0d replica start chips from the model", case_name, replica_start_total);
+        end
 
         write_total = int'(params[0]);
         sample_total = int'(params[1]);
@@ -280,7 +305,7 @@ module dracaena_acq_tb;
             if (!report_memory[2*i][BIT_CONFIRM] && step > expected_last_search_step) begin
                 expected_last_search_step = step;
             end
-            if (report_memory[2*i][49:48] != 2'b00) begin
+            if (report_memory[2*i][BIT_OVERFLOW] || report_memory[2*i+1][BIT_LATE]) begin
                 fail($sformatf("case %s sets the late or overflow bit of step %0d", case_name, step));
             end
         end
@@ -296,11 +321,17 @@ module dracaena_acq_tb;
 
     // code generator and report sink
     int     generator_requests;
+    int     generator_rises;
+    int     generator_fills;
     int     generator_errors;
+    int     chip_shift = 0;
     logic   packet_strobe;
     logic [63:0] packet_beat0;
     logic [63:0] packet_beat1;
     longint packet_present_ps;
+    longint packet_shown_edge;
+    longint packet_taken_edge;
+    longint monitor_edges;
     int     monitor_broken;
     int     monitor_errors;
 
@@ -309,6 +340,7 @@ module dracaena_acq_tb;
         .rst_n             (core_rst_n),
         .code_bits         (code_bits),
         .code_length       (code_length),
+        .chip_shift        (chip_shift),
         .withheld_request  (withheld_request),
         .withheld_release  (withheld_release),
         .misplaced_request (misplaced_request),
@@ -320,6 +352,8 @@ module dracaena_acq_tb;
         .rep_chip          (rep_chip),
         .rep_last          (rep_last),
         .request_count     (generator_requests),
+        .valid_rises       (generator_rises),
+        .fill_count        (generator_fills),
         .error_count       (generator_errors)
     );
 
@@ -335,12 +369,17 @@ module dracaena_acq_tb;
         .packet_beat0      (packet_beat0),
         .packet_beat1      (packet_beat1),
         .packet_present_ps (packet_present_ps),
+        .packet_shown_edge (packet_shown_edge),
+        .packet_taken_edge (packet_taken_edge),
+        .edge_count        (monitor_edges),
         .broken_packets    (monitor_broken),
         .error_count       (monitor_errors)
     );
 
     // sample feeder
     longint capture_ps [0:MAX_SAMPLES-1];
+    longint capture_edge [0:MAX_SAMPLES-1];
+    bit     capture_near_edge [0:MAX_SAMPLES-1];
     int     sample_count = 0;
     int     data_index = 0;
     bit     feed_enable = 1'b0;
@@ -357,6 +396,8 @@ module dracaena_acq_tb;
         if (smp_valid === 1'b1) begin
             if (drive_counted) begin
                 capture_ps[sample_count] = now_ps();
+                capture_edge[sample_count] = monitor_edges;
+                capture_near_edge[sample_count] = near_core_edge(now_ps());
                 sample_count++;
                 data_index++;
             end
@@ -390,6 +431,15 @@ module dracaena_acq_tb;
             smp_valid = 1'b0;
         end
     end
+
+    // A capture that coincides with a core edge may fall on either side of it.
+    function automatic bit near_core_edge(input longint time_ps);
+        longint period;
+        longint phase;
+        period = longint'(core_period_ns * 1000.0 + 0.5);
+        phase = (time_ps - CORE_START_PS - period / 2) % period;
+        return phase < 5 || phase > period - 5;
+    endfunction
 
     task automatic wait_for_samples(input int count);
         while (sample_count < count) begin
@@ -544,17 +594,20 @@ module dracaena_acq_tb;
     int  first_boundary = 0;
     int  first_step = 0;
     int  confirm_first_period = 0;
-    int  request_base = 0;
     bit  content_check = 1'b1;
     bit  in_order = 1'b1;
     bit  late_allowed = 1'b0;
     bit  gap_active = 1'b0;
+    bit  gap_modelled = 1'b0;
     int  gap_count = 0;
 
     // received packets
     logic [63:0] received_beat0 [0:MAX_PACKETS-1];
     logic [63:0] received_beat1 [0:MAX_PACKETS-1];
     longint      received_present_ps [0:MAX_PACKETS-1];
+    longint      received_shown_edge [0:MAX_PACKETS-1];
+    longint      received_taken_edge [0:MAX_PACKETS-1];
+    longint      received_due_edge [0:MAX_PACKETS-1];
     int          received_boundary [0:MAX_PACKETS-1];
     real         received_offset [0:MAX_PACKETS-1];
     int          received_count = 0;
@@ -566,25 +619,100 @@ module dracaena_acq_tb;
     bit          offset_started = 1'b0;
     real         due_offset = 0.5 * (FIFO_LATENCY_MIN + FIFO_LATENCY_MAX);
     bit          due_offset_known = 1'b0;
+    int          due_edges = 0;
+    bit          due_edges_known = 1'b0;
+    bit          timing_check = 1'b1;
+
+    // A sample gap after a long contiguous run restarts the search as if START had been written
+    // at the count after it. Step numbers go on, and the new round's steps take new boundaries.
+    int          restart_step = -1;
+    int          round_step = -1;
+    int          round_first_boundary = 0;
+    int          restart_count = 0;
+    bit          restart_exact = 1'b1;
+    int          contiguous_since = 0;
 
     function automatic int search_boundary(input int step);
+        if (round_step >= 0 && step >= round_step) begin
+            return round_first_boundary + (step - round_step) * stride;
+        end
         return first_boundary + (step - first_step) * stride;
+    endfunction
+
+    // g is the count of the first sample written after the loss. Boundaries up to g + 1 of the
+    // old round still take their steps.
+    function automatic void note_sample_gap(input int gap);
+        if (search_active && gap - contiguous_since >= SNAPSHOT_SAMPLES) begin
+            restart_step = first_step;
+            if (gap + 1 >= first_boundary) begin
+                restart_step += (gap + 1 - first_boundary) / stride + 1;
+            end
+            round_step = restart_step;
+            round_first_boundary = ((gap + 1) / stride + 2) * stride;
+            $display("sample gap at count %0d: the search restarts with step %0d at boundary %0d", gap,
+                     restart_step, round_first_boundary);
+        end
+        contiguous_since = gap;
     endfunction
 
     function automatic string describe(input logic [63:0] beat0);
         return $sformatf("step %0d window %0d bin %0d pass %0d lag %0d flags %b%b%b%b%b confirm %0d written %0d",
                          beat0[15:0], beat0[21:16], beat0[27:22], beat0[35:28], beat0[44:36],
-                         beat0[49], beat0[48], beat0[47], beat0[46], beat0[45], beat0[50], beat0[51]);
+                         beat0[BIT_RESTART], beat0[49], beat0[47], beat0[46], beat0[45], beat0[50],
+                         beat0[51]);
+    endfunction
+
+    // Confirm slots: candidates in list order take the first free slot whose replica start for
+    // their window stays within one primary period, with room for the code Doppler correction.
+    int confirm_slot [0:15];
+
+    function automatic int confirm_start_chip(input int window, input int slot);
+        return (256 * window + (CONFIRM_STRIDE * slot - SNAPSHOT_SAMPLES) / 2 + E1_CODE_LENGTH)
+               % E1_CODE_LENGTH;
+    endfunction
+
+    task automatic assign_confirm_slots();
+        bit taken [0:CONFIRM_SLOTS-1];
+        for (int slot = 0; slot < CONFIRM_SLOTS; slot++) begin
+            taken[slot] = 1'b0;
+        end
+        for (int c = 0; c < 16; c++) begin
+            int window;
+            window = int'(candidate_memory[2*c][29:24]);
+            confirm_slot[c] = -1;
+            for (int slot = 0; slot < CONFIRM_SLOTS && confirm_slot[c] < 0; slot++) begin
+                if (!taken[slot] && (code_length != E1_CODE_LENGTH
+                                     || confirm_start_chip(window, slot) >= DRIFT_MARGIN
+                                        && confirm_start_chip(window, slot) <= E1_START_LIMIT - DRIFT_MARGIN)) begin
+                    confirm_slot[c] = slot;
+                    taken[slot] = 1'b1;
+                end
+            end
+            if (confirm_slot[c] < 0) begin
+                fail($sformatf("no confirm slot left for candidate %0d in window %0d", c, window));
+                confirm_slot[c] = c;
+            end
+        end
+    endtask
+
+    // Due edge of a boundary. A packet shown at that edge and taken there is on time, every
+    // other one is late. The offset from the capture edge is learnt from the first packet of the
+    // run, which cannot have waited.
+    function automatic longint due_edge(input int boundary);
+        return capture_edge[boundary - 1] + longint'(REPORT_LATENCY) + longint'(due_edges);
     endfunction
 
     function automatic void handle_packet(input logic [63:0] beat0, input logic [63:0] beat1,
-                                          input longint present_ps);
+                                          input longint present_ps, input longint shown_edge,
+                                          input longint taken_edge);
         int          step;
         int          index;
         int          boundary;
         int          candidate;
         real         offset;
-        logic [63:0] mask;
+        logic [63:0] mask0;
+        logic [63:0] mask1;
+        bit          restart_expected;
 
         step = int'(beat0[15:0]);
         if (!search_active) begin
@@ -600,6 +728,9 @@ module dracaena_acq_tb;
         received_beat0[index] = beat0;
         received_beat1[index] = beat1;
         received_present_ps[index] = present_ps;
+        received_shown_edge[index] = shown_edge;
+        received_taken_edge[index] = taken_edge;
+        received_due_edge[index] = -1;
         if (received_by_step.exists(step)) begin
             fail($sformatf("step %0d reported twice", step));
         end
@@ -609,15 +740,23 @@ module dracaena_acq_tb;
         if (beat0[BIT_CONFIRM]) begin
             candidate = int'(beat0[55:52]);
             boundary = PERIOD_SAMPLES * (confirm_first_period + confirm_seen[candidate])
-                       + CONFIRM_STRIDE * candidate;
+                       + CONFIRM_STRIDE * confirm_slot[candidate];
             confirm_seen[candidate]++;
         end else begin
             boundary = search_boundary(step);
         end
         received_boundary[index] = boundary;
 
+        // restart bit on the first step of a restarted round only
+        restart_expected = !beat0[BIT_CONFIRM] && step == restart_step;
+        restart_count += int'(beat0[BIT_RESTART]);
+        if (restart_exact && beat0[BIT_RESTART] != restart_expected) begin
+            fail($sformatf("restart bit %0d, expected %0d: %s", beat0[BIT_RESTART], restart_expected,
+                           describe(beat0)));
+        end
+
         // content against the model
-        if (content_check && !(gap_active && boundary > gap_count)) begin
+        if (content_check && !(gap_active && !gap_modelled && boundary > gap_count)) begin
             if (!expected_index.exists(step)) begin
                 fail($sformatf("packet for a step the model does not have: %s", describe(beat0)));
             end else begin
@@ -627,12 +766,16 @@ module dracaena_acq_tb;
                     fail($sformatf("packet %0d is step %0d, the model's packet %0d is step %0d",
                                    index, step, index, report_memory[2*index][15:0]));
                 end
-                mask = late_allowed ? ~(64'h3 << BIT_LATE) : '1;
-                if ((beat0 & mask) !== (report_memory[2*expected] & mask)) begin
+                mask0 = ~(64'h1 << BIT_RESTART);
+                mask1 = ~(64'h1 << BIT_LATE);
+                if (late_allowed) begin
+                    mask0 &= ~(64'h1 << BIT_OVERFLOW);
+                end
+                if ((beat0 & mask0) !== (report_memory[2*expected] & mask0)) begin
                     fail($sformatf("beat 0 differs from the model: got %s, expected %s",
                                    describe(beat0), describe(report_memory[2*expected])));
                 end
-                if (beat1 !== report_memory[2*expected+1]) begin
+                if ((beat1 & mask1) !== (report_memory[2*expected+1] & mask1)) begin
                     fail($sformatf("beat 1 of step %0d is %016h, expected %016h", step, beat1,
                                    report_memory[2*expected+1]));
                 end
@@ -652,7 +795,10 @@ module dracaena_acq_tb;
             end
         end
 
-        // report latency
+        // report latency and the late bit
+        if (!timing_check) begin
+            return;
+        end
         if (boundary < 1 || boundary > sample_count) begin
             fail($sformatf("step %0d reported before its boundary sample %0d was fed", step, boundary));
             received_offset[index] = 0.0;
@@ -660,10 +806,35 @@ module dracaena_acq_tb;
         end
         offset = real'(present_ps - capture_ps[boundary - 1]) / core_period_ps() - REPORT_LATENCY;
         received_offset[index] = offset;
-        if (verbose) begin
-            $display("packet %s boundary %0d offset %0.3f", describe(beat0), boundary, offset);
+        if (!due_edges_known) begin
+            due_edges = int'(shown_edge - capture_edge[boundary - 1]) - REPORT_LATENCY;
+            due_edges_known = 1'b1;
+            $display("due edge: L + %0d core edges after the capture of the boundary sample", due_edges);
         end
-        if (!beat0[BIT_LATE]) begin
+        received_due_edge[index] = due_edge(boundary);
+        if (verbose) begin
+            $display("packet %s boundary %0d offset %0.3f shown %0d taken %0d due %0d late %0d", describe(beat0),
+                     boundary, offset, shown_edge, taken_edge, received_due_edge[index], beat1[BIT_LATE]);
+        end
+        if (capture_near_edge[boundary - 1]) begin
+            if (shown_edge + 1 < received_due_edge[index]) begin
+                fail($sformatf("step %0d shown at edge %0d, before its due edge %0d", step, shown_edge,
+                               received_due_edge[index]));
+            end
+        end else begin
+            bit late_expected;
+            late_expected = taken_edge != received_due_edge[index];
+            if (shown_edge < received_due_edge[index]) begin
+                fail($sformatf("step %0d shown at edge %0d, before its due edge %0d", step, shown_edge,
+                               received_due_edge[index]));
+            end
+            if (beat1[BIT_LATE] != late_expected) begin
+                fail($sformatf("step %0d due at edge %0d, shown at %0d and taken at %0d, has late %0d",
+                               step, received_due_edge[index], shown_edge, taken_edge, beat1[BIT_LATE]));
+            end
+        end
+        if (shown_edge == received_due_edge[index] || capture_near_edge[boundary - 1]
+            && shown_edge <= received_due_edge[index] + 1) begin
             if (offset < FIFO_LATENCY_MIN || offset > FIFO_LATENCY_MAX) begin
                 fail($sformatf("step %0d left %0.2f cycles after L from its boundary sample, outside %0.1f..%0.1f",
                                step, offset, FIFO_LATENCY_MIN, FIFO_LATENCY_MAX));
@@ -685,22 +856,23 @@ module dracaena_acq_tb;
             if (offset > offset_max) begin
                 offset_max = offset;
             end
-        end else if (!late_allowed) begin
+        end
+        if (beat1[BIT_LATE] && !late_allowed) begin
             fail($sformatf("late flag with TREADY held high: %s", describe(beat0)));
-        end else if (offset_started && offset <= offset_min) begin
-            fail($sformatf("step %0d is flagged late but left before its due slot", step));
         end
     endfunction
 
     always @(posedge core_clk) begin
         if (packet_strobe) begin
-            handle_packet(packet_beat0, packet_beat1, packet_present_ps);
+            handle_packet(packet_beat0, packet_beat1, packet_present_ps, packet_shown_edge,
+                          packet_taken_edge);
         end
     end
 
     // search control
     task automatic clear_packets();
         received_count = 0;
+        restart_count = 0;
         received_by_step.delete();
         for (int i = 0; i < 16; i++) begin
             confirm_seen[i] = 0;
@@ -748,11 +920,16 @@ module dracaena_acq_tb;
         end
         first_boundary = (start_sample / stride + 2) * stride;
         first_step = expected_first_step;
+        restart_step = -1;
+        round_step = -1;
+        assign_confirm_slots();
         confirm_first_period = (search_boundary(expected_last_search_step) + CONFIRM_GUARD
                                 + PERIOD_SAMPLES - 1) / PERIOD_SAMPLES;
         search_active = 1'b1;
         requests_allowed = 1'b1;
         request_base = generator_requests;
+        rises_base = generator_rises;
+        fills_base = generator_fills;
         reg_write(ADDR_CONTROL, control_value | CONTROL_START);
     endtask
 
@@ -838,36 +1015,87 @@ module dracaena_acq_tb;
     endtask
 
     // Request j belongs to the j-th step of the search and starts at (256·w + a/2) mod length.
+    // The model's list, where the case has one, is compared in request order as well.
     task automatic check_replica_requests();
         int steps;
+        int requests;
+        int unused;
         steps = 0;
+        requests = generator_requests - request_base;
+
+        // a restart may leave the request of the old round's next step unused
+        unused = requests - received_count;
+        if (unused < 0 || unused > int'(restart_step >= 0)) begin
+            fail($sformatf("%0d replica requests for %0d steps", requests, received_count));
+            unused = 0;
+        end
         for (int i = 0; i < received_count; i++) begin
             int step;
             int request;
             int window;
             int snapshot_start;
             int expected;
+            int start;
             step = int'(received_beat0[i][15:0]);
             request = request_base + step - first_step;
+            if (restart_step >= 0 && step >= restart_step) begin
+                request += unused;
+            end
             window = int'(received_beat0[i][21:16]);
             snapshot_start = received_boundary[i] - SNAPSHOT_SAMPLES;
             expected = (256 * window + snapshot_start / 2) % code_length;
             if (expected < 0) begin
                 expected += code_length;
             end
-            if (request >= 0 && request < 4096 && request < generator_requests) begin
-                if (u_code_generator.request_start[request] != expected) begin
-                    fail($sformatf("replica for step %0d starts at chip %0d, expected %0d", step,
-                                   u_code_generator.request_start[request], expected));
-                end
-            end else begin
-                fail($sformatf("no replica request for step %0d", step));
-            end
             steps++;
+            if (request < 0 || request >= 4096 || request >= generator_requests) begin
+                fail($sformatf("no replica request for step %0d", step));
+                continue;
+            end
+            start = u_code_generator.request_start[request];
+            if (start != expected && !(received_beat0[i][BIT_CONFIRM] && replica_start_total > 0)) begin
+                fail($sformatf("replica for step %0d starts at chip %0d, expected %0d", step, start, expected));
+            end
+
+            // a confirm replica must not cross the end of the E1 primary code
+            if (received_beat0[i][BIT_CONFIRM] && code_length == E1_CODE_LENGTH && start > E1_START_LIMIT) begin
+                fail($sformatf("confirm step %0d of candidate %0d requests chip %0d, beyond %0d", step,
+                               received_beat0[i][55:52], start, E1_START_LIMIT));
+            end
         end
-        $display("replica: %0d requests for %0d steps", generator_requests - request_base, steps);
-        if (generator_requests - request_base != steps) begin
-            fail($sformatf("%0d replica requests for %0d steps", generator_requests - request_base, steps));
+        if (replica_start_total > 0) begin
+            int mismatches;
+            mismatches = 0;
+            if (requests != replica_start_total) begin
+                fail($sformatf("%0d replica requests, the model lists %0d", requests, replica_start_total));
+            end
+            for (int j = 0; j < requests && j < replica_start_total && request_base + j < 4096; j++) begin
+                if (u_code_generator.request_start[request_base + j] != int'(replica_start_memory[j])) begin
+                    mismatches++;
+                    if (mismatches <= 8) begin
+                        fail($sformatf("replica request %0d starts at chip %0d, the model's at %0d", j,
+                                       u_code_generator.request_start[request_base + j], replica_start_memory[j]));
+                    end
+                end
+            end
+            if (mismatches > 8) begin
+                fail($sformatf("%0d replica requests differ from the model", mismatches));
+            end
+        end
+        $display("replica: %0d requests for %0d steps, %0d transfers, %0d fills", generator_rises - rises_base,
+                 steps, requests, generator_fills - fills_base);
+        check_transfers();
+    endtask
+
+    // One transfer and one 256-chip fill for every request raised at the port
+    task automatic check_transfers();
+        int requests;
+        requests = generator_requests - request_base;
+        if (generator_rises - rises_base != requests) begin
+            fail($sformatf("%0d rises of rep_req_valid gave %0d transfers", generator_rises - rises_base, requests));
+        end
+        if (generator_fills - fills_base != requests) begin
+            fail($sformatf("%0d fills for %0d replica transfers", generator_fills - fills_base, requests));
         end
     endtask
 
@@ -903,6 +1131,10 @@ module dracaena_acq_tb;
         configure_from_case();
         prefill();
         start_search();
+        finish_case_search(surface);
+    endtask
+
+    task automatic finish_case_search(input bit surface);
         fork
             release_withheld_replica();
         join_none
@@ -970,7 +1202,7 @@ module dracaena_acq_tb;
         measured = 0;
         for (int p = 0; p < received_count; p++) begin
             longint reference_ps;
-            if (received_beat0[p][47:45] != 3'b000 || received_beat0[p][BIT_LATE]) begin
+            if (received_beat0[p][47:45] != 3'b000 || received_beat1[p][BIT_LATE]) begin
                 continue;
             end
             reference_ps = received_present_ps[p] - longint'(REPORT_LATENCY * core_period_ps());
@@ -1119,9 +1351,36 @@ module dracaena_acq_tb;
         drive_tready_until(0, 12, -3);
         drive_tready_until(1, 12, 200);
         drive_tready_until(0, 15, -2);
-        drive_tready_until(2, packet_total - 1, 50);
+        drive_tready_until(2, 15, 200);
+        drive_tready_until(1, packet_total - 1, -20);
+        drive_tready_until(0, packet_total - 1, HELD_DUE_CYCLES);
         @(negedge core_clk);
         drive_tready(1'b1);
+    endtask
+
+    // The last step is due while TREADY is low with an empty queue. Its beat 0 waits in the
+    // output register and is taken when TREADY rises, so the packet is late.
+    localparam int HELD_DUE_CYCLES = 300;
+
+    task automatic check_held_due_packet();
+        int step;
+        int p;
+        step = int'(report_memory[2*(packet_total-1)][15:0]);
+        if (!received_by_step.exists(step)) begin
+            fail($sformatf("step %0d, held at its due slot, never left", step));
+            return;
+        end
+        p = received_by_step[step];
+        $display("held due slot: step %0d shown at edge %0d, due %0d, taken %0d, late %0d", step,
+                 received_shown_edge[p], received_due_edge[p], received_taken_edge[p],
+                 received_beat1[p][BIT_LATE]);
+        if (received_shown_edge[p] != received_due_edge[p]
+            || received_taken_edge[p] - received_shown_edge[p] < HELD_DUE_CYCLES - 10
+            || !received_beat1[p][BIT_LATE]) begin
+            fail($sformatf("step %0d held at its due slot: shown at edge %0d (due %0d), taken at %0d, late %0d",
+                           step, received_shown_edge[p], received_due_edge[p], received_taken_edge[p],
+                           received_beat1[p][BIT_LATE]));
+        end
     endtask
 
     // Queue rules as seen from outside. A late packet starts early enough to clear the next due
@@ -1166,10 +1425,10 @@ module dracaena_acq_tb;
             end else begin
                 int p;
                 p = received_by_step[step];
-                if (high && received_beat0[p][BIT_LATE]) begin
+                if (high && received_beat1[p][BIT_LATE]) begin
                     fail($sformatf("step %0d was due while TREADY was high but left late", step));
                 end
-                if (received_beat0[p][BIT_LATE]) begin
+                if (received_shown_edge[p] > received_due_edge[p]) begin
                     longint next_due;
                     next_due = 64'h7fffffffffffffff;
                     for (int j = 0; j <= packet_total && first_boundary + j * stride <= sample_count; j++) begin
@@ -1180,7 +1439,7 @@ module dracaena_acq_tb;
                         end
                     end
                     if (received_present_ps[p] > next_due - longint'(core_period_ps())) begin
-                        fail($sformatf("late step %0d started too close to the next due slot", step));
+                        fail($sformatf("queued step %0d started too close to the next due slot", step));
                     end
                 end
             end
@@ -1221,7 +1480,7 @@ module dracaena_acq_tb;
         int late;
         late = 0;
         for (int p = 0; p < received_count; p++) begin
-            late += int'(received_beat0[p][BIT_LATE]);
+            late += int'(received_beat1[p][BIT_LATE]);
         end
         return late;
     endfunction
@@ -1302,6 +1561,7 @@ module dracaena_acq_tb;
         check_drops_during_stall(8);
         wait_for_packets_or_drops();
         check_queue_rules();
+        check_held_due_packet();
         check_candidates();
         report_latency_summary();
         check_drops_after_search();
@@ -1358,11 +1618,38 @@ module dracaena_acq_tb;
     // of the first two cycles after the release, and the port must take neither.
     task automatic sample_reset_in_flow();
         align_after_slot(4.25);
+        lose_sample_slots(10, 0.5);
+    endtask
+
+    // smp_rst_n falls at the given fraction of a core cycle after a core_clk edge, so that the
+    // crossing into the core sees it at every phase over a run. It is kept clear of smp_clk
+    // rising edges, and rises at a falling edge, with two samples offered right after it that the
+    // port must not take.
+    task automatic assert_sample_reset(input real core_fraction);
+        @(posedge core_clk);
+        #(core_fraction * core_period_ns);
+        while (smp_edge_near(0.5)) begin
+            #(0.25 * core_period_ns);
+        end
+        smp_rst_n = 1'b0;
         sample_reset = 1'b1;
         feed_uncounted = 1'b1;
+        drive_counted = 1'b0;
+    endtask
+
+    function automatic bit smp_edge_near(input real margin_ns);
+        real phase;
+        phase = $realtime - 7.9 - SMP_PERIOD_NS / 2.0;
+        phase = phase - SMP_PERIOD_NS * $floor(phase / SMP_PERIOD_NS);
+        return phase < margin_ns || phase > SMP_PERIOD_NS - margin_ns;
+    endfunction
+
+    task automatic lose_sample_slots(input int slots, input real core_fraction);
+        assert_sample_reset(core_fraction);
         gap_count = sample_count;
         gap_active = 1'b1;
-        repeat (10) @(slot_captured);
+        note_sample_gap(sample_count);
+        repeat (slots) @(slot_captured);
         #(0.25 * SMP_PERIOD_NS);
         release_offers = 2;
         sample_reset = 1'b0;
@@ -1392,6 +1679,7 @@ module dracaena_acq_tb;
         feed_uncounted = 1'b1;
         sample_count = 0;
         data_index = 0;
+        contiguous_since = 0;
         repeat (30) @(posedge core_clk);
         if (reg_ack === 1'b1) begin
             fail("reg_ack high during the core reset");
@@ -1438,6 +1726,7 @@ module dracaena_acq_tb;
         // register-domain reset in the middle of step 1
         wait_after_sample(search_boundary(first_step + 1), 5000.0);
         register_reset_during_access();
+        register_reset_sweep(REGISTER_RESET_POINTS);
 
         // sample-domain reset in the middle of step 2
         wait_after_sample(search_boundary(first_step + 2), 5000.0);
@@ -1457,6 +1746,9 @@ module dracaena_acq_tb;
             if (!clean_after_gap) begin
                 fail("no step after the sample gap was reported");
             end
+        end
+        if (restart_step < 0 || restart_count != 1) begin
+            fail($sformatf("%0d packets carry the restart bit after one sample gap", restart_count));
         end
 
         // core reset in the middle of a step, with a write pending
@@ -1482,9 +1774,205 @@ module dracaena_acq_tb;
         reg_expect(ADDR_STATUS, 32'h0, "STATUS well after the core reset");
         check_defaults("after the second core reset");
 
-        // whole case from the core reset, which also shows that no stale sample was written
+        // Whole case from the core reset, which also shows that no stale sample was written. The
+        // sample resets before START must neither take nor lose a sample.
         content_check = 1'b1;
-        run_case_search(1'b0);
+        configure_from_case();
+        prefill_through_sample_resets(SAMPLE_RESET_POINTS);
+        start_search();
+        finish_case_search(1'b0);
+    endtask
+
+    // reg_rst_n at many points of a DOPPLER_BASE write, and at another core_clk phase each time
+    localparam int REGISTER_RESET_POINTS = 24;
+    localparam int SAMPLE_RESET_POINTS = 8;
+
+    function automatic real phase_fraction(input int point);
+        real fraction;
+        fraction = 0.137 + 0.381 * point;
+        return fraction - $floor(fraction);
+    endfunction
+
+    function automatic bit reg_edge_near(input real margin_ns);
+        real phase;
+        phase = $realtime - 4.6 - REG_PERIOD_NS / 2.0;
+        phase = phase - REG_PERIOD_NS * $floor(phase / REG_PERIOD_NS);
+        return phase < margin_ns || phase > REG_PERIOD_NS - margin_ns;
+    endfunction
+
+    task automatic register_reset_sweep(input int points);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        int          performed;
+        reg_read(ADDR_DOPPLER_BASE, old_value);
+        performed = 0;
+        for (int point = 0; point < points; point++) begin
+            int acknowledged;
+            new_value = ~old_value ^ (32'h00010001 << (point % 16));
+            acknowledged = ack_rises;
+            @(negedge reg_clk);
+            reg_req = 1'b1;
+            reg_we = 1'b1;
+            reg_addr = ADDR_DOPPLER_BASE;
+            reg_wdata = new_value;
+
+            // from the request to the reset: up to seven reg_clk cycles, past the acknowledge
+            #(7.0 * REG_PERIOD_NS * point / points);
+            @(posedge core_clk);
+            #(phase_fraction(point) * core_period_ns);
+            while (reg_edge_near(0.5)) begin
+                #(0.25 * core_period_ns);
+            end
+            reg_rst_n = 1'b0;
+            acknowledged = ack_rises - acknowledged;
+            reg_req = 1'b0;
+            reg_we = 1'b0;
+            repeat (2) @(posedge reg_clk);
+            @(negedge reg_clk);
+            reg_rst_n = 1'b1;
+
+            // in full or not at all, and an acknowledged write in full
+            register_access(1'b0, ADDR_DOPPLER_BASE, 32'h0, value, 1'b1);
+            if (value !== old_value && value !== new_value) begin
+                fail($sformatf("DOPPLER_BASE reads %08h after a reset in its write of %08h over %08h",
+                               value, new_value, old_value));
+            end
+            if (acknowledged > 0 && value !== new_value) begin
+                fail($sformatf("acknowledged write of %08h is not in DOPPLER_BASE (%08h)", new_value, value));
+            end
+
+            // no replay later
+            repeat (30) @(posedge reg_clk);
+            reg_expect(ADDR_DOPPLER_BASE, value, "DOPPLER_BASE some time after a register-domain reset");
+            performed += int'(value === new_value);
+            old_value = value;
+        end
+        $display("register-domain resets: %0d of %0d interrupted writes performed", performed, points);
+        if (performed == 0 || performed == points) begin
+            fail("the register-domain resets did not straddle the point where a write is taken");
+        end
+    endtask
+
+    // smp_rst_n between samples at several core_clk phases, all before the first snapshot
+    task automatic prefill_through_sample_resets(input int points);
+        feed_spacing = SAMPLE_SPACING;
+        for (int point = 0; point < points; point++) begin
+            wait_for_samples(sample_count + 6);
+            #(2.25 * SMP_PERIOD_NS);
+            lose_sample_slots(2, phase_fraction(point));
+        end
+        gap_active = 1'b0;
+        if (sample_count + SNAPSHOT_SAMPLES > (start_count / stride + 2) * stride - stride) begin
+            fail("the sample resets come too late for a clean first snapshot");
+        end
+        prefill();
+    endtask
+
+    // restart after a sample gap
+    task automatic test_restart();
+        int gap;
+        int lost;
+        case_name = (case_name == "") ? "restart" : case_name;
+        load_case();
+        gap = int'(params[8]);
+        lost = int'(params[9]);
+        if (gap == 0 || lost == 0) begin
+            fail($sformatf("case %s has no sample gap", case_name));
+            finish_run();
+        end
+        watchdog_ns = watchdog_ns + 4.0e6;
+        power_on_reset();
+        configure_from_case();
+        prefill();
+        start_search();
+
+        // every sample below the gap is written before smp_rst_n takes the next slots
+        wait_for_samples(gap);
+        #(4.25 * SMP_PERIOD_NS);
+        gap_modelled = 1'b1;
+        lose_sample_slots(lost, 0.6);
+        if (restart_step < 0) begin
+            fail("the sample gap comes too early to restart the search");
+        end
+        finish_case_search(1'b1);
+        if (restart_count != 1) begin
+            fail($sformatf("%0d packets carry the restart bit after one sample gap", restart_count));
+        end
+        gap_active = 1'b0;
+        gap_modelled = 1'b0;
+        restart_after_overflow();
+    endtask
+
+    // Samples in every smp_clk cycle while the first step reads the ring overflow the FIFO. The
+    // bench cannot tell how many were lost, so the boundaries, timing and content are not known
+    // after that, and only the round structure is checked.
+    task automatic restart_after_overflow();
+        logic [31:0] status;
+        int          restart_packet;
+        int          clean_passes;
+        int          first_bin;
+        int          waited;
+        int          flagged;
+        start_unmodelled_search();
+        restart_exact = 1'b0;
+        wait_for_samples(first_boundary);
+        timing_check = 1'b0;
+        feed_spacing = 1;
+        repeat (110) @(posedge smp_clk);
+        feed_spacing = SAMPLE_SPACING;
+
+        // the restarted round ends the search
+        waited = 0;
+        do begin
+            repeat (2000) @(posedge reg_clk);
+            reg_read(ADDR_STATUS, status);
+            waited++;
+        end while (!status[1] && waited < 200);
+        repeat (REPORT_LATENCY + 100) @(posedge core_clk);
+        if (!status[1]) begin
+            fail("the search after the FIFO overflow did not end");
+            return;
+        end
+
+        restart_packet = -1;
+        clean_passes = 0;
+        flagged = 0;
+        first_bin = int'(report_memory[0][27:22]);
+        for (int p = 0; p < received_count; p++) begin
+            logic [63:0] beat0;
+            beat0 = received_beat0[p];
+            flagged += int'(beat0[47:45] != 3'b000);
+            if (beat0[BIT_RESTART]) begin
+                restart_packet = p;
+                if (!beat0[BIT_SAMPLE_GAP] || int'(beat0[27:22]) != first_bin) begin
+                    fail($sformatf("restart packet after the overflow: %s", describe(beat0)));
+                end
+            end else if (restart_packet >= 0 && beat0[BIT_WRITTEN]) begin
+                int expected_bin;
+                expected_bin = first_bin + (clean_passes % 2);
+                if (int'(beat0[27:22]) != expected_bin || int'(beat0[35:28]) != clean_passes / 2 + 1) begin
+                    fail($sformatf("clean pass %0d after the restart is %s", clean_passes, describe(beat0)));
+                end
+                clean_passes++;
+            end else if (restart_packet >= 0 && !beat0[BIT_SAMPLE_GAP]) begin
+                fail($sformatf("step after the restart neither clean nor flagged: %s", describe(beat0)));
+            end
+        end
+        $display("FIFO overflow: %0d packets, restart in packet %0d, %0d clean passes after it",
+                 received_count, restart_packet, clean_passes);
+        if (restart_count != 1 || restart_packet != 1) begin
+            fail($sformatf("%0d restart bits after one FIFO overflow, first in packet %0d", restart_count,
+                           restart_packet));
+        end
+        if (clean_passes != 2 * configured_passes_in_case()) begin
+            fail($sformatf("%0d clean passes after the restart, expected %0d", clean_passes,
+                           2 * configured_passes_in_case()));
+        end
+        reg_expect(ADDR_STEP_COUNT, 32'(received_count), "STEP_COUNT after the restarted search");
+        reg_expect(ADDR_FLAGGED_COUNT, 32'(flagged), "FLAGGED_COUNT after the restarted search");
+        reg_expect(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after the restarted search");
+        check_transfers();
     endtask
 
     // registers
@@ -1708,6 +2196,42 @@ module dracaena_acq_tb;
         end
     endtask
 
+    // CONTINUOUS starts a new round as if START had come at the last boundary. Step numbers and
+    // counters go on, DONE is set from the end of the first round, and the round repeats the
+    // first one's windows, bins and pass counts.
+    task automatic check_continuous();
+        logic [31:0] status;
+        int          round_steps;
+        reg_write(ADDR_WINDOW_FIRST, 32'd38);
+        reg_write(ADDR_WINDOW_COUNT, 32'd1);
+        control_value = int'(CONTROL_SYSTEM | CONTROL_CONTINUOUS);
+        wait_for_samples(sample_count + 4 * stride);
+        start_unmodelled_search();
+        round_steps = packet_total;
+        round_step = first_step + round_steps;
+        round_first_boundary = search_boundary(first_step + round_steps - 1) + 2 * stride;
+        wait_for_received(round_steps + 2);
+        reg_read(ADDR_STATUS, status);
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        if (status[3:0] != 4'h7) begin
+            fail($sformatf("STATUS reads %08h in the second round of a continuous search", status));
+        end
+        for (int p = round_steps; p < round_steps + 2; p++) begin
+            if (received_beat0[p][15:0] != 16'(first_step + p)
+                || received_beat0[p][35:16] != received_beat0[p - round_steps][35:16]) begin
+                fail($sformatf("continuous round 2 gives %s, round 1 gave %s", describe(received_beat0[p]),
+                               describe(received_beat0[p - round_steps])));
+            end
+        end
+        repeat (REPORT_LATENCY + 2000) @(posedge core_clk);
+        reg_read(ADDR_STATUS, status);
+        if (status[0]) begin
+            fail("STOP does not end a continuous search");
+        end
+        reg_expect(ADDR_STEP_COUNT, 32'(received_count), "STEP_COUNT over two continuous rounds");
+        check_transfers();
+    endtask
+
     // a dwell holds its peak lag
     task automatic check_dwell_case();
         int strongest_window;
@@ -1839,6 +2363,9 @@ module dracaena_acq_tb;
             "stride_clamp": begin
                 test_stride_clamp();
             end
+            "restart": begin
+                test_restart();
+            end
             "dwell", "flagged_first", "fullscale", "confirm", "l1c": begin
                 case_name = (case_name == "") ? test_name : case_name;
                 load_case();
@@ -1862,6 +2389,7 @@ module dracaena_acq_tb;
                 end
                 if (test_name == "l1c") begin
                     check_window_wrap();
+                    check_continuous();
                 end
             end
             default: begin
