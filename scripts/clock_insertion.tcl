@@ -40,13 +40,33 @@ proc clock_path {pin} {
     return [lreverse $steps]
 }
 
-set failed 0
+# The insertion delay is the tree's own delay at ss, so it is judged without the SDC's
+# 5% late derate, which is a margin of the timing checks. The derated figure is printed
+# beside it.
+set pins_of {}
+set derated_of {}
 foreach clock {core_clk smp_clk reg_clk} {
     set pins [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"]
+    dict set pins_of $clock $pins
+    set worst 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $worst} {
+            set worst $arrival
+        }
+    }
+    dict set derated_of $clock $worst
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+set failed 0
+foreach clock {core_clk smp_clk reg_clk} {
+    set pins [dict get $pins_of $clock]
     set latencies {}
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        if {![string is double -strict $arrival]} {
             continue
         }
         lappend latencies [list $arrival [get_full_name $pin]]
@@ -63,8 +83,8 @@ foreach clock {core_clk smp_clk reg_clk} {
     foreach entry $latencies {
         set sum [expr {$sum + [lindex $entry 0]}]
     }
-    puts [format "clock_insertion: %s pins %d insertion max %.3f ns min %.3f ns mean %.3f ns skew %.3f ns" \
-        $clock [llength $latencies] $high $low [expr {$sum / [llength $latencies]}] [expr {$high - $low}]]
+    puts [format "clock_insertion: %s pins %d insertion max %.3f ns (%.3f ns with the late derate) min %.3f ns mean %.3f ns skew %.3f ns" \
+        $clock [llength $latencies] $high [dict get $derated_of $clock] $low [expr {$sum / [llength $latencies]}] [expr {$high - $low}]]
     puts "clock_insertion: $clock latest pin [lindex $latencies end 1]"
     foreach step [clock_path [get_pins [lindex $latencies end 1]]] {
         puts "    $step"
