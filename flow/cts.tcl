@@ -232,7 +232,7 @@ foreach group [bisect_points $branch_inputs $trunk_fanout $trunk_extent] {
     incr trunks
 }
 set branches [llength $branch_inputs]
-puts "cts: $trunks trunk buffers, $branches branches, [llength $mid_inputs] mid inverters, [llength $cluster_inputs] clusters, $gate_copies clock gate copies, $free_drivers ungated drivers"
+puts "cts: trunk of $trunks buffers, $branches branches, [llength $mid_inputs] mid inverters, [llength $cluster_inputs] clusters, $gate_copies clock gate copies, $free_drivers ungated drivers"
 
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
