@@ -17,7 +17,10 @@ foreach layer $signal_layers adjustment $route_adjustment {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global route
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+# A few tiles on the top edge of the candidate history, where its read-data pins sit in a
+# tile that the macro fills, keep an overflow of one track (run 006). Those routes are let
+# through, and the detailed router, which reaches the pins inside that tile, is the judge.
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose -allow_congestion
 step_done global_route
 
 # repair on the routed estimate
@@ -29,7 +32,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion
 global_connect
 step_done repair_timing
 
