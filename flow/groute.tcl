@@ -23,18 +23,19 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose -allow_congestion
 step_done global_route
 
-# repair on the routed estimate
+# Repair on the routed estimate, then a second global route over the repaired design.
+# The incremental router stops on the overflow above (GRT-0232), so it is not used.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt -allow_congestion
 global_connect
 step_done repair_timing
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose -allow_congestion
+step_done global_route_after_repair
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
