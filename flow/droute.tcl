@@ -12,8 +12,12 @@ step_done detailed_route
 
 # The router's own detours can leave long nets over the antenna ratio again, so the
 # diodes are repaired and the touched nets routed again, a few rounds at most.
+# If the repair itself stops, the nets left over the ratio stand in the report below.
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
+    if {[catch {repair_antennas -ratio_margin 30} message]} {
+        puts "droute: antenna repair stopped in round $round: $message"
+        break
+    }
     detailed_route -output_drc $flow_dir/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
     step_done antenna_round_$round
 }

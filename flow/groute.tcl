@@ -37,11 +37,10 @@ step_done repair_timing
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose -allow_congestion
 step_done global_route_after_repair
 
-# antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing. Here the repair's incremental router
+# stopped with GRT-0232 on the overflow at the candidate history (run 006), so this stage
+# only reports them.
 check_antennas -report_file $flow_dir/groute_antenna.rpt
-global_connect
-step_done repair_antennas
 
 estimate_parasitics -global_routing
 set reports $flow_dir/groute_timing.rpt
