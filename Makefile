@@ -6,7 +6,7 @@ CONFIG := signoff/dracaena_acq.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test bench early xcheck xcheck-bad cases clean signoff own-checks scan-shift-final clock-insertion-final xcheck-final
+.PHONY: all test bench early xcheck xcheck-bad cases clean handoff signoff own-checks scan-shift-final clock-insertion-final xcheck-final
 
 all: place
 
@@ -54,6 +54,17 @@ clock-insertion-final: $(FLOW_DIR)/final.odb
 
 xcheck-final: $(FLOW_DIR)/final.odb
 	bash scripts/xcheck.sh $(FLOW_DIR)/final.v $(BUILD)/xcheck_final
+
+# hand-off views for chip integration: GDS, abstract LEF, Liberty at ss and ff, netlist,
+# SPEF and SDC, in build/flow/handoff
+handoff: $(FLOW_DIR)/final.gds
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		HANDOFF_CORNER=$$corner $(FLOW_ENV) $(OPENROAD) flow/handoff.tcl > $(FLOW_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff_$$corner.log; exit 1; }; \
+		for view in spef lib; do \
+			test -s $(FLOW_DIR)/handoff/dracaena_acq_$$corner.$$view || { echo "handoff: no $$view view at $$corner"; exit 1; }; \
+		done; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/handoff/
 
 # the test command that CI runs
 test: bench place early check-floorplan check-cells xcheck

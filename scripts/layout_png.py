@@ -1,4 +1,4 @@
-"""Renders a placed or routed DEF to a small PNG with KLayout: layout_png.py DEF PNG."""
+"""Renders a placed or routed DEF to a small PNG with KLayout: layout_png.py DEF PNG [routed]."""
 import os
 import sys
 
@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+routed = len(sys.argv) > 3 and sys.argv[3] == "routed"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 sram_lef = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lef")
 
@@ -27,11 +28,19 @@ view.load_layout(definition, options, True)
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# cell and macro outlines only, so that the floorplan reads at this size
+# Cell and macro outlines only, so that the floorplan reads at this size, and for a
+# routed design the signal wires of met3 and met4 as well.
+wire_colours = {"met3": 0x4a90d9, "met4": 0xd9834a}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
-    node.visible = (node.source_layer, node.source_datatype) == (14, 0)
+    name = node.source_name.split(".")[0] if node.source_name else ""
+    wires = routed and name in wire_colours and node.source_datatype in (-1, 0)
+    node.visible = (node.source_layer, node.source_datatype) == (14, 0) or wires
+    if wires:
+        node.fill_color = wire_colours[name]
+        node.frame_color = wire_colours[name]
+        node.dither_pattern = 0
     view.set_layer_properties(layers, node)
     layers.next()
 view.zoom_fit()
