@@ -130,8 +130,10 @@ combine unit are active in every run. The layout rows name the runs recorded in 
        SNAP and HIST clear of the channel ends.
      - The first floorplan and global route, with every macro pin reached and no overflow at
        the side faces. The floorplan check script holds the edge channels.
-     - floorplan done (run 003: edge channels 40.0 um, checked by the floorplan script);
-       global route not yet run
+     - floorplan done (edge channels 39.6 and 40.0 um in run 006, checked by the floorplan
+       script). Global route in run 006 left no overflow at the side faces. Its 96 one-track
+       overflows lie along the top edge of the candidate history and were passed on to
+       detailed routing.
    * - R12
      - With 0 ns minimum input delay and a tree about 3 ns deep at ss, the 5% derates on the
        unshared 1.8 ns plus 50 ps hold uncertainty exceed the port driver's 0.05 to 0.15 ns,
@@ -148,8 +150,10 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - A placed met4 trunk of ``clkbuf_8`` stages 700 to 1,000 um apart, clock gates at its
        taps, a 3.3 ns budget and an estimate at the first placement.
      - The insertion-delay script at ss after the clock tree and after routing.
-     - open: the placement estimates (runs 003 and 004) are 3.766 and 3.778 ns, over the
-       limit; no tree yet
+     - open. The plan's trunk of ``clkbuf_8`` stages was estimated at 3.78 ns (run 004) and
+       replaced by a tree of clock inverters with gate copies in compact clusters. Its
+       insertion delay at ss is 3.523 ns at the placement estimate (run 006), 23 ps over the
+       limit. R13_ROUTED
    * - R14
      - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
        count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.

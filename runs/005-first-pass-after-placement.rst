@@ -57,5 +57,12 @@ on met1, 22.4% on met2, 17.0% on met3 and 9.4% on met4, so the congestion report
 hot spot to read. Setup at the
 global-route estimate was -0.047 ns (a butterfly multiplier's first stage), and five rounds
 of antenna repair left 12 nets over the ratio, which the detailed routing stage repairs again.
-Detailed routing started with 40,360 violations after the first pass and 20,059 after the
-second.
+Detailed routing went from 40,360 violations after the first pass to none after the ninth, in
+53 minutes on 8 threads. It then found 103 nets over the antenna ratio, and three rounds of
+diode repair and rerouting (21, 15 and 15 minutes) left 10.
+
+No routed database came out of this run. Both times the detailed routing stage ended with a
+Tcl error in its last lines (``invalid command name "most."`` and ``invalid command name
+"-output_drc"``), because ``flow/droute.tcl`` was edited for the next run while this one
+still executed it, and OpenROAD reads a script given on its command line as it goes. Stage
+scripts are therefore not edited while a run uses them.

@@ -2,10 +2,11 @@ Runs
 ====
 
 One row for each run of the flow that decided something. WNS and TNS are setup figures at
-ss_100C_1v60 with the 5% derates and 0.37 ns of uncertainty, from the stage's own report
-(placement parasitics before routing). Hold is the worst hold slack with ideal clocks
-before the clock tree. Overflow and DRC need global and detailed routing and stay empty
-until then.
+ss_100C_1v60 with the 5% derates and 0.37 ns of uncertainty, from the last stage's own report
+(placement parasitics before routing, the global-route estimate after it) unless the row
+names the sign-off run. Hold is the worst hold slack, with ideal clocks before the clock tree
+and at the fast corner after it. Overflow is the global router's total, and DRC the detailed
+router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,15 @@ until then.
      -
      - 7,711,000
      - 004-placement.rst
+   * - 005
+     - b789eb7 with the flow scripts of 2254dda
+     - detailed routing (see the record)
+     - 12
+     - 71,935 (synthesis)
+     - -0.047 (global route)
+     - -0.168 (global route)
+     - +0.101 (after the tree)
+     - 0
+     - 0 routing, 10 antenna nets; no database written (see the record)
+     - 7,732,000
+     - 005-first-pass-after-placement.rst
