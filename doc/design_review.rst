@@ -153,7 +153,7 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - open. The plan's trunk of ``clkbuf_8`` stages was estimated at 3.78 ns (run 004) and
        replaced by a tree of clock inverters with gate copies in compact clusters. Its
        insertion delay at ss is 3.523 ns at the placement estimate (run 006), 23 ps over the
-       limit. R13_ROUTED
+       limit. The routed figure follows the sign-off run of run 006.
    * - R14
      - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
        count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.
