@@ -141,7 +141,7 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - medium
      - A port buffer and, where hold needs it, a delay cell between pin and port flop.
      - Sign-off hold on the port paths at ss and ff.
-     - not yet run
+     - not yet run: it needs the final layout of run 006
    * - R13
      - The route from the north clock entry to SIG1's ``clk0`` is about 3.6 mm. ``clkbuf_8``
        stages 500 um apart on met3 cost about 1 ns/mm at ss, and with a clock gate and two leaf
@@ -189,7 +189,9 @@ combine unit are active in every run. The layout rows name the runs recorded in 
        * ``test=resets``, core reset alone in mid-stream
        * ``test=fullscale`` and every model comparison
        * ``test=workload`` against the model
-     - first two items not yet run, the other three pass
+     - the electrical check is not yet run, and run 006 shows SRAM read captures placed up to
+       2 mm from the macros. The utilization script gives 44.09% (run 006). The other three
+       pass
 
 Second review
 -------------
@@ -279,10 +281,10 @@ design as it then stood, and each was fixed at its cause.
 Run time and mutants
 --------------------
 
-The bench check records about 126 s of run time for the eleven runs, and the ``confirm`` run
-alone takes about 140 s, because its 25 periods are 103 ms of simulated time. Both are over the
+The bench check records about 140 s of run time for the twelve runs, most of it in the
+``confirm_drift`` run, because its 25 periods are 103 ms of simulated time. That is over the
 40 s that the sign-off tool suggests, above which gate-level simulation and mutant runs become
 slow.
 
-The bench's mutant run met both bars, with 26 of 30 mutants caught over all modules and 16 of 20
-in the control logic. Its survivors are listed in the top-level testbench notes.
+The mutant run on the frozen RTL met both bars, with 29 of 30 mutants caught over all modules
+and 15 of 20 in the control logic. Its survivors are listed in the top-level testbench notes.

@@ -1,0 +1,134 @@
+Run 006: the frozen RTL to GDS, and the first full sign-off run
+===============================================================
+
+This run takes the frozen RTL (commit 7eb01e8) through every stage of the flow to GDS with
+``make build/flow/final.gds``, and then runs the sign-off command on all of it. The flow
+scripts are those of commit baa0576. Stage scripts were changed four times while it ran, each
+time after a stage had failed and before that stage ran again from the saved database before
+it: the clock-tree summary line that the make recipe reports (``cts``), and the global routing
+stage three times, as described below.
+
+Outline at RTL freeze
+---------------------
+
+Synthesis gave 75,403 cells (3.21 mm² of cell area), 3,468 more than run 005, mostly for the
+code Doppler correction (detection counts in the peak unit and the drift divider). The
+floorplan derived the outline from that area, and ``flow/settings.tcl`` fixes it from this run
+on::
+
+   floorplan: cells 528693 um2, scan 52259 um2, repair 17%, port buffers 961 um2, macros 2682854 um2, taps 1.64% of the free core
+   floorplan: core 3541.08 x 2214.08 um (7.840 mm2), die 3561.32 x 2235.84 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At RTL freeze
+   * - Die (um)
+     - 3,561.32 x 2,235.84, 7.963 mm²
+   * - Core (um)
+     - 3,541.08 x 2,214.08, 7.840 mm²
+   * - Aspect ratio of the core
+     - 1.599
+   * - Utilization (cells, taps and macros, ``scripts/check_floorplan.tcl`` on the stitched
+       database)
+     - 44.09%
+
+Placement, scan and clock tree
+------------------------------
+
+Placement met setup at ss with 0.118 ns to spare (hold 0.369 ns, ideal clocks). The scan stage
+stitched 8,349 flops into chains of 1,043 and 1,044 with two lockup latches, and moved the end
+of chain 7 off a synchronizer's first stage::
+
+   scan: chain 7 ends on u_reg_port.u_core_ready_sync.stage2$_DFF_PN0_ instead of a synchronizer first stage
+   scan: 8349 flops, 2 lockup latches, 8 tie cells removed, longest 1044, shortest 1043
+
+The floorplan and scan check passed every item on the stitched database, the chains among
+them. The clock tree, measured at the placement estimate by ``scripts/clock_insertion.tcl``::
+
+   cts: trunk of 35 buffers, 58 branches, 144 mid inverters, 489 clusters, 501 clock gate copies, 353 ungated drivers
+   clock_insertion: core_clk pins 8069 insertion max 3.523 ns (3.699 ns with the late derate) min 2.189 ns mean 2.751 ns skew 1.333 ns
+   clock_insertion: smp_clk pins 178 insertion max 2.757 ns (2.895 ns with the late derate) min 1.194 ns mean 1.347 ns skew 1.563 ns
+   clock_insertion: reg_clk pins 124 insertion max 1.582 ns (1.661 ns with the late derate) min 1.467 ns mean 1.524 ns skew 0.115 ns
+
+The core_clk insertion delay is 23 ps over the 3.5 ns limit, where run 005 was 130 ps under
+it with 680 fewer sinks. The latest sinks are again those behind the trunk buffers that run to
+the candidate history at the east end.
+
+After the tree, repair left -0.001 ns of setup slack at ss and at least 0.100 ns of hold slack
+at ff.
+
+Global routing
+--------------
+
+The first global route ended with 89 overflows, 28 of them a single route in a tile of
+capacity 0 along the top edge of the candidate history (``u_hist``), and stopped with
+GRT-0116. The stage now lets that overflow through to the detailed router. The incremental
+router inside the repair after global routing then stopped with GRT-0232 on the same tiles, so
+the repaired design is routed again in full. The second route::
+
+   met1            830062        205541           24.76%             0 /  1 /  1
+   met2            867604        199050           22.94%             0 /  1 / 20
+   met3            823011        153634           18.67%             1 /  1 / 58
+   met4            588063         64225           10.92%             1 /  2 / 17
+   Total          3108740        622450           20.02%             2 /  5 / 96
+
+The antenna repair after that stopped with GRT-0232 too, since it also routes
+incrementally, so the stage now only reports antenna violations (713 nets) and the detailed
+routing stage repairs them. Setup at the global-route estimate was -1.246 ns before repair and
+0.007 ns after it, but -0.724 ns (TNS -3.313 ns) on the second route, which the repair did not
+see. The worst paths are the SRAM read captures of ``u_sig1``::
+
+   u_spectral.u_sig1.u_macro/dout1[15] (falling edge) -> 15 wire buffers -> u_spectral.sig_data[15]
+   -0.724  slack (VIOLATED)
+
+The capture flops stand up to 2 mm from the macro's ``dout1`` pins, where the plan puts them
+within 80 um with no logic before them, because nothing in the placement holds them there.
+The placement stage needs a rule for them (a region beside each bank's read port), and that
+is the next change to the flow.
+
+Sign-off on the global-routed database
+--------------------------------------
+
+While detailed routing ran, the sign-off checks that read only the netlist were run on
+``groute.odb`` with a scratch copy of the configuration (``--only
+gatesim,equiv,rtl,structure,crossings``). The final netlist differs from it by antenna diodes
+and fill alone::
+
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   FAIL  crossings    9 of 10 items passed, 133 s
+         fail synchroniser/u_reg_port.acknowledge_toggle: u_reg_port.request_toggle to u_reg_port.request_stages[0]:
+         stage 1 of 2 (u_reg_port.request_stages[0]) must feed one flip-flop of its own clock and nothing else,
+         and feeds scan_lockup7_920, u_reg_port.request_stages[1]
+
+The scan stage stitches a flop's scan output from Q_N where the cell has one, which keeps every
+other synchronizer stage clean, but the request toggle's first stage has no reset and became a
+Q-only ``sdfxtp``, so the lockup latch of chain 7 hangs on its functional output. The scan stage
+must give such a first stage a scan flop with both outputs.
+
+The other two checks took longer::
+
+   FAIL  rtl          4 of 6 items passed, 2181 s
+         fail registers: 2993 of 8242 registers' next states differ from the RTL: u_spectral.u_transform.a_in_a[0], ...
+         fail macros: 144 of 540 macro inputs differ from the RTL: u_spectral.u_sig1.u_macro/din0[0], ...
+         note: 125 registers of the RTL have no partner: u_sample_fifo.read_gray[4], u_spectral.cross_write[1], ...
+         note: 121 registers of the final netlist have no partner: _108353_, _108354_, _108355_, ...
+
+At the same time every gate-level run of the bench passed on the synthesized netlist (48 of
+48, four starts of each of the twelve runs), 44 of 48 had passed on the global-routed netlist
+when this record was written, and equiv found the routed netlist equal to the synthesized one.
+So the function of the netlist is right as far as the bench reaches, and the rtl check's
+register matching is what fails: 121 flops of the netlist lost their RTL names in synthesis
+(``_108353_`` and so on), and the next states of the registers that feed on them cannot be
+matched. Synthesis must keep every flop's name (Yosys's ``rename -wire`` on the flops before
+``dfflibmap``), which needs a new synthesis and so a new layout.
+
+Detailed routing
+----------------
+
+Detailed routing reached no violations after ten passes in 61 minutes on 8 threads, and then
+found 678 nets over the antenna ratio, which the repair rounds of the same stage take on.
+The rest of this run (the antenna rounds, fill, GDS and the full sign-off run) had not ended
+when this record was committed.

@@ -10,33 +10,42 @@ with the fab's yield-approved cell list.
 
 ![Placed layout](runs/004-placement.png)
 
-The picture is the placed design of run 004 (cell and macro outlines; the faint grid is the tap cells): the four 512x32 banks of
-SIG, BOC, PRN and SURF in two rows, the snapshot buffer at the west end and the candidate
-history at the east end of the central channel, and the logic between them.
+The picture is the placed design of run 004 (cell and macro outlines; the faint grid is the
+tap cells): the four 512x32 banks of SIG, BOC, PRN and SURF in two rows, the snapshot buffer at
+the west end and the candidate history at the east end of the central channel, and the logic
+between them. The frozen RTL's layout (run 006) keeps this floorplan with a core 1% larger.
 
 ## Status
 
-**Not signed off.** The design is placed at full size; the clock tree, routing, GDS and the
-full `signoff` run have not been done yet. RTL freeze has not been declared, so the report
-latency L and the outline are not frozen. The figures below come from commit `e282712`
-and the runs named in each row.
+**Not signed off.** RTL freeze is declared at commit `7eb01e8`: from then on an RTL change
+needs a reason from a report, a review or a failing test. The report latency L = 12,544 core
+cycles is frozen with it, and the outline was fixed at the frozen RTL's derived core
+(3,541.08 x 2,214.08 um, recorded in run 006). Run 006 takes the frozen RTL through scan, the
+clock tree, repair, global and detailed routing; its antenna repair, the GDS and the first
+full `signoff` run had not ended at this commit, so the layout rows below give the
+global-route estimate and the sign-off items are open. The figures come from commit `baa0576` and the runs
+named in each row.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Function against the reference model | 11 bench runs pass | 11 of 11 pass | `signoff` bench check | closed |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 (survivors in `tb/README.rst`) | `signoff` mutants check | closed, survivors open |
+| Function against the reference model | every bench run passes | 12 of 12 pass | `signoff` bench check on `ae58793` | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.52% of lines, 97.46% of branches | `signoff` coverage check on `ae58793` | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30, 15 of 20 (survivors in `tb/README.rst`) | `signoff` mutants check on `ae58793` | closed, survivors open |
 | Step time (`bench_step_cycles`) | at most 12,500 cycles | 11,701 cycles | `signoff` bench, workload run | closed |
-| Core clock setup, ss_100C_1v60, placed | within 5% of 12.218 ns (≥ -0.61 ns) | -0.159 ns, two endpoints (TNS -0.190 ns) | run 004 (`build/flow/place.log`) | open (within the 5% trial target) |
-| Hold at ss and ff | no violation | not measured | needs the clock tree | open |
-| Cell count at first synthesis | W nearest 38,000 cells | 71,532 at W = 12 (81,770 at W = 14) | run 001 | closed (size corrected) |
-| Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement | `scripts/cell_list.py` | open until the tree and routing |
-| Outline and utilization | 1.6:1, 44% | 1.600:1, 44.06% of 7.711 mm2 | run 004, `scripts/check_floorplan.tcl` | closed at placement (outline not frozen) |
-| Constraints and taps (`--early`) | PARTIAL with no failure | SIGNOFF PARTIAL, 5 checks passed, none failed | run 004 | closed |
-| Clock insertion delay | at most 3.5 ns | 3.778 ns estimated along the planned trunk, over the limit | `flow/clock_estimate.tcl`, run 004 | open (review R13) |
-| Static IR drop | 3% per rail | not measured | needs routing | open |
-| DRC, LVS, antennas | clean | not run | needs routing | open |
-| Four-state check after reset | no unknown control output | PASS on the synthesized netlist | `scripts/xcheck.sh` | closed |
-| Scan | 8 chains within 5%, shift through every chain | 7,520 scan flops placed, chains not stitched | run 004 | open |
+| Cell count | W nearest 38,000 cells | 75,403 at W = 12 after the review's changes (71,532 at the first synthesis) | run 006 | closed (size corrected) |
+| Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement, scan, tree, repair, global route | `scripts/cell_list.py` in each stage, run 006 | open until the final layout |
+| Outline and utilization | 1.6:1, 44% | 1.599:1, 44.09% of 7.840 mm2, fixed at freeze | run 006, `scripts/check_floorplan.tcl` | closed |
+| Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; shift passes through every chain after the tree and hold repair | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | open until the final netlist |
+| Clock insertion delay at ss | at most 3.5 ns | core_clk 3.523 ns at the placement estimate (3.699 ns with the 5% late derate), 23 ps over; smp_clk 2.757 ns, reg_clk 1.582 ns | `scripts/clock_insertion.tcl` | open |
+| Core clock setup at ss | no violation with extracted parasitics | -0.724 ns at the global-route estimate (TNS -3.313 ns), on the SRAM read captures from u_sig1 | run 006, `build/flow/groute.log` | open |
+| Hold at ss and ff | no violation | at least +0.100 ns at ff after the tree, global-route estimate to be read by sign-off | run 006 | open |
+| Routing | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations, then 678 antenna nets to repair | run 006 | open |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv and structure pass on the global-routed netlist; gatesim passed 48 of 48 on the synthesized netlist and 44 of 48 on the routed one by this commit | `signoff` on run 006's global route | open until the final layout |
+| Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers unmatched, because 121 flops lost their names in synthesis | `signoff` on run 006's global route | open |
+| Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch | `signoff` on run 006's global route | open |
+| Static IR drop | 3% per rail | not measured | needs the final layout | open |
+| DRC, LVS, antennas | clean | not run | needs the final layout | open |
+| Four-state check after reset | no unknown control output | PASS on the frozen RTL's netlist | `scripts/xcheck.sh` | closed |
 
 Open items are listed with their figures in `signoff/pending`, and the review findings with
 their tests in `doc/design_review.rst`.
@@ -47,18 +56,35 @@ their tests in `doc/design_review.rst`.
 make test
 ```
 
-runs what CI runs (`.ci/run`): `signoff run signoff/dracaena_acq.toml --only lock,design,bench,mutants`,
-the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro, an unconnected supply or a cell off the approved list),
-`signoff run --early` on the placed database, and the floorplan and cell-list checks, each of
-which is also run once on its own bad input. `build/` should be a link to a folder outside the
-checkout (for example under /var/cache). A clean run of `.ci/run` took 29 minutes on this
-machine (15 cores): the bench and mutant checks take about 20 minutes beside the flow, whose
-global placement takes about 16. The bench's runs take about 150 s in all, over the 40 s
-that `signoff` suggests, because the confirm dwell alone simulates 25 periods of 4 ms.
+runs what CI runs (`.ci/run`): `signoff run signoff/dracaena_acq.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement and scan stitching (`make
+place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro, an unconnected supply or a cell off the approved list, and `make scan`), `signoff run
+--early` on the placed database, the floorplan and scan check (outline, utilization, keep-outs,
+pin sides, macro orientation, layers and the eight chains, traced in the database), the
+cell-list check and the four-state check, each of which is also run once on its own bad input.
+`build/` should be a link to a folder outside the checkout (for example under /var/cache). The
+bench's twelve runs take about 140 s in all, over the 40 s that `signoff` suggests, because the
+confirm dwell alone simulates 25 periods of 4 ms, and the mutant check took 40 minutes at `-j
+4` on a loaded machine, so CI takes well over the 20 minutes aimed at.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cases`
-(regenerates `tests/cases/` from the reference model), `make xcheck`.
+```
+make signoff
+```
+
+rebuilds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement,
+scan, clock tree, repair, global and detailed routing, fill and the GDS merge, each stage
+saved as `build/flow/STAGE.odb` and redone only when the content of its inputs changes), runs
+`signoff run signoff/dracaena_acq.toml` on all of it, and then the project's own checks on the
+final layout: the scan shift through every chain (`scripts/scan_shift.sh`), the clock insertion
+delay and skew at ss with the extracted parasitics (`scripts/clock_insertion.tcl`), the
+four-state check, the floorplan and scan check, and each check's bad input. From the stage
+times of run 006 it takes about four hours on this machine, most of it in routing and sign-off.
+
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make
+cts`, `make repair`, `make groute`, `make droute`, `make final`, `make gds`, `make cases`
+(regenerates `tests/cases/` from the reference model), `make xcheck`, `make scan-shift`, `make
+clock-insertion`.
 
 ## Tools
 
@@ -78,8 +104,8 @@ flow itself is the project's own Tcl.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | model cases, the four-state check and the bad inputs of the project's own checks |
 | `constraints/` | the SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid and placement scripts and their make rules |
-| `scripts/` | the cell-list script, the floorplan check, the four-state check and the layout picture |
+| `flow/` | one script for each stage from synthesis to the final layout, and their make rules |
+| `scripts/` | the cell-list script, the floorplan and scan check, the four-state check, the scan shift simulation, the clock insertion measurement and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, integration notes and the design review |
 | `runs/` | the run table and a record of each run that decided something |
