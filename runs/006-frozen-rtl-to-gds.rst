@@ -116,9 +116,9 @@ The other two checks took longer::
          note: 125 registers of the RTL have no partner: u_sample_fifo.read_gray[4], u_spectral.cross_write[1], ...
          note: 121 registers of the final netlist have no partner: _108353_, _108354_, _108355_, ...
 
-At the same time every gate-level run of the bench passed on the synthesized netlist (48 of
-48, four starts of each of the twelve runs), 44 of 48 had passed on the global-routed netlist
-when this record was written, and equiv found the routed netlist equal to the synthesized one.
+At the same time gatesim passed (24 of 24 items in 3,284 s: every run of the bench from three
+random starts and from all ones, on the synthesized and on the global-routed netlist), and
+equiv found the routed netlist equal to the synthesized one.
 So the function of the netlist is right as far as the bench reaches, and the rtl check's
 register matching is what fails: 121 flops of the netlist lost their RTL names in synthesis
 (``_108353_`` and so on), and the next states of the registers that feed on them cannot be
@@ -129,6 +129,8 @@ Detailed routing
 ----------------
 
 Detailed routing reached no violations after ten passes in 61 minutes on 8 threads, and then
-found 678 nets over the antenna ratio, which the repair rounds of the same stage take on.
+found 678 nets over the antenna ratio, which the repair rounds of the same stage take on. The
+first round's diodes disturbed so many routes that its rerouting started again from about
+20,000 violations.
 The rest of this run (the antenna rounds, fill, GDS and the full sign-off run) had not ended
 when this record was committed.
