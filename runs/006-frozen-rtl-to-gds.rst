@@ -119,11 +119,13 @@ The other two checks took longer::
 At the same time gatesim passed (24 of 24 items in 3,284 s: every run of the bench from three
 random starts and from all ones, on the synthesized and on the global-routed netlist), and
 equiv found the routed netlist equal to the synthesized one.
-So the function of the netlist is right as far as the bench reaches, and the rtl check's
-register matching is what fails: 121 flops of the netlist lost their RTL names in synthesis
-(``_108353_`` and so on), and the next states of the registers that feed on them cannot be
-matched. Synthesis must keep every flop's name (Yosys's ``rename -wire`` on the flops before
-``dfflibmap``), which needs a new synthesis and so a new layout.
+So the function of the netlist is right as far as the bench reaches. Of the 2,993 registers
+that rtl reports, ``points.txt`` lists 2,897 as unmatched, 96 as differing (the butterfly
+inputs ``a_in_a``) and 70 as undecided (the NCO's wiped samples). 121 flops of the synthesized
+netlist carry no RTL name (``_108353_`` and so on, already in ``synth.v``, next to the NCO),
+although synthesis names every flop after its output wire, so they hold values that have no
+register of their own in the RTL. That they break the register matching is the likely cause,
+not yet confirmed, and the next work is to find which RTL signals they hold.
 
 Detailed routing
 ----------------
