@@ -147,28 +147,34 @@ for {set chain 0} {$chain < $last} {incr chain} {
     set flops($chain) [lrange $main_order $first [expr {$first + $length($chain) - 1}]]
     incr first $length($chain)
 }
-set flops($last) {}
-if {[llength $domains] > 1} {
-    set flops($last) [serpentine $members([lindex $domains 1]) $band_height]
-}
-lappend flops($last) {*}[lrange $main_order $first end]
-foreach domain [lrange $domains 2 end] {
-    lappend flops($last) {*}[serpentine $members($domain) $band_height]
-}
-
-# A chain never ends on a synchronizer's first stage. The nearest other flop of the
-# chain is moved to its end instead.
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set position [expr {[llength $flops($chain)] - 1}]
-    while {$position > 0 && [dict exists $first_stages [[lindex $flops($chain) $position] getName]]} {
+# Neither a chain nor a clock-domain segment of one may end on a synchronizer's first
+# stage: the scan output or the lockup latch would then be a second load on it. The
+# nearest other flop of the segment is moved to its end instead.
+proc end_off_first_stage {order what} {
+    global first_stages
+    set position [expr {[llength $order] - 1}]
+    while {$position > 0 && [dict exists $first_stages [[lindex $order $position] getName]]} {
         incr position -1
     }
-    if {$position != [llength $flops($chain)] - 1} {
-        set ending [lindex $flops($chain) $position]
-        set flops($chain) [lreplace $flops($chain) $position $position]
-        lappend flops($chain) $ending
-        puts "scan: chain $chain ends on [$ending getName] instead of a synchronizer first stage"
+    if {$position != [llength $order] - 1} {
+        set ending [lindex $order $position]
+        set order [lreplace $order $position $position]
+        lappend order $ending
+        puts "scan: $what ends on [$ending getName] instead of a synchronizer first stage"
     }
+    return $order
+}
+
+set flops($last) {}
+if {[llength $domains] > 1} {
+    set flops($last) [end_off_first_stage [serpentine $members([lindex $domains 1]) $band_height] "the [lindex $domains 1] segment"]
+}
+lappend flops($last) {*}[end_off_first_stage [lrange $main_order $first end] "the $main_domain segment of chain $last"]
+foreach domain [lrange $domains 2 end] {
+    lappend flops($last) {*}[end_off_first_stage [serpentine $members($domain) $band_height] "the $domain segment"]
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set flops($chain) [end_off_first_stage $flops($chain) "chain $chain"]
 }
 
 # scan enable
