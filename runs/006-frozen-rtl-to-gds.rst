@@ -103,10 +103,13 @@ and fill alone::
          stage 1 of 2 (u_reg_port.request_stages[0]) must feed one flip-flop of its own clock and nothing else,
          and feeds scan_lockup7_920, u_reg_port.request_stages[1]
 
-The scan stage stitches a flop's scan output from Q_N where the cell has one, which keeps every
-other synchronizer stage clean, but the request toggle's first stage has no reset and became a
-Q-only ``sdfxtp``, so the lockup latch of chain 7 hangs on its functional output. The scan stage
-must give such a first stage a scan flop with both outputs.
+The core segment of chain 7 ended on the request toggle's first stage, so the lockup latch
+after it was a second functional load on that stage (the next scan flop's SCD is not, since
+scan_en is held at 0 there). Giving that stage a scan flop with both outputs did not help, as
+the check counts both outputs. The scan stage now moves the nearest other flop to the end of
+every clock-domain segment, as it already did for chain ends. A database stitched that way
+from this run's placement passes structure and crossings (10 of 10), the floorplan and scan
+check, and the shift simulation; this run's layout keeps the old chains.
 
 The other two checks took longer::
 
