@@ -85,8 +85,11 @@ see. The worst paths are the SRAM read captures of ``u_sig1``::
 
 The capture flops stand up to 2 mm from the macro's ``dout1`` pins, where the plan puts them
 within 80 um with no logic before them, because nothing in the placement holds them there.
-The placement stage needs a rule for them (a region beside each bank's read port), and that
-is the next change to the flow.
+A region 40 um deep along each read port's pins, holding its 232 capture flops, was tried on
+this run's grid database. Global placement stopped at once (GPL-0304, the step length became
+NaN), because it counted the neighbouring macros as fixed area inside each region and gave
+the regions a negative utilization, even with the regions moved 5 um off the macro edges. The
+regions were dropped, and placing these flops stays the next change to the flow.
 
 Sign-off on the global-routed database
 --------------------------------------

@@ -42,7 +42,7 @@ named in each row.
 | Routing | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations, then 678 antenna nets to repair | run 006 | open |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
 | Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers not matched; 121 flops carry no RTL name, the likely cause | `signoff` on run 006's global route | open |
-| Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch | `signoff` on run 006's global route | open |
+| Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch. The scan stage since passes 10 of 10 on a database stitched from run 006's placement | `signoff` on run 006's global route | open until the next layout |
 | Static IR drop | 3% per rail | not measured | needs the final layout | open |
 | DRC, LVS, antennas | clean | not run | needs the final layout | open |
 | Four-state check after reset | no unknown control output | PASS on the frozen RTL's netlist | `scripts/xcheck.sh` | closed |
