@@ -24,6 +24,43 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow $place_rewe
     -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 step_done global_placement
 
+# SRAM read captures
+# Read data leaves a macro after the falling edge, so only half a period remains for the
+# wire to its capture flop. After global placement each flop whose D is driven by a dout
+# pin is moved in front of that pin, just outside the macro's halo, and legalization
+# below finds it a site there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set capture_count 0
+set gap [expr {round(($macro_halo + 1.0) * $dbu)}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || ![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} {
+                continue
+            }
+            set height [[$inst getMaster] getHeight]
+            if {$y > ([$box yMin] + [$box yMax]) / 2} {
+                set flop_y [expr {[$box yMax] + $gap}]
+            } else {
+                set flop_y [expr {[$box yMin] - $gap - $height}]
+            }
+            $inst setLocation [expr {round($x)}] $flop_y
+            incr capture_count
+        }
+    }
+}
+puts "place: $capture_count SRAM read captures moved in front of their pins"
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell ${cell_prefix}buf_2
