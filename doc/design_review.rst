@@ -189,9 +189,10 @@ combine unit are active in every run. The layout rows name the runs recorded in 
        * ``test=resets``, core reset alone in mid-stream
        * ``test=fullscale`` and every model comparison
        * ``test=workload`` against the model
-     - the electrical check is not yet run, and run 006 shows SRAM read captures placed up to
-       2 mm from the macros. The utilization script gives 44.09% (run 006). The other three
-       pass
+     - the electrical check is not yet run. Run 006 placed SRAM read captures up to 162 um
+       from their pins, and the placement stage now moves them in front of the pins (20.7 um
+       at most on run 006's database). The utilization script gives 44.09% (run 006). The
+       other three pass
 
 Second review
 -------------

@@ -83,13 +83,20 @@ see. The worst paths are the SRAM read captures of ``u_sig1``::
    u_spectral.u_sig1.u_macro/dout1[15] (falling edge) -> 15 wire buffers -> u_spectral.sig_data[15]
    -0.724  slack (VIOLATED)
 
-The capture flops stand up to 2 mm from the macro's ``dout1`` pins, where the plan puts them
-within 80 um with no logic before them, because nothing in the placement holds them there.
-A region 40 um deep along each read port's pins, holding its 232 capture flops, was tried on
-this run's grid database. Global placement stopped at once (GPL-0304, the step length became
-NaN), because it counted the neighbouring macros as fixed area inside each region and gave
-the regions a negative utilization, even with the regions moved 5 um off the macro edges. The
-regions were dropped, and placing these flops stays the next change to the flow.
+At placement these capture flops stood 53 um from their ``dout`` pins on average and 162 um
+at most, and the read paths met setup with 0.44 ns to spare. The 15 buffers on
+``sig_data[15]``'s net came with the global route, which took that net a long way round. Why
+it did is not analysed yet; the tiles of capacity 0 along the macro edges, where the ``dout``
+pins are, are the first suspect, as they are at the candidate history's top edge.
+
+A region 40 um deep along each read port's pins, holding its 232 capture flops, was tried
+on this run's grid database. Global placement stopped at once (GPL-0304, the step length
+became NaN), because it counted the neighbouring macros as fixed area inside each region and
+gave the regions a negative utilization, even with the regions moved 5 um off the macro
+edges. The placement stage now moves each capture flop in front of its pin after global
+placement instead (commit 9a853d3): on the same database the flops stand 11.6 um from their
+pins on average and 20.7 um at most, and setup at the placement estimate is unchanged. That
+takes effect at the next layout.
 
 Sign-off on the global-routed database
 --------------------------------------
