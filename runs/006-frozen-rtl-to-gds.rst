@@ -144,8 +144,19 @@ Detailed routing
 ----------------
 
 Detailed routing reached no violations after ten passes in 61 minutes on 8 threads, and then
-found 678 nets over the antenna ratio, which the repair rounds of the same stage take on. The
-first round's diodes disturbed so many routes that its rerouting started again from about
-20,000 violations.
-The rest of this run (the antenna rounds, fill, GDS and the full sign-off run) had not ended
-when this record was committed.
+found 678 nets over the antenna ratio. Each of the three repair rounds inserted diodes and
+routed again to no violations, but each round's diodes disturbed many routes (the first
+round's rerouting started again from 29,216 violations), so the rounds took 58, 31 and 24
+minutes and left 66, 19 and 13 nets over the ratio::
+
+   flow: detailed_route took 3689 s
+   flow: antenna_round_0 took 3474 s
+   flow: antenna_round_1 took 1877 s
+   flow: antenna_round_2 took 1421 s
+   [INFO ANT-0002] Found 13 net violations.
+
+Fill placed 566,926 filler cells, and the GDS merge took the cells' and the SRAMs' layouts
+with no orphan cell. The whole ``make build/flow/final.gds`` took 3 h 30 min of wall time
+for this run, restarts included. The picture ``006-routed.png`` shows the routed design
+before fill. The full sign-off run on the final layout had not ended when this record was
+committed.

@@ -85,13 +85,13 @@ router's violation count.
      - 005-first-pass-after-placement.rst
    * - 006
      - 7eb01e8 (RTL freeze) with the flow scripts of baa0576
-     - detailed routing; antenna repair running at this commit
+     - GDS; full sign-off running at this commit
      - 12
      - 75,403 (synthesis)
      - -0.724 (global route)
      - -3.313 (global route)
      - +0.100 (after the tree)
      - 96
-     - 0 routing, 678 antenna nets before repair
+     - 0 routing, 13 antenna nets after three repair rounds
      - 7,840,000
      - 006-frozen-rtl-to-gds.rst

@@ -29,17 +29,18 @@ view.set_config("text-visible", "false")
 view.max_hier()
 
 # Cell and macro outlines only, so that the floorplan reads at this size, and for a
-# routed design the signal wires of met3 and met4 as well.
-wire_colours = {"met3": 0x4a90d9, "met4": 0xd9834a}
+# routed design the met3 wires as well, which carry signals alone (the grid has none).
+outline = (14, 0)
+met3 = (9, 0)
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
-    name = node.source_name.split(".")[0] if node.source_name else ""
-    wires = routed and name in wire_colours and node.source_datatype in (-1, 0)
-    node.visible = (node.source_layer, node.source_datatype) == (14, 0) or wires
+    source = (node.source_layer, node.source_datatype)
+    wires = routed and source == met3
+    node.visible = source == outline or wires
     if wires:
-        node.fill_color = wire_colours[name]
-        node.frame_color = wire_colours[name]
+        node.fill_color = 0x2f6fb5
+        node.frame_color = 0x2f6fb5
         node.dither_pattern = 0
     view.set_layer_properties(layers, node)
     layers.next()

@@ -8,12 +8,13 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd with ten SRAM macros, built for 81.84 MHz at ss_100C_1v60
 with the fab's yield-approved cell list.
 
-![Placed layout](runs/004-placement.png)
+![Routed layout](runs/006-routed.png)
 
-The picture is the placed design of run 004 (cell and macro outlines; the faint grid is the
-tap cells): the four 512x32 banks of SIG, BOC, PRN and SURF in two rows, the snapshot buffer at
-the west end and the candidate history at the east end of the central channel, and the logic
-between them. The frozen RTL's layout (run 006) keeps this floorplan with a core 1% larger.
+The picture is the routed design of run 006 before fill, drawn by `scripts/layout_png.py`
+from `build/flow/droute.def`: cell and macro outlines with the met3 signal wires in blue. The
+four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the snapshot buffer at the west
+end and the candidate history at the east end of the central channel, and the logic fills the
+channel between them.
 
 ## Status
 
@@ -21,9 +22,9 @@ between them. The frozen RTL's layout (run 006) keeps this floorplan with a core
 needs a reason from a report, a review or a failing test. The report latency L = 12,544 core
 cycles is frozen with it, and the outline was fixed at the frozen RTL's derived core
 (3,541.08 x 2,214.08 um, recorded in run 006). Run 006 takes the frozen RTL through scan, the
-clock tree, repair, global and detailed routing; its antenna repair, the GDS and the first
-full `signoff` run had not ended at this commit, so the layout rows below give the
-global-route estimate and the sign-off items are open. The figures come from commit `baa0576` and the runs
+clock tree, repair, global and detailed routing, fill and the GDS (`build/flow/final.gds`)
+with `make`. The full `signoff` run on it had not ended at this commit, so the timing rows
+below give the global-route estimate and the sign-off items are open. The figures come from commit `baa0576` and the runs
 named in each row.
 
 | Target | Specification | Measured | Source | State |
@@ -39,12 +40,12 @@ named in each row.
 | Clock insertion delay at ss | at most 3.5 ns | core_clk 3.523 ns at the placement estimate (3.699 ns with the 5% late derate), 23 ps over; smp_clk 2.757 ns, reg_clk 1.582 ns | `scripts/clock_insertion.tcl` | open |
 | Core clock setup at ss | no violation with extracted parasitics | -0.724 ns at the global-route estimate (TNS -3.313 ns), on SRAM read captures from u_sig1 whose nets the global route took a long way round | run 006, `build/flow/groute.log` | open |
 | Hold at ss and ff | no violation | at least +0.100 ns at ff after the tree, global-route estimate to be read by sign-off | run 006 | open |
-| Routing | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations, then 678 antenna nets to repair | run 006 | open |
+| Routing | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations, and three antenna rounds leave 13 nets over the ratio (678 before) | run 006 | open |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
 | Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers not matched; 121 flops carry no RTL name, the likely cause | `signoff` on run 006's global route | open |
 | Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch. The scan stage since passes 10 of 10 on a database stitched from run 006's placement | `signoff` on run 006's global route | open until the next layout |
 | Static IR drop | 3% per rail | not measured | needs the final layout | open |
-| DRC, LVS, antennas | clean | not run | needs the final layout | open |
+| DRC, LVS | clean | not run at this commit | `signoff` on run 006's GDS | open |
 | Four-state check after reset | no unknown control output | PASS on the frozen RTL's netlist | `scripts/xcheck.sh` | closed |
 
 Open items are listed with their figures in `signoff/pending`, and the review findings with
