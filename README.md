@@ -36,11 +36,12 @@ named in each row.
 | Cell count | W nearest 38,000 cells | 75,403 at W = 12 after the review's changes (71,532 at the first synthesis) | run 006 | closed (size corrected) |
 | Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement, scan, tree, repair, global route | `scripts/cell_list.py` in each stage, run 006 | open until the final layout |
 | Outline and utilization | 1.6:1, 44% | 1.599:1, 44.09% of 7.840 mm2, fixed at freeze | run 006, `scripts/check_floorplan.tcl` | closed |
-| Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; shift passes through every chain after the tree and hold repair | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | open until the final netlist |
+| Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; the shift passes through every chain on the final netlist | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
 | Clock insertion delay at ss | at most 3.5 ns | core_clk 3.523 ns at the placement estimate (3.699 ns with the 5% late derate), 23 ps over; smp_clk 2.757 ns, reg_clk 1.582 ns | `scripts/clock_insertion.tcl` | open |
 | Core clock setup at ss | no violation with extracted parasitics | -0.724 ns at the global-route estimate (TNS -3.313 ns), on SRAM read captures from u_sig1 whose nets the global route took a long way round | run 006, `build/flow/groute.log` | open |
 | Hold at ss and ff | no violation | at least +0.100 ns at ff after the tree, global-route estimate to be read by sign-off | run 006 | open |
-| Routing | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations, and three antenna rounds leave 13 nets over the ratio (678 before) | run 006 | open |
+| Routing and antennas | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations; `signoff` antenna finds 13 nets over the ratio, all into SRAM inputs (678 before the repair rounds) | run 006, `signoff` antenna check | open |
+| Placement and power grid | `signoff` placement and grid pass | both pass on the final layout | `signoff` on run 006 | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
 | Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers not matched; 121 flops carry no RTL name, the likely cause | `signoff` on run 006's global route | open |
 | Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch. The scan stage since passes 10 of 10 on a database stitched from run 006's placement | `signoff` on run 006's global route | open until the next layout |
