@@ -160,3 +160,20 @@ with no orphan cell. The whole ``make build/flow/final.gds`` took 3 h 30 min of 
 for this run, restarts included. The picture ``006-routed.png`` shows the routed design
 before fill. The full sign-off run on the final layout had not ended when this record was
 committed.
+
+Sign-off on the final layout
+----------------------------
+
+The sign-off groups ran side by side on the final layout (``--only timing``, ``--only
+layout`` and ``--only decks``, each with its own output folder). The first results::
+
+   OPEN  antenna      0 of 1 items passed, 305 s
+         fail nets: 13 nets break an antenna rule: net13810 on met4 at u_spectral.u_prn0.u_macro/din0[0]
+         (ratio 26981.73, at most 9407.24), ...
+   PASS  placement    (its pending row had nothing left to fail)
+   PASS  grid         (the same)
+
+The 13 nets all end on SRAM inputs, whose antenna gate area is the 0.06 um2 that the
+run-time LEF copies give them. ``scripts/scan_shift.sh`` on ``final.v`` passes: 811 output
+bits and 133,584 flop states without an error over the eight chains of 1,043 and 1,044.
+
