@@ -172,6 +172,7 @@ layout`` and ``--only decks``, each with its own output folder). The first resul
          (ratio 26981.73, at most 9407.24), ...
    PASS  placement    (its pending row had nothing left to fail)
    PASS  grid         (the same)
+   PASS  macros       (the same)
 
 The 13 nets all end on SRAM inputs, whose antenna gate area is the 0.06 um2 that the
 run-time LEF copies give them. ``scripts/scan_shift.sh`` on ``final.v`` passes: 811 output

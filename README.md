@@ -41,7 +41,7 @@ named in each row.
 | Core clock setup at ss | no violation with extracted parasitics | -0.724 ns at the global-route estimate (TNS -3.313 ns), on SRAM read captures from u_sig1 whose nets the global route took a long way round | run 006, `build/flow/groute.log` | open |
 | Hold at ss and ff | no violation | at least +0.100 ns at ff after the tree, global-route estimate to be read by sign-off | run 006 | open |
 | Routing and antennas | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations; `signoff` antenna finds 13 nets over the ratio, all into SRAM inputs (678 before the repair rounds) | run 006, `signoff` antenna check | open |
-| Placement and power grid | `signoff` placement and grid pass | both pass on the final layout | `signoff` on run 006 | closed |
+| Placement, macros and power grid | `signoff` placement, macros and grid pass | all three pass on the final layout | `signoff` on run 006 | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
 | Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers not matched; 121 flops carry no RTL name, the likely cause | `signoff` on run 006's global route | open |
 | Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch. The scan stage since passes 10 of 10 on a database stitched from run 006's placement | `signoff` on run 006's global route | open until the next layout |
