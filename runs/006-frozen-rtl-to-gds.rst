@@ -178,3 +178,21 @@ The 13 nets all end on SRAM inputs, whose antenna gate area is the 0.06 um2 that
 run-time LEF copies give them. ``scripts/scan_shift.sh`` on ``final.v`` passes: 811 output
 bits and 133,584 flop states without an error over the eight chains of 1,043 and 1,044.
 
+The timing group then gave, with extracted parasitics and the 5% derates::
+
+   func  ss_100C_1v60  setup +0.4535 ns   hold +0.4502 ns
+   func  tt_025C_1v80  setup +5.5019 ns   hold +0.2317 ns
+   func  ff_n40C_1v95  setup +7.6007 ns   hold +0.1336 ns
+   OPEN  slack        42 of 45 items passed
+         fail hold/shift/ss_100C_1v60: -0.70629 ns, u_sample_fifo.u_write_pointer_sync.async_in[0] to ...stage1[0]; 9 of 21604 endpoints miss
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 573 pins over; worst scan_lockup7_177/GATE_N 2.127 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 3 pins over; worst u_spectral.u_prn1.u_macro/dout1[1] 63 fF (at most 27.56)
+   PASS  corners, parasitics, power (their pending rows had nothing left to fail)
+
+So the functional mode closes at 81.84 MHz on the routed layout, and the SRAM read paths that
+the global-route estimate put at -0.724 ns have +0.45 ns or more once extracted. In shift the
+Gray write pointer into its synchronizer is timed as a synchronous path of the one tester
+clock and misses hold, the lockup latch's gate and the smp_clk leaves have slow edges, and
+three SRAM read pins drive more than their 27.6 fF.
+

@@ -23,8 +23,8 @@ needs a reason from a report, a review or a failing test. The report latency L =
 cycles is frozen with it, and the outline was fixed at the frozen RTL's derived core
 (3,541.08 x 2,214.08 um, recorded in run 006). Run 006 takes the frozen RTL through scan, the
 clock tree, repair, global and detailed routing, fill and the GDS (`build/flow/final.gds`)
-with `make`. The full `signoff` run on it had not ended at this commit, so the timing rows
-below give the global-route estimate and the sign-off items are open. The figures come from commit `baa0576` and the runs
+with `make`. The `signoff` checks ran on it in groups; those that had not ended at this commit are
+open, as listed below and in `signoff/pending`. The figures come from commit `baa0576` and the runs
 named in each row.
 
 | Target | Specification | Measured | Source | State |
@@ -38,8 +38,10 @@ named in each row.
 | Outline and utilization | 1.6:1, 44% | 1.599:1, 44.09% of 7.840 mm2, fixed at freeze | run 006, `scripts/check_floorplan.tcl` | closed |
 | Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; the shift passes through every chain on the final netlist | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
 | Clock insertion delay at ss | at most 3.5 ns | core_clk 3.523 ns at the placement estimate (3.699 ns with the 5% late derate), 23 ps over; smp_clk 2.757 ns, reg_clk 1.582 ns | `scripts/clock_insertion.tcl` | open |
-| Core clock setup at ss | no violation with extracted parasitics | -0.724 ns at the global-route estimate (TNS -3.313 ns), on SRAM read captures from u_sig1 whose nets the global route took a long way round | run 006, `build/flow/groute.log` | open |
-| Hold at ss and ff | no violation | at least +0.100 ns at ff after the tree, global-route estimate to be read by sign-off | run 006 | open |
+| Core clock setup at ss | no violation with extracted parasitics | +0.454 ns in func (the global-route estimate was -0.724 ns) | `signoff` slack check on run 006 | closed |
+| Hold at ss and ff | no violation | func: +0.450 ns at ss, +0.134 ns at ff; shift: -0.706 ns at ss on the sample FIFO's write-pointer synchronizer (9 endpoints) | `signoff` slack check on run 006 | open |
+| Slew, load | Liberty's and the SDC's limits | 573 pins over 0.75 ns at ss (lockup latch and smp_clk leaves worst), 3 SRAM read pins over 27.56 fF | `signoff` electrical check on run 006 | open |
+| Power | the workload on the final netlist | passes (figures in the run's report) | `signoff` power check on run 006 | closed |
 | Routing and antennas | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations; `signoff` antenna finds 13 nets over the ratio, all into SRAM inputs (678 before the repair rounds) | run 006, `signoff` antenna check | open |
 | Placement, macros and power grid | `signoff` placement, macros and grid pass | all three pass on the final layout | `signoff` on run 006 | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
