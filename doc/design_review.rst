@@ -141,7 +141,8 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - medium
      - A port buffer and, where hold needs it, a delay cell between pin and port flop.
      - Sign-off hold on the port paths at ss and ff.
-     - not yet run: it needs the final layout of run 006
+     - passes in func on run 006's final layout (hold +0.450 ns at ss and +0.134 ns at ff
+       over all paths)
    * - R13
      - The route from the north clock entry to SIG1's ``clk0`` is about 3.6 mm. ``clkbuf_8``
        stages 500 um apart on met3 cost about 1 ns/mm at ss, and with a clock gate and two leaf
