@@ -196,3 +196,13 @@ Gray write pointer into its synchronizer is timed as a synchronous path of the o
 clock and misses hold, the lockup latch's gate and the smp_clk leaves have slow edges, and
 three SRAM read pins drive more than their 27.6 fF.
 
+``scripts/clock_insertion.tcl`` on ``final.odb`` with the sign-off run's ss parasitics::
+
+   clock_insertion: core_clk pins 8069 insertion max 3.464 ns (3.637 ns with the late derate) min 2.203 ns mean 2.792 ns skew 1.261 ns
+   clock_insertion: smp_clk pins 178 insertion max 2.701 ns (2.836 ns with the late derate) min 1.308 ns mean 1.408 ns skew 1.393 ns
+   clock_insertion: reg_clk pins 124 insertion max 1.480 ns (1.554 ns with the late derate) min 1.357 ns mean 1.417 ns skew 0.123 ns
+   CLOCK INSERTION PASS
+
+The routed tree is 59 ps faster than the placement estimate, so the insertion delay meets
+the 3.5 ns limit by 36 ps; with the late derate it would not.
+

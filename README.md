@@ -37,7 +37,7 @@ named in each row.
 | Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement, scan, tree, repair, global route | `scripts/cell_list.py` in each stage, run 006 | open until the final layout |
 | Outline and utilization | 1.6:1, 44% | 1.599:1, 44.09% of 7.840 mm2, fixed at freeze | run 006, `scripts/check_floorplan.tcl` | closed |
 | Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; the shift passes through every chain on the final netlist | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
-| Clock insertion delay at ss | at most 3.5 ns | core_clk 3.523 ns at the placement estimate (3.699 ns with the 5% late derate), 23 ps over; smp_clk 2.757 ns, reg_clk 1.582 ns | `scripts/clock_insertion.tcl` | open |
+| Clock insertion delay at ss | at most 3.5 ns | core_clk 3.464 ns on the routed layout with extracted parasitics (3.637 ns with the 5% late derate, which the script does not judge), skew 1.261 ns; smp_clk 2.701 ns, reg_clk 1.480 ns | `scripts/clock_insertion.tcl` on run 006 | closed |
 | Core clock setup at ss | no violation with extracted parasitics | +0.454 ns in func (the global-route estimate was -0.724 ns) | `signoff` slack check on run 006 | closed |
 | Hold at ss and ff | no violation | func: +0.450 ns at ss, +0.134 ns at ff; shift: -0.706 ns at ss on the sample FIFO's write-pointer synchronizer (9 endpoints) | `signoff` slack check on run 006 | open |
 | Slew, load | Liberty's and the SDC's limits | 573 pins over 0.75 ns at ss (lockup latch and smp_clk leaves worst), 3 SRAM read pins over 27.56 fF | `signoff` electrical check on run 006 | open |
