@@ -206,3 +206,18 @@ three SRAM read pins drive more than their 27.6 fF.
 The routed tree is 59 ps faster than the placement estimate, so the insertion delay meets
 the 3.5 ns limit by 36 ps; with the late derate it would not.
 
+The rest of the timing and layout groups::
+
+   PASS  routing, ir, sdc, exceptions (routing and ir: their pending rows had nothing left to fail)
+         vccd1 worst drop 9.40 mV (0.52%), vssd1 9.52 mV (0.53%), at 176.67 mW
+   FAIL  constrained  17 of 19 items passed
+         fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], ...
+         fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], ...
+   OPEN  clocks       19 of 22 items passed
+         fail port_skew/func/ss_100C_1v60/core_clk: 0.58834 ns (at most 0.5), u_report.due_shown at 3.381, mean 2.793
+         fail slew/func/tt_025C_1v80: 1380.1 ps (at most 150), scan_lockup7_177/GATE_N; 5097 of 8351 pins over
+
+The clock-pin slew is the largest miss: the leaf inverters drive clusters of up to 40 sinks,
+which the insertion delay favoured, and at tt most of their pins see over 150 ps. DRC and LVS
+(``--only decks``) had not ended when this record was committed.
+

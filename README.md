@@ -43,11 +43,13 @@ named in each row.
 | Slew, load | Liberty's and the SDC's limits | 573 pins over 0.75 ns at ss (lockup latch and smp_clk leaves worst), 3 SRAM read pins over 27.56 fF | `signoff` electrical check on run 006 | open |
 | Power | the workload on the final netlist | passes (figures in the run's report) | `signoff` power check on run 006 | closed |
 | Routing and antennas | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations; `signoff` antenna finds 13 nets over the ratio, all into SRAM inputs (678 before the repair rounds) | run 006, `signoff` antenna check | open |
-| Placement, macros and power grid | `signoff` placement, macros and grid pass | all three pass on the final layout | `signoff` on run 006 | closed |
+| Placement, macros, grid, routing, SDC | `signoff` placement, macros, grid, routing, sdc and exceptions pass | all pass on the final layout (routing: no marker, no open, no short) | `signoff` on run 006 | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
 | Netlist against the RTL | `signoff` rtl passes | 2,993 of 8,242 registers not matched; 121 flops carry no RTL name, the likely cause | `signoff` on run 006's global route | open |
 | Clock-domain crossings | `signoff` crossings passes | 9 of 10 items; a synchronizer's first stage also drives a lockup latch. The scan stage since passes 10 of 10 on a database stitched from run 006's placement | `signoff` on run 006's global route | open until the next layout |
-| Static IR drop | 3% per rail | not measured | needs the final layout | open |
+| Static IR drop | 3% per rail | 0.52% on vccd1, 0.53% on vssd1, fed at the met5 pins of the west and east edges, at 176.7 mW | `signoff` ir and power checks on run 006 | closed (estimate: SRAM power is the specification's current) |
+| Clock slew and port skew | clock pins at most 150 ps at tt; port registers within 0.5 ns of the mean | 5,097 of 8,351 clock pins over 150 ps; 5 of 118 port registers up to 0.588 ns off | `signoff` clocks check on run 006 | open |
+| Constraints | every input and output constrained | scan_in and scan_out have no delay in func | `signoff` constrained check on run 006 | open |
 | DRC, LVS | clean | not run at this commit | `signoff` on run 006's GDS | open |
 | Four-state check after reset | no unknown control output | PASS on the frozen RTL's netlist | `scripts/xcheck.sh` | closed |
 
