@@ -85,12 +85,12 @@ router's violation count.
      - 005-first-pass-after-placement.rst
    * - 006
      - 7eb01e8 (RTL freeze) with the flow scripts of baa0576
-     - GDS; full sign-off running at this commit
+     - GDS, sign-off by groups (DRC and LVS not ended)
      - 12
      - 75,403 (synthesis)
-     - -0.724 (global route)
-     - -3.313 (global route)
-     - +0.100 (after the tree)
+     - +0.454 (sign-off, func, extracted)
+     - 0 (sign-off, func)
+     - +0.134 func at ff; -0.706 shift at ss (sign-off)
      - 96
      - 0 routing, 13 antenna nets after three repair rounds
      - 7,840,000
