@@ -34,14 +34,14 @@ named in each row.
 | Mutants caught | 85% over all, 70% in control | 29 of 30, 15 of 20 (survivors in `tb/README.rst`) | `signoff` mutants check on `ae58793` | closed, survivors open |
 | Step time (`bench_step_cycles`) | at most 12,500 cycles | 11,701 cycles | `signoff` bench, workload run | closed |
 | Cell count | W nearest 38,000 cells | 75,403 at W = 12 after the review's changes (71,532 at the first synthesis) | run 006 | closed (size corrected) |
-| Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement, scan, tree, repair, global route | `scripts/cell_list.py` in each stage, run 006 | open until the final layout |
+| Cell list | approved cells only, every checkpoint | PASS at synthesis, floorplan, grid, placement, scan, tree, repair, global and detailed routing and the final layout | `scripts/cell_list.py` in each stage, run 006 | closed |
 | Outline and utilization | 1.6:1, 44% | 1.599:1, 44.09% of 7.840 mm2, fixed at freeze | run 006, `scripts/check_floorplan.tcl` | closed |
 | Scan | 8 chains within 5%, shift through every chain | 8 chains of 1,043 and 1,044, 2 lockup latches; the shift passes through every chain on the final netlist | run 006, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
 | Clock insertion delay at ss | at most 3.5 ns | core_clk 3.464 ns on the routed layout with extracted parasitics (3.637 ns with the 5% late derate, which the script does not judge), skew 1.261 ns; smp_clk 2.701 ns, reg_clk 1.480 ns | `scripts/clock_insertion.tcl` on run 006 | closed |
 | Core clock setup at ss | no violation with extracted parasitics | +0.454 ns in func (the global-route estimate was -0.724 ns) | `signoff` slack check on run 006 | closed |
 | Hold at ss and ff | no violation | func: +0.450 ns at ss, +0.134 ns at ff; shift: -0.706 ns at ss on the sample FIFO's write-pointer synchronizer (9 endpoints) | `signoff` slack check on run 006 | open |
 | Slew, load | Liberty's and the SDC's limits | 573 pins over 0.75 ns at ss (lockup latch and smp_clk leaves worst), 3 SRAM read pins over 27.56 fF | `signoff` electrical check on run 006 | open |
-| Power | the workload on the final netlist | passes (figures in the run's report) | `signoff` power check on run 006 | closed |
+| Power | the workload on the final netlist | 176.67 mW at tt | `signoff` power check on run 006 | closed (estimate: typical-only SRAM views) |
 | Routing and antennas | no overflow, no violation | 96 one-track overflows in global routing along the top edge of the candidate history; detailed routing ends with 0 violations; `signoff` antenna finds 13 nets over the ratio, all into SRAM inputs (678 before the repair rounds) | run 006, `signoff` antenna check | open |
 | Placement, macros, grid, routing, SDC | `signoff` placement, macros, grid, routing, sdc and exceptions pass | all pass on the final layout (routing: no marker, no open, no short) | `signoff` on run 006 | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv, structure and gatesim (24 of 24 items) pass on the global-routed netlist | `signoff` on run 006's global route | open until the final layout |
@@ -50,7 +50,7 @@ named in each row.
 | Static IR drop | 3% per rail | 0.52% on vccd1, 0.53% on vssd1, fed at the met5 pins of the west and east edges, at 176.7 mW | `signoff` ir and power checks on run 006 | closed (estimate: SRAM power is the specification's current) |
 | Clock slew and port skew | clock pins at most 150 ps at tt; port registers within 0.5 ns of the mean | 5,097 of 8,351 clock pins over 150 ps; 5 of 118 port registers up to 0.588 ns off | `signoff` clocks check on run 006 | open |
 | Constraints | every input and output constrained | scan_in and scan_out have no delay in func | `signoff` constrained check on run 006 | open |
-| DRC, LVS | clean | not run at this commit | `signoff` on run 006's GDS | open |
+| DRC, LVS | clean | running at this commit | `signoff` decks on run 006's GDS | open |
 | Four-state check after reset | no unknown control output | PASS on the frozen RTL's netlist | `scripts/xcheck.sh` | closed |
 
 Open items are listed with their figures in `signoff/pending`, and the review findings with
