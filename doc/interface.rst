@@ -203,6 +203,11 @@ driven by ``sky130_fd_sc_hd__buf_4``, every output sees 20 fF, and minimum delay
      - 20 ns
      - Scan chain outputs, tied low before scan insertion
 
+The budgets of the test ports apply in ``shift``. In ``func`` the scan ports get a 4.9 ns
+``core_clk`` budget so that every port is constrained. Their setup paths are cut, because
+with ``scan_en`` low no register takes ``scan_in`` and ``scan_out`` carries no data, which the
+equivalence check proves with ``scan_en`` held at 0. Their hold checks stay.
+
 
 Sample stream
 -------------
