@@ -8,6 +8,35 @@ load_settings
 set flow_test_free 1
 read_sdc constraints/dracaena_acq.sdc
 
+# tree cells and shape
+# The core_clk tree is built here from clock inverters and clock buffers of
+# drive 4 and 8 only, as the approved list allows on clock nets. Fanouts and extents
+# keep every stage's load near 0.15 pF, where a clkinv_8 takes about 0.3 ns at ss. The
+# last cell before the registers drives eight of them from a clkbuf_8, or five from a
+# clock gate copy, whose output is about half as strong, so their clock pins see under
+# 150 ps at tt (sixteen on clkbuf_4 or a gate copy gave up to 0.3 ns in run 006).
+set trunk_inverter ${cell_prefix}clkinv_8
+set mid_inverter ${cell_prefix}clkinv_8
+set leaf_inverter ${cell_prefix}clkinv_8
+set free_buffer ${cell_prefix}clkbuf_8
+set leaf_fanout 40
+set leaf_extent 100.0
+set driver_fanout 8
+set gate_fanout 5
+set mid_fanout 5
+set mid_extent 400.0
+set branch_fanout 4
+set branch_extent 500.0
+set trunk_fanout 2
+set trunk_extent 500.0
+
+# The small smp_clk and reg_clk trees are left to the tree builder. Its leaf clusters
+# of 20 gave reg_clk pins 147 ps at tt before routing, so they are kept to 12.
+set leaf_root_buffer ${cell_prefix}clkbuf_8
+set leaf_buffers [list ${cell_prefix}clkbuf_2 ${cell_prefix}clkbuf_4 ${cell_prefix}clkbuf_8]
+set leaf_cluster_size 12
+set leaf_cluster_diameter 50
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,6 +116,60 @@ proc centroid {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# port registers
+# Registers on port paths must see the clock within 0.5 ns of their mean arrival. They
+# get drivers of their own, so that the early ones can be delayed below.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk smp_clk reg_clk scan_en test_mode core_rst_n smp_rst_n reg_rst_n}
+        || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set frontier [list $net]
+        while {[llength $frontier]} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    } elseif {[is_buffer $inst]} {
+                        lappend next [[$inst findITerm X] getNet]
+                    } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D DE}} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                }
+            }
+            set frontier $next
+        }
+    } else {
+        while {$net ne "NULL"} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            } elseif {[is_buffer $driver]} {
+                set net [[$driver findITerm A] getNet]
+            } else {
+                if {[$driver findITerm CLK] ne "NULL"} {
+                    dict set port_registers [$driver getName] 1
+                }
+                break
+            }
+        }
+    }
+}
+puts "cts: [dict size $port_registers] port registers"
+
 # sinks of core_clk, through the clock gates
 set clock_port [$block findBTerm $clock_entry]
 set clock_net [$clock_port getNet]
@@ -137,6 +220,7 @@ foreach gate $gates {
 # after its cluster inverter.
 set clusters [concat [bisect_points $registers $leaf_fanout $leaf_extent] [bisect_points $macro_pins 1]]
 set cluster_inputs {}
+set port_drivers {}
 set gate_copies 0
 set free_drivers 0
 foreach cluster $clusters {
@@ -149,11 +233,13 @@ foreach cluster $clusters {
 
     set groups {}
     foreach point $cluster {
-        dict lappend groups [lindex $point 0 0] $point
+        set is_port [dict exists $port_registers [[[lindex $point 0 1] getInst] getName]]
+        dict lappend groups [list [lindex $point 0 0] $is_port] $point
     }
     set part 0
-    dict for {group points} $groups {
-        foreach chunk [bisect_points $points $driver_fanout] {
+    dict for {key points} $groups {
+        lassign $key group is_port
+        foreach chunk [bisect_points $points [expr {$group eq "free" ? $driver_fanout : $gate_fanout}]] {
             lassign [centroid $chunk] chunk_x chunk_y
             if {$group eq "free"} {
                 set driver [new_cell $free_buffer ${name}_free_$part $chunk_x $chunk_y]
@@ -173,6 +259,9 @@ foreach cluster $clusters {
             }
             foreach point $chunk {
                 [lindex $point 0 1] connect $net
+            }
+            if {$is_port} {
+                lappend port_drivers $driver
             }
             incr part
         }
@@ -246,8 +335,19 @@ detailed_placement
 step_done core_clock_tree
 
 # whole trees for the small sample and register domains
+# The tree builder gives a net behind a clock gate a tree only if it is listed.
+set small_tree_nets {smp_clk reg_clk}
+foreach inst [$block getInsts] {
+    if {[string match "*sdlclkp*" [[$inst getMaster] getName]]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && [$clock_net getName] in {smp_clk reg_clk}} {
+            lappend small_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+puts "cts: trees for [join $small_tree_nets]"
 set_wire_rc -clock -layer [lindex $clock_layers end]
-clock_tree_synthesis -clk_nets {smp_clk reg_clk} \
+clock_tree_synthesis -clk_nets $small_tree_nets \
     -buf_list $leaf_buffers -root_buf $leaf_root_buffer -sink_clustering_enable \
     -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
     -dont_use_dummy_load
@@ -256,6 +356,77 @@ global_connect
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 step_done other_clock_trees
+
+# port register balance
+# The port drivers whose registers see the clock early get clkbuf_2 stages ahead of
+# them, one round at a time, until every group is within 0.2 ns of the mean of all
+# port registers. The west port registers came 0.6 ns before the east ones in run 006.
+proc port_arrivals {} {
+    global port_drivers
+    set arrivals {}
+    foreach driver $port_drivers {
+        set output [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]
+        set sum 0.0
+        set count 0
+        foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set sum [expr {$sum + $arrival}]
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            dict set arrivals $driver [list [expr {$sum / $count}] $count]
+        }
+    }
+    return $arrivals
+}
+
+set delay_stages 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [port_arrivals]
+    set sum 0.0
+    set count 0
+    dict for {driver entry} $arrivals {
+        lassign $entry mean registers
+        set sum [expr {$sum + $mean * $registers}]
+        incr count $registers
+    }
+    set port_mean [expr {$sum / $count}]
+    set early {}
+    dict for {driver entry} $arrivals {
+        if {[lindex $entry 0] < $port_mean - 0.2} {
+            lappend early $driver
+        }
+    }
+    puts [format "cts: round %d, port registers' mean arrival %.3f ns, %d drivers early" $round $port_mean [llength $early]]
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach driver $early {
+        set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
+        set net [[$driver findITerm $input] getNet]
+        set location [$driver getLocation]
+        set name clock_port_delay_$delay_stages
+        set stage [new_cell ${cell_prefix}clkbuf_2 $name [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+        set stage_net [odb::dbNet_create $block ${name}_out]
+        [$driver findITerm $input] disconnect
+        connect $stage A $net
+        connect $stage X $stage_net
+        connect $driver $input $stage_net
+        incr delay_stages
+    }
+    global_connect
+    detailed_placement
+}
+estimate_parasitics -placement
+set means [lmap entry [dict values [port_arrivals]] {lindex $entry 0}]
+puts [format "cts: %d delay stages, port driver arrivals %.3f to %.3f ns" $delay_stages \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+step_done port_register_balance
 
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $flow_dir/cts_latency.rpt

@@ -4,6 +4,8 @@ source flow/load.tcl
 load_design $flow_dir/groute.odb
 load_settings
 
+set droute_iterations 64
+set antenna_rounds 3
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
     -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 

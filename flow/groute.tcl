@@ -9,6 +9,9 @@ set clock_tree_built 1
 read_sdc constraints/dracaena_acq.sdc
 
 # layers
+# Global-route capacity kept back on met1 to met4, so that detailed routing finds room
+# at the cell pins and in the crowded central channel.
+set route_adjustment {0.45 0.35 0.15 0.10}
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
     -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 foreach layer $signal_layers adjustment $route_adjustment {
@@ -37,9 +40,15 @@ step_done repair_timing
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose -allow_congestion
 step_done global_route_after_repair
 
-# Antennas are repaired after detailed routing. Here the repair's incremental router
-# stopped with GRT-0232 on the overflow at the candidate history (run 006), so this stage
-# only reports them.
+# antennas
+# Diodes go in on the global routes, where repair is cheap, and detailed routing then
+# only mends what its own detours add. The repair lets congested tiles through like the
+# routes above, since its incremental router stopped on them otherwise (GRT-0232, run 006).
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+    puts "groute: antenna repair stopped: $message"
+}
+global_connect
+step_done antenna_repair
 check_antennas -report_file $flow_dir/groute_antenna.rpt
 
 estimate_parasitics -global_routing

@@ -225,10 +225,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set domain $domain_of([$inst getName])
 
         # The lockup latch takes its gate from the clock net of the flop before it, so
-        # it closes on the edge that launches that flop and opens half a cycle later.
+        # it closes on the edge that launches that flop and opens half a cycle later. It
+        # stands beside that flop, so that its gate joins that flop's clock cluster and the
+        # long run to the next domain is data (placed beside the next flop in run 006, its
+        # gate saw 1.4 ns of slew at tt).
         if {$previous ne "NULL" && $domain_of([$previous getName]) ne $domain} {
             set lockup [odb::dbInst_create $block $lockup_master "scan_lockup${chain}_$position"]
-            set location [$inst getLocation]
+            set location [$previous getLocation]
             $lockup setLocation [lindex $location 0] [lindex $location 1]
             $lockup setPlacementStatus PLACED
             [$lockup findITerm D] connect $previous_net

@@ -120,42 +120,13 @@ set scan_port_buffer ${cell_prefix}buf_2
 set scan_first_stage_pattern {\.stage1(\\\[[0-9]+\\\])?\$}
 
 # clock trunk estimate
+set trunk_buffer ${cell_prefix}clkbuf_8
 set trunk_stage_min 700.0
 set trunk_stage_max 1000.0
-
-# clock tree
-# The core_clk tree is built by flow/cts.tcl from clock inverters and clock buffers of
-# drive 4 and 8 only, as the approved list allows on clock nets. Fanouts and extents
-# keep every stage's load near 0.15 pF, where a clkinv_8 takes about 0.3 ns at ss.
-set trunk_buffer ${cell_prefix}clkbuf_8
-set trunk_inverter ${cell_prefix}clkinv_8
-set mid_inverter ${cell_prefix}clkinv_8
-set leaf_inverter ${cell_prefix}clkinv_8
-set free_buffer ${cell_prefix}clkbuf_4
-set leaf_fanout 40
-set leaf_extent 100.0
-set driver_fanout 16
-set mid_fanout 5
-set mid_extent 400.0
-set branch_fanout 4
-set branch_extent 500.0
-set trunk_fanout 2
-set trunk_extent 500.0
-
-# The small smp_clk and reg_clk trees are left to the tree builder.
-set leaf_root_buffer ${cell_prefix}clkbuf_8
-set leaf_buffers [list ${cell_prefix}clkbuf_2 ${cell_prefix}clkbuf_4 ${cell_prefix}clkbuf_8]
-set leaf_cluster_size 20
-set leaf_cluster_diameter 60
 
 # timing repair after the tree, at the slow and fast corners
 set setup_margin 0.0
 set hold_margin 0.10
 
-# routing
-# Global-route capacity kept back on met1 to met4, so that detailed routing finds room
-# at the cell pins and in the crowded central channel.
-set route_adjustment {0.45 0.35 0.15 0.10}
-set droute_iterations 64
-set antenna_rounds 3
+# fill
 set fill_cells [list ${cell_prefix}fill_1 ${cell_prefix}fill_2 ${cell_prefix}fill_4 ${cell_prefix}fill_8]
