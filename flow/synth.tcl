@@ -42,9 +42,18 @@ if {$synth_keep_units} {
     setattr -mod -set keep_hierarchy 1 {acq_*}
 }
 
+# Register arrays become flip-flops here, one per element and bit under the RTL's
+# name (pipe[7][3]), before synth's memory passes widen them, merge their words or
+# pull their read registers into them, which leaves flops with other or no names.
+# -nordff keeps the read registers of the ROMs that synth still finds as they are.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
-synth -top $design_top -flatten -noabc -run :fine
-synth -top $design_top -flatten -noabc -run fine:check
+synth -top $design_top -flatten -noabc -nordff -run :fine
+synth -top $design_top -flatten -noabc -nordff -run fine:check
 opt -purge
 
 # flops keep the names of the registers they hold
