@@ -35,9 +35,11 @@ xcheck-bad: $(FLOW_DIR)/synth.v
 
 # The whole level from a clean checkout to GDS, the sign-off command on all of it, and
 # the project's own checks. A failure of either part fails the target after both ran.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
