@@ -39,7 +39,7 @@ xcheck-bad: $(FLOW_DIR)/synth.v
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -2,10 +2,14 @@ include = "signoff/dracaena_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's folder; make signoff passes its FLOW_DIR
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # The layout is made with run-time copies of the SRAM LEFs that give each input an
 # antenna gate area, which the kit's LEFs leave out.
