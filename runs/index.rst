@@ -95,3 +95,27 @@ router's violation count.
      - 0 routing, 13 antenna nets after three repair rounds
      - 7,840,000
      - 006-frozen-rtl-to-gds.rst
+   * - 007
+     - 7eb01e8 with the flow scripts of f72240a and the synthesis script of 2ce0fb6
+     - GDS, full sign-off run (not ended at the first commit of its figures)
+     - 12
+     - 75,403 (synthesis)
+     - -0.370 (sign-off, func, extracted); -0.008 at global route
+     - -1.115 (sign-off, func)
+     - -0.006 at ff, func and shift (sign-off)
+     - 119
+     - 0 routing, 0 antenna nets after three repair rounds
+     - 7,840,000
+     - 007-misses-of-006-fixed.rst
+   * - 008
+     - 7eb01e8 with the flow scripts of a2eb2a1 (named-register synthesis)
+     - GDS, full sign-off run going
+     - 12
+     - 75,319 (synthesis)
+     - -0.020 at global route
+     -
+     -
+     - 196
+     - 0 routing, 1 antenna net after three repair rounds
+     - 7,840,000
+     - 007-misses-of-006-fixed.rst

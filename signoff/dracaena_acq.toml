@@ -80,6 +80,13 @@ from = ["u_core_reset.stage2", "u_reg_reset.stage2", "u_smp_reset.stage2"]
 reason = "each domain's synchronized reset, taken into the other domains only through their reset synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["u_reg_port.u_core_ready_sync.stage2"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last scan chain ends on this reg_clk flop, and scan_out carries no data in func, where scan_en is low; the SDC gives scan_out a core_clk budget only so that every port is constrained"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_sample_fifo.storage"]
 to = ["u_snapshot.contiguous", "u_snapshot.port0_write_data", "u_snapshot.run_length"]
