@@ -108,14 +108,15 @@ if {$shift} {
     # north edge: scan ports
     # With scan_en low no register takes scan_in and scan_out carries no data, which the
     # equivalence check proves with scan_en held at 0. The flop's Liberty has no condition
-    # on its scan input, so setup is cut here, because the last chain starts and ends
-    # outside core_clk and would be timed at the functional periods. Hold stays checked.
+    # on its scan input, and the last chain starts in smp_clk and ends in reg_clk, so its
+    # ports are crossings at the functional periods. They are bounded like the other
+    # crossings, to one core_clk period, and keep their hold checks.
     set_input_delay -max 4.9 {*}$core_outside $scan_inputs
     set_input_delay -min 0.0 {*}$core_outside $scan_inputs
     set_output_delay -max 4.9 {*}$core_outside $scan_outputs
     set_output_delay -min 0.0 {*}$core_outside $scan_outputs
-    set_false_path -setup -from $scan_inputs
-    set_false_path -setup -to $scan_outputs
+    set_max_delay 12.218 -ignore_clock_latency -from $scan_inputs
+    set_max_delay 12.218 -ignore_clock_latency -to $scan_outputs
 }
 
 # resets
