@@ -21,9 +21,9 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) --early $(FLOW_DIR)/place.odb --out $(BUILD)/signoff/early
+# constraints and taps on the stitched database, where the scan ports meet their chains
+early: scan
+	signoff run $(CONFIG) --early $(FLOW_DIR)/scan.odb --out $(BUILD)/signoff/early
 
 # four-state check of the synthesized netlist, and its bad input
 xcheck: $(FLOW_DIR)/synth.v xcheck-bad
