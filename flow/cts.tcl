@@ -218,18 +218,34 @@ foreach gate $gates {
 # the clock gates that have sinks in the cluster and small clock buffers for the
 # ungated sinks, each over at most driver_fanout sinks, so every sink sees one cell
 # after its cluster inverter.
-set clusters [concat [bisect_points $registers $leaf_fanout $leaf_extent] [bisect_points $macro_pins 1]]
+set plain_registers {}
+set port_points {}
+foreach point $registers {
+    if {[dict exists $port_registers [[[lindex $point 0 1] getInst] getName]]} {
+        lappend port_points $point
+    } else {
+        lappend plain_registers $point
+    }
+}
+set port_clusters [bisect_points $port_points $leaf_fanout $leaf_extent]
+set clusters [concat [bisect_points $plain_registers $leaf_fanout $leaf_extent] [bisect_points $macro_pins 1] $port_clusters]
+set first_port_cluster [expr {[llength $clusters] - [llength $port_clusters]}]
 set cluster_inputs {}
+set port_cluster_inputs {}
 set port_drivers {}
 set gate_copies 0
 set free_drivers 0
 foreach cluster $clusters {
-    set name clock_cluster_[llength $cluster_inputs]
+    set name clock_cluster_[expr {[llength $cluster_inputs] + [llength $port_cluster_inputs]}]
     lassign [centroid $cluster] x y
     set inverter [new_cell $leaf_inverter $name $x $y]
     set cluster_net [odb::dbNet_create $block ${name}_out]
     connect $inverter Y $cluster_net
-    lappend cluster_inputs [list [$inverter findITerm A] $x $y]
+    if {[llength $cluster_inputs] + [llength $port_cluster_inputs] >= $first_port_cluster} {
+        lappend port_cluster_inputs [list [$inverter findITerm A] $x $y]
+    } else {
+        lappend cluster_inputs [list [$inverter findITerm A] $x $y]
+    }
 
     set groups {}
     foreach point $cluster {
@@ -320,7 +336,24 @@ foreach group [bisect_points $branch_inputs $trunk_fanout $trunk_extent] {
     }
     incr trunks
 }
+# Port registers must see the clock within 0.5 ns of the mean arrival of all registers,
+# and the branch and mid stages put the east ports 0.8 ns after it in run 007. Their
+# clusters hang straight on trunk buffers of their own, two inversions fewer, and the
+# early ones are delayed below.
+set port_trunks 0
+foreach group [bisect_points $port_cluster_inputs $trunk_fanout $trunk_extent] {
+    set name clock_port_trunk_$port_trunks
+    set buffer [new_cell $trunk_buffer $name $entry_x $channel_y]
+    set net [odb::dbNet_create $block ${name}_out]
+    connect $buffer A $root_net
+    connect $buffer X $net
+    foreach member $group {
+        [lindex $member 0] connect $net
+    }
+    incr port_trunks
+}
 set branches [llength $branch_inputs]
+puts "cts: $port_trunks port trunk buffers for [llength $port_cluster_inputs] port clusters"
 puts "cts: trunk of $trunks buffers, $branches branches, [llength $mid_inputs] mid inverters, [llength $cluster_inputs] clusters, $gate_copies clock gate copies, $free_drivers ungated drivers"
 
 foreach gate $gates {
@@ -359,8 +392,8 @@ step_done other_clock_trees
 
 # port register balance
 # The port drivers whose registers see the clock early get clkbuf_2 stages ahead of
-# them, one round at a time, until every group is within 0.2 ns of the mean of all
-# port registers. The west port registers came 0.6 ns before the east ones in run 006.
+# them, one round at a time, until every group is within 0.2 ns of the mean arrival of
+# all core_clk registers, which the SDC's port budgets count from.
 proc port_arrivals {} {
     global port_drivers
     set arrivals {}
@@ -385,7 +418,7 @@ proc port_arrivals {} {
 }
 
 set delay_stages 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set arrivals [port_arrivals]
     set sum 0.0
@@ -396,13 +429,27 @@ for {set round 0} {$round < 4} {incr round} {
         incr count $registers
     }
     set port_mean [expr {$sum / $count}]
-    set early {}
-    dict for {driver entry} $arrivals {
-        if {[lindex $entry 0] < $port_mean - 0.2} {
-            lappend early $driver
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock_entry] -filter "is_clock"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
         }
     }
-    puts [format "cts: round %d, port registers' mean arrival %.3f ns, %d drivers early" $round $port_mean [llength $early]]
+    set register_mean [expr {$sum / $count}]
+    set early {}
+    set late 0
+    dict for {driver entry} $arrivals {
+        if {[lindex $entry 0] < $register_mean - 0.2} {
+            lappend early $driver
+        } elseif {[lindex $entry 0] > $register_mean + 0.3} {
+            incr late
+        }
+    }
+    puts [format "cts: round %d, mean arrival %.3f ns at the registers and %.3f ns at the port registers, %d port drivers early, %d late" \
+        $round $register_mean $port_mean [llength $early] $late]
     if {[llength $early] == 0} {
         break
     }
