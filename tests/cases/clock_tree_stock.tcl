@@ -7,5 +7,7 @@ load_settings
 set flow_test_free 1
 read_sdc constraints/dracaena_acq.sdc
 set_wire_rc -clock -layer [lindex $clock_layers end]
-clock_tree_synthesis -root_buf $leaf_root_buffer -buf_list $leaf_buffers -sink_clustering_enable -dont_use_dummy_load
+clock_tree_synthesis -root_buf ${cell_prefix}clkbuf_8 \
+    -buf_list [list ${cell_prefix}clkbuf_2 ${cell_prefix}clkbuf_4 ${cell_prefix}clkbuf_8] \
+    -sink_clustering_enable -dont_use_dummy_load
 write_db $flow_dir/clock_tree_stock.odb
