@@ -131,8 +131,8 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - The first floorplan and global route, with every macro pin reached and no overflow at
        the side faces. The floorplan check script holds the edge channels.
      - floorplan done (edge channels 39.6 and 40.0 um in run 006, checked by the floorplan
-       script). Global route in runs 006 and 007 left no overflow at the side faces. Their
-       one-track overflows (96 and 119) lie mostly along the top edge of the candidate
+       script). Global route in runs 006 to 008 left no overflow at the side faces. Their
+       one-track overflows (96, 119 and 196) lie mostly along the top edge of the candidate
        history and were passed on to detailed routing, which ended with no violation.
    * - R12
      - With 0 ns minimum input delay and a tree about 3 ns deep at ss, the 5% derates on the
@@ -143,7 +143,8 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - Sign-off hold on the port paths at ss and ff.
      - passes in func on run 006's final layout (hold +0.450 ns at ss and +0.134 ns at ff
        over all paths). On run 007's final layout no port path misses hold; one scan path
-       inside the block misses by 6 ps at ff.
+       inside the block misses by 6 ps at ff. On run 008's final layout hold passes in func
+       and shift at every corner.
    * - R13
      - The route from the north clock entry to SIG1's ``clk0`` is about 3.6 mm. ``clkbuf_8``
        stages 500 um apart on met3 cost about 1 ns/mm at ss, and with a clock gate and two leaf
@@ -152,14 +153,15 @@ combine unit are active in every run. The layout rows name the runs recorded in 
      - A placed met4 trunk of ``clkbuf_8`` stages 700 to 1,000 um apart, clock gates at its
        taps, a 3.3 ns budget and an estimate at the first placement.
      - The insertion-delay script at ss after the clock tree and after routing.
-     - passed on run 006's routed layout and fails on run 007's (below). The plan's trunk of ``clkbuf_8`` stages was estimated at 3.78 ns (run 004) and
+     - passed on run 006's routed layout and fails on runs 007 and 008 (below). The plan's trunk of ``clkbuf_8`` stages was estimated at 3.78 ns (run 004) and
        replaced by a tree of clock inverters with gate copies in compact clusters. Its
        insertion delay at ss is 3.523 ns at the placement estimate (run 006), 23 ps over the
        limit, and 3.464 ns on the routed layout with extracted parasitics (3.637 ns with the
        5% late derate). Run 007's tree, with smaller leaf groups and balanced port
        registers, gives 3.093 ns at the placement estimate but 3.604 ns routed and
        extracted, because its root and trunk runs are too heavily loaded (0.61 and up to
-       1.25 ns of slew at ss), so R13 fails on run 007.
+       1.25 ns of slew at ss), so R13 fails on run 007, and on run 008 at 3.844 ns, where
+       the latest pins are port registers behind the balancing stages.
    * - R14
      - A ceiling of 76,000 cells lets the size check pass up to 114,000, and choosing W by cell
        count alone could drop W to 12. The count at W = 14 may come out at 45,000 to 50,000.

@@ -91,12 +91,20 @@ the cells' and the SRAMs' layouts. ``007-routed.png`` shows the routed design be
 Sign-off on the final layout
 ----------------------------
 
-``signoff run signoff/dracaena_acq.toml -j 6 --record`` started on the final layout at 16:29
-and had not ended when this record was first committed. The checks that had ended::
+``signoff run signoff/dracaena_acq.toml -j 6 --record`` ran on the final layout for 2.5 hours
+(16:29 to 19:10, beside run 008's routing and sign-off)::
 
-   PASS  placement, bench (17 of 17), coverage, grid, parasitics, corners
-   PASS  structure (7 of 7), equiv (6 of 6), antenna (0 nets), lvs (11 of 11)
-         (each also failed an item for its pending row, which was written before and has been removed)
+   SIGNOFF FAIL dracaena_acq (not signed off): 17 passed; failed: gatesim, equiv, structure, antenna, drc, lvs, record;
+   open: rtl, crossings, slack, clocks, electrical, constrained; not applicable: frozen, rebuilt, levels, faults
+
+Every check under "failed" passed its own items and failed only on its pending row, which run
+006 had left and which said the check was open (``fail pending/*: nothing fails under the
+pending row``): gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, antenna (no net), DRC 3 of
+3 (the SRAMs as black boxes, density not checked), LVS 11 of 11, and record, which wrote its
+14 figures to ``runs/signoff.csv`` for the first time. Bench, coverage, mutants (29 of 30 and
+15 of 20 again), placement, grid, power (184.16 mW), IR drop, routing, macros, parasitics,
+corners, sdc, exceptions and goals passed. The open checks::
+
    OPEN  crossings    9 of 10 items passed
          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reg_port.u_core_ready_sync.stage2 (reg_clk) to scan_out[7] (core_clk)
    OPEN  slack        42 of 45 items passed
@@ -106,6 +114,18 @@ and had not ended when this record was first committed. The checks that had ende
    OPEN  electrical   15 of 19 items passed
          fail slew/func/ss_100C_1v60: 1120 pins over; worst clock_branch_41/A 1.253 ns (at most 0.75), clock_branch_40/A 1.247 ns
          fail slew/func/tt_025C_1v80: 2 pins over; worst clock_branch_41/A 0.7751 ns
+   OPEN  clocks       21 of 22 items passed
+         fail port_skew/func/ss_100C_1v60/core_clk: 0.76476 ns (at most 0.5), u_report.rpt_tdata[3]$_DFFE_PP_/CLK at 3.566, mean 2.801; 36 of 118 port registers over
+   OPEN  constrained  18 of 19 items passed
+         fail crossings/func: core_clk to smp_clk: no bound on the paths to u_sample_fifo.storage[12][1]$_DFFE_PP_/SCD
+   OPEN  rtl          4 of 6 items passed
+         fail registers: 2993 of 8242 registers' next states differ from the RTL (run 006's synthesis, see run 008)
+
+Clock-pin slew at tt passes (5,097 pins over 150 ps in run 006). Port skew does not: the check
+measures port registers against the mean arrival of all core_clk registers, which the SDC's
+port budgets count from, and this run balanced them to their own mean, so 36 of 118 now stand
+too late. The constrained miss comes from the scan_in setup cut: a false path removes the
+bound that a crossing must keep, and scan_in[7] enters the last chain in smp_clk.
 
 Three of run 006's misses are closed on this layout: shift hold at ss (+0.169 ns, where run
 006 missed by 0.706 ns), the SRAM read pins' load, and the antenna nets. The scan_out crossing
@@ -143,43 +163,5 @@ The four-state check failed at first on ``final.v``, because it counted scan_out
 output and scan_out shows the last flop of each chain, which need not be reset. It now counts
 scan_out as data, and passes on ``final.v`` while still failing on the run without reset.
 
-Run 008
--------
-
-Run 008 repeats the whole flow with ``make`` at commit a2eb2a1, whose synthesis maps register
-arrays to flops before Yosys's memory passes (75,319 cells). On the synthesized netlist of that
-commit, on a floorplan database, the rtl check pairs and proves every register (8,374) and
-every macro input, where run 006's synthesis left 2,991 of 8,239 registers unpaired: the
-memory passes had packed two pipeline elements into one word (``pipe[0][19]`` held element 1)
-and pulled the NCO table's address registers into its read ports, which left flops under
-other names (``_108353_`` and so on). Its stages:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Run 007
-     - Run 008
-   * - Placement, setup at ss (ideal clocks)
-     - +0.183 ns
-     - -0.383 ns (a butterfly multiply path)
-   * - After the tree and repair, setup at ss
-     - +0.015 ns
-     - +0.034 ns
-   * - Global route: overflow, setup at ss
-     - 119, -0.008 ns
-     - 196, -0.020 ns
-   * - Antenna nets after global routing's repair
-     - 4 (from 1,143)
-     - 4 (from 1,370)
-   * - Detailed routing
-     - 0 violations in 62 minutes, 72 antenna nets
-     - 0 violations in 71 minutes, 65 antenna nets
-   * - After three antenna rounds
-     - 0 nets
-     - 1 net (net16309, side-area ratio 462.6 against 400)
-
-Most of run 008's larger overflow is the same row of capacity-0 tiles along the candidate
-history's top edge. Its sign-off run (``make signoff FLOW_DIR=build/flow_b
-SIGNOFF_ARGS=--record``) started at 17:41 and had not ended when this record was first
-committed.
+Run 008 repeats the whole flow with ``make`` and the synthesis that names every register as
+the RTL does; its record is ``008-named-register-synthesis.rst``.

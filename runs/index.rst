@@ -97,25 +97,25 @@ router's violation count.
      - 006-frozen-rtl-to-gds.rst
    * - 007
      - 7eb01e8 with the flow scripts of f72240a and the synthesis script of 2ce0fb6
-     - GDS, full sign-off run (not ended at the first commit of its figures)
+     - GDS, full sign-off run
      - 12
      - 75,403 (synthesis)
      - -0.370 (sign-off, func, extracted); -0.008 at global route
      - -1.115 (sign-off, func)
      - -0.006 at ff, func and shift (sign-off)
      - 119
-     - 0 routing, 0 antenna nets after three repair rounds
+     - 0 routing, 0 antenna nets after three repair rounds; DRC passes
      - 7,840,000
      - 007-misses-of-006-fixed.rst
    * - 008
-     - 7eb01e8 with the flow scripts of a2eb2a1 (named-register synthesis)
-     - GDS, full sign-off run going
+     - a2eb2a1 (flow from synthesis with make)
+     - GDS, full sign-off run, recorded in signoff.csv
      - 12
      - 75,319 (synthesis)
-     - -0.020 at global route
-     -
-     -
+     - -0.509 (sign-off, func, extracted); -0.020 at global route
+     - -1.812 (sign-off, func)
+     - passes (sign-off, every corner and mode)
      - 196
-     - 0 routing, 1 antenna net after three repair rounds
+     - 0 routing, 1 antenna net after three repair rounds; DRC passes
      - 7,840,000
-     - 007-misses-of-006-fixed.rst
+     - 008-named-register-synthesis.rst
