@@ -18,23 +18,29 @@ foreach layer $signal_layers adjustment {0.45 0.35 0.15 0.10} {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # extraction
-# Cut resistances are set per via as in the sign-off extraction, because the technology
-# LEF's values are up to ten times lower on via3 and via4. The slow corner takes the
-# kit's max RC rules and the fast corner its min RC rules.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [$tech findLayer $layer] setResistance $ohms
-}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-
+# The layout is extracted in a session of its own (flow/eco_extract.tcl), from a copy of
+# this session's database, because the extraction rewrites the routed wires in a form that
+# the detailed router refuses (DRT-1010). This session only reads the SPEF.
+set eco_db $flow_dir/droute.odb
 proc extract_corners {} {
-    global flow_dir rules_dir
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $flow_dir/eco_$corner.spef
-        read_spef -corner $corner $flow_dir/eco_$corner.spef
+    global flow_dir eco_db
+    set spef $flow_dir/eco
+    set command [list openroad -no_init -no_splash -exit flow/eco_extract.tcl]
+    set ::env(ECO_ODB) $eco_db
+    set ::env(ECO_SPEF) $spef
+    if {[catch {exec {*}$command > $flow_dir/eco_extract.log 2>@1} message]} {
+        error "eco: extraction of $eco_db stopped (see $flow_dir/eco_extract.log): $message"
     }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${spef}_$corner.spef
+    }
+}
+
+# Writes this session's database for the next extraction.
+proc save_for_extraction {} {
+    global flow_dir eco_db
+    set eco_db $flow_dir/eco_work.odb
+    write_db $eco_db
 }
 
 # Counts what is left to repair and prints it: slew, load, setup, hold and antenna misses.
@@ -65,17 +71,8 @@ proc instance_marks {} {
     return $marks
 }
 
-# The detailed router finds its pin access points anew for a cell whose neighbours changed,
-# and stops where an old wire end no longer meets them (DRT-1010 on 101, 61 and 30 nets in
-# three attempts on run 008's layout). The nets of every cell within a few sites of a changed
-# cell in its own and the next rows are therefore routed again too.
-set neighbour_reach 5.0
-
 proc touched_nets {before} {
-    global neighbour_reach
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($neighbour_reach * $dbu)}]
     set touched [dict create]
     set after [instance_marks]
     set changed {}
@@ -88,61 +85,9 @@ proc touched_nets {before} {
         foreach mark [concat [lindex $old 3] [lindex $new 3]] {
             dict set touched [lindex [split $mark =] 1] 1
         }
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            lappend changed [$inst getBBox]
-        }
-        if {$old ne ""} {
-            lassign [lindex $old 1] x y
-            lappend changed [list $x $y]
-        }
+        lappend changed $name
     }
-
-    # changed spots by row, then the cells beside them
-    set rows [dict create]
-    foreach spot $changed {
-        if {[llength $spot] == 2} {
-            lassign $spot x0 y0
-            set x1 $x0
-        } else {
-            set x0 [$spot xMin]
-            set x1 [$spot xMax]
-            set y0 [$spot yMin]
-        }
-        dict lappend rows $y0 [list [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
-    }
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set hit 0
-        foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [$box yMax]] {
-            if {![dict exists $rows $y]} {
-                continue
-            }
-            foreach span [dict get $rows $y] {
-                if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-                    set hit 1
-                    break
-                }
-            }
-            if {$hit} {
-                break
-            }
-        }
-        if {$hit} {
-            incr neighbours
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                    dict set touched [$net getName] 1
-                }
-            }
-        }
-    }
-    puts "eco: [llength $changed] changed cell spots, $neighbours cells beside them"
+    puts "eco: [llength $changed] cells changed"
     set nets {}
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
@@ -182,10 +127,8 @@ proc slanted_nets {} {
     return $nets
 }
 
-# Detailed routing of the touched nets. After the edits the router stops on slanted wire
-# joins that the database does not hold (DRT-1010, 111 nets on run 008's layout, most on SRAM
-# pins, clock cluster drivers and the reset buffers), a known false report of the router.
-# Those nets lose their wires and the route starts again.
+# Detailed routing of the touched nets. Should the router still stop on a wire that it reads
+# as slanted (DRT-1010), the nets that it names lose their wires and the route starts again.
 proc route_eco {label} {
     global flow_dir droute_iterations
     set block [ord::get_db_block]
@@ -249,6 +192,9 @@ proc place_changed {before} {
 # touched nets again, then repairs antennas with the detailed router. Diodes and new
 # wires change the loads, so the next round times the layout again.
 for {set round 0} {$round < $eco_rounds} {incr round} {
+    if {$round > 0} {
+        save_for_extraction
+    }
     extract_corners
     if {[eco_state "round $round start:"] == 0} {
         break
@@ -270,7 +216,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set slanted_before [llength [slanted_nets]]
     global_route -end_incremental
     set slanted [slanted_nets]
-    puts "eco: round $round [llength $nets] nets touched, slanted wires on $slanted_before nets before the incremental global route and [llength $slanted] after"
+    puts "eco: round $round [llength $nets] nets touched, slanted wires on $slanted_before nets before the incremental global route and [llength $slanted] after (both expected 0)"
     foreach net $slanted {
         odb::dbWire_destroy [$net getWire]
     }
@@ -289,6 +235,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 
 # final state
+save_for_extraction
 extract_corners
 set left [eco_state "final:"]
 check_antennas -report_file $flow_dir/eco_antenna.rpt

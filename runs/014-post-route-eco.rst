@@ -64,20 +64,17 @@ Detailed routing
        was still running 45 minutes later, when this record was written
 
 A fresh session that routed run 008's database with no edit at all passed its first pass
-without DRT-1010, so the joins come with the edits. Most nets named were not among those whose
-cells changed, and the stage's own reading of each named wire in the database (point by point,
-after the edits and again after the incremental global route) found no slanted step on them.
-The detailed router has a known false report of this kind, where it misreads a wire path that
-starts or turns in a via, reported to the OpenROAD project in 2023 with a proposed fix that was
-never merged. The stage answers it by taking the wires off the named nets and routing again,
-which converged slowly in trial 4, and trial 5 also routes the nets of the cells beside every
-changed cell, in case the router's new pin access there is what exposes the old wire ends.
-Neither is yet shown to finish, so the stage's routing stays open as a tool weakness.
+without DRT-1010, so the joins come with something that the stage does before routing. The
+stage blamed the router's known false report of this kind (a wire path that starts or turns
+in a via), and trial 5 also rerouted the nets of the cells beside every changed cell. That
+guess was wrong, and the cause was found in run 015 (see its record): the stage's own
+extraction rewrites the encoding of the routed wires in the database, and
+3,469 nets of run 015's database read with slanted steps after it, against none before.
+The stage now extracts a copy of its database in a session of its own and reads the SPEF
+back, and the neighbour rerouting of trial 5 was taken out again.
 
 What is open
 ------------
 
-The stage has not yet written a routed database, so no routed or signed-off figure comes from
-it. Antenna repair and the second round did not run. The stage is the same in the layout of
-run 015, which will reach it after detailed routing, and the trials here are what it is judged
-by until then.
+None of these trials wrote a routed database, so no routed or signed-off figure comes from
+them. Run 015 is the first layout to go through the stage with the extraction moved out.
