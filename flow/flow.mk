@@ -36,7 +36,7 @@ FLOW_INPUTS_cts = flow/cts.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena
 FLOW_INPUTS_repair = flow/repair.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/cts.odb
 FLOW_INPUTS_groute = flow/groute.tcl flow/route_check.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/repair.odb
 FLOW_INPUTS_droute = flow/droute.tcl flow/route_check.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/groute.odb
-FLOW_INPUTS_eco = flow/eco.tcl flow/eco_extract.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/droute.odb
+FLOW_INPUTS_eco = flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_report.tcl flow/load.tcl $(FLOW_COMMON) constraints/dracaena_acq.sdc $(FLOW_DIR)/droute.odb
 FLOW_INPUTS_final = flow/final.tcl flow/load.tcl $(FLOW_COMMON) $(FLOW_DIR)/eco.odb
 
 .PHONY: synth floorplan pdn place scan cts repair groute droute eco final gds check-floorplan check-floorplan-bad check-cells cell-list-bad clock-estimate flow-inputs scan-shift scan-shift-bad clock-insertion

@@ -1,0 +1,167 @@
+# ECO repair of slew, load, setup and hold on the extracted layout, then the incremental
+# global route of the touched nets. Exits with 4 when nothing is left to repair.
+
+source flow/eco_common.tcl
+read_eco_spef
+if {[eco_state "round $::env(ECO_ROUND) start:"] == 0} {
+    exit 4
+}
+
+# Pins and place of every instance, to find the nets that an edit touched.
+proc instance_marks {} {
+    set marks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getMTerm] getName]=[$net getName]
+            }
+        }
+        dict set marks [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $marks
+}
+
+# Nets of the changed cells and of the cells that abut them in their row. The router finds
+# pin access anew beside a changed cell, and an old wire into an abutting cell can then
+# lose its access point (DRT-1231).
+proc touched_nets {before} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    set after [instance_marks]
+    set changed {}
+    set spans [dict create]
+    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+        set new [expr {[dict exists $after $name] ? [dict get $after $name] : {}}]
+        if {$old eq $new} {
+            continue
+        }
+        foreach mark [concat [lindex $old 3] [lindex $new 3]] {
+            dict set touched [lindex [split $mark =] 1] 1
+        }
+        lappend changed $name
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set box [$inst getBBox]
+            dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set beside 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] || ![dict exists $spans [$box yMin]]} {
+            continue
+        }
+        foreach span [dict get $spans [$box yMin]] {
+            if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+                incr beside
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        dict set touched [$net getName] 1
+                    }
+                }
+                break
+            }
+        }
+    }
+    puts "eco: [llength $changed] cells changed, $beside cells in their row that touch them (themselves included)"
+    set nets {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets whose routed wire has a slanted step, which the detailed router refuses (DRT-1010).
+proc slanted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [$decoder getPoint]
+                if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+                    lappend nets $net
+                    break
+                }
+                set last $point
+            } elseif {$op == $odb::dbWireDecoder_PATH} {
+                set last {}
+            } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set last [$decoder getPoint]
+            }
+        }
+    }
+    return $nets
+}
+
+# Legalizes only new and resized cells: the rest stay where routing left them.
+proc place_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The padding of the tie cells only steers new placements. Some cells that routing
+    # left beside a tie cell break it, and they are not moved here.
+    set_placement_padding -masters $::tie_cell -left 0 -right 0
+    check_placement -verbose
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
+}
+
+# repair
+set before [instance_marks]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.02
+place_changed $before
+
+# touched nets
+set nets [touched_nets $before]
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set slanted_before [llength [slanted_nets]]
+global_route -end_incremental
+set slanted [slanted_nets]
+puts "eco: round $::env(ECO_ROUND) [llength $nets] nets touched, slanted wires on $slanted_before nets before the incremental global route and [llength $slanted] after (both expected 0)"
+foreach net $slanted {
+    odb::dbWire_destroy [$net getWire]
+}
+
+# The detailed router's session reads the guides from the database.
+set unguided 0
+foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+puts "eco: round $::env(ECO_ROUND) touched nets without a guide in the database: $unguided"
+global_connect
+write_db $::env(ECO_OUT)
