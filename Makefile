@@ -6,7 +6,7 @@ CONFIG := signoff/dracaena_acq.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test ci-mutants ci-bench ci-pdn ci-checks ci-floorplan bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final
+.PHONY: all test ci-mutants ci-bench ci-pdn ci-checks bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final
 
 all: place
 
@@ -132,22 +132,22 @@ pin-table: $(FLOW_DIR)/final.odb
 	PIN_ODB=$< PIN_TABLE=doc/integration_pins.rst PIN_SOURCE="$(PIN_SOURCE)" $(FLOW_ENV) $(OPENROAD) scripts/pin_table.tcl
 
 # CI
-# The sign-off command runs its checks one after another, and the mutants take longest,
-# so CI runs them on their own, beside the bench and coverage and beside the flow. CI
-# uses ten cores in three lanes (make -j3):
+# The sign-off command runs its checks one after another, so CI runs the mutants on their
+# own, beside the bench and coverage and beside the flow. CI uses ten cores in three
+# lanes (make -j3):
 # - the mutants, with eight
-# - the bench and coverage, then the CI placement (CI_FLOW=1), scan stitching, the early
-#   check and the four-state check, with one
-# - synthesis, floorplan and power grid, then the placement and scan stages of the full
-#   flow, the floorplan check and the cell-list check, with one
-# The flow runs in folders of its own under build/ci, so that its databases never meet
+# - the bench and coverage, with one
+# - synthesis, floorplan and power grid, then the CI placement (CI_FLOW=1) and scan
+#   stitching, the cell-list, floorplan and early checks and the four-state check, each
+#   with its bad cases, with one
+# The flow runs in its own folder under build/ci, so that its databases never meet
 # those of build/flow. flow/settings.tcl asks OpenROAD for eight threads, so
 # OMP_THREAD_LIMIT holds its placer and repair to one. Its timer still starts eight
 # threads, which load.tcl sets and CI can't change.
 CI_DIR := $(BUILD)/ci
 CI_MAKE = OMP_THREAD_LIMIT=1 $(MAKE) --no-print-directory BUILD=$(CI_DIR) THREADS=1
 
-test: ci-mutants ci-bench ci-checks ci-floorplan
+test: ci-mutants ci-bench ci-checks
 
 ci-mutants:
 	signoff run $(CONFIG) --only mutants -j 8 --out $(CI_DIR)/signoff/mutants
@@ -158,20 +158,11 @@ ci-bench:
 ci-pdn:
 	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 pdn
 
-# takes the core of the bench once it is done
-ci-checks: ci-pdn | ci-bench
-	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 early xcheck
-
-# The floorplan check holds utilization to 44% within a point, and that counts the
-# repair's buffers and upsizing. The CI placement leaves them out and reaches 42.91%
-# (44.06% in run 008), so this check and the cell-list check, which should also see the
-# cells that the repair picks, run on the full flow's placement. It starts from the CI
-# power grid, and -o keeps make from building the grid again.
-ci-floorplan: ci-pdn
-	mkdir -p $(CI_DIR)/full
-	cp $(CI_DIR)/flow/pdn.odb $(CI_DIR)/flow/dont_use.txt $(CI_DIR)/full/
-	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/full CI_FLOW= -o $(CI_DIR)/full/pdn.odb check-floorplan check-cells
-
+# The CI placement keeps the electrical repair, so that the floorplan check counts its
+# buffers and upsizing in the utilization. The CI scan stage still leaves out its own
+# repair, so the buffers on the stitched nets are not counted.
+ci-checks: ci-pdn
+	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 check-cells check-floorplan early xcheck
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/signoff $(CI_DIR)

@@ -21,7 +21,8 @@ read_sdc constraints/dracaena_acq.sdc
 # length. The placer's own repair stays virtual, because buffers inserted while the
 # cells still overlap bloat the netlist, and each such pass costs minutes at this size.
 # CI places only for the floorplan, scan and constraint checks, so it leaves out the timing
-# reweighting and the repair below, which take most of the stage.
+# reweighting, which takes most of the stage. It keeps the repair below, because the
+# floorplan check's utilization counts the repair's buffers and upsizing.
 set ci_flow [expr {[info exists ::env(CI_FLOW)] && $::env(CI_FLOW) ne ""}]
 if {$ci_flow} {
     global_placement -density $place_density -pad_left 1 -pad_right 1
@@ -71,9 +72,7 @@ puts "place: $capture_count SRAM read captures moved in front of their pins"
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell ${cell_prefix}buf_2
-if {!$ci_flow} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 step_done repair_design
 
 # Tie cells beside some cells break npc.2, so they get a site of room on each side.
