@@ -6,7 +6,7 @@ CONFIG := signoff/dracaena_acq.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test ci-mutants ci-bench ci-pdn ci-checks bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final
+.PHONY: all test ci-mutants ci-bench ci-coverage ci-pdn ci-checks bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final
 
 all: place
 
@@ -132,14 +132,18 @@ pin-table: $(FLOW_DIR)/final.odb
 	PIN_ODB=$< PIN_TABLE=doc/integration_pins.rst PIN_SOURCE="$(PIN_SOURCE)" $(FLOW_ENV) $(OPENROAD) scripts/pin_table.tcl
 
 # CI
-# The sign-off command runs its checks one after another, so CI runs the mutants on their
-# own, beside the bench and coverage and beside the flow. CI uses ten cores in three
-# lanes (make -j3):
-# - the mutants, with eight
-# - the bench and coverage, with one
+# The sign-off command runs its checks one after another, and the bench, coverage and
+# mutant checks each build the testbench afresh, nearly all of it one large C++ file on
+# one core. CI therefore gives each of them a lane of its own beside the flow, and uses
+# ten cores in four lanes (make -j4):
+# - the mutants, with seven
+# - the bench, with one
+# - coverage, with one
 # - synthesis, floorplan and power grid, then the CI placement (CI_FLOW=1) and scan
 #   stitching, the cell-list, floorplan and early checks and the four-state check, each
 #   with its bad cases, with one
+# More cores for the bench or coverage would only run their simulations side by side,
+# because the build takes most of each lane.
 # The flow runs in its own folder under build/ci, so that its databases never meet
 # those of build/flow. flow/settings.tcl asks OpenROAD for eight threads, so
 # OMP_THREAD_LIMIT holds its placer and repair to one. Its timer still starts eight
@@ -147,13 +151,16 @@ pin-table: $(FLOW_DIR)/final.odb
 CI_DIR := $(BUILD)/ci
 CI_MAKE = OMP_THREAD_LIMIT=1 $(MAKE) --no-print-directory BUILD=$(CI_DIR) THREADS=1
 
-test: ci-mutants ci-bench ci-checks
+test: ci-mutants ci-bench ci-coverage ci-checks
 
 ci-mutants:
-	signoff run $(CONFIG) --only mutants -j 8 --out $(CI_DIR)/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j 7 --out $(CI_DIR)/signoff/mutants
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage -j 1 --out $(CI_DIR)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench -j 1 --out $(CI_DIR)/signoff/bench
+
+ci-coverage:
+	signoff run $(CONFIG) --only coverage -j 1 --out $(CI_DIR)/signoff/coverage
 
 ci-pdn:
 	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 pdn
