@@ -1151,7 +1151,11 @@ copy takes 0.31 ns. Only 6 of the 8,054 clock pins lie over 3.25 ns, all in the 
 HIST whose level-4 net also drives the branch behind HIST.
 
 The latency is estimated at the first placement, judged after the tree at the placement
-estimate, and measured again after routing.
+estimate, and measured again after routing. Routed and extracted in run 015, this tree reaches
+4.067 ns at ss, over the 3.5 ns limit. Two level-3 nets (``clock_tree_101_out`` and
+``clock_tree_112_out``) are routed 1,543 and 1,371 um long round the bank rows, where the
+estimate crossed them, and the latest path, through the first of them, is 0.77 ns longer than the table
+above. The tree is still open.
 
 
 

@@ -6,11 +6,10 @@ copied with their input hashes into ``build/flow_d``) with ``make gds`` at commi
 and later, so that the clock tree of run 013, without the double-width rule, is laid out and
 routed. Every other fix made since run 008 is in it: the SRAM edges of run 010, the wire RC of
 run 009, the SDC that bounds the scan ports, nets over 1 mm buffered in repair, the routing
-stages that refuse any overflow, and the post-route ECO stage. The run was still going when
-this record was written, and its later stages will be recorded when they end.
+stages that refuse any overflow, and the post-route ECO stage.
 
-So far
-------
+Tree and routing stage
+----------------------
 
 The tree stage passed the cell-list check and printed its level loads, all at or under the
 0.23 pF bound::
@@ -34,7 +33,10 @@ global-route estimate the stage ends with setup at -0.475 ns on ``core_clk`` at 
 (``u_peak.found_boundary[3][23]``, TNS -3.993 ns), which run 009 found to be within 0.04 ns of
 the routed figure on run 008's layout, and hold passes at both corners (+0.270 ns on
 ``core_clk`` at ss). The repair at global route does not close setup, so the post-route ECO
-stage has to. Detailed routing started at 01:48.
+stage has to.
+
+Detailed routing took 4,153 s to 0 violations, and its three antenna rounds (1,755, 1,125 and
+813 s) took the nets over the ratio from 64 to 6, 1 and 0.
 
 .. list-table::
    :header-rows: 1
@@ -58,4 +60,59 @@ stage has to. Detailed routing started at 01:48.
      - not reached
      - 0 and 0
 
-Not yet run: detailed routing (running), the ECO stage, fill, the GDS and sign-off.
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+To have sign-off figures for the new tree while the ECO stage was reworked, the detailed-routing
+database was also taken to fill and GDS in ``build/flow_g`` with its ``eco.odb`` copied by hand
+from ``droute.odb``, and ``signoff run`` was started on it by hand (``--out
+build/signoff/full_g``, not recorded in ``runs/signoff.csv``). It is not a sign-off of the
+block, because the flow's ECO stage did not run. Its results against run 008:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 008
+     - Run 015 before the ECO
+   * - setup, func at ss
+     - -0.509 ns, 9 endpoints, TNS -1.812 ns
+     - -0.479 ns (``assign_state[0]`` to ``next_lag[0]``), 10 of 22,279 endpoints, TNS -1.173 ns
+   * - hold, func and shift at ff
+     - +0.066 ns
+     - -0.019 ns, 3 endpoints (``u_report.orphan_count[1]`` into a scan input of ``queue_packet``)
+   * - slew over 0.75 ns
+     - 1,479 pins at ss, 103 at tt, 45 at ff
+     - 262 pins at ss (worst 1.459 ns), 10 at tt, none at ff
+   * - load
+     - 3 pins at ss
+     - none
+   * - antenna
+     - 1 net
+     - passes
+   * - constrained
+     - fails on ``scan_in[7]``
+     - passes (the row in the pending list is now stale)
+   * - port skew at ss
+     - 1.034 ns, 58 of 118 over 0.5 ns
+     - 0.516 ns, 23 of 118 over (tt passes)
+   * - core_clk insertion at ss (own check)
+     - 3.844 ns, skew 1.741 ns
+     - 4.067 ns, skew 1.528 ns, mean 3.064 ns
+
+DRC, LVS, routing, grid, IR drop, power, crossings, equivalence, the netlist check and the
+other groups passed, with bench, coverage and mutants open on the two listed bench findings as
+before.
+
+The tree misses its limit by more than run 008's did. The latest pin's path shows where::
+
+   clock_tree_101/Y  (clkinv_8)  0.346 pF  slew 0.538 ns  wire delay 0.334 ns to clock_tree_1010/A (slew 0.852 ns)
+   u_peak.u_clock_gate.u_cell_clock_cluster_264_1/GCLK  (sdlclkp_4)  0.381 ns
+
+The level-3 net ``clock_tree_101_out`` is routed 1,543 um long from the central channel to its
+two level-4 inverters at y = 1,500 um, against 682 um for the longest level-3 net in the
+tree stage's estimate, and ``clock_tree_112_out`` is 1,371 um. Both cross a bank row in the
+Steiner estimate, and the tree nets, held to met3 and met4, go round the SRAMs. The gate copy
+at the end takes 0.38 ns, against 0.31 ns in the specification's estimate. A next tree would
+put each level-4 inverter where its route from the level above stays in a channel, and judge
+the tree at the global-route estimate, where the detours are seen.
