@@ -437,11 +437,14 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
    * - H5
      - CI took 39 minutes, against an aim of 20.
      - low
-     - Mutants apart from the bench and coverage, a CI placement without timing reweighting
-       for the early check.
-     - ``.ci/run`` from an empty build folder.
-     - open. 51 minutes at commit ``319b316`` on a loaded machine with six cores. The full
-       placement that the floorplan check needs and the mutants set the time.
+     - Mutants, bench and coverage in lanes of their own, and a CI placement that keeps the
+       electrical repair, so that the floorplan and cell-list checks run on it and the full
+       placement leaves CI.
+     - ``.ci/run`` from an empty build folder, and each lane timed on its own.
+     - open. 48 minutes at the landing before the change. The lanes took 27.1 (flow), 22.2
+       (bench), 22.7 (coverage) and 16.2 min (mutants) at commit ``71d90ea``, timed one by
+       one on a loaded machine, so about 27 minutes is expected and not yet measured as one
+       run. The testbench build sets the floor.
 
 Run time and mutants
 --------------------

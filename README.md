@@ -122,28 +122,29 @@ again. The review findings and their tests are in `doc/design_review.rst`.
 ## Test
 
 ```
-make -j3 test
+make -j4 test
 ```
 
 runs what CI runs (`.ci/run`, which first installs what the checks use). The Makefile's CI
-comments give the three lanes and their cores. The CI placement (`CI_FLOW=1`) leaves out timing
-reweighting and repair, which is enough for the early check but not for the floorplan check,
-whose utilization counts the repair's cells, so that check runs on the full flow's placement.
-`build/` should be a link to a folder outside the checkout (for example under /var/cache).
+comments give the four lanes and their cores: the mutants on seven, the bench on one, coverage
+on one, and the flow on one, which runs synthesis, floorplan and power grid, the CI placement
+(`CI_FLOW=1`, global placement without timing reweighting, then the electrical repair), scan
+stitching, and the cell-list, floorplan, early and four-state checks with their bad cases on
+that database. `build/` should be a link to a folder outside the checkout (for example under
+/var/cache).
 
-From an empty build folder and with an empty `HOME`, `.ci/run` took 51 min 25 s at commit
-`319b316`, with the mutants on four of six cores, while the shared 15-core machine ran at a
-one-minute load average of 18 (8 to 23). The mutants set that time. Their lane took 51.4 min,
-of which 7 min went to building the bench, 5.5 min to the unmutated runs and 38 min to 52
-mutants. The confirm run alone takes about 130 s, and 18 of the mutants reach it, 6 of them as
-survivors. The other lanes ended after about 42 min (bench and coverage 24.4 min, CI placement
-5.2 min, scan 1.1 min, early check 8.6 min) and 46 min (synthesis, floorplan and grid 5 min,
-full placement 31 min, full scan 4.6 min, floorplan check with its bad cases about 3 min). The
-runs used 221 CPU minutes in all, so six cores cannot bring CI near 20 minutes. Since commit
-`7091b0d` the mutants get eight cores. Since commit `237383c` the coverage and mutant checks stop
-after the unmutated runs, because `test=registers` fails on its open finding, so CI no longer
-waits for 52 mutants and is set by the full placement lane (about 46 minutes at one thread in
-the measured run). CI has not been timed again at this commit.
+CI took 48 minutes at the last landing before this change, set by a lane that ran the full
+flow's timing-driven placement for the floorplan check. With the lanes above, each lane was
+timed on its own at commit `71d90ea` on the shared machine, at a one-minute load of 5 to 19:
+the flow lane 27.1 min (synthesis 3.1, CI placement 8.8, scan 0.8, floorplan check about 2,
+early check about 7 and four-state check 0.7), the bench 22.2 min, coverage 22.7 min and the
+mutants 16.2 min. The four lanes together have not been timed as one CI run yet, so about
+27 minutes is an estimate, most of it in building the testbench (14 to 18 min on one core for
+each of the bench and coverage). Two things are left out of the CI floorplan check: the CI scan
+stage skips its repair (441 buffers and 185 upsized cells, 0.11 points of utilization), and
+timing, which no CI check judges. While `test=registers` fails on its finding, the coverage and
+mutant checks stop after the unmutated runs. Once it passes, the 52 mutants run in full and
+will set the CI time again (38 min on four cores at commit `319b316`).
 
 ```
 make signoff
