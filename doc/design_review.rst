@@ -296,7 +296,8 @@ Closure and hand-off findings
 
 These findings came from reading run 008's records, scripts and pictures after its full
 sign-off run. Each has the run or check named with it. Runs 009 to 011 are analyses of run 008's
-layout, run 012 is the next layout and run 013 the post-route ECO on run 008's layout.
+layout, runs 012 and 013 the two H-trees, run 014 the post-route ECO tried on run 008's layout,
+and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +325,12 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
        off.
      - ``scripts/clock_insertion.tcl`` at ss on the routed, extracted layout, and the
        sign-off clocks check at ss and tt.
-     - open. On run 012's placement the H-tree gives 3.600 ns at the placement estimate,
-       which run 009 correlated to within 0.06 ns of the routed figure on run 008. Run 013
-       fixes the review's findings (all but the gate copies' load on the GATE and SCE nets)
-       and gives 3.298 ns, with the 118 port registers within 0.194 ns of the mean at ss and
-       0.136 ns at tt. Run 015 carries that tree and had not been routed at this writing.
+     - open, three attempts missed. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
+       3.600 ns at the placement estimate and was not routed. Run 013's tree, which fixes the
+       review's findings except the gate copies' load, gave 3.298 ns at the placement estimate
+       and 4.067 ns routed and extracted in run 015, because two level-3 nets are routed round
+       the bank rows (1,543 and 1,371 um against 682 um estimated). Port skew fell from 1.034
+       to 0.516 ns at ss (23 of 118 port registers over 0.5 ns) and passes at tt.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -340,8 +342,10 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
        its origin in the flow settings.
      - Run 009, the same layout timed with each estimate and with sign-off's parasitics.
      - passes on run 008: setup within 0.040 ns and insertion within 0.115 ns at the
-       global-route estimate, 0.111 ns and 0.057 ns at the placement estimate. Not yet
-       measured on a new routed layout.
+       global-route estimate, 0.111 ns and 0.057 ns at the placement estimate. On run 015 the
+       global-route estimate gave -0.475 ns of setup against -0.479 ns routed. The placement
+       estimate of the clock tree missed the routed insertion by 0.77 ns on run 015, where the
+       Steiner routes of two tree nets cross a bank row.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in
@@ -352,9 +356,10 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
        0.97 ns of slew, ``nand2_1`` into 50 fF) are sizing work for repair. The post-route
        ECO sizes them on the extracted layout.
      - The sign-off slack check in both modes at every corner.
-     - open. In run 013 the ECO's repair on run 008's extracted layout took the path from
-       -0.362 ns (after the slew repair) to +0.057 ns with ten upsized cells; the routed
-       result is in run 013's record.
+     - fixed on run 015 at the ECO stage's extraction, not yet at sign-off. Before the ECO the
+       routed layout missed by -0.479 ns at sign-off (10 endpoints, the same sequencer paths).
+       The ECO's sizing took setup to +0.050 ns and hold to +0.024 ns. Run 014 had shown the
+       same repair on run 008's layout (-0.509 to +0.081 ns) before routing.
    * - C4
      - 1,479 pins over 0.75 ns at ss, nearly all on nets that antenna diodes loaded after the
        last slew repair, 3 pins over their load.
@@ -363,15 +368,17 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
        post-route ECO repairs slew and load on the extracted layout after every diode or
        buffer insertion, with an incremental route.
      - The sign-off electrical check at every corner in both modes.
-     - open. The ECO's own extraction counts the same 1,479 slew pins and 3 load pins as
-       sign-off on run 008's layout; run 013 records what is left after it.
+     - open. On run 015, 262 pins at ss before the ECO (10 at tt, none at ff, none over
+       their load), and 54 at ss after its two rounds by its own extraction. The worst is a
+       net with nine antenna diodes at 1.32 ns, which the ECO's repair does not fix.
    * - C5
      - One net over the antenna ratio after three repair rounds (net16309 on met1, 462.6
        against 400).
      - medium
      - As C4, and the ECO repairs what is left with diodes and a detailed route.
      - The sign-off antenna check.
-     - open, run 013.
+     - passes on run 015. Detailed routing left no net over the ratio after three rounds
+       (64, 6, 1, 0), and the ECO stage ends with none.
    * - C6
      - 196 global-route overflows, most in capacity-0 tiles along the top edge of
        ``u_hist``, let through to detailed routing.
@@ -392,19 +399,20 @@ layout, run 012 is the next layout and run 013 the post-route ECO on run 008's l
      - The stale row was removed. Every row of the pending list carries a figure of the last
        full run (run 008) or of the run it names.
      - The sign-off constrained check on the next layout.
-     - open until a layout with that SDC is signed off. The early check passes constrained
-       (19 of 19 items) on run 012's stitched database.
+     - passes. All 19 items of the constrained check pass on run 015 before the ECO, and
+       the pending list carries run 015's figures.
    * - C8
      - The last violations were left to reruns of routing.
      - medium
-     - ``make eco``: a post-route ECO stage between detailed routing and fill, with extraction
-       at ss and ff, slew, load, setup and hold repair, an incremental global and detailed
-       route of the touched nets and their neighbours, and antenna repair, two rounds. The
-       cell-list check runs on its checkpoint like every stage's.
-     - Run 013 on run 008's layout.
-     - open. The detailed router stopped on slanted joins at old wire ends (DRT-1010) on nets
-       the edits had not touched. The stage now routes those nets again and the neighbours
-       of every changed cell.
+     - ``make eco``: a post-route ECO stage between detailed routing and fill. Each step runs
+       in an OpenROAD session of its own: extraction at ss and ff, slew, load, setup and hold
+       repair with an incremental global route of the touched nets, detailed routing, antenna
+       repair, two rounds, and a final report. The cell-list check runs on its checkpoint.
+     - Run 014 on run 008's layout, run 015.
+     - passes on run 015. The stage's own extraction rewrote the routed wires, which was the
+       cause of DRT-1010 in run 014, and a second route in the session of a failed one kept
+       about 3,900 shorts. Both are avoided by running each step in a session of its own. The
+       stage routed two rounds to 0 violations, with 264 and 27 cells changed.
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.

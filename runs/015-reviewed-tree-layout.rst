@@ -116,3 +116,75 @@ Steiner estimate, and the tree nets, held to met3 and met4, go round the SRAMs. 
 at the end takes 0.38 ns, against 0.31 ns in the specification's estimate. A next tree would
 put each level-4 inverter where its route from the level above stays in a channel, and judge
 the tree at the global-route estimate, where the detours are seen.
+
+
+ECO stage
+---------
+
+The stage first stopped in its detailed route on DRT-1010 again, as in run 014. Counting the
+slanted steps in the database after each step of the stage showed the cause: none after
+loading, after the incremental global route start, the repairs or the legalization, and
+3,469 nets after ``extract_parasitics``. The extraction rewrites the routed wires in the
+database, so the stage now extracts a copy in a session of its own
+(``flow/eco_extract.tcl``) and reads the SPEF back. The next attempt routed without DRT-1010
+but stopped on a pin without an access point::
+
+   [ERROR DRT-1231] Pin u_sequencer.divide_dividend\[27\]$_DFFE_PN0P_/RESET_B does not have access point
+
+Its reset net was taken off and routed again in the same session, and that route then kept
+about 3,900 shorts on met1 to met4 through ten iterations (12,081, 6,651, 6,261, ..., 3,911).
+It was stopped. The first pass over the unedited database in a fresh session found only 11
+violations, so most of the first pass's violations come with the edits, and the same edited
+database converged in a fresh session (below), so the shorts that stayed came with routing
+again in the session of the failed call. The stage is now a driver that runs each step in a session of its own, and a route that stops is tried again in
+a fresh session with the named nets unrouted. On run 015 the second attempt passed the reset
+pin and reached 0 violations (8,185, 2,744, 2,368, ..., 0) in 1,963 s. The whole stage took
+7,013 s over two rounds::
+
+   eco: round 0 start: slew 262 load 0 setup -0.479 hold -0.019 antenna nets 0
+   eco: 264 cells changed, 433 cells in their row that touch them (themselves included)
+   eco: round 1 start: slew 63 load 0 setup 0.057 hold 0.024 antenna nets 0
+   eco: 27 cells changed, 40 cells in their row that touch them (themselves included)
+   eco: final: slew 54 load 0 setup 0.050 hold 0.024 antenna nets 0
+
+The stage's extraction matched sign-off's on run 008's layout and on run 015's before the ECO
+(262 slew pins, -0.479 ns and -0.019 ns in both), so the figures after it are expected to
+hold at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the stage's extraction
+     - Before the ECO
+     - After round 0
+     - After round 1
+   * - setup, ss
+     - -0.479 ns
+     - +0.057 ns
+     - +0.050 ns
+   * - hold, ss and ff
+     - -0.019 ns
+     - +0.024 ns
+     - +0.024 ns
+   * - pins over the slew limit, ss
+     - 262
+     - 63
+     - 54
+   * - pins over their load, ss
+     - 0
+     - 0
+     - 0
+   * - nets over the antenna ratio
+     - 0
+     - 0 (7 repaired)
+     - 0 (2 repaired)
+
+The 54 slew pins that are left sit on a few nets that two rounds of ``repair_design`` did not
+fix. The worst is the net of ``_099408_/Y`` at 1.32 ns, loaded by nine antenna diodes, then
+``u_peak.lag[7][0]`` at 1.04 ns. Why the repair leaves them was not found in this run.
+
+The cell-list check passed on the stage's checkpoint and on the final one. The routed layout
+after the ECO is in ``runs/015-routed.png`` (before fill, drawn by ``scripts/layout_png.py``
+from the stage's database). The full sign-off of this layout, ``make signoff
+FLOW_DIR=build/flow_d SIGNOFF_ARGS=--record`` from commit ``e093ef5``, and the release run
+were started at 08:40 and are recorded in the sections below when they end.

@@ -192,14 +192,14 @@ router's violation count.
      - 7,840,000
      - 014-post-route-eco.rst
    * - 015
-     - ea00159 and later, from run 012's stitched database
-     - routing stage; detailed routing running
+     - ea00159 to 53d6d3b, from run 012's stitched database
+     - GDS after the ECO; sign-off by hand before the ECO, recorded sign-off running
      - 12
-     - 75,319 (synthesis)
-     - -0.475 at global route after repair (-0.005 at placement after repair)
-     - -3.993 at global route after repair
-     - +0.270 at ss, passes at ff (global route)
-     - 0 (every route of the stage)
-     -
+     - 75,319 (synthesis), 90,306 placed before the ECO
+     - -0.479 before the ECO (sign-off), +0.050 after it (ECO stage's extraction)
+     - -1.173 before the ECO, 0 after it
+     - -0.019 at ff before the ECO, +0.024 after it
+     - 0 (every route of the routing stage)
+     - 0 (sign-off before the ECO; the router's 0 after it)
      - 7,840,000
      - 015-reviewed-tree-layout.rst

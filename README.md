@@ -8,30 +8,32 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-![Routed layout](runs/008-routed.png)
+![Routed layout](runs/015-routed.png)
 
-The picture is the routed design of run 008 before fill, drawn by `scripts/layout_png.py`
-from the detailed-routing database: cell and macro outlines with the met3 signal wires in
-blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the snapshot buffer
+The picture is the routed design of run 015 after its post-route ECO and before fill, drawn by
+`scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
+signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the snapshot buffer
 at the west end and the candidate history at the east end of the central channel, and the
 logic fills the channel between them.
 
 The table holds every target of the specification, the specification's limits locked in
 `signoff/dracaena_acq.limits.toml` included, with the figure measured against it. Layout and
-sign-off figures come from run 008, the layout of commit `a2eb2a1` and its full `signoff` run
-(recorded in `runs/signoff.csv`), unless the row names another run or commit. Runs 009 to 011
-are analysis runs on run 008's netlist and layout, with their records in `runs/`. A layout
-figure from a commit after `a2eb2a1` is an estimate on run 008's databases and has not been
-laid out yet. "Estimate" in the last column means that the figure rests on the typical-only
-SRAM views or on the specification's SRAM currents.
+sign-off figures come from run 015, the layout of commit `53d6d3b` (`build/flow_d`), unless the
+row names another run. Its detailed-routing database was filled and signed off by hand before
+the ECO stage ran (`signoff run` with `--out build/signoff/full_g`, not recorded), and the
+figures after the ECO come from the ECO stage's own extraction, which matched sign-off's on
+every figure compared. The recorded `make signoff` of the layout after the ECO was still
+running at this landing. Run 008 (commit `a2eb2a1`) is the last recorded full run. "Estimate"
+in the last column means that the figure rests on the typical-only SRAM views or on the
+specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Function against the reference model | every bench run passes | 12 of 12 runs pass in run 008. At commit `237383c` the bench check passes 15 of its 17 items: the checks for requests that meet fail in `test=registers` (a write cut by a core reset is acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step is replica late). Both are open findings against the interface document, with the RTL unchanged, and the other ten runs pass (195 s in all) | run 008 bench check, bench check at `237383c`, `tb/README.rst` | open |
 | Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.58% of branches at commit `3c44a58` (98.52% and 97.46% in run 008). Not measured since the checks of requests that meet went in (`2f0fec4`), because the coverage runs need every bench run to pass and `test=registers` fails on its finding | coverage check at `3c44a58`, run 008 | open |
 | Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `3c44a58` (29 of 30 and 15 of 20 in run 008), with mutants 105 and 107 caught by new cases. Of the survivors in `tb/README.rst`, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps. Not measured since `2f0fec4`, because the mutant runs need every bench run to pass with no mutant on | mutants check at `3c44a58`, run 008 | open |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist) | run 008 | closed |
-| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 008 rtl check | closed |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, the two bench findings above. Run 008 passed 24 of 24, before those checks were added | run 015 before the ECO, run 008 | open |
+| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 015 before the ECO, run 008 | closed |
 | Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 008, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
 | Step phases | forward and inverse about 5,200 cycles each (10 stages of at most 522, drain under 10 cycles), cross about 1,050, combine about 260 | 5,196, 5,193, 1,036 and 267 cycles | unit simulation, on unit benches that are not in the repository | closed |
@@ -50,34 +52,34 @@ SRAM views or on the specification's SRAM currents.
 | Outline and utilization | core at 1.6:1 and 44% starting utilization, fixed at RTL freeze | core 3,541.08 x 2,214.08 um (7.840 mm2, 1.599:1), 44.09% at run 006's placement and 44.06% at run 008's | runs 006 and 008, `scripts/check_floorplan.tcl` | closed |
 | Macro rows and channels | ten macros in two rows with the north row mirrored (MX) so that port 1 faces the central channel, edge channels of 40 um, outer channels of about 100 um | the floorplan and scan check passes every item on run 008's stitched database (outline, utilization, keep-outs, pin sides, macro orientation, layers, chains). Edge channels 39.6 and 40.0 um | run 008, run 006 for the channel widths | closed |
 | Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2. The `core_clk` pin stood 0.5 um outside the die, which commit `8f4e6ff` corrects for the next layout | run 008, `scripts/pin_table.tcl` | closed |
-| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4. Routed wire 1,616.5 mm on met1, 1,534.6 on met2, 1,130.0 on met3 and 518.5 on met4 | run 008 routing check | closed |
+| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4. Routed wire 1,623.2 mm on met1, 1,538.3 on met2, 1,091.6 on met3 and 461.2 on met4 before the ECO, which changed less than 0.3% of it | run 015 routing check before the ECO | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
 | Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow | run 008 routing, runs 010, 012 and 015 | closed |
-| Antennas | no violation | one net over the ratio after three repair rounds (net16309 on met1, 462.6 against 400). Run 007 had none | run 008 antenna check | open |
-| DRC, LVS | clean | DRC passes 236 KLayout rules with 0 violations (SRAMs as black boxes, density not checked). It failed only on a stale pending row, since removed. LVS passes (721,705 instances, 91,277 nets, 197 ports) | run 008 drc and lvs checks | closed |
+| Antennas | no violation | none. Detailed routing's three rounds took the nets over the ratio from 64 to 0, and the ECO stage repaired 7 and 2 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 015 antenna check before the ECO, ECO stage | closed |
+| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items. The layout after the ECO is in the running sign-off | run 015 drc and lvs checks before the ECO | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
-| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 268 endpoints, every bound 12.218 ns. The constrained check fails on `scan_in[7]` into the last chain's `smp_clk` flops, because the scan ports' setup was cut. The SDC of commit `bc595c7` bounds them, and the early check passes constrained (19 of 19), exceptions, sdc and placement on run 012's stitched database | run 008 exceptions and constrained checks, early check on run 012 | open |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 3.844 ns routed and extracted in run 008, whose root drove 34 trunk buffers over a 0.33 pF net (3.786 ns at the placement estimate with run 009's wire RC). The H-tree gives 3.600 ns at the placement estimate on run 012's placement, and after its review 3.298 ns (run 013), whose latest pins lie in one leaf beside HIST. `smp_clk` 1.322 ns, `reg_clk` 1.467 ns (run 008) | run 008, runs 012 and 013, `scripts/clock_insertion.tcl` | open |
-| core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | the cell-list check passes on the tree of runs 012 and 013. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273, the rule dropped one net per 50 passes) and was taken off at commit `ea00159`. Not yet routed | runs 012 and 013 | open |
+| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 015 exceptions and constrained checks before the ECO | closed |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.067 ns routed and extracted (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate, so three trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.467 ns | run 015 before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012 and 013 | open |
+| core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
-| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 135.9 ps, 0 of 8,336 pins over | run 008 clocks check | closed |
-| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 1.034 ns at ss and 0.564 ns at tt in run 008 (58 of 118 port registers over), because that tree balanced them to their own mean. Run 013's tree keeps all 118 within 0.194 ns of the mean at ss and 0.136 ns at tt at the placement estimate, and the tree stage stops if one is more than 0.35 ns off | run 008 clocks check, run 013, `scripts/clock_ports.tcl` | open |
+| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 015 clocks check before the ECO | closed |
+| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.516 ns at ss (23 of 118 port registers over, worst `u_report.rpt_tdata[8]`) and 0.310 ns at tt. Run 008 had 1.034 ns and 0.564 ns. The tree stage had kept all 118 within 0.194 ns at the placement estimate | run 015 clocks check before the ECO, run 013 | open |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | -0.509 ns in `func`, 9 of 22,354 endpoints in the sequencer's lag and window logic (TNS -1.812 ns). No SRAM or port path is among them. The global-route estimate gave -0.020 ns, and -0.469 ns with run 009's wire RC. Run 007 had -0.370 ns | run 008 slack check, run 009 | open |
-| Hold at ss and ff | no violation | passes in `func` and `shift` at every corner, worst +0.066 ns at ff. Shift at ss missed by 0.706 ns in run 006 | run 008 slack check | closed |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.050 ns after the ECO, by the ECO stage's extraction. Before it the routed layout missed by 0.479 ns in `func`, 10 of 22,279 endpoints in the sequencer's lag logic (TNS -1.173 ns), against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, sign-off running |
+| Hold at ss and ff | no violation | +0.024 ns after the ECO, by its extraction at ss and ff. Before it, -0.019 ns at ff in both modes on 3 scan-input endpoints of `u_report.queue_packet` (+0.025 ns at tt). Run 008 passed with +0.066 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, sign-off running |
 | Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Hold +0.419 ns at ss and +0.098 ns at ff from `smp_data[5]`, the worst port hold path. Setup is not reported for this interface alone | run 008 slack check, run 011 | closed |
 | Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Not reported for this interface alone, and every port path has more setup slack than the `rpt_*` paths | run 008 slack check, run 011 | closed |
 | Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
 | Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Output hold +1.083 ns at ss (`reg_rdata[21]`) and +0.319 ns at ff (`reg_rdata[0]`) | run 008 slack check, run 011 | closed |
 | Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +23.926 ns at ss | run 008 slack check | closed |
-| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 1,479 pins over the slew limit at ss (worst 2.759 ns), 103 at tt and 45 at ff, nearly all on nets that the antenna repair loaded with diodes after the slew repair, and on the clock trunk runs. 3 pins over their load at ss (worst 253 fF against 130.9). Commits `d41fba7` (buffering of nets over 1 mm) and `b9c268b` (post-route ECO stage) answer this and have not been run | run 008 electrical check | open |
+| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 54 pins over the slew limit at ss after the ECO, by its extraction (worst 1.32 ns on a net with nine antenna diodes). Before it, 262 at ss, 10 at tt and none at ff, and no pin over its load. Run 008 had 1,479, 103 and 45, and 3 over their load | ECO stage of run 015, run 015 electrical check before the ECO | open |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
-| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 185.1 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 27.8 mW in the clock network | run 008 power check | estimate |
-| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.533% on `vccd1` (9.60 mV), 0.543% on `vssd1` (9.77 mV) | run 008 ir check | estimate |
+| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.7 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 26.9 mW in the clock network | run 015 power check before the ECO | estimate |
+| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on the worse rail. Run 008 had 0.533% on `vccd1` and 0.543% on `vssd1` | run 015 ir check before the ECO | estimate |
 | Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains of 1,041 and 1,042 flops with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (810 output bits and 133,344 flop states without an error). A capture cycle has not been simulated | run 008, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
 | Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint | runs 007 and 008, `scripts/cell_list.py` | closed |
-| Placement, macros, grid, parasitics, corners, sdc, exceptions | `signoff` passes them | all pass | run 008 | closed |
+| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass | run 015 before the ECO | closed |
 
 ## Status
 
@@ -86,38 +88,28 @@ an RTL change needs a reason from a report, a review or a failing test. The repo
 L = 12,544 core cycles is frozen with it, and the outline was fixed at the frozen RTL's derived
 core (recorded in run 006).
 
-Run 008 is the last full pass of the flow, from synthesis to GDS with `make` at commit `a2eb2a1`,
-followed by `make signoff FLOW_DIR=build/flow_b SIGNOFF_ARGS=--record`. Its verdict is SIGNOFF
-FAIL. Twenty-three checks passed there, among them bench, coverage, mutants, gatesim, equiv, rtl,
-crossings, routing, power, ir and LVS. DRC failed only on a stale pending row, whose own items
-pass. Hold, scan, the cell list, the outline, the die area, the supply grid and the port budgets
-are closed.
+Run 015 is the layout that carries every fix made since run 008: the SRAM edges placed against
+the global-routing tiles (run 010), the wire RC of run 009, the SDC that bounds the scan ports,
+the H-tree of run 013, nets over 1 mm buffered before routing, routing stages that refuse any
+overflow, and the post-route ECO stage, which now routes cleanly (two rounds, 7,013 s). Its
+database before the ECO was signed off by hand: DRC, LVS, antenna, constrained, crossings,
+power, IR drop and the other layout checks pass. The ECO then brought setup from -0.479 ns to
++0.050 ns, hold from -0.019 ns to +0.024 ns and the slew misses at ss from 262 to 54 pins, by
+its own extraction. The recorded `make signoff` of the layout after the ECO, and the release
+run, were started at commit `e093ef5` and had not ended at this landing.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
-- setup at ss, -0.509 ns on nine sequencer endpoints (run 008)
-- slew and load, 1,479 pins over the slew limit at ss (run 008)
-- one antenna net after routing (run 008)
-- port register skew of 1.034 ns at ss (run 008)
-- the `core_clk` insertion delay of 3.844 ns against 3.5 ns (run 008); the tree of run 013
-  gives 3.298 ns at the placement estimate, not yet routed
-- the unbounded `scan_in[7]` crossing (constrained check, run 008); the SDC now bounds it
+- the `core_clk` insertion delay, 4.067 ns routed against 3.5 ns, after three trees (run 015)
+- port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
+- slew, 54 pins over the limit at ss after the ECO (run 015)
 - the two failing bench runs, `test=registers` and `test=flagged_first fault=last`, which are
-  open findings of the testbench against the interface document, and with them coverage and
-  mutants, which cannot be measured while a bench run fails
+  open findings of the testbench against the interface document, the same two runs at gate
+  level, and with them coverage and mutants, which cannot be measured while a bench run fails
 
-The layout of run 015 carries every fix made since run 008: the SRAM edges placed against the
-global-routing tiles (run 010), the wire RC of run 009, the SDC that bounds the scan ports,
-the tree of run 013 without the double-width rule, nets over 1 mm buffered before routing,
-routing stages that refuse any overflow, and the post-route ECO stage. Every global route of
-its routing stage ends with no overflow, and the stage ends at -0.475 ns of setup at the
-global-route estimate (TNS -3.993 ns) with hold passing, so setup rests on the ECO stage. Its
-detailed routing was running when these figures were written, so none of the open items above
-is yet judged on it. The post-route ECO stage was tried on
-run 008's routed layout (run 014); its repair brought the sequencer paths from -0.334 ns to
-+0.081 ns on the extracted layout, but its detailed routing stopped on wire ends that meet
-new pin access points (DRT-1010), and the stage now routes the nets beside every changed cell
-again. The review findings and their tests are in `doc/design_review.rst`.
+Closed since run 008: setup and hold (at the ECO stage's extraction, to be confirmed by the
+running sign-off), antennas, the `scan_in[7]` bound, load, and global-route overflow. The
+review findings and their tests are in `doc/design_review.rst`.
 
 ## Test
 
@@ -197,5 +189,6 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-Release 1.0 has not been made. It waits for the last closure run, which run 015 leads to, and
-for its `signoff run signoff/dracaena_acq.toml --release`.
+Release 1.0 has not been made. `signoff run signoff/dracaena_acq.toml --release` was started on
+run 015's layout after its ECO, beside the recorded sign-off run, and had not ended at this
+landing. With the items above open it cannot pass, since the release bars allow no open item.
