@@ -419,9 +419,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - medium
      - ``make handoff`` extracts each corner with its own rules, writes Liberty at ss, tt and
        ff in sessions of their own, and writes a stand-alone SDC for each mode and corner.
-     - Run 011, the views read back in fresh sessions.
-     - passes on run 008's layout. The Liberty models ignore the SDC's derates (0.32 ns
-       optimistic on input setup at ss), which the integration notes state.
+     - Runs 011 and 015, the views read back in fresh sessions.
+     - passes on run 008's layout (run 011) and on run 015's after its ECO, where the flat
+       read-back gives +0.050 ns of setup at ss and +0.024 ns of hold at ff. The Liberty
+       models ignore the SDC's derates (0.32 ns optimistic on input setup at ss in run 011),
+       which the integration notes state.
    * - H3
      - The interface document left the outcome of requests that meet unstated in several
        cases (register writes during a dwell, STOP in a step, resets of one domain during a

@@ -188,3 +188,25 @@ after the ECO is in ``runs/015-routed.png`` (before fill, drawn by ``scripts/lay
 from the stage's database). The full sign-off of this layout, ``make signoff
 FLOW_DIR=build/flow_d SIGNOFF_ARGS=--record`` from commit ``e093ef5``, and the release run
 were started at 08:40 and are recorded in the sections below when they end.
+
+Hand-off views
+--------------
+
+``make handoff FLOW_DIR=build/flow_d`` and ``make handoff-readback`` were run from commit
+``e093ef5`` on the final layout after the ECO, beside the sign-off runs. The view check passed
+17 views (``HANDOFF PASS``), with the SPEF of each corner extracted by its own rules::
+
+   check_handoff: SPEF ss_100C_1v60 (max RC) 92259 nets, 897.6 pF
+   check_handoff: SPEF tt_025C_1v80 (nom RC) 92259 nets, 822.4 pF
+   check_handoff: SPEF ff_n40C_1v95 (min RC) 92259 nets, 732.3 pF
+
+The flat read-back (final netlist, hand-off SPEF and the hand-off SDC of ``func``) gives the
+same worst setup path as the ECO stage, and hold passes::
+
+   readback: flat func ss_100C_1v60 setup: 0.050 ns, u_sequencer.assign_state[0]$_DFFE_PN0P_/Q to u_sequencer.next_lag[0]$_DFFE_PN0P_/D
+   readback: flat func ss_100C_1v60 hold: 0.269 ns, u_report.queue_packet[0][109]$_DFFE_PP_/Q_N to u_combine.offer_power[30]$_DFF_P_/SCD
+   readback: flat func ff_n40C_1v95 hold: 0.024 ns, u_confirm.byte_held[4]$_DFF_P_/Q to u_confirm.read_data[4]$_DFF_P_/SCD
+   readback: model func ss_100C_1v60 setup: 1.384 ns, rpt_tready to u_acq/rpt_tready
+
+The model's port figures rest on the typical-only SRAM views and ignore the SDC's derates, as in
+run 011, so they are estimates.
