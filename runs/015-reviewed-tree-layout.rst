@@ -180,8 +180,11 @@ hold at sign-off.
      - 0 (2 repaired)
 
 The 54 slew pins that are left sit on a few nets that two rounds of ``repair_design`` did not
-fix. The worst is the net of ``_099408_/Y`` at 1.32 ns, loaded by nine antenna diodes, then
-``u_peak.lag[7][0]`` at 1.04 ns. Why the repair leaves them was not found in this run.
+fix. The worst is the net of ``_099408_/Y`` at 1.32 ns: a ``nand2_1`` at (1989, 1446) drives
+one gate 307 um away and the nine antenna diodes beside it, 0.083 pF in all. Next is
+``u_peak.lag[7][0]`` at 1.04 ns, a ``sedfxbp_2`` driving four gates over 0.133 pF. Both are
+sizing or buffering cases that the repair should take, and why it leaves them on the SPEF
+parasitics was not found in this run.
 
 The cell-list check passed on the stage's checkpoint and on the final one. The routed layout
 after the ECO is in ``runs/015-routed.png`` (before fill, drawn by ``scripts/layout_png.py``
@@ -210,3 +213,26 @@ same worst setup path as the ECO stage, and hold passes::
 
 The model's port figures rest on the typical-only SRAM views and ignore the SDC's derates, as in
 run 011, so they are estimates.
+
+Project checks on the final layout
+----------------------------------
+
+Run from commit ``e093ef5`` on the layout after the ECO, ahead of the recorded sign-off's own
+run of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain of ``final.v``
+     - passes, 1,142 cycles, 810 output bits and 133,344 flop states without an error
+   * - four-state check of ``final.v``
+     - passes, no control output unknown 200 core cycles after reset
+   * - floorplan and scan check
+     - passes every item, utilization 44.38%, chains of 1,041 and 1,042 flops
+   * - bad inputs of both
+     - fail as they must (a turned bank on 5 items, a broken chain on 2)
+   * - clock insertion at ss, sign-off's SPEF
+     - fails: ``core_clk`` 4.051 ns (limit 3.5 ns), skew 1.519 ns; ``smp_clk`` 1.374 ns,
+       ``reg_clk`` 1.468 ns
