@@ -131,10 +131,111 @@ proc place_changed {before} {
     set_placement_padding -masters $::tie_cell -left 1 -right 1
 }
 
+# Pins over their slew limit at either corner, read from the violator report. Every pin
+# line of the report must parse, and the count must match the timer's own count.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3 -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+(\S+\s+)?-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+            lappend pins $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco: unparsed slew report line: $line"
+        }
+    }
+    set pins [lsort -unique $pins]
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        error "eco: the slew report lists [llength $pins] pins, the timer counts $count"
+    }
+    return $pins
+}
+
+# Nets that repair_design leaves over the slew limit on the extracted layout. On run 015
+# it left 54 pins after two rounds, among them a nand2_1 that drives one gate 307 um away
+# and nine antenna diodes, and a sedfxbp_2 that drives 0.133 pF; why it leaves them was
+# not found. Here each such net's driver steps to the next size of its own cell that the
+# cell list allows, and a driver that has no larger size (a flop, an SRAM output) gets a
+# buffer in front of all its loads. Clock nets are the tree's and stay as they are.
+proc size_slew_drivers {} {
+    global cell_prefix
+    set block [ord::get_db_block]
+    set sized 0
+    set buffered 0
+    set drivers [dict create]
+    set sizes {}
+    set buffers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name $driver] [get_full_name $net]
+        }
+    }
+    dict for {driver net_name} $drivers {
+        set inst_name [get_full_name [get_cells -of_objects [get_pins $driver]]]
+        set inst [$block findInst $inst_name]
+        set master [[$inst getMaster] getName]
+        if {[string match "*clk*" $master]} {
+            continue
+        }
+        set next ""
+        if {[regexp "^${cell_prefix}(.+)_(\[0-9\]+)\$" $master -> base drive]} {
+            foreach cell [get_lib_cells -quiet */${cell_prefix}${base}_*] {
+                set cell_name [get_name $cell]
+                if {![regexp "^${cell_prefix}${base}_(\[0-9\]+)\$" $cell_name -> size]
+                        || $size <= $drive || [get_property $cell dont_use]} {
+                    continue
+                }
+                if {$next eq "" || $size < $next_size} {
+                    set next $cell_name
+                    set next_size $size
+                }
+            }
+        }
+        if {$next ne "" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+            lappend sizes $inst_name $next
+        } else {
+            lappend buffers $net_name
+        }
+    }
+    # The buffers go in first: after a replace_cell, insert_buffer stops on the parasitics
+    # state (EST-0104), as seen on a placed database.
+    foreach net_name $buffers {
+        # insert_buffer crashes while it makes a name of its own, so it gets both names.
+        set name eco_slew_$::env(ECO_ROUND)_$buffered
+        insert_buffer -buffer_cell ${cell_prefix}buf_8 -net $net_name \
+            -buffer_name ${name}_buf -net_name ${name}_net
+        incr buffered
+    }
+    foreach {inst_name next} $sizes {
+        replace_cell $inst_name $next
+        incr sized
+    }
+    return [list $sized $buffered]
+}
+
 # repair
 set before [instance_marks]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+set slew_before [llength [slew_violators]]
+lassign [size_slew_drivers] sized buffered
+puts "eco: round $::env(ECO_ROUND) slew pins after repair_design $slew_before,\
+    $sized drivers sized up and $buffered buffered, [llength [slew_violators]] pins left"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.02
 place_changed $before
