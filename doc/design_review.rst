@@ -451,10 +451,12 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - open. 48 minutes at the landing before the change. The lanes took 27.1 (flow), 22.2
-       (bench), 22.7 (coverage) and 16.2 min (mutants) at commit ``71d90ea``, timed one by
-       one on a loaded machine, so about 27 minutes is expected and not yet measured as one
-       run. The testbench build sets the floor.
+     - passes the aim: ``.ci/run`` took 18.3 minutes from an empty build folder and an empty
+       ``HOME`` at commit ``a25f69f``, with the full flow running beside it (record of run 016).
+       The flow lane sets the time, and the bench, coverage and mutant lanes took 13.8 to 14.0
+       minutes each. While ``test=registers`` fails on its finding, the mutant lane stops after
+       the unmutated runs. With the bench passing, the 52 mutants would add about 38 minutes on
+       four cores (commit ``319b316``), so the time would then have to be measured again.
 
 Run time and mutants
 --------------------

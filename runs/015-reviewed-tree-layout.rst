@@ -190,7 +190,8 @@ The cell-list check passed on the stage's checkpoint and on the final one. The r
 after the ECO is in ``runs/015-routed.png`` (before fill, drawn by ``scripts/layout_png.py``
 from the stage's database). The full sign-off of this layout, ``make signoff
 FLOW_DIR=build/flow_d SIGNOFF_ARGS=--record`` from commit ``e093ef5``, and the release run
-were started at 08:40 and are recorded in the sections below when they end.
+were started at 08:40. Both were stopped with their machine before they ended, and the
+databases of this run were lost with it, so neither has a verdict (record of run 016).
 
 Hand-off views
 --------------

@@ -193,7 +193,7 @@ router's violation count.
      - 014-post-route-eco.rst
    * - 015
      - ea00159 to 53d6d3b, from run 012's stitched database
-     - GDS after the ECO; sign-off by hand before the ECO, recorded sign-off running
+     - GDS after the ECO; sign-off by hand before the ECO; the recorded sign-off was stopped with its machine
      - 12
      - 75,319 (synthesis), 90,306 placed before the ECO
      - -0.479 before the ECO (sign-off), +0.050 after it (ECO stage's extraction)
@@ -203,3 +203,16 @@ router's violation count.
      - 0 (sign-off before the ECO; the router's 0 after it)
      - 7,840,000
      - 015-reviewed-tree-layout.rst
+
+   * - 016
+     - a25f69f from a clean build folder, with the ECO stage of b3936b5
+     - running
+     - 12
+     - 75,319 (synthesis)
+     - -1.327 at placement, before the tree
+     - -13.171 at placement, before the tree
+     - +0.364 at placement (ideal clocks)
+     -
+     -
+     - 7,840,000
+     - 016-clean-rebuild.rst

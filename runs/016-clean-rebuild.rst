@@ -1,0 +1,62 @@
+Run 016: the whole flow from a clean build folder
+=================================================
+
+The machine that held run 015's databases was replaced, and with it every stage database under
+``/var/cache``. The recorded sign-off of run 015's final layout and its release run had been
+started at commit ``e093ef5`` and were stopped with the machine before they ended, so neither
+left a verdict or a row in ``runs/signoff.csv``. What they had printed by then was lost with
+their logs and is not used here.
+
+Run 016 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a fresh checkout of commit
+``a25f69f`` with an empty build folder, started at 10:14 UTC on 2026-12-21. Commit ``b3936b5``
+was merged into that checkout before the flow reached its ECO stage; it changes only
+``flow/eco_repair.tcl`` (the driver sizing below) and the pending list. Every stage before the
+ECO therefore runs the same scripts as run 015, whose earlier stages were stitched from run
+012's databases, so run 016 also shows whether the flow rebuilds that layout from committed
+files alone.
+
+CI time
+-------
+
+``.ci/run`` was timed in a fresh clone of commit ``a25f69f`` with an empty build folder and an
+empty ``HOME``, while run 016's synthesis and placement ran beside it on up to eight threads
+(15 cores)::
+
+   flow: synth took 106 s
+   flow: floorplan took 9 s
+   flow: pdn took 34 s
+   flow: place took 372 s
+   flow: scan took 38 s
+   OPEN  bench        15 of 17 items passed, 826 s
+   OPEN  coverage     1 of 2 items passed, 835 s
+   OPEN  mutants      0 of 1 items passed, 840 s
+   PASS  constrained  19 of 19 items passed, 246 s
+   PASS  exceptions   3 of 3 items passed, 246 s
+   PASS  sdc          24 of 24 items passed, 247 s
+   PASS  placement    2 of 2 items passed, 296 s
+   real	18m16.873s
+   CI rc=0 wall=1098 s
+
+The three ``OPEN`` verdicts are the pending rows of the two bench findings, coverage and
+mutants, and the make target passes on them as the pending list allows. The mutant lane stops
+after its unmutated runs because ``test=registers`` fails, so the 18.3 minutes hold no mutant
+simulation.
+
+ECO change: sizing the drivers that repair_design leaves
+--------------------------------------------------------
+
+Run 015's ECO stage left 54 pins over the slew limit at ss after two rounds of
+``repair_design`` on the extracted layout. Each ECO round now reads the violator report after
+``repair_design`` (every report line that names a violation must parse, and the count must
+equal the timer's), steps each such net's driver to the next size of its own cell that the cell
+list allows, and puts a ``buf_8`` in front of all loads of a driver that has no larger size
+(flops, SRAM outputs). Clock cells are left to the tree. On the CI placement of the timing
+above, with the limit tightened to 0.5 ns, to have violators to work on, one pass took them
+from 10,625 pins to 2,234 (2,019 drivers sized, 83 buffered). ``insert_buffer`` crashed while
+naming its own buffer and stopped on the parasitics state (EST-0104) after a ``replace_cell``,
+so the stage names both the buffer and its net and inserts the buffers first.
+
+Stages
+------
+
+The stage times and figures are added here as the stages end.

@@ -22,8 +22,9 @@ sign-off figures come from run 015, the layout of commit `53d6d3b` (`build/flow_
 row names another run. Its detailed-routing database was filled and signed off by hand before
 the ECO stage ran (`signoff run` with `--out build/signoff/full_g`, not recorded), and the
 figures after the ECO come from the ECO stage's own extraction, which matched sign-off's on
-every figure compared. The recorded `make signoff` of the layout after the ECO was still
-running at this landing. Run 008 (commit `a2eb2a1`) is the last recorded full run. "Estimate"
+every figure compared. The recorded `make signoff` of the layout after the ECO was stopped with
+its machine before it ended, and run 016 rebuilds the layout from a clean build folder (record
+`runs/016-clean-rebuild.rst`). Run 008 (commit `a2eb2a1`) is the last recorded full run. "Estimate"
 in the last column means that the figure rests on the typical-only SRAM views or on the
 specification's SRAM currents.
 
@@ -56,18 +57,18 @@ specification's SRAM currents.
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
 | Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow | run 008 routing, runs 010, 012 and 015 | closed |
 | Antennas | no violation | none. Detailed routing's three rounds took the nets over the ratio from 64 to 0, and the ECO stage repaired 7 and 2 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 015 antenna check before the ECO, ECO stage | closed |
-| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items. The layout after the ECO is in the running sign-off | run 015 drc and lvs checks before the ECO | closed |
+| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items. The sign-off run of the layout after the ECO was stopped before it ended | run 015 drc and lvs checks before the ECO | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
 | Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 015 exceptions and constrained checks before the ECO | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.067 ns routed and extracted (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate, so three trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.467 ns | run 015 before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012 and 013 | open |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.051 ns on the final layout after the ECO (skew 1.519 ns), 4.067 ns before it (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate, so three trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.468 ns after the ECO | run 015 after and before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012 and 013 | open |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
 | Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 015 clocks check before the ECO | closed |
 | Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.516 ns at ss (23 of 118 port registers over, worst `u_report.rpt_tdata[8]`) and 0.310 ns at tt. Run 008 had 1.034 ns and 0.564 ns. The tree stage had kept all 118 within 0.194 ns at the placement estimate | run 015 clocks check before the ECO, run 013 | open |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.050 ns after the ECO, by the ECO stage's extraction. Before it the routed layout missed by 0.479 ns in `func`, 10 of 22,279 endpoints in the sequencer's lag logic (TNS -1.173 ns), against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, sign-off running |
-| Hold at ss and ff | no violation | +0.024 ns after the ECO, by its extraction at ss and ff. Before it, -0.019 ns at ff in both modes on 3 scan-input endpoints of `u_report.queue_packet` (+0.025 ns at tt). Run 008 passed with +0.066 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, sign-off running |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.050 ns after the ECO, by the ECO stage's extraction. Before it the routed layout missed by 0.479 ns in `func`, 10 of 22,279 endpoints in the sequencer's lag logic (TNS -1.173 ns), against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, not yet by a recorded sign-off |
+| Hold at ss and ff | no violation | +0.024 ns after the ECO, by its extraction at ss and ff. Before it, -0.019 ns at ff in both modes on 3 scan-input endpoints of `u_report.queue_packet` (+0.025 ns at tt). Run 008 passed with +0.066 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, not yet by a recorded sign-off |
 | Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Hold +0.419 ns at ss and +0.098 ns at ff from `smp_data[5]`, the worst port hold path. Setup is not reported for this interface alone | run 008 slack check, run 011 | closed |
 | Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Not reported for this interface alone, and every port path has more setup slack than the `rpt_*` paths | run 008 slack check, run 011 | closed |
 | Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
@@ -95,20 +96,26 @@ overflow, and the post-route ECO stage, which now routes cleanly (two rounds, 7,
 database before the ECO was signed off by hand: DRC, LVS, antenna, constrained, crossings,
 power, IR drop and the other layout checks pass. The ECO then brought setup from -0.479 ns to
 +0.050 ns, hold from -0.019 ns to +0.024 ns and the slew misses at ss from 262 to 54 pins, by
-its own extraction. The recorded `make signoff` of the layout after the ECO, and the release
-run, were started at commit `e093ef5` and had not ended at this landing.
+its own extraction. The recorded `make signoff` of that layout and the release run, started at
+commit `e093ef5`, were stopped with their machine before they ended, and the databases were
+lost with it. Run 016 is `make signoff SIGNOFF_ARGS=--record` from a clean build folder at
+commit `b3936b5`, whose ECO stage also sizes the drivers that `repair_design` leaves over the
+slew limit. A clean `make signoff` takes longer than one working session on this machine
+(about six hours of flow and two to three of sign-off), so its record in `runs/016-clean-rebuild.rst`
+says how far it came.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
-- the `core_clk` insertion delay, 4.067 ns routed against 3.5 ns, after three trees (run 015)
+- the `core_clk` insertion delay, 4.051 ns routed and extracted against 3.5 ns after the ECO
+  (4.067 ns before it), after three trees (run 015)
 - port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
 - slew, 54 pins over the limit at ss after the ECO (run 015)
 - the two failing bench runs, `test=registers` and `test=flagged_first fault=last`, which are
   open findings of the testbench against the interface document, the same two runs at gate
   level, and with them coverage and mutants, which cannot be measured while a bench run fails
 
-Closed since run 008: setup and hold (at the ECO stage's extraction, to be confirmed by the
-running sign-off), antennas, the `scan_in[7]` bound, load, and global-route overflow. The
+Closed since run 008: setup and hold (at the ECO stage's extraction, not yet by a recorded
+sign-off run), antennas, the `scan_in[7]` bound, load, and global-route overflow. The
 review findings and their tests are in `doc/design_review.rst`.
 
 ## Test
@@ -125,18 +132,17 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-CI took 48 minutes at the last landing before this change, set by a lane that ran the full
-flow's timing-driven placement for the floorplan check. With the lanes above, each lane was
-timed on its own at commit `71d90ea` on the shared machine, at a one-minute load of 5 to 19:
-the flow lane 27.1 min (synthesis 3.1, CI placement 8.8, scan 0.8, floorplan check about 2,
-early check about 7 and four-state check 0.7), the bench 22.2 min, coverage 22.7 min and the
-mutants 16.2 min. The four lanes together have not been timed as one CI run yet, so about
-27 minutes is an estimate, most of it in building the testbench (14 to 18 min on one core for
-each of the bench and coverage). Two things are left out of the CI floorplan check: the CI scan
-stage skips its repair (441 buffers and 185 upsized cells, 0.11 points of utilization), and
-timing, which no CI check judges. While `test=registers` fails on its finding, the coverage and
-mutant checks stop after the unmutated runs. Once it passes, the 52 mutants run in full and
-will set the CI time again (38 min on four cores at commit `319b316`).
+`.ci/run` took 18.3 minutes (1,098 s) from an empty build folder and an empty `HOME` at
+commit `a25f69f`, on this machine (15 cores), with the full flow of run 016 running on eight
+threads beside it. The flow lane sets that time: synthesis 106 s, CI placement 372 s, floorplan
+and power grid 43 s, scan 38 s, then the early, floorplan and four-state checks. The bench lane
+took 826 s, coverage 835 s and mutants 840 s, most of each in building the testbench. CI took
+48 minutes at the landing before the lanes were split. Two things are left out of the CI
+floorplan check: the CI scan stage skips its repair (441 buffers and 185 upsized cells, 0.11
+points of utilization), and timing, which no CI check judges. While `test=registers` fails on
+its finding, the coverage and mutant checks stop after the unmutated runs, so the 18.3 minutes
+do not include the mutants themselves. Once it passes, the 52 mutants run in full and will set
+the CI time again (38 min on four cores at commit `319b316`).
 
 ```
 make signoff
@@ -190,5 +196,7 @@ flow itself is the project's own Tcl.
 ## Release
 
 Release 1.0 has not been made. `signoff run signoff/dracaena_acq.toml --release` was started on
-run 015's layout after its ECO, beside the recorded sign-off run, and had not ended at this
-landing. With the items above open it cannot pass, since the release bars allow no open item.
+run 015's layout after its ECO, beside the recorded sign-off run, and was stopped with its
+machine before it ended, so no release verdict exists. With the items above open it cannot
+pass, since the release bars allow no open item. It is run again on the layout of the next
+recorded sign-off.
