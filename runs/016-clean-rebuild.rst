@@ -59,4 +59,47 @@ so the stage names both the buffer and its net and inserts the buffers first.
 Stages
 ------
 
-The stage times and figures are added here as the stages end.
+The flow ran on eight threads. Every stage's cell-list check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 42 30
+
+   * - Stage
+     - Time (s)
+     - Run 016
+     - Run 015 (run 012's stages before the tree)
+   * - synthesis
+     - 113
+     - 75,319 cells
+     - 75,319 cells
+   * - floorplan, grid
+     - 10, 27
+     -
+     -
+   * - placement
+     - 1,261
+     - setup -1.327 ns, TNS -13.171 ns at the placement estimate
+     - TNS -13.171 ns
+   * - scan
+     - 193
+     - setup -1.405 ns, TNS -15.134 ns
+     -
+   * - tree
+     - 101
+     - 5 levels, 127 tree inverters, 239 taps, 483 clusters, 1,160 gate copies
+     - the same tree (run 013)
+   * - repair
+     - 114
+     -
+     -
+   * - global routing
+     - 1,483
+     - no overflow on any route, setup -0.475 ns and TNS -3.993 ns at the global-route
+       estimate after repair
+     - no overflow, -0.475 ns, TNS -3.993 ns
+
+The placement and the global-route figures equal run 015's to the last digit, so the committed
+scripts rebuild run 015's layout up to global routing from a clean build folder. The global
+route took 334 s, the timing repair 801 s, the route after it 159 s and the antenna repair
+146 s.
