@@ -1,5 +1,6 @@
 # Writes the core_clk tree down to the cluster drivers as text for
-# scripts/clock_tree_png.py: TREE_ODB, TREE_OUT
+# scripts/clock_tree_png.py: TREE_ODB, TREE_OUT, and TREE_LOG (the tree stage's log, optional)
+# for the crowded regions that the level nodes kept out of
 
 read_db $::env(TREE_ODB)
 set block [ord::get_db_block]
@@ -21,6 +22,15 @@ foreach inst [$block getInsts] {
         puts $out [format "macro %.1f %.1f %.1f %.1f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
+}
+if {[info exists ::env(TREE_LOG)] && $::env(TREE_LOG) ne ""} {
+    set log [open $::env(TREE_LOG)]
+    foreach line [split [read $log] "\n"] {
+        if {[regexp {^cts: crowded region x ([0-9.]+) to ([0-9.]+) um, y ([0-9.]+) to ([0-9.]+) um} $line -> x0 x1 y0 y1]} {
+            puts $out "region $x0 $y0 $x1 $y1"
+        }
+    }
+    close $log
 }
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 puts $out [format "entry %.1f %.1f" [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]

@@ -1,14 +1,15 @@
 """Draws the core_clk tree dumped by clock_tree_dump.tcl: clock_tree_png.py TREE_TXT PNG.
 
-Generates runs/013-clock-tree.png (runs/012-clock-tree.png is the tree before it). The
-root, H-tree level and branch nets are drawn in red and the tap nets in orange, each from driver to load along x and then y, and the cluster nets
-in blue as straight lines to their gate copies and clkbuf_8 drivers, over the core outline
-and the macros in grey. Black squares are the tree and tap inverters, and small ones the
-cluster inverters.
+Generates runs/017-clock-tree.png (runs/012- and 013-clock-tree.png are the trees before it).
+The root, H-tree level and branch nets are drawn in red and the tap nets in orange, each from
+driver to load along x and then y, and the cluster nets in blue as straight lines to their gate
+copies and clkbuf_8 drivers, over the core outline and the macros in grey. Black squares are
+the tree and tap inverters, and small ones the cluster inverters. The crowded regions that the
+level nodes keep out of are outlined in green when the dump has them.
 
-    TREE_ODB=build/flow/cts.odb TREE_OUT=build/flow/clock_tree.txt \
+    TREE_ODB=build/flow/cts.odb TREE_OUT=build/flow/clock_tree.txt TREE_LOG=build/flow/cts.log \
         openroad -no_init -no_splash -exit scripts/clock_tree_dump.tcl
-    python3 scripts/clock_tree_png.py build/flow/clock_tree.txt runs/013-clock-tree.png
+    python3 scripts/clock_tree_png.py build/flow/clock_tree.txt runs/017-clock-tree.png
 """
 import os
 import sys
@@ -30,6 +31,7 @@ styles = {
     "trunk": (4, 0xc8102e, 3, False),
     "pin": (4, 0xc8102e, 3, False),
     "cell": (5, 0x000000, 1, True),
+    "region": (6, 0x1b8a3a, 1, False),
 }
 layers = {name: layout.layer(number, 0) for name, (number, _, _, _) in styles.items() if name != "pin"}
 layers["pin"] = layers["trunk"]
@@ -50,6 +52,9 @@ with open(source) as text:
             top.shapes(layers["cell"]).insert(db.DBox(x - 15, y - 15, x + 15, y + 15))
         elif kind == "macro":
             top.shapes(layers["macro"]).insert(db.DBox(*values))
+        elif kind == "region":
+            for edge in db.DPolygon(db.DBox(*values)).each_edge():
+                top.shapes(layers["region"]).insert(db.DPath([edge.p1, edge.p2], 6.0))
         elif kind in widths:
             x0, y0, x1, y1 = values
             if kind == "cluster":
@@ -80,7 +85,7 @@ with tempfile.TemporaryDirectory() as folder:
                 node.fill_color = colour
                 node.frame_color = colour
                 node.width = frame_width
-                node.dither_pattern = 0 if filled or name in ("trunk", "tap", "cluster") else 1
+                node.dither_pattern = 0 if filled or name in ("trunk", "tap", "cluster", "region") else 1
                 node.transparent = False
         view.set_layer_properties(iterator, node)
         iterator.next()
