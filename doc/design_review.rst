@@ -325,12 +325,16 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        off.
      - ``scripts/clock_insertion.tcl`` at ss on the routed, extracted layout, and the
        sign-off clocks check at ss and tt.
-     - open, three attempts missed. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
+     - open, four attempts missed. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
        3.600 ns at the placement estimate and was not routed. Run 013's tree, which fixes the
        review's findings except the gate copies' load, gave 3.298 ns at the placement estimate
-       and 4.067 ns routed and extracted in run 015, because two level-3 nets are routed round
-       the bank rows (1,543 and 1,371 um against 682 um estimated). Port skew fell from 1.034
-       to 0.516 ns at ss (23 of 118 port registers over 0.5 ns) and passes at tt.
+       and 4.067 ns routed and extracted in run 015. Port skew fell from 1.034 to 0.516 ns at
+       ss (23 of 118 port registers over 0.5 ns) and passes at tt. Its level-3 net
+       ``clock_tree_101_out`` starts in the peak-list logic, where met3 and met4 are full, and
+       the global router takes it round (1,822 um against 553 um). Run 017 keeps the level
+       nodes out of such crowded regions and gives 3.697 ns at the global-route estimate after
+       the routing stage, with the latest path now round HIST, and port skew 0.565 ns at ss.
+       It was not routed further.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -345,7 +349,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        global-route estimate, 0.111 ns and 0.057 ns at the placement estimate. On run 015 the
        global-route estimate gave -0.475 ns of setup against -0.479 ns routed. The placement
        estimate of the clock tree missed the routed insertion by 0.77 ns on run 015, where the
-       Steiner routes of two tree nets cross a bank row.
+       global router takes two tree nets round the crowded peak-list logic and round HIST. The
+       tree is now judged at the global-route estimate as well (run 017).
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in

@@ -956,6 +956,17 @@ clusters. Levels 1, 2 and 5 cut across x, level 4 across y, and level 3 both way
 parts. Every part has its own inverter at the parent node, so that no long run also carries a
 second branch. In run 013 each of the 64 leaves and nine branches holds 1 to 8 clusters.
 
+The root, level and branch nets run on met3 and met4 only, and the global router takes them far
+round any part of the channel where the logic leaves those layers full. Before it builds the
+tree, the tree step routes the placed design once with the routing stage's layer settings and
+the clock sinks taken off. It marks the bins of four by four routing tiles whose met3 and met4
+use is over 80% of their capacity, and each connected region of at least eight such bins is
+crowded. A level node that falls in a crowded region moves just outside it, to the face that
+gives the shortest way from its parent node on to its farthest child, counting the way round the
+region. The leaves, taps and clusters stay where their registers are. In run 017 the peak-list
+logic gives a crowded region from x 1,849 to 2,539 um and y 1,076 to 1,573 um, and a strip of
+11 bins lies beside the north-west corner of HIST. Ten level nodes moved out of the first.
+
 At each leaf node, tap inverters drive up to three cluster inverters within 150 um. Where a leaf
 would need more than four taps, its clusters are grouped in fours within 200 um instead. A tap
 whose clusters lie more than 300 um away along the route is moved towards them on the level-5
@@ -1082,6 +1093,9 @@ The step prints each level's longest net and largest load. Run 013 gave:
      - 123
      - 0.103
 
+Run 017's tree prints the same figures except at level 4, whose longest route is 517 um
+(``clock_tree_1011_out``) now that ten level nodes sit outside the crowded region.
+
 We no longer budget a path from assumed lengths. Each level's largest load above is a bound, and
 the latest path of the built tree is the figure we judge. In run 013 it runs to a gated register
 beside the north-west corner of HIST, at ss without the SDC's derate:
@@ -1151,11 +1165,14 @@ copy takes 0.31 ns. Only 6 of the 8,054 clock pins lie over 3.25 ns, all in the 
 HIST whose level-4 net also drives the branch behind HIST.
 
 The latency is estimated at the first placement, judged after the tree at the placement
-estimate, and measured again after routing. Routed and extracted in run 015, this tree reaches
-4.067 ns at ss, over the 3.5 ns limit. Two level-3 nets (``clock_tree_101_out`` and
-``clock_tree_112_out``) are routed 1,543 and 1,371 um long round the bank rows, where the
-estimate crossed them, and the latest path, through the first of them, is 0.77 ns longer than the table
-above. The tree is still open.
+estimate and at the global-route estimate, and measured again after routing. Routed and
+extracted in run 015, run 013's tree reaches 4.067 ns at ss, over the 3.5 ns limit. Its level-3
+net ``clock_tree_101_out`` starts in the middle of the peak-list logic, where met3 and met4 are
+full, and is routed 1,543 um long round it. At the tree stage's global-route estimate run
+013's tree gives 3.860 ns and run 017's tree, with the level nodes kept out of the crowded
+regions, 3.688 ns. At the routing stage's global-route estimate run 017's tree gives 3.697 ns.
+Its latest path now runs round HIST, whose level-3 and level-4 nets are routed 1.5 to 1.8 times
+their length. The tree is still open.
 
 
 

@@ -216,3 +216,15 @@ router's violation count.
      -
      - 7,840,000
      - 016-clean-rebuild.rst
+   * - 017
+     - 02d447a, on run 016's stitched database
+     - routing stage (global routes); the tree stage judged at both estimates
+     - 12
+     - 75,319 (synthesis)
+     - -0.081 at global route
+     - -0.147 at global route
+     - +0.027 at ff (global route)
+     - 0 (every route of the routing stage)
+     -
+     - 7,840,000
+     - 017-crowded-channel-tree.rst
