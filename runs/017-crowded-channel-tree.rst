@@ -75,9 +75,9 @@ The clock figures at the global-route estimate of ``groute.odb`` come from
        u_combine.u_clock_gate.u_cell_clock_cluster_340_3 sky130_fd_sc_hd__sdlclkp_4 3.697
    clock_ports: ss, 118 port registers 2.705 to 3.540 ns, at most 0.565 ns from the mean (u_report.rpt_tdata[53]$_DFFE_PP_/CLK)
 
-The first two column groups below compare the two trees on the same placement and the same
-measure. Run 013's tree was not taken through repair and routing again, so the routing stage's
-figures of the old tree are run 015's, with its routed figures where the record has no estimate.
+The first six rows below compare the two trees on the same placement and the same measure.
+Run 013's tree was not taken through repair and routing again, so the routing stage's figures of
+the old tree are run 015's, with its routed figures where its record has no estimate.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ figures of the old tree are run 015's, with its routed figures where the record 
      - 1.087, 2.974
    * - Port register furthest from the mean, routing stage (ns)
      - 0.516 at ss routed, 23 of 118 over 0.5 (run 015)
-     - 0.565 at ss, 0.355 at tt
+     - 0.565 at ss, 42 of 118 over 0.5; 0.355 at tt
    * - Setup and hold before the stage's repair (ns)
      - -1.335, -0.176 (run 015)
      - -1.359, -0.033
@@ -145,14 +145,19 @@ the routes pass the crowded strip at its north-west corner. The level-1 run east
 ``clock_tree_1_out``, still crosses the first region and is routed 1,421 um against 893 um. A
 next tree would let the face choice on a macro count the crowded regions, and give the level-1
 run a way round the region. The mean arrival fell by 0.09 ns while ``u_report.rpt_tdata[53]``,
-behind the same part of the tree, stayed at 3.54 ns, so the port spread grew. The tree step's
-own port window (0.35 ns at the placement estimate) passed.
+behind the same part of the tree, stayed at 3.54 ns, so the port spread grew. All 42 port
+registers over the window are late ones, between 3.47 and 3.54 ns against a mean of 2.97 ns. The
+count comes from a copy of ``scripts/clock_ports.tcl`` with a counter added, not kept. The tree
+step's own port window (0.35 ns at the placement estimate) passed.
 
 The global route in ``scripts/timing_correlation.tcl``, a fresh route of the same ``groute.odb``
 timed in ``func`` with the test controls held, reads setup on ``core_clk`` at -2.398 ns, against
 the stage's -0.081 ns. Its worst path ends at ``u_sequencer.next_window[3]`` through
-``_082832_`` (``nand2_2``) into 0.318 pF at 2.54 ns of slew. Why that net is so much longer in
-that route than in the stage's was not found. The clock figures above come from the same route.
+``_082832_`` (``nand2_2``) into 0.318 pF at 2.54 ns of slew. That net, ``_021075_``, joins two
+cells 204 um apart inside the first crowded region, so that route gives it about 1.7 mm of
+wire. Signal nets in the region are thus detoured too, and how far depends on the route. The
+stage's own route of the same netlist was not kept, so its length there is not known. The clock
+figures above come from the same fresh route.
 
 Not run: detailed routing, extraction, the ECO stage and sign-off, so no figure here is routed.
 The crowding limit, the bin size and the least region size were set once from this placement
