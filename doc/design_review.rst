@@ -334,7 +334,7 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        the global router takes it round (1,822 um against 553 um). Run 017 keeps the level
        nodes out of such crowded regions and gives 3.697 ns at the global-route estimate after
        the routing stage, with the latest path now round HIST, and port skew 0.565 ns at ss.
-       It was not routed further.
+       It was not routed further, and the flow keeps run 013's tree.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -349,8 +349,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        global-route estimate, 0.111 ns and 0.057 ns at the placement estimate. On run 015 the
        global-route estimate gave -0.475 ns of setup against -0.479 ns routed. The placement
        estimate of the clock tree missed the routed insertion by 0.77 ns on run 015, where the
-       global router takes two tree nets round the crowded peak-list logic and round HIST. The
-       tree is now judged at the global-route estimate as well (run 017).
+       global router takes two tree nets round the crowded peak-list logic and round HIST. Run
+       017 judged its tree at the global-route estimate as well.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in

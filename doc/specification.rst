@@ -957,15 +957,13 @@ parts. Every part has its own inverter at the parent node, so that no long run a
 second branch. In run 013 each of the 64 leaves and nine branches holds 1 to 8 clusters.
 
 The root, level and branch nets run on met3 and met4 only, and the global router takes them far
-round any part of the channel where the logic leaves those layers full. Before it builds the
-tree, the tree step routes the placed design once with the routing stage's layer settings and
-the clock sinks taken off. It marks the bins of four by four routing tiles whose met3 and met4
-use is over 80% of their capacity, and each connected region of at least eight such bins is
-crowded. A level node that falls in a crowded region moves just outside it, to the face that
-gives the shortest way from its parent node on to its farthest child, counting the way round the
-region. The leaves, taps and clusters stay where their registers are. In run 017 the peak-list
-logic gives a crowded region from x 1,849 to 2,539 um and y 1,076 to 1,573 um, and a strip of
-11 bins lies beside the north-west corner of HIST. Ten level nodes moved out of the first.
+round any part of the channel where the logic leaves those layers full. Run 017 tried keeping the
+level nodes out of such crowded regions. The tree step routed the placed design once with the
+routing stage's layer settings and the clock sinks taken off, marked the bins of four by four
+routing tiles whose met3 and met4 use was over 80% of their capacity, and moved each level node
+that fell in a connected region of at least eight such bins just outside it. That tree still
+misses the 3.5 ns limit at the global-route estimate and widens the port-register spread, so
+the flow keeps run 013's tree.
 
 At each leaf node, tap inverters drive up to three cluster inverters within 150 um. Where a leaf
 would need more than four taps, its clusters are grouped in fours within 200 um instead. A tap
@@ -1093,9 +1091,6 @@ The step prints each level's longest net and largest load. Run 013 gave:
      - 123
      - 0.103
 
-Run 017's tree prints the same figures except at level 4, whose longest route is 517 um
-(``clock_tree_1011_out``) now that ten level nodes sit outside the crowded region.
-
 We no longer budget a path from assumed lengths. Each level's largest load above is a bound, and
 the latest path of the built tree is the figure we judge. In run 013 it runs to a gated register
 beside the north-west corner of HIST, at ss without the SDC's derate:
@@ -1170,8 +1165,8 @@ extracted in run 015, run 013's tree reaches 4.067 ns at ss, over the 3.5 ns lim
 net ``clock_tree_101_out`` starts in the middle of the peak-list logic, where met3 and met4 are
 full, and is routed 1,543 um long round it. At the tree stage's global-route estimate run
 013's tree gives 3.860 ns and run 017's tree, with the level nodes kept out of the crowded
-regions, 3.688 ns. At the routing stage's global-route estimate run 017's tree gives 3.697 ns.
-Its latest path now runs round HIST, whose level-3 and level-4 nets are routed 1.5 to 1.8 times
+regions, 3.688 ns. At the routing stage's global-route estimate run 017's tree gives 3.697 ns,
+and its latest path runs round HIST, whose level-3 and level-4 nets are routed 1.5 to 1.8 times
 their length. The tree is still open.
 
 

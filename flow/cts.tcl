@@ -266,114 +266,6 @@ foreach gate $gates {
     [$gate findITerm CLK] disconnect
 }
 
-# macro outlines
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-    }
-}
-
-# crowded regions
-# The root, level and branch nets are held to met3 and met4, and where the channel's logic
-# leaves those layers full the global router takes them far round it. In run 015 the level-3
-# net clock_tree_101_out ran from a node in the middle of the peak-list logic and was routed
-# 1,543 um against 553 um straight, and on run 013's tree at the global-route estimate it is
-# 1,822 um and the latest path runs through it. A global route of the placed design, with
-# the clock sinks taken off, gives the met3 and met4 use. Each connected region of at least
-# crowd_region bins over crowd_limit in the channel is crowded, and the level nodes keep out
-# of it. The bins at the macro edges are left out, since the halo fills them.
-set crowd_limit 0.8
-set crowd_bin 4
-set crowd_region 8
-set crowd_margin 6.0
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
-    -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
-# same capacity kept back as in the routing stage
-foreach layer $signal_layers adjustment {0.45 0.35 0.15 0.10} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -allow_congestion
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set tile [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) / double($dbu)}]
-set bin_size [expr {$crowd_bin * $tile}]
-set grid_x0 [expr {[lindex $grid_x 0] / double($dbu)}]
-set grid_y0 [expr {[lindex $grid_y 0] / double($dbu)}]
-set bin_columns [expr {[llength $grid_x] / $crowd_bin}]
-set bin_rows [expr {[llength $grid_y] / $crowd_bin}]
-set route_layers [lmap name $clock_layers {[$db getTech] findLayer $name}]
-set crowded {}
-for {set row 0} {$row < $bin_rows} {incr row} {
-    set bin_y0 [expr {$grid_y0 + $row * $bin_size}]
-    set bin_y1 [expr {$bin_y0 + $bin_size}]
-    if {$bin_y0 < $south_high || $bin_y1 > $north_low} {
-        continue
-    }
-    for {set column 0} {$column < $bin_columns} {incr column} {
-        set bin_x0 [expr {$grid_x0 + $column * $bin_size}]
-        set bin_x1 [expr {$bin_x0 + $bin_size}]
-        set on_macro 0
-        foreach box $macro_boxes {
-            lassign $box x0 y0 x1 y1
-            if {$bin_x1 > $x0 - $macro_halo && $bin_x0 < $x1 + $macro_halo && $bin_y1 > $y0 - $macro_halo && $bin_y0 < $y1 + $macro_halo} {
-                set on_macro 1
-            }
-        }
-        if {$on_macro} {
-            continue
-        }
-        set capacity 0
-        set usage 0
-        foreach layer $route_layers {
-            for {set x [expr {$column * $crowd_bin}]} {$x < ($column + 1) * $crowd_bin} {incr x} {
-                for {set y [expr {$row * $crowd_bin}]} {$y < ($row + 1) * $crowd_bin} {incr y} {
-                    incr capacity [expr {int([$grid getCapacity $layer $x $y])}]
-                    incr usage [expr {int([$grid getUsage $layer $x $y])}]
-                }
-            }
-        }
-        if {$capacity > 0 && $usage > $crowd_limit * $capacity} {
-            dict set crowded "$column $row" 1
-        }
-    }
-}
-grt::clear_route_guides
-set crowded_boxes {}
-foreach start [dict keys $crowded] {
-    if {[dict get $crowded $start] != 1} {
-        continue
-    }
-    set region {}
-    set open [list $start]
-    dict set crowded $start 2
-    while {[llength $open]} {
-        set open [lassign $open bin]
-        lappend region $bin
-        lassign $bin column row
-        foreach next [list "[expr {$column - 1}] $row" "[expr {$column + 1}] $row" "$column [expr {$row - 1}]" "$column [expr {$row + 1}]"] {
-            if {[dict exists $crowded $next] && [dict get $crowded $next] == 1} {
-                dict set crowded $next 2
-                lappend open $next
-            }
-        }
-    }
-    if {[llength $region] < $crowd_region} {
-        continue
-    }
-    set columns_in [lmap bin $region {lindex $bin 0}]
-    set rows_in [lmap bin $region {lindex $bin 1}]
-    set region_box [list [expr {$grid_x0 + [tcl::mathfunc::min {*}$columns_in] * $bin_size}] [expr {$grid_y0 + [tcl::mathfunc::min {*}$rows_in] * $bin_size}] \
-        [expr {$grid_x0 + ([tcl::mathfunc::max {*}$columns_in] + 1) * $bin_size}] [expr {$grid_y0 + ([tcl::mathfunc::max {*}$rows_in] + 1) * $bin_size}]]
-    lappend crowded_boxes $region_box
-    puts [format "cts: crowded region x %.0f to %.0f um, y %.0f to %.0f um, %d bins over %.2f of met3 and met4" \
-        {*}[lmap index {0 2 1 3} {lindex $region_box $index}] [llength $region] $crowd_limit]
-}
-set route_boxes [concat $macro_boxes $crowded_boxes]
-step_done crowded_regions
-
 # Clusters. The registers are split into compact clusters of at most leaf_fanout, and
 # each macro clock pin is a cluster of its own. A cluster inverter drives copies of
 # the clock gates that have sinks in the cluster and small clock buffers for the
@@ -472,6 +364,13 @@ proc tree_net {name {trunk 1}} {
 # of it, just outside the halo. Of the four sides it takes the one that adds least to the
 # way from the node to the centroid of what it drives, so that a tap beside HIST does not
 # end up on the far face from its clusters.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+}
 proc free_point {x y {target {}}} {
     global macro_boxes macro_halo
     if {$target eq ""} {
@@ -493,21 +392,17 @@ proc free_point {x y {target {}}} {
     return [list $x $y]
 }
 
-# Route length between two points is the Manhattan distance plus the way around a macro,
-# or any other box given, that every monotone route between them would cross. A register
-# in the outer channel over the middle of PRN0 is 2 x 238 um further from a node below it
-# than it looks.
-proc route_length {x0 y0 x1 y1 {boxes {}}} {
+# Route length between two points is the Manhattan distance plus the way around a macro
+# that every monotone route between them would cross. A register in the outer channel
+# over the middle of PRN0 is 2 x 238 um further from a node below it than it looks.
+proc route_length {x0 y0 x1 y1} {
     global macro_boxes
-    if {$boxes eq ""} {
-        set boxes $macro_boxes
-    }
     set low_x [expr {min($x0, $x1)}]
     set high_x [expr {max($x0, $x1)}]
     set low_y [expr {min($y0, $y1)}]
     set high_y [expr {max($y0, $y1)}]
     set length [expr {$high_x - $low_x + $high_y - $low_y}]
-    foreach box $boxes {
+    foreach box $macro_boxes {
         lassign $box mx0 my0 mx1 my1
         set mx0 [expr {$mx0 + 1.0}]
         set my0 [expr {$my0 + 1.0}]
@@ -521,48 +416,6 @@ proc route_length {x0 y0 x1 y1 {boxes {}}} {
     }
     return $length
 }
-
-# A level node in a crowded region moves just outside one of its faces. It takes the face
-# that gives the shortest way from its parent node and on to its farthest child, counting
-# the way round the region, with each child put first on its own nearest face.
-proc crowded_face {x y} {
-    global crowded_boxes crowd_margin
-    set faces {}
-    foreach box $crowded_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set faces [list [list [expr {$x0 - $crowd_margin}] $y] [list [expr {$x1 + $crowd_margin}] $y] \
-                [list $x [expr {$y0 - $crowd_margin}]] [list $x [expr {$y1 + $crowd_margin}]]]
-        }
-    }
-    return $faces
-}
-proc clear_point {x y parent children} {
-    global route_boxes
-    set faces [crowded_face $x $y]
-    if {[llength $faces] == 0 || $parent eq ""} {
-        return [list $x $y]
-    }
-    set targets {}
-    foreach child $children {
-        lassign $child child_x child_y
-        set child_faces [crowded_face $child_x $child_y]
-        if {[llength $child_faces]} {
-            set child [lrange [lindex [lsort -real -index 0 [lmap face $child_faces {
-                list [expr {abs([lindex $face 0] - $child_x) + abs([lindex $face 1] - $child_y)}] {*}$face}]] 0] 1 2]
-        }
-        lappend targets $child
-    }
-    set best {}
-    foreach face $faces {
-        lassign $face face_x face_y
-        set far [tcl::mathfunc::max 0.0 {*}[lmap target $targets {route_length $face_x $face_y {*}$target $route_boxes}]]
-        lappend best [list [expr {[route_length {*}$parent $face_x $face_y $route_boxes] + $far}] $face_x $face_y]
-    }
-    incr ::node_moves
-    return [lrange [lindex [lsort -real -index 0 $best] 0] 1 2]
-}
-set node_moves 0
 
 # The tree box is the central channel from end to end of the core. The level-1 inverters
 # sit at its centre, where the root's run ends.
@@ -721,11 +574,10 @@ proc cut_box {box axis split} {
 
 # On a pair level each side of the cut has its own inverter at the parent node, and on a
 # four level each of the four parts. At the last level the outer branches leave the
-# cuts and get an inverter each, so they have the same depth as every leaf. The children
-# are cut from the node's box before the node moves out of a crowded region.
+# cuts and get an inverter each, so they have the same depth as every leaf.
 set tree_cells 0
 set taps {}
-proc tree_level {net box levels path parent} {
+proc tree_level {net box levels path} {
     global tree_inverter tree_cells taps net_levels branch_nodes
     lassign $box x y width height members
     if {[llength $members] == 0} {
@@ -736,52 +588,41 @@ proc tree_level {net box levels path parent} {
         return
     }
     set level [expr {[string length $path] + 1}]
-    set branches {}
     if {[llength $levels] == 1} {
         set kept {}
         foreach member $members {
-            if {[string match branch:* [lindex $member 0]]} {
-                lappend branches [lindex $member 0]
-            } else {
+            set key [lindex $member 0]
+            if {![string match branch:* $key]} {
                 lappend kept $member
+                continue
             }
+            lassign [dict get $branch_nodes $key] node_x node_y clusters
+            lassign [free_point $x $y [list $node_x $node_y]] cell_x cell_y
+            set name clock_branch_[string range $key 7 end]
+            set inverter [new_cell $tree_inverter $name $cell_x $cell_y]
+            set branch [tree_net ${name}_out]
+            connect $inverter A $net
+            connect $inverter Y $branch
+            dict set net_levels ${name}_out branch
+            incr tree_cells
+            lappend taps [list $branch $node_x $node_y $clusters]
         }
         set members $kept
         set box [lreplace $box 4 4 $kept]
-    }
-    set children {}
-    set sides {}
-    if {[llength $members]} {
-        lassign [lindex $levels 0] axis mode split
-        if {$axis eq "xy"} {
-            foreach half [cut_box $box x $split] {
-                lappend children {*}[cut_box $half y $split]
-            }
-            set sides [dict get {pair {{0 1} {2 3}} four {0 1 2 3} shared {{0 1 2 3}}} $mode]
-        } else {
-            set children [cut_box $box $axis $split]
-            set sides [dict get {pair {0 1} shared {{0 1}}} $mode]
+        if {[llength $members] == 0} {
+            return
         }
     }
-
-    # node out of the crowded regions
-    set child_points [lmap child $children {expr {[llength [lindex $child 4]] ? [lrange $child 0 1] : [continue]}}]
-    foreach key $branches {
-        lappend child_points [lrange [dict get $branch_nodes $key] 0 1]
-    }
-    lassign [clear_point $x $y $parent $child_points] x y
-
-    foreach key $branches {
-        lassign [dict get $branch_nodes $key] node_x node_y clusters
-        lassign [free_point $x $y [list $node_x $node_y]] cell_x cell_y
-        set name clock_branch_[string range $key 7 end]
-        set inverter [new_cell $tree_inverter $name $cell_x $cell_y]
-        set branch [tree_net ${name}_out]
-        connect $inverter A $net
-        connect $inverter Y $branch
-        dict set net_levels ${name}_out branch
-        incr tree_cells
-        lappend taps [list $branch $node_x $node_y $clusters]
+    lassign [lindex $levels 0] axis mode split
+    if {$axis eq "xy"} {
+        set children {}
+        foreach half [cut_box $box x $split] {
+            lappend children {*}[cut_box $half y $split]
+        }
+        set sides [dict get {pair {{0 1} {2 3}} four {0 1 2 3} shared {{0 1 2 3}}} $mode]
+    } else {
+        set children [cut_box $box $axis $split]
+        set sides [dict get {pair {0 1} shared {{0 1}}} $mode]
     }
     foreach side $sides {
         set used [lmap index $side {expr {[llength [lindex $children $index 4]] ? $index : [continue]}}]
@@ -798,13 +639,11 @@ proc tree_level {net box levels path parent} {
         dict set net_levels ${name}_out $level
         incr tree_cells
         foreach index $used {
-            tree_level $branch [lindex $children $index] [lrange $levels 1 end] ${path}$index [list $x $y]
+            tree_level $branch [lindex $children $index] [lrange $levels 1 end] ${path}$index
         }
     }
 }
-tree_level $root_net [list [expr {($tree_x0 + $tree_x1) / 2.0}] $channel_y [expr {$tree_x1 - $tree_x0}] [expr {2.0 * $half_height}] $channel_members] \
-    $tree_levels "" [list $entry_x [expr {$core_y1 - 12.0}]]
-puts "cts: $node_moves level nodes moved out of the crowded regions"
+tree_level $root_net [list [expr {($tree_x0 + $tree_x1) / 2.0}] $channel_y [expr {$tree_x1 - $tree_x0}] [expr {2.0 * $half_height}] $channel_members] $tree_levels ""
 
 # taps at the leaf nodes
 # A leaf with more than four taps would load its level-5 net over the limit, so its

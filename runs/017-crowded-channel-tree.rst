@@ -163,3 +163,11 @@ Not run: detailed routing, extraction, the ECO stage and sign-off, so no figure 
 The crowding limit, the bin size and the least region size were set once from this placement
 and not varied. The global route adds about 3.5 minutes to the tree stage. The tt port figure
 is timed with the ss wire RC, as in run 013.
+
+Not adopted
+-----------
+
+The flow keeps run 013's tree. This one still misses the 3.5 ns limit at the global-route
+estimate and puts more port registers outside the 0.5 ns window, and run 016, the layout that is
+signed off next, was built with run 013's tree. The step described under "Fix" stays in commit
+``02d447a`` for the next attempt, which the section above outlines.
