@@ -99,7 +99,38 @@ The flow ran on eight threads. Every stage's cell-list check passed.
        estimate after repair
      - no overflow, -0.475 ns, TNS -3.993 ns
 
+   * - detailed routing
+     - 6,149
+     - 0 violations after the first route (2,954 s) and three antenna rounds (1,316, 1,007 and
+       840 s), each ending at 0
+     - 0 violations (4,153 s, then 1,755, 1,125 and 813 s)
+
 The placement and the global-route figures equal run 015's to the last digit, so the committed
 scripts rebuild run 015's layout up to global routing from a clean build folder. The global
 route took 334 s, the timing repair 801 s, the route after it 159 s and the antenna repair
 146 s.
+
+Detailed routing needed 6,149 s in all here against 7,846 s in run 015 (its first route went
+46,824, 23,868, ..., 0). Run 015's pass counts were not kept, so whether the routes are the same
+is not known, but the inputs are.
+
+ECO stage
+---------
+
+The stage starts from the same figures as run 015's::
+
+   eco: eco_extract.tcl took 101 s, exit 0
+   eco: round 0 start: slew 262 load 0 setup -0.479 hold -0.019 antenna nets 0
+   eco: round 0 slew pins after repair_design 78, 11 drivers sized up and 2 buffered, 50 pins left
+   eco: 278 cells changed, 460 cells in their row that touch them (themselves included)
+   eco: eco_repair.tcl took 281 s, exit 0
+   eco: routed again: net19864
+   eco: eco_route.tcl took 820 s, exit 3
+   eco: attempt 0 of the route stopped, and the named nets are routed again
+   eco: eco_route.tcl took 5455 s, exit 0
+
+``repair_design`` left 78 pins here, and the sizing step took them to 50 by the stage's own
+count on the extracted parasitics of the old nets, one size step a round. The first route
+stopped on DRT-1231 at ``u_sequencer.divide_dividend[27]`` (``RESET_B``), as in run 015, and
+the second converged in 22 passes (13,077, 6,091, ..., 2, 0) in 5,455 s, against 1,963 s and
+8,185 violations at the first pass in run 015.
