@@ -61,7 +61,7 @@ specification's SRAM currents.
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
 | Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 015 exceptions and constrained checks before the ECO | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.051 ns on the final layout after the ECO (skew 1.519 ns), 4.067 ns before it (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate, so three trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.468 ns after the ECO | run 015 after and before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012 and 013 | open |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.051 ns on the final layout after the ECO (skew 1.519 ns), 4.067 ns before it (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.468 ns after the ECO | run 015 after and before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013 and 017 | open |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
 | Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 015 clocks check before the ECO | closed |
@@ -98,16 +98,24 @@ power, IR drop and the other layout checks pass. The ECO then brought setup from
 +0.050 ns, hold from -0.019 ns to +0.024 ns and the slew misses at ss from 262 to 54 pins, by
 its own extraction. The recorded `make signoff` of that layout and the release run, started at
 commit `e093ef5`, were stopped with their machine before they ended, and the databases were
-lost with it. Run 016 is `make signoff SIGNOFF_ARGS=--record` from a clean build folder at
-commit `b3936b5`, whose ECO stage also sizes the drivers that `repair_design` leaves over the
-slew limit. A clean `make signoff` takes longer than one working session on this machine
-(about six hours of flow and two to three of sign-off), so its record in `runs/016-clean-rebuild.rst`
-says how far it came.
+lost with it.
+
+Run 016 is `make signoff SIGNOFF_ARGS=--record` from a clean build folder at commit `b3936b5`,
+whose ECO stage also sizes up or buffers the drivers that `repair_design` leaves over the slew
+limit. It equals run 015 to the last digit through global routing, so the committed scripts
+rebuild that layout from nothing. Its ECO stage took much longer than run 015's (a retried
+route of 91 minutes after the same DRT-1231 stop), and a clean `make signoff` takes longer than
+one working session on this machine (about seven hours of flow and two of sign-off), so
+`runs/016-clean-rebuild.rst` says how far it came. Run 017 tried a fourth `core_clk` tree,
+with the level nodes kept out of the channel regions whose met3 and met4 the logic fills. It
+found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
+gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there), still over the
+limit, with a wider port spread, so the flow keeps run 013's tree.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
 - the `core_clk` insertion delay, 4.051 ns routed and extracted against 3.5 ns after the ECO
-  (4.067 ns before it), after three trees (run 015)
+  (4.067 ns before it), after four trees (runs 008, 012, 015 and 017)
 - port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
 - slew, 54 pins over the limit at ss after the ECO (run 015)
 - the two failing bench runs, `test=registers` and `test=flagged_first fault=last`, which are
