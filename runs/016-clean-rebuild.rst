@@ -134,3 +134,34 @@ count on the extracted parasitics of the old nets, one size step a round. The fi
 stopped on DRT-1231 at ``u_sequencer.divide_dividend[27]`` (``RESET_B``), as in run 015, and
 the second converged in 22 passes (13,077, 6,091, ..., 2, 0) in 5,455 s, against 1,963 s and
 8,185 violations at the first pass in run 015.
+
+The round's routing then repaired 23 antenna nets (2,549 s) and 3 more (881 s). The extraction
+of the routed round gives the second round's start, against run 015's::
+
+   eco: round 1 start: slew 17 load 0 setup 0.232 hold 0.024 antenna nets 0
+   eco: round 1 slew pins after repair_design 8, 0 drivers sized up and 0 buffered, 8 pins left
+   eco: 13 cells changed, 22 cells in their row that touch them (themselves included)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the start of round 1 (stage's extraction)
+     - Run 015
+     - Run 016
+   * - Slew pins over 0.75 ns (ss and ff)
+     - 63
+     - 17
+   * - Setup at ss (ns)
+     - +0.057
+     - +0.232
+   * - Hold at ff (ns)
+     - +0.024
+     - +0.024
+   * - Antenna nets
+     - 0
+     - 0
+
+The sizing step found nothing to size in round 1, so the eight pins that ``repair_design``
+leaves there all lie on nets of the kinds that the step skips (ports, nets that the database
+does not mark as signal nets, and nets driven by clock cells).
