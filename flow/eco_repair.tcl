@@ -177,21 +177,23 @@ proc size_slew_drivers {} {
         if {$net eq ""} {
             continue
         }
-        set db_net [$block findNet [get_full_name $net]]
+        # The database keeps bus names with escaped brackets, so the net is looked up
+        # through the timer rather than by name.
+        set db_net [sta::sta_to_db_net $net]
         if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            dict set drivers [get_full_name $driver] [get_full_name $net]
+            if {[llength [get_property $driver clocks]] == 0} {
+                dict set drivers [get_full_name $driver] [get_full_name $net]
+            }
         }
     }
     dict for {driver net_name} $drivers {
-        set inst_name [get_full_name [get_cells -of_objects [get_pins $driver]]]
-        set inst [$block findInst $inst_name]
+        set cell [get_cells -of_objects [get_pins $driver]]
+        set inst_name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
         set master [[$inst getMaster] getName]
-        if {[string match "*clk*" $master]} {
-            continue
-        }
         set next ""
         if {[regexp "^${cell_prefix}(.+)_(\[0-9\]+)\$" $master -> base drive]} {
             foreach cell [get_lib_cells -quiet */${cell_prefix}${base}_*] {
