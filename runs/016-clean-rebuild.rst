@@ -162,6 +162,15 @@ of the routed round gives the second round's start, against run 015's::
      - 0
      - 0
 
-The sizing step found nothing to size in round 1, so the eight pins that ``repair_design``
-leaves there all lie on nets of the kinds that the step skips (ports, nets that the database
-does not mark as signal nets, and nets driven by clock cells).
+The sizing step found nothing to size in round 1. The 17 pins at the round's start, read from
+a copy of the round's database with its extracted parasitics, are on seven nets: the net of
+``u_peak.lag[7][0]`` (a ``sedfxbp_2`` into four gates, 1.043 ns), four nets behind buffers that
+``repair_design`` had put in (``wire24170`` to ``wire24173``, up to 1.013 ns), a data net driven
+by the ``clkinv_4`` ``_065906_`` (0.774 ns), and the level-3 tree net into ``clock_tree_1010``
+and ``clock_tree_1011`` (0.865 ns). The step passed over the first because it looked the net up
+in the database by the timer's name, and the database keeps bus names with escaped brackets,
+and over the ``clkinv_4`` because it skipped every cell named ``clk``. Commit ``ea0625e`` looks
+nets and cells up through the timer and skips only nets of the clock network. On the same copy
+it took the 17 pins to 4 in one pass (five drivers a size up, one ``buf_8`` after
+``u_peak.lag[7][0]``). That version has not run in a whole ECO stage, so run 016 keeps the
+stage of commit ``b3936b5``. The tree net is the tree's, and the flow does not repair it.

@@ -110,7 +110,10 @@ one working session on this machine (about seven hours of flow and two of sign-o
 with the level nodes kept out of the channel regions whose met3 and met4 the logic fills. It
 found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
 gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there), still over the
-limit, with a wider port spread, so the flow keeps run 013's tree.
+limit, with a wider port spread, so the flow keeps run 013's tree. Run 016's ECO showed two
+faults of its new sizing step (it passed over a bus net and a data net driven by a clock
+inverter), which commit `ea0625e` mends. The mended step has only run on a copy of one ECO
+round (17 slew pins to 4), so the flow at this commit differs from run 016's in the ECO stage.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
