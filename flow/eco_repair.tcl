@@ -154,6 +154,47 @@ proc slew_violators {} {
     return $pins
 }
 
+# The project's don't-use list as load_settings applies it. The timer's dont_use property
+# holds only the Liberty attribute, and the sizing step took ten buf_12 to buf_16 by it in
+# run 016, which the cell-list check then refused.
+proc dont_use_names {} {
+    set names [dict create]
+    set file [open $::dont_use_file]
+    foreach cell [split [read $file] "\n"] {
+        if {$cell ne "" && ![string match "#*" $cell]} {
+            dict set names $cell 1
+        }
+    }
+    close $file
+    foreach pattern $::flow_dont_use {
+        foreach cell [get_lib_cells -quiet */$pattern] {
+            dict set names [get_name $cell] 1
+        }
+    }
+    return $names
+}
+
+# The next larger size of a cell that the list allows, or nothing.
+proc next_size {master excluded} {
+    global cell_prefix
+    set next ""
+    if {![regexp "^${cell_prefix}(.+)_(\[0-9\]+)\$" $master -> base drive]} {
+        return ""
+    }
+    foreach cell [get_lib_cells -quiet */${cell_prefix}${base}_*] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${cell_prefix}${base}_(\[0-9\]+)\$" $cell_name -> size]
+                || $size <= $drive || [dict exists $excluded $cell_name]} {
+            continue
+        }
+        if {$next eq "" || $size < $next_size} {
+            set next $cell_name
+            set next_size $size
+        }
+    }
+    return $next
+}
+
 # Nets that repair_design leaves over the slew limit on the extracted layout. On run 015
 # it left 54 pins after two rounds, among them a nand2_1 that drives one gate 307 um away
 # and nine antenna diodes, and a sedfxbp_2 that drives 0.133 pF; why it leaves them was
@@ -166,6 +207,7 @@ proc size_slew_drivers {} {
     set sized 0
     set buffered 0
     set drivers [dict create]
+    set excluded [dont_use_names]
     set sizes {}
     set buffers {}
     foreach name [slew_violators] {
@@ -194,20 +236,7 @@ proc size_slew_drivers {} {
         set inst_name [get_full_name $cell]
         set inst [sta::sta_to_db_inst $cell]
         set master [[$inst getMaster] getName]
-        set next ""
-        if {[regexp "^${cell_prefix}(.+)_(\[0-9\]+)\$" $master -> base drive]} {
-            foreach cell [get_lib_cells -quiet */${cell_prefix}${base}_*] {
-                set cell_name [get_name $cell]
-                if {![regexp "^${cell_prefix}${base}_(\[0-9\]+)\$" $cell_name -> size]
-                        || $size <= $drive || [get_property $cell dont_use]} {
-                    continue
-                }
-                if {$next eq "" || $size < $next_size} {
-                    set next $cell_name
-                    set next_size $size
-                }
-            }
-        }
+        set next [next_size $master $excluded]
         if {$next ne "" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
             lappend sizes $inst_name $next
         } else {
