@@ -174,3 +174,57 @@ nets and cells up through the timer and skips only nets of the clock network. On
 it took the 17 pins to 4 in one pass (five drivers a size up, one ``buf_8`` after
 ``u_peak.lag[7][0]``). That version has not run in a whole ECO stage, so run 016 keeps the
 stage of commit ``b3936b5``. The tree net is the tree's, and the flow does not repair it.
+
+The second round's route and its two antenna checks took 1,598, 25 and 25 s, and the stage's
+final extraction gives::
+
+   eco: final: slew 8 load 0 setup 0.233 hold 0.024 antenna nets 0
+
+The eight pins are the five on ``u_peak.lag[7][0]`` (1.06 ns), the two on the tree net into
+``clock_tree_1010`` and ``clock_tree_1011`` (0.87 ns) and ``_065908_/A`` (0.77 ns), the nets
+that the step passed over. The stage took 12,213 s in all, and then its cell-list check refused
+the checkpoint::
+
+   cell_list: build/flow/eco.odb: 158082 instances, 2664 on clock nets, 10 don't-use, 0 not allowed on a clock net
+   cell_list: FAIL
+
+The ten are ``buf_16``, which the project's list bars. The sizing step had taken ten
+``buf_12`` (repair buffers such as ``wire17572`` and ``load_slew16661``) one size up, because
+it read the timer's ``dont_use`` property, which holds only the Liberty attribute and not the
+project's list. Make removed the checkpoint, so run 016 has no final layout, GDS or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the ECO stage (stage's extraction)
+     - Run 015
+     - Run 016
+   * - Slew pins over 0.75 ns
+     - 54
+     - 8
+   * - Load pins over their limit
+     - 0
+     - 0
+   * - Setup at ss (ns)
+     - +0.050
+     - +0.233
+   * - Hold at ff (ns)
+     - +0.024
+     - +0.024
+   * - Antenna nets
+     - 0
+     - 0
+   * - Cell-list check on the checkpoint
+     - passes
+     - fails, 10 ``buf_16``
+   * - Stage time (s)
+     - 7,013
+     - 12,213
+
+Commit ``f63240a`` takes the next size from the project's list. On the copy of the first routed
+round it gives ``buf_8`` to ``buf_12`` and nothing for ``buf_12``, whose net then gets a buffer,
+and still takes the 17 pins to 4. The ECO stage of that commit was started again on run 016's
+detailed-routing database at 16:54, and it could not end, nor could the sign-off after it, before
+this record was landed. Not run on run 016: the final stage, the GDS, the sign-off, the project's
+own checks on a final layout, and the hand-off views.

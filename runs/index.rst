@@ -206,14 +206,14 @@ router's violation count.
 
    * - 016
      - a25f69f from a clean build folder, with the ECO stage of b3936b5
-     - running
+     - ECO stage, whose checkpoint the cell-list check refused (10 ``buf_16``)
      - 12
-     - 75,319 (synthesis)
-     - -1.327 at placement, before the tree
-     - -13.171 at placement, before the tree
-     - +0.364 at placement (ideal clocks)
-     -
-     -
+     - 75,319 (synthesis), 158,082 instances after the ECO
+     - -0.475 at the global-route estimate; +0.233 after the ECO (stage's extraction)
+     - -3.993 at the global-route estimate; 0 after the ECO
+     - +0.024 at ff after the ECO (stage's extraction)
+     - 0 (every route of the routing stage)
+     - 0 (router, after the ECO)
      - 7,840,000
      - 016-clean-rebuild.rst
    * - 017
