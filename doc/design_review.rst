@@ -373,9 +373,13 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        post-route ECO repairs slew and load on the extracted layout after every diode or
        buffer insertion, with an incremental route.
      - The sign-off electrical check at every corner in both modes.
-     - open. On run 015, 262 pins at ss before the ECO (10 at tt, none at ff, none over
-       their load), and 54 at ss after its two rounds by its own extraction. The worst is a
-       net with nine antenna diodes at 1.32 ns, which the ECO's repair does not fix.
+     - open, three attempts missed. On run 015, 262 pins at ss before the ECO (10 at tt, none
+       at ff, none over their load), and 54 at ss after its two rounds by its own extraction.
+       Run 016's ECO also sizes up or buffers the drivers that the repair leaves and ended at
+       8 pins, 5 of them on ``u_peak.lag[7][0]`` and 2 on a tree net, but its checkpoint failed
+       the cell-list check (ten ``buf_16`` chosen by the sizing step). Commit ``f63240a`` mends
+       the step, which then took a copy of that ECO's first round from 17 pins to 4. The two
+       pins of the tree net stay with C1.
    * - C5
      - One net over the antenna ratio after three repair rounds (net16309 on met1, 462.6
        against 400).
@@ -417,7 +421,9 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - passes on run 015. The stage's own extraction rewrote the routed wires, which was the
        cause of DRT-1010 in run 014, and a second route in the session of a failed one kept
        about 3,900 shorts. Both are avoided by running each step in a session of its own. The
-       stage routed two rounds to 0 violations, with 264 and 27 cells changed.
+       stage routed two rounds to 0 violations, with 264 and 27 cells changed. In run 016 the
+       cell-list check on its checkpoint fired on ten ``buf_16`` from the new sizing step, as it
+       must.
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.

@@ -74,12 +74,12 @@ specification's SRAM currents.
 | Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
 | Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Output hold +1.083 ns at ss (`reg_rdata[21]`) and +0.319 ns at ff (`reg_rdata[0]`) | run 008 slack check, run 011 | closed |
 | Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +23.926 ns at ss | run 008 slack check | closed |
-| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 54 pins over the slew limit at ss after the ECO, by its extraction (worst 1.32 ns on a net with nine antenna diodes). Before it, 262 at ss, 10 at tt and none at ff, and no pin over its load. Run 008 had 1,479, 103 and 45, and 3 over their load | ECO stage of run 015, run 015 electrical check before the ECO | open |
+| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 54 pins over the slew limit at ss after the ECO, by its extraction (worst 1.32 ns on a net with nine antenna diodes). Run 016's ECO, which also sizes the drivers that the repair leaves, ended at 8 (5 on `u_peak.lag[7][0]`, 2 on a tree net, 1 on a data net), but its checkpoint failed the cell-list check, so it is not a layout. Before it, 262 at ss, 10 at tt and none at ff, and no pin over its load. Run 008 had 1,479, 103 and 45, and 3 over their load | ECO stages of runs 015 and 016, run 015 electrical check before the ECO | open |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
 | Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.7 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 26.9 mW in the clock network | run 015 power check before the ECO | estimate |
 | Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on the worse rail. Run 008 had 0.533% on `vccd1` and 0.543% on `vssd1` | run 015 ir check before the ECO | estimate |
 | Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains of 1,041 and 1,042 flops with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (810 output bits and 133,344 flop states without an error). A capture cycle has not been simulated | run 008, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
-| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint | runs 007 and 008, `scripts/cell_list.py` | closed |
+| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of runs 008 and 015, and of run 016 up to detailed routing. Run 016's ECO checkpoint failed with ten `buf_16` from the ECO's sizing step, which commit `f63240a` mends | runs 007, 008, 015 and 016, `scripts/cell_list.py` | closed for runs 008 and 015, failed in run 016 |
 | Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass | run 015 before the ECO | closed |
 
 ## Status
@@ -103,24 +103,28 @@ lost with it.
 Run 016 is `make signoff SIGNOFF_ARGS=--record` from a clean build folder at commit `b3936b5`,
 whose ECO stage also sizes up or buffers the drivers that `repair_design` leaves over the slew
 limit. It equals run 015 to the last digit through global routing, so the committed scripts
-rebuild that layout from nothing. Its ECO stage took much longer than run 015's (a retried
-route of 91 minutes after the same DRT-1231 stop), and a clean `make signoff` takes longer than
-one working session on this machine (about seven hours of flow and two of sign-off), so
-`runs/016-clean-rebuild.rst` says how far it came. Run 017 tried a fourth `core_clk` tree,
+rebuild that layout from nothing. Its ECO stage ended at 8 slew pins and +0.233 ns of setup by
+its own extraction (run 015: 54 and +0.050 ns), but the cell-list check refused its checkpoint,
+because the sizing step had chosen ten `buf_16`, which the project's cell list bars. So run 016
+has no final layout and no sign-off. Commit `f63240a` mends that and two more faults of the step
+that run 016 showed (it passed over a bus net and a data net driven by a clock inverter). The
+mended step has run only on a copy of one ECO round (17 slew pins to 4), so the flow at this
+commit differs from run 016's in the ECO stage and has not been laid out. A clean `make signoff`
+also takes longer than one working session on this machine (about seven and a half hours of
+flow, 3.4 of them in the ECO stage of run 016, and about two of sign-off).
+Run 017 tried a fourth `core_clk` tree,
 with the level nodes kept out of the channel regions whose met3 and met4 the logic fills. It
 found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
 gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there), still over the
-limit, with a wider port spread, so the flow keeps run 013's tree. Run 016's ECO showed two
-faults of its new sizing step (it passed over a bus net and a data net driven by a clock
-inverter), which commit `ea0625e` mends. The mended step has only run on a copy of one ECO
-round (17 slew pins to 4), so the flow at this commit differs from run 016's in the ECO stage.
+limit, with a wider port spread, so the flow keeps run 013's tree.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
 - the `core_clk` insertion delay, 4.051 ns routed and extracted against 3.5 ns after the ECO
   (4.067 ns before it), after four trees (runs 008, 012, 015 and 017)
 - port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
-- slew, 54 pins over the limit at ss after the ECO (run 015)
+- slew, 54 pins over the limit at ss after the ECO (run 015); 8 by run 016's ECO extraction,
+  whose checkpoint the cell-list check refused
 - the two failing bench runs, `test=registers` and `test=flagged_first fault=last`, which are
   open findings of the testbench against the interface document, the same two runs at gate
   level, and with them coverage and mutants, which cannot be measured while a bench run fails
