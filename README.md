@@ -110,8 +110,9 @@ has no final layout and no sign-off. Commit `f63240a` mends that and two more fa
 that run 016 showed (it passed over a bus net and a data net driven by a clock inverter). The
 mended step has run only on a copy of one ECO round (17 slew pins to 4), so the flow at this
 commit differs from run 016's in the ECO stage and has not been laid out. A clean `make signoff`
-also takes longer than one working session on this machine (about seven and a half hours of
-flow, 3.4 of them in the ECO stage of run 016, and about two of sign-off).
+also takes longer than one working session on this machine (6.0 hours of flow up to the ECO
+checkpoint in run 016, 3.4 of them in the ECO stage, then fill, GDS and about two hours of
+sign-off).
 Run 017 tried a fourth `core_clk` tree,
 with the level nodes kept out of the channel regions whose met3 and met4 the logic fills. It
 found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
@@ -170,10 +171,10 @@ changes. It then runs `signoff run signoff/dracaena_acq.toml` on all of it, foll
 project's own checks on the final layout: the scan shift through every chain, the clock
 insertion delay and skew at ss with the extracted parasitics, the four-state check, the
 floorplan and scan check, and each check's bad input. `FLOW_DIR` moves the flow to another
-folder, and `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. In run 008,
-before the ECO stage existed, the flow took about four and a half hours on this machine
-(placement 25 minutes, global routing 52, detailed routing 71 and three antenna rounds 60), and
-the sign-off run two more.
+folder, and `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. In run 016
+the flow took 6.0 hours up to the ECO checkpoint (placement 21 minutes, global routing 25,
+detailed routing with its three antenna rounds 102, the ECO stage 204), and run 008's sign-off
+run took about two more.
 
 Each stage has its own target (`make synth` to `make gds`), and `make early`, `make bench`,
 `make cases`, `make xcheck`, `make scan-shift` and `make clock-insertion` run parts of the checks on their own.
