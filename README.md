@@ -23,8 +23,10 @@ row names another run. Its detailed-routing database was filled and signed off b
 the ECO stage ran (`signoff run` with `--out build/signoff/full_g`, not recorded), and the
 figures after the ECO come from the ECO stage's own extraction, which matched sign-off's on
 every figure compared. The recorded `make signoff` of the layout after the ECO was stopped with
-its machine before it ended, and run 016 rebuilds the layout from a clean build folder (record
-`runs/016-clean-rebuild.rst`). Run 008 (commit `a2eb2a1`) is the last recorded full run. "Estimate"
+its machine before it ended. Run 016 rebuilt the layout from a clean build folder up to its ECO
+stage, whose checkpoint the cell-list check refused (record `runs/016-clean-rebuild.rst`), and
+the flow at the README's commit, `f63240a` and later, has not been laid out. Run 008 (commit
+`a2eb2a1`) is the last recorded full run. "Estimate"
 in the last column means that the figure rests on the typical-only SRAM views or on the
 specification's SRAM currents.
 
@@ -113,8 +115,9 @@ commit differs from run 016's in the ECO stage and has not been laid out. A clea
 also takes longer than one working session on this machine (6.0 hours of flow up to the ECO
 checkpoint in run 016, 3.4 of them in the ECO stage, then fill, GDS and about two hours of
 sign-off).
-Run 017 tried a fourth `core_clk` tree,
-with the level nodes kept out of the channel regions whose met3 and met4 the logic fills. It
+
+Run 017 tried a fourth `core_clk` tree, with the level nodes kept out of the channel regions
+whose met3 and met4 the logic fills. It
 found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
 gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there), still over the
 limit, with a wider port spread, so the flow keeps run 013's tree.
