@@ -225,6 +225,13 @@ project's list. Make removed the checkpoint, so run 016 has no final layout, GDS
 Commit ``f63240a`` takes the next size from the project's list. On the copy of the first routed
 round it gives ``buf_8`` to ``buf_12`` and nothing for ``buf_12``, whose net then gets a buffer,
 and still takes the 17 pins to 4. The ECO stage of that commit was started again on run 016's
-detailed-routing database at 16:54, and it could not end, nor could the sign-off after it, before
-this record was landed. Not run on run 016: the final stage, the GDS, the sign-off, the project's
+detailed-routing database at 16:54. Its first repair took the slew pins further than the first
+try did, by the stage's count before routing::
+
+   eco: round 0 start: slew 262 load 0 setup -0.479 hold -0.019 antenna nets 0
+   eco: round 0 slew pins after repair_design 78, 2 drivers sized up and 13 buffered, 10 pins left
+   eco: 291 cells changed, 488 cells in their row that touch them (themselves included)
+
+Its routes, its second round, the cell-list check on its checkpoint and the sign-off after it
+could not end before this record was landed. Not run on run 016: the final stage, the GDS, the sign-off, the project's
 own checks on a final layout, and the hand-off views.
