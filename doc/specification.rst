@@ -1214,7 +1214,7 @@ Register handshake
 ~~~~~~~~~~~~~~~~~~
 
 The core half of the register handshake is reset by ``reg_core_rst_n`` and never by
-``core_rst_n``, which only holds off its service. Without this split, a reset of either side alone
+``core_rst_n``, which holds off its service. Without this split, a reset of either side alone
 would replay or falsely acknowledge an access. Three points make a reset of the register side
 alone safe:
 
@@ -1227,6 +1227,18 @@ alone safe:
 - The core half clears its acknowledge toggle at most four core edges (49 ns) after the pin
   falls. The register side samples that toggle again only one ``reg_clk`` cycle after its own
   release, at least 75 ns after the pin falls, so a stale acknowledge never ends a new access.
+
+A core reset can also undo a write that the core has performed while its acknowledge is still
+crossing into ``reg_clk``. The register side keeps its own copy of ``core_rst_n`` (reset_sync on
+``reg_clk``), which falls with the pin, and takes the core as ready one flop after that copy,
+at the third or fourth ``reg_clk`` edge after the pin rises. An acknowledge that arrives before
+then belongs to an access performed before the reset, because after the reset the core performs
+none until at least five core cycles (61 ns) after the pin rises. The register side then flips
+the request toggle again, so the access is performed on the reset values and only that second
+performance is acknowledged. The extra flop is needed for a core reset shorter than a
+``reg_clk`` cycle. The acknowledge of a write performed just before such a reset can leave
+sync_2ff at the same edge as the release leaves reset_sync, and without the flop it would end
+the access as if it had been performed after the reset.
 
 Sample FIFO
 ~~~~~~~~~~~

@@ -4,8 +4,8 @@
 // toggle back once the register file is done. We reset the core half
 // synchronously from reg_rst_n, brought into core_clk for assertion and release,
 // and never with core_rst_n, so that a reset of either side alone can neither
-// replay an access nor acknowledge one that was not performed. A core reset only
-// holds off service via core_ready.
+// replay an access nor acknowledge one that was not performed. A core reset
+// holds off service via core_ready, and an access that it undid is requested again.
 module acq_reg_port (
     // register side
     input  logic        reg_clk,
@@ -71,13 +71,30 @@ module acq_reg_port (
 
     // The core reset pin clears this at once and releases it two reg_clk
     // cycles later, so an acknowledge still crossing when the core reset
-    // asserts is held until the core is out of reset.
+    // asserts arrives while the core is held off.
     reset_sync u_core_ready_sync (
         .clk       (reg_clk),
         .rst_in_n  (core_rst_in_n),
         .test_mode (test_mode),
         .rst_out_n (core_ready_sync)
     );
+
+    // We take the core as ready one reg_clk cycle after core_ready_sync. A core
+    // reset can be shorter than a reg_clk cycle, and an acknowledge flipped just
+    // before it then leaves sync_2ff at the same edge as the release leaves
+    // reset_sync.
+    logic core_ready_delayed;
+    logic core_serving;
+
+    always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            core_ready_delayed <= 1'b0;
+        end else begin
+            core_ready_delayed <= core_ready_sync;
+        end
+    end
+
+    assign core_serving = core_ready_sync && core_ready_delayed;
 
     logic take;
 
@@ -95,10 +112,18 @@ module acq_reg_port (
                 waiting        <= 1'b1;
             end
 
-            if (waiting && acknowledge_sync == request_toggle && core_ready_sync) begin
-                waiting   <= 1'b0;
-                reg_ack   <= 1'b1;
-                reg_rdata <= core_rdata;
+            // An acknowledge that arrives while the core is held off comes from an
+            // access performed before the core reset, which the reset undid. We raise
+            // the request again, so the access is performed on the reset values and
+            // only that one is acknowledged.
+            if (waiting && acknowledge_sync == request_toggle) begin
+                if (core_serving) begin
+                    waiting   <= 1'b0;
+                    reg_ack   <= 1'b1;
+                    reg_rdata <= core_rdata;
+                end else begin
+                    request_toggle <= ~request_toggle;
+                end
             end
 
             if (reg_ack && !req_port) begin
