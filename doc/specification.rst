@@ -1317,7 +1317,9 @@ uncertainty.
    * - ``rep_*``
      - 12.218 − 4.9 = 7.3 ns from the mean clock arrival, port flop at the pin.
        ``rep_req_ready`` has no port flop. It passes a few gates to the ``rep_req_valid``
-       register, the fill state and the ``rep_ready`` register.
+       register, the fill state and the ``rep_ready`` register. ``rep_valid`` and ``rep_last``
+       also reach the ``rep_ready`` register through a few gates, so that it falls at the edge
+       that takes a chip with ``rep_last``.
    * - ``rpt_*``
      - 12.218 − 5.5 = 6.7 ns. ``rpt_tready`` fans out to the output-register load enable and the
        queue read pointer without a port flop, and is the tightest input.

@@ -152,16 +152,19 @@ module acq_replica (
     end
 
     // Ready for the next cycle. A chip taken in this cycle is seen only in the next one, so the
-    // last free place is not offered twice.
+    // last free place is not offered twice. For the same reason a chip with rep_last is read at
+    // the pins, so that ready falls at the edge that takes it and no chip is taken after the fill.
     logic [8:0] chips_taken;
 
     assign chips_taken = {1'b0, chip_count} + {8'd0, accept} + {8'd0, rep_ready};
 
     always_ff @(posedge clk or negedge rst_n) begin
+        logic last_taken;
         if (!rst_n) begin
             rep_ready <= 1'b0;
         end else begin
-            rep_ready <= (filling && !fill_end && chips_taken < 9'(CHIPS))
+            last_taken = rep_valid && rep_ready && rep_last;
+            rep_ready <= (filling && !fill_end && !last_taken && chips_taken < 9'(CHIPS))
                          || (rep_req_valid && rep_req_ready);
         end
     end
