@@ -9,9 +9,9 @@ passes.
 
 Bench runs are named by their plusargs (``test=workload`` and so on). Rows marked *passes* are
 covered by bench runs or RTL assertions. Every run passed under the sign-off command's bench
-check in run 008. Since then the checks of requests that meet (row H3 below) fail in
-``test=registers`` and in ``test=flagged_first fault=last``, where rows R7 and R9 are also
-covered, and those two runs stand in the pending list as open findings. The check holds twelve runs, the most it allows: ``test=workload``,
+check in run 008. The checks of requests that meet (row H3 below), added since, failed in
+``test=registers`` and in ``test=flagged_first fault=last`` until the RTL fixes of commits
+``51a002e`` and ``1e7c06b``, and every run passes again at ``1e7c06b``. The check holds twelve runs, the most it allows: ``test=workload``,
 ``test=tready seed=1``, ``test=resets``, ``test=registers``, ``test=dwell ready=held``,
 ``test=flagged_first``, ``test=flagged_first fault=last``, ``test=fullscale``,
 ``test=stride_clamp``, ``test=l1c``, ``test=confirm case=confirm_drift`` and ``test=restart``.
@@ -91,7 +91,8 @@ combine unit are active in every run. The layout rows name the runs recorded in 
        running core performs the held access.
      - high
      - The core half of the handshake is reset by ``reg_rst_n`` through its own synchronizer on
-       ``core_clk``. ``core_rst_n`` only holds off service.
+       ``core_clk``. ``core_rst_n`` only holds off service, and an access whose acknowledge
+       arrives during that hold-off is requested again, because the reset undid it.
      - ``test=resets``, each domain alone in mid-access and an access in the first cycle after
        each reset ends. No acknowledge during a core reset and no replayed write.
        ``test=registers`` covers the handshake and every field.
@@ -442,9 +443,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - medium
      - The document states each outcome, and the bench checks each case it can reach.
      - Checks in six bench runs, each seen to fail once with ``+bad=NAME``.
-     - open. Two checks fail on the RTL: a write cut by a core reset is acknowledged but lost
-       (5 of 24 points), and a chip offered after an early ``rep_last`` is lost, so every later
-       step is replica late. Both are listed, with the RTL unchanged.
+     - passes at commit ``1e7c06b``. Two checks failed on the earlier RTL: a write cut by a
+       core reset was acknowledged but lost (5 of 24 points), and a chip offered after an early
+       ``rep_last`` was lost, so every later step was replica late. The register side now
+       requests such a write again, and ``rep_ready`` falls at the edge that takes a chip with
+       ``rep_last``. The gate-level runs still fail on run 015's netlists, which predate the fix.
    * - H4
      - Six mutants survived, and the latency check accepted L + 7 to L + 13.
      - medium

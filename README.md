@@ -32,10 +32,10 @@ specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Function against the reference model | every bench run passes | 12 of 12 runs pass in run 008. At commit `237383c` the bench check passes 15 of its 17 items: the checks for requests that meet fail in `test=registers` (a write cut by a core reset is acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step is replica late). Both are open findings against the interface document, with the RTL unchanged, and the other ten runs pass (195 s in all) | run 008 bench check, bench check at `237383c`, `tb/README.rst` | open |
-| Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.58% of branches at commit `3c44a58` (98.52% and 97.46% in run 008). Not measured since the checks of requests that meet went in (`2f0fec4`), because the coverage runs need every bench run to pass and `test=registers` fails on its finding | coverage check at `3c44a58`, run 008 | open |
-| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `3c44a58` (29 of 30 and 15 of 20 in run 008), with mutants 105 and 107 caught by new cases. Of the survivors in `tb/README.rst`, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps. Not measured since `2f0fec4`, because the mutant runs need every bench run to pass with no mutant on | mutants check at `3c44a58`, run 008 | open |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, the two bench findings above. Run 008 passed 24 of 24, before those checks were added | run 015 before the ECO, run 008 | open |
+| Function against the reference model | every bench run passes | 12 of 12 runs pass at commit `1e7c06b` (170 s in all), as in run 008. The checks for requests that meet failed in `test=registers` (a write cut by a core reset was acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step was replica late) until the register-port and replica fixes of `51a002e` and `1e7c06b` | bench check at `1e7c06b`, run 008 | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.59% of branches at commit `1e7c06b` (98.68% and 97.58% at `3c44a58`, 98.52% and 97.46% in run 008) | coverage check at `1e7c06b` | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `1e7c06b`, as at `3c44a58` (29 of 30 and 15 of 20 in run 008). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | mutants check at `1e7c06b`, run 008 | closed |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. Run 008 passed 24 of 24, before those checks were added | run 015 before the ECO, run 008 | open |
 | Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 015 before the ECO, run 008 | closed |
 | Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 008, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
@@ -129,9 +129,9 @@ These items are open, and each has a row with its figures in `signoff/pending`:
 - port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
 - slew, 54 pins over the limit at ss after the ECO (run 015); 8 by run 016's ECO extraction,
   whose checkpoint the cell-list check refused
-- the two failing bench runs, `test=registers` and `test=flagged_first fault=last`, which are
-  open findings of the testbench against the interface document, the same two runs at gate
-  level, and with them coverage and mutants, which cannot be measured while a bench run fails
+- `test=registers` and `test=flagged_first fault=last` at gate level, which fail on run 015's
+  netlists. Both runs pass on the RTL since the fixes of `51a002e` and `1e7c06b`, which no
+  layout has taken up yet
 
 Closed since run 008: setup and hold (at the ECO stage's extraction, not yet by a recorded
 sign-off run), antennas, the `scan_in[7]` bound, load, and global-route overflow. The
@@ -158,10 +158,11 @@ and power grid 43 s, scan 38 s, then the early, floorplan and four-state checks.
 took 826 s, coverage 835 s and mutants 840 s, most of each in building the testbench. CI took
 48 minutes at the landing before the lanes were split. Two things are left out of the CI
 floorplan check: the CI scan stage skips its repair (441 buffers and 185 upsized cells, 0.11
-points of utilization), and timing, which no CI check judges. While `test=registers` fails on
-its finding, the coverage and mutant checks stop after the unmutated runs, so the 18.3 minutes
-do not include the mutants themselves. Once it passes, the 52 mutants run in full and will set
-the CI time again (38 min on four cores at commit `319b316`).
+points of utilization), and timing, which no CI check judges. At `a25f69f` the coverage and
+mutant checks stopped after the unmutated runs, because `test=registers` failed, so the 18.3
+minutes do not include the mutants themselves. Since `1e7c06b` every bench run passes and the
+mutants run in full, so they set the CI time again. The mutant check took 2,527 s (42 minutes)
+on four cores at that commit, with another job on eight threads beside it.
 
 ```
 make signoff
