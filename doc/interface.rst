@@ -695,9 +695,13 @@ Replica port
      - ``rep_ready`` falls after the 256th chip. A chip that the generator still offers is taken
        as the first chip of the next fill, so that fill cannot end with ``rep_last`` on its 256th
        chip and its step is flagged replica late. The chips it leaves over start the fill after
-       it in the same way. For example, one spare chip after a complete window makes the next two
-       steps replica late, because the second of them takes only the left-over ``rep_last`` chip,
-       and the third fill is aligned again. The generator must send exactly 256 chips per request.
+       it in the same way. For example, after one spare chip the next fill holds that chip and
+       the first 255 chips of its own window, and the fill after it takes only the left-over
+       ``rep_last`` chip, so both steps are flagged replica late. Every later fill ends with
+       ``rep_last`` on its 256th chip again but holds the window of the request before its own,
+       because the generator is still one window behind. Those steps are reported clean while
+       they correlate against the wrong code window, and this lasts until a core reset. The block
+       cannot see the shift, so the generator must send exactly 256 chips per request.
    * - ``rep_req_ready`` low for a long time
      - ``rep_req_valid`` and ``rep_req_start`` hold until the transfer, even after BUSY has
        fallen. Steps whose windows have not arrived are flagged replica late, and later requests

@@ -660,6 +660,44 @@ module dracaena_acq_tb;
         end
     end
 
+    // Chips taken at the pins, grouped by the request transfer before them. A chip taken at
+    // the edge of a transfer still belongs to the fill before it, since rep_ready rises only
+    // after the request is taken.
+    localparam int LOGGED_FILLS = 16;
+    localparam int LOGGED_CHIPS = 512;
+
+    bit                      chip_logging = 1'b0;
+    int                      logged_transfers = 0;
+    int                      stray_chips = 0;
+    int                      logged_start [LOGGED_FILLS];
+    int                      logged_length [LOGGED_FILLS];
+    logic [LOGGED_CHIPS-1:0] logged_chips [LOGGED_FILLS];
+
+    always @(posedge core_clk) begin
+        if (chip_logging && core_rst_n === 1'b1) begin
+            if (rep_valid === 1'b1 && rep_ready === 1'b1) begin
+                if (logged_transfers == 0 || logged_transfers > LOGGED_FILLS) begin
+                    stray_chips++;
+                end else begin
+                    int fill;
+                    fill = logged_transfers - 1;
+                    if (logged_length[fill] < LOGGED_CHIPS) begin
+                        logged_chips[fill][logged_length[fill]] = rep_chip;
+                    end
+                    logged_length[fill]++;
+                end
+            end
+            if (rep_req_valid === 1'b1 && rep_req_ready === 1'b1) begin
+                if (logged_transfers < LOGGED_FILLS) begin
+                    logged_start[logged_transfers] = int'(rep_req_start);
+                    logged_length[logged_transfers] = 0;
+                    logged_chips[logged_transfers] = '0;
+                end
+                logged_transfers++;
+            end
+        end
+    end
+
     // search context
     int  stride = STRIDE_DEFAULT;
     int  control_value = 0;
@@ -2683,9 +2721,13 @@ module dracaena_acq_tb;
     // A window with a 257th chip after the one with rep_last. Its own step is clean, and the
     // spare chip opens the next fill, which ends without rep_last on its 256th chip. That fill
     // leaves the next window's rep_last chip over, which ends the fill after it at once. Both
-    // steps are late, and the third fill is aligned again.
+    // steps are late. From the third fill on, every fill ends on rep_last again but holds the
+    // window of the request before its own, so its step is clean on the wrong window.
     task automatic check_extended_replica();
         int long_step;
+        logged_transfers = 0;
+        stray_chips = 0;
+        chip_logging = 1'b1;
         start_unmodelled_search();
         long_step = first_step + 1;
         extended_request = request_base + 1;
@@ -2711,6 +2753,95 @@ module dracaena_acq_tb;
                   packet_late(long_step + 3)});
         extended_request = -1;
         end_unmodelled_search();
+        check_spare_chip_fills(long_step - first_step);
+        chip_logging = 1'b0;
+    endtask
+
+    function automatic logic code_chip(input int start, input int offset);
+        return code_bits[(start + offset) % code_length];
+    endfunction
+
+    function automatic bit holds_window(input int fill, input int request);
+        for (int i = 0; i < 256; i++) begin
+            if (logged_chips[fill][i] !== code_chip(logged_start[request], i)) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // After one spare chip the next fill takes it and the first 255 chips of its own window,
+    // the fill after that only the rep_last chip of the same window, and every later fill the
+    // whole window of the request before its own.
+    function automatic int spare_fill_expected(input int fill, input int long_fill,
+                                               output logic [LOGGED_CHIPS-1:0] chips);
+        int source;
+        chips = '0;
+        if (fill == long_fill + 1) begin
+            chips[0] = code_chip(logged_start[long_fill], 256);
+            for (int i = 1; i < 256; i++) begin
+                chips[i] = code_chip(logged_start[fill], i - 1);
+            end
+            return 256;
+        end
+        if (fill == long_fill + 2) begin
+            chips[0] = code_chip(logged_start[fill - 1], 255);
+            return 1;
+        end
+        source = (fill <= long_fill || bad("aligned")) ? fill : fill - 1;
+        for (int i = 0; i < 256; i++) begin
+            chips[i] = code_chip(logged_start[source], i);
+        end
+        return 256;
+    endfunction
+
+    // The chips taken at the pins after each transfer, against what the fill must hold. The
+    // steps of the shifted fills are reported clean, so only the chips show the shift.
+    task automatic check_spare_chip_fills(input int long_fill);
+        int    fills;
+        string summary;
+        fills = (logged_transfers < LOGGED_FILLS) ? logged_transfers : LOGGED_FILLS;
+        if (stray_chips != 0) begin
+            fail($sformatf("%0d chips taken at the pins before the first transfer or beyond the logged fills",
+                           stray_chips));
+        end
+        if (fills < long_fill + 5) begin
+            fail($sformatf("%0d transfers in the search with a spare chip, expected at least %0d", fills,
+                           long_fill + 5));
+        end
+        summary = "";
+        for (int fill = 0; fill < fills; fill++) begin
+            logic [LOGGED_CHIPS-1:0] expected;
+            int    expected_length;
+            int    differing;
+            string held;
+            expected_length = spare_fill_expected(fill, long_fill, expected);
+            differing = 0;
+            for (int i = 0; i < expected_length && i < logged_length[fill]; i++) begin
+                differing += int'(logged_chips[fill][i] !== expected[i]);
+            end
+            if (logged_length[fill] != 256) begin
+                held = (logged_length[fill] == 1) ? "one chip" : $sformatf("%0d chips", logged_length[fill]);
+            end else if (holds_window(fill, fill)) begin
+                held = "its own window";
+            end else if (fill > 0 && holds_window(fill, fill - 1)) begin
+                held = "the previous window";
+            end else begin
+                held = "no single window";
+            end
+            differing += (logged_length[fill] > expected_length) ? logged_length[fill] - expected_length
+                                                                 : expected_length - logged_length[fill];
+            if (differing != 0) begin
+                fail($sformatf("spare chip: fill %0d of the search holds %s, and %0d of the %0d chips expected differ",
+                               fill, held, differing, expected_length));
+            end
+            if (verbose) begin
+                $display("spare chip: fill %0d, request from chip %0d, %0d chips, %s", fill, logged_start[fill],
+                         logged_length[fill], held);
+            end
+            summary = {summary, (fill == 0) ? "" : ", ", held};
+        end
+        $display("spare chip: the %0d fills of the search hold %s", fills, summary);
     endtask
 
     // A core reset between the two beats of a packet. Beat 0 is taken, beat 1 never comes, and
