@@ -447,7 +447,13 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        core reset was acknowledged but lost (5 of 24 points), and a chip offered after an early
        ``rep_last`` was lost, so every later step was replica late. The register side now
        requests such a write again, and ``rep_ready`` falls at the edge that takes a chip with
-       ``rep_last``. The gate-level runs still fail on run 015's netlists, which predate the fix.
+       ``rep_last``. The gate-level runs still fail on the netlists of runs 015 and 016, which
+       predate the fix. With ``rep_ready`` now falling on time, a 257th chip from the generator
+       leaves every later fill holding the window of the request before its own, and those
+       steps are reported clean against the wrong code window until a core reset. The
+       interface document states that outcome, the bench checks each fill at the pins
+       (``+bad=aligned`` fails it), and the block cannot flag it, which is listed as a weakness
+       in ``tb/README.rst``.
    * - H4
      - Six mutants survived, and the latency check accepted L + 7 to L + 13.
      - medium
