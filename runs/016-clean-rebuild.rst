@@ -232,6 +232,168 @@ try did, by the stage's count before routing::
    eco: round 0 slew pins after repair_design 78, 2 drivers sized up and 13 buffered, 10 pins left
    eco: 291 cells changed, 488 cells in their row that touch them (themselves included)
 
-Its routes, its second round, the cell-list check on its checkpoint and the sign-off after it
-could not end before this record was landed. Not run on run 016: the final stage, the GDS, the sign-off, the project's
-own checks on a final layout, and the hand-off views.
+ECO stage of commit f63240a
+---------------------------
+
+The restarted stage ran to its end in 11,094 s on eight threads, with the flow of commit
+``7780bd4`` (the same scripts as ``f63240a``). Its lines::
+
+   eco: round 0 start: slew 262 load 0 setup -0.479 hold -0.019 antenna nets 0
+   eco: round 0 slew pins after repair_design 78, 2 drivers sized up and 13 buffered, 10 pins left
+   eco: routed again: net19864
+   eco: eco_route.tcl took 747 s, exit 3
+   eco: eco_route.tcl took 3745 s, exit 0
+   eco: 19 antenna nets before repair
+   eco: eco_route.tcl took 2064 s, exit 0
+   eco: 3 antenna nets before repair
+   eco: eco_route.tcl took 840 s, exit 0
+   eco: round 1 start: slew 19 load 0 setup 0.203 hold 0.024 antenna nets 2
+   eco: round 1 slew pins after repair_design 9, 0 drivers sized up and 1 buffered, 2 pins left
+   eco: eco_route.tcl took 2044 s, exit 0
+   eco: 3 antenna nets before repair
+   eco: eco_route.tcl took 766 s, exit 0
+   eco: 0 antenna nets before repair
+   eco: final: slew 2 load 0 setup 0.197 hold 0.024 antenna nets 0
+   cell_list: build/flow/eco.odb: 158069 instances, 2664 on clock nets, 0 don't-use, 0 not allowed on a clock net
+   cell_list: PASS
+
+The first route of round 0 stopped again on DRT-1231 (a pin without an access point, here on
+``net19864``), as in both earlier tries, and the attempt after it took 62 minutes (91 in the
+first try). Round 0 left 10 slew pins by the repair's own count before routing, and its
+route and two antenna repairs (22 nets given diodes) brought that to 19 at round 1's
+extraction. Round 1 took them to 2, and its own antenna repair left them there. The final stage (fill and the merged GDS) took 35 s, and its
+cell-list check passes as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - After the ECO stage (stage's extraction)
+     - Run 015
+     - Run 016, ``b3936b5``
+     - Run 016, ``f63240a``
+   * - Slew pins over 0.75 ns
+     - 54
+     - 8
+     - 2
+   * - Load pins over their limit
+     - 0
+     - 0
+     - 0
+   * - Setup at ss (ns)
+     - +0.050
+     - +0.233
+     - +0.197
+   * - Hold at ff (ns)
+     - +0.024
+     - +0.024
+     - +0.024
+   * - Antenna nets
+     - 0
+     - 0
+     - 0
+   * - Cell-list check on the checkpoint
+     - passes
+     - fails, 10 ``buf_16``
+     - passes
+   * - Stage time (s)
+     - 7,013
+     - 12,213
+     - 11,094
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the 17 views from the final layout while the sign-off run went on, and
+the view check passed::
+
+   check_handoff: SPEF ss_100C_1v60 (max RC) 92272 nets, 894.8 pF
+   check_handoff: SPEF tt_025C_1v80 (nom RC) 92272 nets, 819.9 pF
+   check_handoff: SPEF ff_n40C_1v95 (min RC) 92272 nets, 730.1 pF
+   HANDOFF PASS: 17 views in build/flow/handoff
+
+``make handoff-readback`` read them back in fresh OpenROAD sessions with the hand-off SDC of
+``func``. The flat netlist with its SPEF gives the ECO stage's own figures at both corners::
+
+   readback: flat func ss_100C_1v60 setup: 0.197 ns, u_sequencer.assign_state[0]$_DFFE_PN0P_/Q to u_sequencer.next_lag[0]$_DFFE_PN0P_/D
+   readback: flat func ss_100C_1v60 setup from inputs: 0.617 ns, scan_in[7] to u_sample_fifo.storage[13][0]$_DFFE_PP_/SCD
+   readback: flat func ss_100C_1v60 setup to outputs: 2.566 ns, u_report.rpt_tlast$_DFFE_PN0P_/Q to rpt_tlast
+   readback: flat func ff_n40C_1v95 hold: 0.024 ns, u_confirm.byte_held[4]$_DFF_P_/Q to u_confirm.read_data[4]$_DFF_P_/SCD
+   readback: flat func ff_n40C_1v95 hold from inputs: 0.082 ns, smp_data[5] to u_sample_fifo.sample_data[5]$_DFF_P_/D
+   readback: flat func ff_n40C_1v95 hold to outputs: 0.126 ns, u_reg_port.u_core_ready_sync.stage2$_DFF_PN0_/Q_N to scan_out[7]
+
+SRAM paths in these figures rest on the typical-only SRAM models, so they are estimates.
+
+Sign-off
+--------
+
+The recorded sign-off ran on the final layout of commit ``7780bd4`` (the flow of ``f63240a``
+with later changes to documents and the pending list only) and ended open, with every check
+that failed on the pending list::
+
+   OPEN  bench        15 of 17 items passed, 2159 s
+   OPEN  coverage     1 of 2 items passed, 2262 s
+   PASS  lvs          11 of 11 items passed, 2577 s
+   OPEN  mutants      0 of 1 items passed, 2658 s
+   PASS  antenna      1 of 1 items passed, 3486 s
+   PASS  routing      6 of 6 items passed, 4555 s
+   OPEN  electrical   17 of 19 items passed, 4566 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst clock_tree_1011/A 0.8646 ns (at most 0.75), clock_tree_1010/A 0.864 ns (at most 0.75)
+   PASS  slack        45 of 45 items passed, 4567 s
+   PASS  ir           2 of 2 items passed, 4651 s
+   PASS  drc          3 of 3 items passed, 4664 s
+   PASS  constrained  19 of 19 items passed, 4848 s
+   OPEN  clocks       21 of 22 items passed, 4848 s
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.51671 ns (at most 0.5), u_report.rpt_tdata[8]$_DFFE_PP_/CLK at 3.57, mean 3.054; 23 of 118 port registers over
+   OPEN  gatesim      20 of 24 items passed, 7006 s
+   figures: bench_step_cycles=11701 synth_cells=75309 die_area_um2=7.9625e+06 core_area_um2=7.8402e+06 cell_area_um2=7.8863e+05 wire_length_um=4.6873e+06 power_mw=184.69 period_ns=12.218 setup_slack_ns=0.19697 hold_slack_ns=0.024043 timed_endpoints=46394 exceptions=16 excepted_endpoints=312 max_delays_ns=12.218
+   SIGNOFF OPEN dracaena_acq (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup (+0.197 ns at ss) and hold (+0.024 ns at ff) pass in both modes at every corner, and
+they equal the ECO stage's own extraction to the picosecond. The two slew pins left are the
+two inputs of the level-3 tree net that the global router takes round the peak-list logic
+(C1). Every data net is within the limit, and no pin is over its load. Bench, coverage,
+mutants and gate-level simulation fail on the two findings of the RTL of this commit, which
+commits ``51a002e`` and ``1e7c06b`` have since fixed, so the next layout must take them up.
+The figures went into ``runs/signoff.csv``.
+
+The project's own checks on the final layout followed in the same make run::
+
+   SCAN PASS: chain lengths 1042 1042 1042 1042 1042 1042 1041 1041
+   clock_insertion: core_clk pins 8054 insertion max 4.040 ns (4.242 ns with the late derate) min 2.533 ns mean 3.053 ns skew 1.506 ns
+   clock_insertion: core_clk latest pin u_peak.power[3][31]$_DFFE_PP_/CLK
+   CLOCK INSERTION FAIL
+   XCHECK PASS: 200 core cycles after reset, no control output unknown
+   check_floorplan: PASS on build/flow/scan.odb
+
+The routed layout after the ECO, before fill, is ``runs/016-routed.png``, drawn by
+``scripts/layout_png.py`` from a DEF of the ECO checkpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off at ss and ff
+     - Run 015, routed before the ECO
+     - Run 016, final layout
+   * - Setup (ns)
+     - -0.479
+     - +0.197
+   * - Hold (ns)
+     - -0.019
+     - +0.024
+   * - Slew pins over 0.75 ns at ss
+     - 262
+     - 2 (tree net)
+   * - Port skew at ss (ns)
+     - 0.516
+     - 0.517
+   * - core_clk insertion at ss (ns)
+     - 4.067
+     - 4.040
+   * - DRC, LVS, antenna
+     - pass
+     - pass
+
+Not run in this record: the release run, which was started beside the sign-off on four cores
+and is recorded separately once it ends, and any gate-level run of the fixed RTL.

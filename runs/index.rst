@@ -205,15 +205,16 @@ router's violation count.
      - 015-reviewed-tree-layout.rst
 
    * - 016
-     - a25f69f from a clean build folder, with the ECO stage of b3936b5
-     - ECO stage, whose checkpoint the cell-list check refused (10 ``buf_16``)
+     - a25f69f from a clean build folder; ECO stage of b3936b5 refused, then the ECO stage of
+       f63240a at 7780bd4 on the same routed database
+     - recorded sign-off of the final layout (SIGNOFF OPEN, every miss on the pending list)
      - 12
-     - 75,319 (synthesis), 158,082 instances after the ECO
-     - -0.475 at the global-route estimate; +0.233 after the ECO (stage's extraction)
-     - -3.993 at the global-route estimate; 0 after the ECO
-     - +0.024 at ff after the ECO (stage's extraction)
+     - 75,309 (synthesis), 158,069 instances after the ECO
+     - -0.475 at the global-route estimate; +0.197 at sign-off
+     - -3.993 at the global-route estimate; 0 at sign-off
+     - +0.024 at ff (sign-off)
      - 0 (every route of the routing stage)
-     - 0 (router, after the ECO)
+     - 0 (sign-off drc)
      - 7,840,000
      - 016-clean-rebuild.rst
    * - 017
