@@ -335,7 +335,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        the global router takes it round (1,822 um against 553 um). Run 017 keeps the level
        nodes out of such crowded regions and gives 3.697 ns at the global-route estimate after
        the routing stage, with the latest path now round HIST, and port skew 0.565 ns at ss.
-       It was not routed further, and the flow keeps run 013's tree.
+       It was not routed further, and the flow keeps run 013's tree. Run 016, the recorded
+       sign-off of run 013's tree rebuilt from a clean build folder, measures 4.040 ns
+       (skew 1.506 ns) and port skew 0.517 ns at ss, and its two remaining slew pins
+       (0.865 ns) are on the same crowded level-3 net.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -362,10 +365,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        0.97 ns of slew, ``nand2_1`` into 50 fF) are sizing work for repair. The post-route
        ECO sizes them on the extracted layout.
      - The sign-off slack check in both modes at every corner.
-     - fixed on run 015 at the ECO stage's extraction, not yet at sign-off. Before the ECO the
-       routed layout missed by -0.479 ns at sign-off (10 endpoints, the same sequencer paths).
-       The ECO's sizing took setup to +0.050 ns and hold to +0.024 ns. Run 014 had shown the
-       same repair on run 008's layout (-0.509 to +0.081 ns) before routing.
+     - passes at run 016's recorded sign-off: +0.197 ns of setup and +0.024 ns of hold, all 45
+       slack items in both modes at every corner. Before the ECO the routed layout missed by
+       -0.479 ns (10 endpoints, the same sequencer paths). Run 014 had shown the same repair
+       on run 008's layout (-0.509 to +0.081 ns) before routing.
    * - C4
      - 1,479 pins over 0.75 ns at ss, nearly all on nets that antenna diodes loaded after the
        last slew repair, 3 pins over their load.
@@ -374,21 +377,22 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        post-route ECO repairs slew and load on the extracted layout after every diode or
        buffer insertion, with an incremental route.
      - The sign-off electrical check at every corner in both modes.
-     - open, three attempts missed. On run 015, 262 pins at ss before the ECO (10 at tt, none
-       at ff, none over their load), and 54 at ss after its two rounds by its own extraction.
-       Run 016's ECO also sizes up or buffers the drivers that the repair leaves and ended at
-       8 pins, 5 of them on ``u_peak.lag[7][0]`` and 2 on a tree net, but its checkpoint failed
-       the cell-list check (ten ``buf_16`` chosen by the sizing step). Commit ``f63240a`` mends
-       the step, which then took a copy of that ECO's first round from 17 pins to 4. The two
-       pins of the tree net stay with C1.
+     - passes on every data net at run 016's recorded sign-off, and 2 pins stay open on one
+       tree net. On run 015, 262 pins at ss before the ECO (10 at tt, none at ff, none over
+       their load), and 54 at ss after its two rounds. Run 016's ECO also sizes up or buffers
+       the drivers that the repair leaves. Its first try failed the cell-list check (ten
+       ``buf_16``), and the stage of commit ``f63240a`` ends at 2 pins at ss in both modes,
+       ``clock_tree_1010/A`` and ``clock_tree_1011/A`` at 0.865 ns, on the level-3 tree net
+       that the router takes round the peak-list logic. No pin is over its load. The tree net
+       stays with C1 and in the pending list.
    * - C5
      - One net over the antenna ratio after three repair rounds (net16309 on met1, 462.6
        against 400).
      - medium
      - As C4, and the ECO repairs what is left with diodes and a detailed route.
      - The sign-off antenna check.
-     - passes on run 015. Detailed routing left no net over the ratio after three rounds
-       (64, 6, 1, 0), and the ECO stage ends with none.
+     - passes at run 016's recorded sign-off. Detailed routing left no net over the ratio
+       after three rounds, and the ECO stage repaired 19, 3 and 3 nets and ends with none.
    * - C6
      - 196 global-route overflows, most in capacity-0 tiles along the top edge of
        ``u_hist``, let through to detailed routing.
@@ -409,8 +413,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - The stale row was removed. Every row of the pending list carries a figure of the last
        full run (run 008) or of the run it names.
      - The sign-off constrained check on the next layout.
-     - passes. All 19 items of the constrained check pass on run 015 before the ECO, and
-       the pending list carries run 015's figures.
+     - passes. All 19 items of the constrained check pass at run 016's recorded sign-off,
+       and the pending list carries run 016's figures.
    * - C8
      - The last violations were left to reruns of routing.
      - medium
@@ -424,16 +428,18 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        about 3,900 shorts. Both are avoided by running each step in a session of its own. The
        stage routed two rounds to 0 violations, with 264 and 27 cells changed. In run 016 the
        cell-list check on its checkpoint fired on ten ``buf_16`` from the new sizing step, as it
-       must.
+       must. The stage of commit ``f63240a`` passes it on run 016's ECO and final checkpoints
+       (11,094 s, two rounds, 291 and 13 cells changed).
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.
      - medium
      - ``make handoff`` extracts each corner with its own rules, writes Liberty at ss, tt and
        ff in sessions of their own, and writes a stand-alone SDC for each mode and corner.
-     - Runs 011 and 015, the views read back in fresh sessions.
-     - passes on run 008's layout (run 011) and on run 015's after its ECO, where the flat
-       read-back gives +0.050 ns of setup at ss and +0.024 ns of hold at ff. The Liberty
+     - Runs 011, 015 and 016, the views read back in fresh sessions.
+     - passes on run 008's layout (run 011), on run 015's after its ECO, and on run 016's
+       final layout, whose 17 views pass the view check and whose flat read-back gives
+       +0.197 ns of setup at ss and +0.024 ns of hold at ff, the sign-off figures. The Liberty
        models ignore the SDC's derates (0.32 ns optimistic on input setup at ss in run 011),
        which the integration notes state.
    * - H3

@@ -209,7 +209,7 @@ router's violation count.
        f63240a at 7780bd4 on the same routed database
      - recorded sign-off of the final layout (SIGNOFF OPEN, every miss on the pending list)
      - 12
-     - 75,309 (synthesis), 158,069 instances after the ECO
+     - 75,319 (synthesis), 158,069 instances after the ECO
      - -0.475 at the global-route estimate; +0.197 at sign-off
      - -3.993 at the global-route estimate; 0 at sign-off
      - +0.024 at ff (sign-off)

@@ -8,9 +8,9 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-![Routed layout](runs/015-routed.png)
+![Routed layout](runs/016-routed.png)
 
-The picture is the routed design of run 015 after its post-route ECO and before fill, drawn by
+The picture is the routed design of run 016 after its post-route ECO and before fill, drawn by
 `scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
 signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the snapshot buffer
 at the west end and the candidate history at the east end of the central channel, and the
@@ -18,26 +18,23 @@ logic fills the channel between them.
 
 The table holds every target of the specification, the specification's limits locked in
 `signoff/dracaena_acq.limits.toml` included, with the figure measured against it. Layout and
-sign-off figures come from run 015, the layout of commit `53d6d3b` (`build/flow_d`), unless the
-row names another run. Its detailed-routing database was filled and signed off by hand before
-the ECO stage ran (`signoff run` with `--out build/signoff/full_g`, not recorded), and the
-figures after the ECO come from the ECO stage's own extraction, which matched sign-off's on
-every figure compared. The recorded `make signoff` of the layout after the ECO was stopped with
-its machine before it ended. Run 016 rebuilt the layout from a clean build folder up to its ECO
-stage, whose checkpoint the cell-list check refused (record `runs/016-clean-rebuild.rst`), and
-the flow at the README's commit, `f63240a` and later, has not been laid out. Run 008 (commit
-`a2eb2a1`) is the last recorded full run. "Estimate"
-in the last column means that the figure rests on the typical-only SRAM views or on the
-specification's SRAM currents.
+sign-off figures come from run 016 unless the row names another run: `make signoff
+SIGNOFF_ARGS=--record` from a clean build folder, whose final layout is that of commit
+`7780bd4` and whose sign-off ended SIGNOFF OPEN with every miss on the pending list (record
+`runs/016-clean-rebuild.rst`, figures in `runs/signoff.csv`). The RTL at the README's commit
+carries two fixes made after that layout (`51a002e` and `1e7c06b`), so the function rows give
+the RTL's figures at `1e7c06b` and later, and the layout rows those of the RTL before them.
+"Estimate" in the last column means that the figure rests on the typical-only SRAM views or on
+the specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Function against the reference model | every bench run passes | 12 of 12 runs pass at commit `1e7c06b` (170 s in all), as in run 008. The checks for requests that meet failed in `test=registers` (a write cut by a core reset was acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step was replica late) until the register-port and replica fixes of `51a002e` and `1e7c06b` | bench check at `1e7c06b`, run 008 | closed |
 | Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.59% of branches at commit `1e7c06b` (98.68% and 97.58% at `3c44a58`, 98.52% and 97.46% in run 008) | coverage check at `1e7c06b` | closed |
 | Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `1e7c06b`, as at `3c44a58` (29 of 30 and 15 of 20 in run 008). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | mutants check at `1e7c06b`, run 008 | closed |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. Run 008 passed 24 of 24, before those checks were added | run 015 before the ECO, run 008 | open |
-| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 015 before the ECO, run 008 | closed |
-| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 008, `scripts/xcheck.sh` | closed |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. No netlist of the fixed RTL has been simulated. Run 008 passed 24 of 24, before those checks were added | run 016, run 008 | open |
+| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 016 | closed |
+| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 016, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
 | Step phases | forward and inverse about 5,200 cycles each (10 stages of at most 522, drain under 10 cycles), cross about 1,050, combine about 260 | 5,196, 5,193, 1,036 and 267 cycles | unit simulation, on unit benches that are not in the repository | closed |
 | Step rate | stride S even and at least 314 samples (12,560 cycles), one step every 153.5 us, a full E1 search of 16 windows and 64 bins at M = 4 in about 629 ms | `test=workload` runs S = 314 without an overrun. `test=stride_clamp` reads STRIDE 312 and 313 back as 314, and reports a boundary that comes during a step with the overrun bit. The full search time is derived, not measured | run 008 bench check | closed |
@@ -55,34 +52,34 @@ specification's SRAM currents.
 | Outline and utilization | core at 1.6:1 and 44% starting utilization, fixed at RTL freeze | core 3,541.08 x 2,214.08 um (7.840 mm2, 1.599:1), 44.09% at run 006's placement and 44.06% at run 008's | runs 006 and 008, `scripts/check_floorplan.tcl` | closed |
 | Macro rows and channels | ten macros in two rows with the north row mirrored (MX) so that port 1 faces the central channel, edge channels of 40 um, outer channels of about 100 um | the floorplan and scan check passes every item on run 008's stitched database (outline, utilization, keep-outs, pin sides, macro orientation, layers, chains). Edge channels 39.6 and 40.0 um | run 008, run 006 for the channel widths | closed |
 | Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2. The `core_clk` pin stood 0.5 um outside the die, which commit `8f4e6ff` corrects for the next layout | run 008, `scripts/pin_table.tcl` | closed |
-| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4. Routed wire 1,623.2 mm on met1, 1,538.3 on met2, 1,091.6 on met3 and 461.2 on met4 before the ECO, which changed less than 0.3% of it | run 015 routing check before the ECO | closed |
+| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,328 signal nets, 4,687 mm of wire. By layer on run 015 before its ECO: 1,623.2 mm on met1, 1,538.3 on met2, 1,091.6 on met3 and 461.2 on met4 | run 016 routing check, run 015 | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
 | Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow | run 008 routing, runs 010, 012 and 015 | closed |
-| Antennas | no violation | none. Detailed routing's three rounds took the nets over the ratio from 64 to 0, and the ECO stage repaired 7 and 2 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 015 antenna check before the ECO, ECO stage | closed |
-| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items. The sign-off run of the layout after the ECO was stopped before it ended | run 015 drc and lvs checks before the ECO | closed |
+| Antennas | no violation | none on the final layout. Detailed routing's three rounds took the nets over the ratio to 0, and the ECO stage repaired 19, 3 and 3 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 016 antenna check, ECO stage | closed |
+| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items, on the final layout after the ECO | run 016 drc and lvs checks | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
-| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 015 exceptions and constrained checks before the ECO | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.051 ns on the final layout after the ECO (skew 1.519 ns), 4.067 ns before it (mean 3.064 ns, skew 1.528 ns), against 3.298 ns at the placement estimate. Two level-3 nets of the H-tree are routed 1,543 and 1,371 um round the bank rows, where the estimate crossed them at up to 682 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. `smp_clk` 1.374 ns, `reg_clk` 1.468 ns after the ECO | run 015 after and before the ECO, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013 and 017 | open |
+| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 016 exceptions and constrained checks | closed |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.040 ns on the final layout (mean 3.053 ns, skew 1.506 ns, latest pin in `u_peak`), 4.051 ns on run 015's, against 3.298 ns at the placement estimate. The level-3 tree nets are routed round the crowded peak-list logic and round HIST, up to 1,822 um where the estimate took 553 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. `smp_clk` 1.375 ns, `reg_clk` 1.466 ns | run 016, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015 and 017 | open |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
-| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 015 clocks check before the ECO | closed |
-| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.516 ns at ss (23 of 118 port registers over, worst `u_report.rpt_tdata[8]`) and 0.310 ns at tt. Run 008 had 1.034 ns and 0.564 ns. The tree stage had kept all 118 within 0.194 ns at the placement estimate | run 015 clocks check before the ECO, run 013 | open |
+| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 016 clocks check | closed |
+| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.517 ns at ss (23 of 118 port registers over, worst `u_report.rpt_tdata[8]`), 0.310 ns at tt and 0.202 ns at ff. Run 008 had 1.034 ns and 0.564 ns. The tree stage had kept all 118 within 0.194 ns at the placement estimate | run 016 clocks check, run 013 | open |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.050 ns after the ECO, by the ECO stage's extraction. Before it the routed layout missed by 0.479 ns in `func`, 10 of 22,279 endpoints in the sequencer's lag logic (TNS -1.173 ns), against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, not yet by a recorded sign-off |
-| Hold at ss and ff | no violation | +0.024 ns after the ECO, by its extraction at ss and ff. Before it, -0.019 ns at ff in both modes on 3 scan-input endpoints of `u_report.queue_packet` (+0.025 ns at tt). Run 008 passed with +0.066 ns | ECO stage of run 015, run 015 slack check before the ECO | closed at the ECO stage's extraction, not yet by a recorded sign-off |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.197 ns in `func` (sequencer, `assign_state[0]` to `next_lag[0]`), all 45 slack items pass in both modes at every corner. Before the ECO the routed layout missed by 0.479 ns (run 015) against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | run 016 slack check | closed |
+| Hold at ss and ff | no violation | +0.024 ns at ff (`u_confirm.byte_held[4]` into a scan input). Before the ECO, -0.019 ns at ff on 3 scan-input endpoints (run 015). Run 008 passed with +0.066 ns | run 016 slack check | closed |
 | Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Hold +0.419 ns at ss and +0.098 ns at ff from `smp_data[5]`, the worst port hold path. Setup is not reported for this interface alone | run 008 slack check, run 011 | closed |
 | Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Not reported for this interface alone, and every port path has more setup slack than the `rpt_*` paths | run 008 slack check, run 011 | closed |
 | Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
 | Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Output hold +1.083 ns at ss (`reg_rdata[21]`) and +0.319 ns at ff (`reg_rdata[0]`) | run 008 slack check, run 011 | closed |
 | Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +23.926 ns at ss | run 008 slack check | closed |
-| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 54 pins over the slew limit at ss after the ECO, by its extraction (worst 1.32 ns on a net with nine antenna diodes). Run 016's ECO, which also sizes the drivers that the repair leaves, ended at 8 (5 on `u_peak.lag[7][0]`, 2 on a tree net, 1 on a data net), but its checkpoint failed the cell-list check, so it is not a layout. Before it, 262 at ss, 10 at tt and none at ff, and no pin over its load. Run 008 had 1,479, 103 and 45, and 3 over their load | ECO stages of runs 015 and 016, run 015 electrical check before the ECO | open |
+| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 2 pins over at ss in both modes, `clock_tree_1011/A` and `clock_tree_1010/A` at 0.865 ns, both on the level-3 tree net that the router takes round the peak-list logic. Every data pin is within the limit at every corner, and no pin is over its load. Before the ECO 262 at ss, 10 at tt (run 015). Run 008 had 1,479, 103 and 45, and 3 over their load | run 016 electrical check | open |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
-| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.7 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 26.9 mW in the clock network | run 015 power check before the ECO | estimate |
-| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on the worse rail. Run 008 had 0.533% on `vccd1` and 0.543% on `vssd1` | run 015 ir check before the ECO | estimate |
-| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains of 1,041 and 1,042 flops with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (810 output bits and 133,344 flop states without an error). A capture cycle has not been simulated | run 008, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
-| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of runs 008 and 015, and of run 016 up to detailed routing. Run 016's ECO checkpoint failed with ten `buf_16` from the ECO's sizing step, which commit `f63240a` mends | runs 007, 008, 015 and 016, `scripts/cell_list.py` | closed for runs 008 and 015, failed in run 016 |
-| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass | run 015 before the ECO | closed |
+| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.7 mW at tt on `test=workload`, 100% of pins annotated. In run 015, 131.9 mW of it were in the SRAMs and 26.9 mW in the clock network | run 016 power check, run 015 | estimate |
+| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on `vssd1` and 0.522% (9.39 mV) on `vccd1` | run 016 ir check | estimate |
+| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains of 1,041 and 1,042 flops with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (810 output bits and 133,344 flop states without an error). A capture cycle has not been simulated | run 016, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
+| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of run 016, the ECO and final checkpoints included (158,069 instances, 2,664 on clock nets). The first ECO of run 016 (commit `b3936b5`) had failed with ten `buf_16` from its sizing step, which commit `f63240a` mends | runs 008, 015 and 016, `scripts/cell_list.py` | closed |
+| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass | run 016 | closed |
 
 ## Status
 
@@ -91,51 +88,34 @@ an RTL change needs a reason from a report, a review or a failing test. The repo
 L = 12,544 core cycles is frozen with it, and the outline was fixed at the frozen RTL's derived
 core (recorded in run 006).
 
-Run 015 is the layout that carries every fix made since run 008: the SRAM edges placed against
-the global-routing tiles (run 010), the wire RC of run 009, the SDC that bounds the scan ports,
-the H-tree of run 013, nets over 1 mm buffered before routing, routing stages that refuse any
-overflow, and the post-route ECO stage, which now routes cleanly (two rounds, 7,013 s). Its
-database before the ECO was signed off by hand: DRC, LVS, antenna, constrained, crossings,
-power, IR drop and the other layout checks pass. The ECO then brought setup from -0.479 ns to
-+0.050 ns, hold from -0.019 ns to +0.024 ns and the slew misses at ss from 262 to 54 pins, by
-its own extraction. The recorded `make signoff` of that layout and the release run, started at
-commit `e093ef5`, were stopped with their machine before they ended, and the databases were
-lost with it.
-
-Run 016 is `make signoff SIGNOFF_ARGS=--record` from a clean build folder at commit `b3936b5`,
-whose ECO stage also sizes up or buffers the drivers that `repair_design` leaves over the slew
-limit. It equals run 015 to the last digit through global routing, so the committed scripts
-rebuild that layout from nothing. Its ECO stage ended at 8 slew pins and +0.233 ns of setup by
-its own extraction (run 015: 54 and +0.050 ns), but the cell-list check refused its checkpoint,
-because the sizing step had chosen ten `buf_16`, which the project's cell list bars. So run 016
-has no final layout and no sign-off. Commit `f63240a` mends that and two more faults of the step
-that run 016 showed (it passed over a bus net and a data net driven by a clock inverter). The
-mended step has run only on a copy of one ECO round (17 slew pins to 4), so the flow at this
-commit differs from run 016's in the ECO stage and has not been laid out. A clean `make signoff`
-also takes longer than one working session on this machine (6.0 hours of flow up to the ECO
-checkpoint in run 016, 3.4 of them in the ECO stage, then fill, GDS and about two hours of
-sign-off).
-
-Run 017 tried a fourth `core_clk` tree, with the level nodes kept out of the channel regions
-whose met3 and met4 the logic fills. It
-found that run 015's slow tree net starts in such a region rather than crossing a bank row, and
-gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there), still over the
-limit, with a wider port spread, so the flow keeps run 013's tree.
+Run 016 is the last full run: `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean build
+folder, whose final layout is that of commit `7780bd4`. Its flow equals run 015's through
+detailed routing, and its ECO stage sizes or buffers the drivers that `repair_design` leaves over
+the slew limit. The recorded sign-off ended **SIGNOFF OPEN**, with 23 checks passing and every
+failing item on the pending list. Setup (+0.197 ns), hold (+0.024 ns), DRC, LVS, antennas,
+IR drop, routing, crossings and the constraints pass, and so do the project's scan shift,
+four-state, floorplan and cell-list checks. The hand-off views of that layout pass their check
+and read back with the same slacks.
 
 These items are open, and each has a row with its figures in `signoff/pending`:
 
-- the `core_clk` insertion delay, 4.051 ns routed and extracted against 3.5 ns after the ECO
-  (4.067 ns before it), after four trees (runs 008, 012, 015 and 017)
-- port register skew of 0.516 ns at ss, 23 of 118 over 0.5 ns (run 015)
-- slew, 54 pins over the limit at ss after the ECO (run 015); 8 by run 016's ECO extraction,
-  whose checkpoint the cell-list check refused
-- `test=registers` and `test=flagged_first fault=last` at gate level, which fail on run 015's
+- the `core_clk` insertion delay, 4.040 ns routed and extracted against 3.5 ns, after four trees
+  (runs 008, 012, 015 and 017)
+- port register skew of 0.517 ns at ss, 23 of 118 over 0.5 ns
+- slew, 2 pins at 0.865 ns at ss, both on one level-3 tree net, which belongs with the tree
+- `test=registers` and `test=flagged_first fault=last` at gate level, which fail on run 016's
   netlists. Both runs pass on the RTL since the fixes of `51a002e` and `1e7c06b`, which no
-  layout has taken up yet
+  layout has taken up yet. Bench, coverage and mutants failed in run 016's sign-off for the same
+  reason, and pass on the RTL at the README's commit
 
-Closed since run 008: setup and hold (at the ECO stage's extraction, not yet by a recorded
-sign-off run), antennas, the `scan_in[7]` bound, load, and global-route overflow. The
-review findings and their tests are in `doc/design_review.rst`.
+The next full run rebuilds the layout from the fixed RTL. Its gate-level runs then have to pass
+and their pending rows have to go, and the scan order may change with the one added `reg_clk`
+flop, so the crossing entry for the last chain's end (`u_reg_port.u_core_ready_sync.stage2`) has
+to be checked again. A clean `make signoff` takes about eight hours on this machine (run 016:
+6.0 hours of flow up to the ECO checkpoint, of which the ECO stage 3.1 to 3.4, and 2.0 hours of
+sign-off), so it needs its build folder to survive between working sessions.
+
+The review findings and their tests are in `doc/design_review.rst`.
 
 ## Test
 
@@ -177,8 +157,8 @@ insertion delay and skew at ss with the extracted parasitics, the four-state che
 floorplan and scan check, and each check's bad input. `FLOW_DIR` moves the flow to another
 folder, and `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. In run 016
 the flow took 6.0 hours up to the ECO checkpoint (placement 21 minutes, global routing 25,
-detailed routing with its three antenna rounds 102, the ECO stage 204), and run 008's sign-off
-run took about two more.
+detailed routing with its three antenna rounds 102, the first ECO stage 204 and the second 185),
+fill and GDS under a minute, and the sign-off run 7,006 s, most of it in the gate-level runs.
 
 Each stage has its own target (`make synth` to `make gds`), and `make early`, `make bench`,
 `make cases`, `make xcheck`, `make scan-shift` and `make clock-insertion` run parts of the checks on their own.
@@ -215,8 +195,4 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-Release 1.0 has not been made. `signoff run signoff/dracaena_acq.toml --release` was started on
-run 015's layout after its ECO, beside the recorded sign-off run, and was stopped with its
-machine before it ended, so no release verdict exists. With the items above open it cannot
-pass, since the release bars allow no open item. It is run again on the layout of the next
-recorded sign-off.
+RELEASE_PLACEHOLDER
