@@ -195,4 +195,8 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-RELEASE_PLACEHOLDER
+Release 1.0 is the layout of run 016 (commit `7780bd4`), and it is **not signed off**.
+`signoff run signoff/dracaena_acq.toml --release` was started on that layout beside the recorded
+sign-off, on four cores. The release bars allow no open item, so it fails on each item of the
+Status section. Its verdict is recorded in `runs/016-clean-rebuild.rst` once it ends, and until
+then this section has none.
