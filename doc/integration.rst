@@ -7,38 +7,41 @@ the supplies use met1, met4 and met5, and the abstract obstructs met1 to met5 ov
 so no chip wire can cross the block. Every signal joins at a pin on the west, east or
 north edge, and the supplies join at the met5 strap ends on the west and east edges.
 
-Unless a figure names another run, it comes from run 015, which is the layout of commit 53d6d3b
-after its ECO stage, with the parasitics that its sign-off run extracted. The hand-off SPEF files
-are the same as those parasitics but for the date line. A figure marked "before the ECO" comes
-from a sign-off run of the same routed layout before its ECO stage, in the section "Sign-off of
-the routed database before the ECO" of the record "Run 015: the layout with run 013's tree".
-Run 015 is not signed off. Its open items are these:
+Unless a figure names another run, it comes from run 016, which rebuilt the block from a clean
+build folder. Its final layout is that of commit 7780bd4 after the post-route ECO stage, and its
+figures are timed with the parasitics that its sign-off run extracted. The hand-off SPEF files hold
+that same extraction at each corner. Run 016 is not signed off. Setup and hold pass in both modes at
+every corner, and DRC, LVS, antenna, static drop and routing pass. Its open items are these:
 
-* The ``core_clk`` insertion delay is 4.051 ns at ss against the specification's 3.5 ns.
-  Before the ECO it was 4.067 ns.
-* The ``core_clk`` port registers sit up to 0.516 ns from the mean at ss against the
-  specification's 0.5 ns, as sign-off measured before the ECO.
-* 54 pins are over the 0.75 ns slew limit at ss after the ECO, by the ECO stage's own
-  extraction (same record).
-* Two findings of the testbench are open against the interface document, with the RTL
-  unchanged. The bench check of run 015's sign-off run fails on both.
+* The ``core_clk`` insertion delay is 4.040 ns at ss against the specification's 3.5 ns, and
+  4.242 ns with the late derate. The skew across the ``core_clk`` registers is 1.506 ns.
+* The ``core_clk`` port registers sit up to 0.517 ns from the mean at ss against the
+  specification's 0.5 ns, and 23 of the 118 are over. At tt they sit within 0.310 ns and at ff
+  within 0.202 ns.
+* Two pins are over the 0.75 ns slew limit at ss, at 0.865 and 0.864 ns. They are the inputs of
+  one level-3 clock tree net (``clock_tree_1010/A`` and ``clock_tree_1011/A``). Every data pin is
+  within the limit, and no pin is over its load limit.
+* The netlist still has the two findings of the testbench described below, so the bench,
+  coverage, mutant and gate-level checks of the sign-off run fail on them.
 
-The first finding is that a register write which a core reset cuts can be acknowledged after the
-reset and yet not performed (5 of 24 points of the testbench's sweep over a DOPPLER_BASE write),
-where the interface document says such an access is performed after the reset. Until it is
-resolved, software should write a register again after a core reset rather than rely on a write
-that overlapped it. The second is that after a replica window with a 257th chip every later step
-is flagged replica late, because ``rep_ready`` stays high for one cycle after a fill that ends
-early on ``rep_last`` and the chip taken in that cycle is lost. The interface document expects
-the third fill to be aligned again. The replica generator must send exactly 256 chips per
-request, as that document requires.
+Both findings are fixed in the RTL at commits 51a002e and 1e7c06b, which came after run 016's
+layout. The hand-off netlist of run 016 therefore still has both faults, and the next layout will
+take up the fixes. The first finding is that a register write which a core reset cuts can be
+acknowledged after the reset and yet not performed (5 of 24 points of the testbench's sweep over a
+DOPPLER_BASE write), where the interface document says such an access is performed after the
+reset. With run 016's netlist, software must write a register again after a core reset rather
+than rely on a write that overlapped it. The second is that in run 016's netlist every step after
+a replica window with a 257th chip is flagged replica late, because ``rep_ready`` stays high for
+one cycle after a fill that ends early on ``rep_last`` and the chip taken in that cycle is lost.
+With the fixed RTL a 257th chip is not lost, but every later fill then holds the window of the
+request before its own. Those steps are reported clean against the wrong code window until a core
+reset, as the interface document states under "Requests that meet" ("Replica port"). The block
+cannot see that shift, so with either netlist the replica generator must send exactly 256 chips
+per request.
 
-In ``func``, flat timing of run 015's hand-off views gives +0.050 ns of setup at ss and
-+0.024 ns of hold at ff over the whole block. These slacks cover SRAM paths too, which rest on
-the typical-only SRAM models, so they are estimates. The static drop and the power under
-"Supplies" are from before the ECO, because the sign-off run of the final layout had not reached
-them before it was stopped. The ECO changed 291 cells, so they are expected to change
-little.
+In ``func``, flat timing of run 016's hand-off views gives +0.197 ns of setup at ss and
++0.024 ns of hold at ff over the whole block, the same as its sign-off run. These slacks cover
+SRAM paths too, which rest on the typical-only SRAM models, so they are estimates.
 
 
 Views
@@ -46,8 +49,10 @@ Views
 
 ``make handoff FLOW_DIR=...`` builds the views from the final layout in that folder into its
 ``handoff`` subfolder, and fails if a view is missing or malformed. ``make handoff-readback``
-reads them back in fresh OpenROAD sessions. Run 015's views passed the view check (17 views) and
-were read back at ss and ff in ``func``. The tt views and the ``shift`` SDC were not read back.
+reads them back in fresh OpenROAD sessions. Run 016's views were built from its final layout and
+passed the view check (17 views). Each SPEF file holds the 92,272 nets of the sign-off extraction,
+with 894.8 pF of wire capacitance at ss, 819.9 pF at tt and 730.1 pF at ff. The views were read
+back at ss and ff in ``func``. The tt views and the ``shift`` SDC were not read back.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +90,11 @@ were read back at ss and ff in ``func``. The tt views and the ``shift`` SDC were
 
 The timing models carry no OCV derate, because OpenROAD's ``write_timing_model`` leaves the
 SDC's derates out. At the top the block's delay arcs are derated like any cell, but its setup
-and hold checks are not. In the read-back of run 015's views (table under "Port budgets") the
+and hold checks are not. In the read-back of run 016's views (table under "Port budgets") the
 model's input hold check on ``smp_data[5]`` came out 0.17 ns more optimistic than flat timing at
 ss and 0.05 ns at ff, and its input setup check on ``rpt_tready`` 0.13 ns more optimistic at ff.
-At ss the model finds no input worse than ``rpt_tready`` at +1.384 ns, while flat timing gives
-+0.613 ns from ``scan_in[7]``, so a margin taken from the other paths would not cover that input.
+At ss the model finds no input worse than ``rpt_tready`` at +1.374 ns, while flat timing gives
++0.617 ns from ``scan_in[7]``, so a margin taken from the other paths would not cover that input.
 The output paths came out within 0.1 ns of flat timing. Port paths should therefore be signed off
 flat, with ``final.v`` and the block's SPEF.
 
@@ -101,13 +106,13 @@ antenna gate area (as this block does for its SRAMs) or put a diode at each of t
 Pins
 ----
 
-The table is generated from the final layout by ``scripts/pin_table.tcl`` (``make pin-table``).
-The met3 pins are 0.8 × 0.3 um and the met2 pins 0.14 × 0.485 um, except ``core_clk``, which is
-0.28 × 1.0 um. Every pin lies inside the die with its outer side on the die edge (the table's
-script reports any pin outside the die, and found none), where run 008's ``core_clk`` pin reached
-0.5 um above it. The pins are where they were in run 008. The pin placer ordered the bits of each
-bus by wire length inside the block, so the bits are not in order along an edge and the chip
-route must sort them.
+The table is generated from run 016's final layout by ``scripts/pin_table.tcl``
+(``make pin-table``). The met3 pins are 0.8 × 0.3 um and the met2 pins 0.14 × 0.485 um, except
+``core_clk``, which is 0.28 × 1.0 um. Every pin lies inside the die with its outer side on the die
+edge (the table's script reports any pin outside the die, and found none), where run 008's
+``core_clk`` pin reached 0.5 um above it. Run 016's pins are where they were in run 008. The pin
+placer ordered the bits of each bus by wire length inside the block, so the bits are not in order
+along an edge and the chip route must sort them.
 
 .. include:: integration_pins.rst
 
@@ -128,8 +133,8 @@ has a strap every 54.4 um. Each strap end is a pin 4 um long on both edges.
 
    * - Net
      - Strap ends on each of the west and east edges
-     - Span of y (um)
-     - Static drop (run 015, before the ECO)
+     - Span of y (um), run 015
+     - Static drop (run 016)
      - Worst point
    * - ``vccd1``
      - 40
@@ -146,15 +151,16 @@ The abstract and the DEF give every strap end twice, once as its own 4 um pin an
 1.6 um rectangle of one further port that holds all the ends of the net. The shapes overlap,
 so either can be used.
 
-The block draws 184.7 mW at tt on the workload of the sign-off power check, which is
-103 mA at 1.8 V (run 015, before the ECO). The ten SRAMs take 131.9 mW of it, and that
-part rests on the specification's current estimates for the macros, so the current and the drop
-are estimates.
+The block draws 184.7 mW at tt on the workload of the sign-off power check, and the ten SRAMs
+take 131.9 mW of it. Run 015 gave the same total, which is 103 mA at 1.8 V. The SRAM part rests
+on the specification's current estimates for the macros, so the current and the drop are
+estimates.
 
-The drop was analysed with every met5 pin held at the ideal supply, so the chip grid must join
+The drop was analysed with every met5 pin shape held at the ideal supply (160 of ``vccd1`` and
+164 of ``vssd1``, which are the strap ends counted twice), so the chip grid must join
 every strap end on both edges. The specification's limit for the block is 3% per rail from its
 own pins. Drops of the levels add. If the chip allows 5% at any cell, for example, its grid may
-drop 4.4% on the way to the block's pins with today's 0.54%, and only 2% if the block is to keep
+drop 4.4% on the way to the block's pins with run 016's 0.54%, and only 2% if the block is to keep
 its whole 3%.
 
 
@@ -163,7 +169,7 @@ Clocks
 
 The three clocks are asynchronous to each other in ``func``. The insertion delay runs from the
 clock pin, driven by a ``sky130_fd_sc_hd__buf_4``, to the clock pins of the block's registers,
-without derates. It was measured on run 015 after its ECO with the sign-off run's parasitics by
+without derates. It was measured on run 016's final layout with the sign-off run's parasitics by
 ``scripts/clock_latency.tcl`` (``make clock-latency``). For balancing at the top, the block's
 registers count as sinks at the mean insertion delay, which is also the reference of the port
 budgets.
@@ -179,27 +185,30 @@ budgets.
      - ff: min, mean, max (ns)
    * - ``core_clk``
      - 81.84 MHz
-     - 2.533, 3.057, 4.051
-     - 1.417, 1.703, 2.258
-     - 0.950, 1.133, 1.476
+     - 2.533, 3.053, 4.040
+     - 1.418, 1.701, 2.252
+     - 0.950, 1.132, 1.472
    * - ``smp_clk``
      - 16.368 MHz
-     - 1.265, 1.307, 1.374
-     - 0.701, 0.726, 0.769
+     - 1.266, 1.307, 1.375
+     - 0.701, 0.726, 0.770
      - 0.460, 0.478, 0.510
    * - ``reg_clk``
      - 40 MHz
-     - 1.370, 1.408, 1.468
-     - 0.759, 0.782, 0.818
-     - 0.504, 0.520, 0.546
+     - 1.369, 1.407, 1.466
+     - 0.759, 0.781, 0.818
+     - 0.504, 0.519, 0.546
 
-The core_clk spread is that of run 013's tree as routed in run 015. The record of run 015 shows
-two of its level-3 nets routed round the SRAM bank rows (1,543 and 1,371 um against 682 um in
-the tree stage's estimate), which makes the latest registers late. The 118 port registers sit
-within 0.516 ns of the mean at ss, so 23 of them are over the specification's 0.5 ns, and within
-0.310 ns at tt, as sign-off measured before the ECO. Run 015's Liberty models hold the same
-information as min and max clock tree path arcs, but they are written without a driver on the
-clock pin, so their core_clk maximum at ss is 3.806 ns rather than 4.051 ns.
+The core_clk spread is that of run 013's tree, which run 016 rebuilt from the committed scripts.
+The record of run 015 shows two of the tree's level-3 nets routed round the SRAM bank rows (1,543
+and 1,371 um against 682 um in the tree stage's estimate), which makes the latest registers late.
+In run 016 the latest register at ss (``u_peak.power[3][31]``) lies below ``clock_tree_1010``,
+and the level-3 net into ``clock_tree_1010`` and ``clock_tree_1011`` is routed round the
+peak-list logic and carries the two pins over the slew limit. The 118 port registers sit within
+0.517 ns of the mean at ss, so 23 of them are over the specification's 0.5 ns, and within
+0.310 ns at tt and 0.202 ns at ff. The Liberty models hold the same information as min and max
+clock tree path arcs, but they are written without a driver on the clock pin. In run 015 this
+made their core_clk maximum at ss 3.806 ns rather than that run's 4.051 ns.
 
 ``smp_clk`` must reach the pin as a clock of its own. If the chip divides it from a faster clock,
 the divided clock must be used, since ``smp_data`` is timed against it. In ``shift`` the chip
@@ -213,8 +222,8 @@ Each budget is the external delay allowed outside the block. It counts from the 
 arrival at the block's registers, so at the block's pins an input may arrive as late as the
 budget plus the mean insertion delay after the clock edge at the block's clock pin. The
 hand-off SDC writes exactly that, at each corner, from the reference register's early and late
-arrival. For example, run 015's hand-off SDC lets the ``rep_*`` inputs arrive at ss as late as
-4.9 + 3.210 = 8.110 ns after the ``core_clk`` edge at the pin. Every input is assumed driven by a
+arrival. For example, run 016's hand-off SDC lets the ``rep_*`` inputs arrive at ss as late as
+4.9 + 3.206 = 8.106 ns after the ``core_clk`` edge at the pin. Every input is assumed driven by a
 ``buf_4``, and every output drives 20 fF. Minimum delays are 0 ns against the same reference.
 
 .. list-table::
@@ -261,7 +270,7 @@ arrival. For example, run 015's hand-off SDC lets the ``rep_*`` inputs arrive at
 asynchronous and bounded to 12.218 ns inside the block with hold cut. ``test_mode`` and
 ``scan_en`` are static in each mode.
 
-The read-back of run 015's views with the hand-off SDC gives these worst port slacks in
+The read-back of run 016's views with the hand-off SDC gives these worst port slacks in
 ``func``, flat (``final.v`` with the block's SPEF) and with the Liberty model:
 
 .. list-table::
@@ -274,23 +283,23 @@ The read-back of run 015's views with the hand-off SDC gives these worst port sl
      - Flat, ff
      - Model, ff
    * - Setup from inputs
-     - +0.613 (``scan_in[7]``)
-     - +1.384 (``rpt_tready``)
-     - +4.610 (``rpt_tready``)
-     - +4.738 (``rpt_tready``)
+     - +0.617 (``scan_in[7]``)
+     - +1.374 (``rpt_tready``)
+     - +4.607 (``rpt_tready``)
+     - +4.734 (``rpt_tready``)
    * - Hold from inputs (``smp_data[5]``)
-     - +0.367
-     - +0.541
-     - +0.081
-     - +0.127
+     - +0.369
+     - +0.543
+     - +0.082
+     - +0.128
    * - Setup to outputs (``rpt_tlast``)
-     - +2.564
-     - +2.473
-     - +5.037
-     - +4.987
+     - +2.566
+     - +2.475
+     - +5.038
+     - +4.988
    * - Hold to outputs (``scan_out[7]``)
-     - +0.692
-     - +0.697
+     - +0.693
+     - +0.699
      - +0.126
      - +0.150
 
@@ -337,7 +346,7 @@ Scan
 ----
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from
-``scan_chains.txt`` of run 015 and are the same as in run 008. Chain 7 carries every ``smp_clk``
+``scan_chains.txt`` of run 016 and are the same as in run 008. Chain 7 carries every ``smp_clk``
 and ``reg_clk`` flop, with a lockup latch at each change of clock, so no lockup is needed outside
 the block. The RTL ties
 ``scan_out`` low, so a chip simulation with the RTL sees zeros there.
@@ -362,15 +371,15 @@ the block. The RTL ties
 To shift, the chip holds ``test_mode`` and ``scan_en`` at 1 and clocks all three clock pins with
 the same tester clock. 1,042 shift cycles load or unload every chain. For a capture cycle
 ``scan_en`` goes to 0, and ``test_mode`` stays at 1 so that the resets stay inactive. Only the
-shift has been simulated through every chain on the final netlists of run 008 and run 015
-(``make scan-shift-final``, in the record of each run), and a capture has not. Two thirds of the links (5,588 of 8,336) take the scan flop's
-inverted output, which ``scan_chains.txt`` marks, so the pattern tool must read that file. The
-``shift`` mode times the capture cycle too, because the flops' setup and hold checks on D do not
-depend on ``scan_en``. It is timed with the same edge at all three clock pins. After the ECO its
-worst hold slack at ff is +0.024 ns, on a path inside ``core_clk`` (the timing report of run
-015's sign-off run), and before the ECO it was -0.019 ns. The report does not list the chain 7
-crossings on their own, so the skew that the chip adds between the three pins in test must stay
-well below that slack, or the crossings must be timed again with it.
+shift has been simulated through every chain on the final netlists of runs 008, 015 and 016
+(``make scan-shift-final``, in the record of each run), and a capture has not. Two thirds of the links
+(5,588 of 8,336) take the scan flop's inverted output, which ``scan_chains.txt`` marks, so the
+pattern tool must read that file. The ``shift`` mode times the capture cycle too, because the
+flops' setup and hold checks on D do not depend on ``scan_en``. It is timed with the same edge at
+all three clock pins. Its worst hold slack at ff is +0.024 ns in run 016's sign-off, on a path
+inside ``core_clk`` (``u_confirm.byte_held[4]`` to ``u_confirm.read_data[4]``). The report does not
+list the chain 7 crossings on their own, so the skew that the chip adds between the three pins in
+test must stay well below that slack, or the crossings must be timed again with it.
 
 
 Report latency
@@ -392,7 +401,7 @@ The crossing is asynchronous, so the first ``core_clk`` edge to see the pointer 
 within one cycle. The time tag is therefore uncertain by one core cycle (12.218 ns, about
 1/80 of a chip). The testbench of commit 16778d0 measures 9.004 to 9.998 cycles beyond L. The
 insertion delays of the two clocks move this window by the difference of their mean insertion
-delays, 1.75 ns at ss in run 015, about a seventh of a cycle.
+delays, 1.75 ns at ss in run 016, about a seventh of a cycle.
 
 
 SRAM models
