@@ -477,12 +477,12 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - passes the aim: ``.ci/run`` took 18.3 minutes from an empty build folder and an empty
-       ``HOME`` at commit ``a25f69f``, with the full flow running beside it (record of run 016).
-       The flow lane sets the time, and the bench, coverage and mutant lanes took 13.8 to 14.0
-       minutes each. While ``test=registers`` fails on its finding, the mutant lane stops after
-       the unmutated runs. With the bench passing, the 52 mutants would add about 38 minutes on
-       four cores (commit ``319b316``), so the time would then have to be measured again.
+     - open, the aim is missed. ``.ci/run`` took 30.2 minutes from an empty build folder and
+       an empty ``HOME`` at commit ``366a7b3``, with every lane passing and a sign-off run on
+       four cores beside it. Since the RTL fixes every bench run passes, so the 52 mutants run
+       in full, and their lane sets the time (1,810 s: 12.5 minutes to build the testbench and
+       run it unmutated, then the mutants on seven cores). At ``a25f69f``, with the mutant lane
+       stopping after its unmutated runs, CI took 18.3 minutes.
 
 Run time and mutants
 --------------------

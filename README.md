@@ -131,18 +131,18 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-`.ci/run` took 18.3 minutes (1,098 s) from an empty build folder and an empty `HOME` at
-commit `a25f69f`, on this machine (15 cores), with the full flow of run 016 running on eight
-threads beside it. The flow lane sets that time: synthesis 106 s, CI placement 372 s, floorplan
-and power grid 43 s, scan 38 s, then the early, floorplan and four-state checks. The bench lane
-took 826 s, coverage 835 s and mutants 840 s, most of each in building the testbench. CI took
-48 minutes at the landing before the lanes were split. Two things are left out of the CI
-floorplan check: the CI scan stage skips its repair (441 buffers and 185 upsized cells, 0.11
-points of utilization), and timing, which no CI check judges. At `a25f69f` the coverage and
-mutant checks stopped after the unmutated runs, because `test=registers` failed, so the 18.3
-minutes do not include the mutants themselves. Since `1e7c06b` every bench run passes and the
-mutants run in full, so they set the CI time again. The mutant check took 2,527 s (42 minutes)
-on four cores at that commit, with another job on eight threads beside it.
+`.ci/run` took 30.2 minutes (1,813 s) from an empty build folder and an empty `HOME` at
+commit `366a7b3`, on this machine (15 cores), with a sign-off run on four cores beside it. Every
+lane passed. The mutant lane sets that time: building the mutated testbench and the unmutated
+runs took 12.5 minutes, and the 52 mutants on seven cores the other 17.7 (1,810 s in all). The
+coverage lane took 1,007 s, the bench lane 789 s, and the flow lane 19.2 minutes (synthesis
+135 s, CI placement 420 s, floorplan and power grid 46 s, scan 28 s, then the early, floorplan
+and four-state checks). The aim of about 20 minutes is missed, and most of the time goes into
+building the testbench, once in each of the three function lanes, and into the mutant runs.
+At commit `a25f69f` CI took 18.3 minutes, when the mutant lane stopped after its unmutated runs
+because `test=registers` failed, and 48 minutes at the landing before the lanes were split. Two
+things are left out of the CI floorplan check: the CI scan stage skips its repair (441 buffers
+and 185 upsized cells, 0.11 points of utilization), and timing, which no CI check judges.
 
 ```
 make signoff
