@@ -487,10 +487,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
 Run time and mutants
 --------------------
 
-The bench check records about 180 s for the twelve runs, most of it in the ``confirm_drift``
+The bench check records 147 to 180 s for the twelve runs, most of it in the ``confirm_drift``
 run, whose 25 periods and second dwell are 108 ms of simulated time. That is over the 40 s that
 the sign-off tool suggests, above which gate-level simulation and mutant runs become slow.
 
-The mutant run at commit ``3c44a58`` met both bars, with 29 of 30 mutants caught over all
-modules and 17 of 20 in the control logic. Its survivors are listed in the top-level testbench
+The mutant runs at commits ``3c44a58`` and ``1e7c06b`` met both bars, with 29 of 30 mutants
+caught over all modules and 17 of 20 in the control logic, and the CI run at ``366a7b3`` passed
+the check again. The survivors (0, 104, 109 and 111) are listed in the top-level testbench
 notes.
