@@ -395,5 +395,22 @@ The routed layout after the ECO, before fill, is ``runs/016-routed.png``, drawn 
      - pass
      - pass
 
-Not run in this record: the release run, which was started beside the sign-off on four cores
-and is recorded separately once it ends, and any gate-level run of the fixed RTL.
+Release run
+-----------
+
+``signoff run signoff/dracaena_acq.toml -D flow=build/flow -j 4 --release --out
+build/signoff/release`` ran on the same final layout beside the recorded sign-off, started at
+20:37 and ended after 12,609 s. Under the release bars a pending item is a failure, and the run
+fails on exactly the six checks that the recorded run left open::
+
+   FAIL  bench        15 of 17 items passed, 4112 s
+   FAIL  electrical   17 of 19 items passed, 6041 s
+   FAIL  clocks       21 of 22 items passed, 6691 s
+   FAIL  gatesim      20 of 24 items passed, 12609 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL dracaena_acq (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the recorded run's in ``runs/signoff.csv`` (the record check, 16 of 16). So
+release 1.0 is the layout of commit ``7780bd4`` and is not signed off.
+
+Not run in this record: any gate-level run of the fixed RTL, which needs a new layout.

@@ -196,7 +196,17 @@ flow itself is the project's own Tcl.
 ## Release
 
 Release 1.0 is the layout of run 016 (commit `7780bd4`), and it is **not signed off**.
-`signoff run signoff/dracaena_acq.toml --release` was started on that layout beside the recorded
-sign-off, on four cores. The release bars allow no open item, so it fails on each item of the
-Status section. Its verdict is recorded in `runs/016-clean-rebuild.rst` once it ends, and until
-then this section has none.
+`signoff run signoff/dracaena_acq.toml --release` on that layout ended SIGNOFF FAIL on exactly
+the six checks that the recorded sign-off left open (record `runs/016-clean-rebuild.rst`), with
+figures equal to those in `runs/signoff.csv`:
+
+- `core_clk` insertion 4.040 ns at ss against 3.5 ns (the project's clock insertion check)
+- port register skew 0.517 ns at ss against 0.5 ns (clocks)
+- 2 slew pins at 0.865 ns at ss on one tree net (electrical)
+- `test=registers` and `test=flagged_first fault=last` on the RTL and both netlists of that
+  commit (bench, gatesim), and with them coverage and mutants, which need every bench run to
+  pass
+
+The last item is fixed in the RTL at `51a002e` and `1e7c06b`, after the release layout, and the
+release netlist keeps both faults. The integration notes say what software and the replica
+generator must do about them.
