@@ -135,8 +135,8 @@ pin-table: $(FLOW_DIR)/final.odb
 # The sign-off command runs its checks one after another, and the bench, coverage and
 # mutant checks each build the testbench afresh, nearly all of it one large C++ file on
 # one core. CI therefore gives each of them a lane of its own beside the flow, and uses
-# ten cores in four lanes (make -j4):
-# - the mutants, with seven
+# fifteen cores in four lanes (make -j4):
+# - the mutants, with twelve
 # - the bench, with one
 # - coverage, with one
 # - synthesis, floorplan and power grid, then the CI placement (CI_FLOW=1) and scan
@@ -154,7 +154,7 @@ CI_MAKE = OMP_THREAD_LIMIT=1 $(MAKE) --no-print-directory BUILD=$(CI_DIR) THREAD
 test: ci-mutants ci-bench ci-coverage ci-checks
 
 ci-mutants:
-	signoff run $(CONFIG) --only mutants -j 7 --out $(CI_DIR)/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j 12 --out $(CI_DIR)/signoff/mutants
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench -j 1 --out $(CI_DIR)/signoff/bench
