@@ -477,12 +477,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - open, the aim is missed. ``.ci/run`` took 30.2 minutes from an empty build folder and
-       an empty ``HOME`` at commit ``366a7b3``, with every lane passing and a sign-off run on
-       four cores beside it. Since the RTL fixes every bench run passes, so the 52 mutants run
-       in full, and their lane sets the time (1,810 s: 12.5 minutes to build the testbench and
-       run it unmutated, then the mutants on seven cores). At ``a25f69f``, with the mutant lane
-       stopping after its unmutated runs, CI took 18.3 minutes.
+     - open, the aim is missed by about three minutes. ``.ci/run`` took 22.9 minutes
+       (1,375 s) from an empty build folder and an empty ``HOME`` at commit ``82f320d``, every
+       lane passing, with the flow's global-routing stage beside it. The mutant lane sets the
+       time (1,372 s: the testbench built and run unmutated, then the 52 mutants on twelve
+       cores). With the mutants on seven cores, at ``366a7b3``, CI took 30.2 minutes.
 
 Run time and mutants
 --------------------

@@ -124,21 +124,23 @@ make -j4 test
 ```
 
 runs what CI runs (`.ci/run`, which first installs what the checks use). The Makefile's CI
-comments give the four lanes and their cores: the mutants on seven, the bench on one, coverage
+comments give the four lanes and their cores: the mutants on twelve, the bench on one, coverage
 on one, and the flow on one, which runs synthesis, floorplan and power grid, the CI placement
 (`CI_FLOW=1`, global placement without timing reweighting, then the electrical repair), scan
 stitching, and the cell-list, floorplan, early and four-state checks with their bad cases on
 that database. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-`.ci/run` took 30.2 minutes (1,813 s) from an empty build folder and an empty `HOME` at
-commit `366a7b3`, on this machine (15 cores), with a sign-off run on four cores beside it. Every
-lane passed. The mutant lane sets that time: building the mutated testbench and the unmutated
-runs took 12.5 minutes, and the 52 mutants on seven cores the other 17.7 (1,810 s in all). The
-coverage lane took 1,007 s, the bench lane 789 s, and the flow lane 19.2 minutes (synthesis
-135 s, CI placement 420 s, floorplan and power grid 46 s, scan 28 s, then the early, floorplan
-and four-state checks). The aim of about 20 minutes is missed, and most of the time goes into
-building the testbench, once in each of the three function lanes, and into the mutant runs.
+`.ci/run` took 22.9 minutes (1,375 s) from an empty build folder and an empty `HOME` at
+commit `82f320d`, on this machine (15 cores), with the global-routing stage of the flow
+(up to eight threads) running beside it. Every lane passed, the mutants at 29 of 30 and 17 of 20
+with the same four survivors as before. The mutant lane sets that time (1,372 s: building the
+mutated testbench, the unmutated runs, then the 52 mutants on twelve cores). The coverage lane
+took 840 s and the bench lane 709 s; the flow lane's stages took 116 s (synthesis), 41 s
+(floorplan and power grid), 366 s (CI placement) and 29 s (scan) before its checks. The aim of
+about 20 minutes is missed by about three minutes, and most of the time goes into building the
+testbench, once in each of the three function lanes, and into the mutant runs. At commit
+`366a7b3`, with the mutants on seven cores, CI took 30.2 minutes (1,813 s).
 At commit `a25f69f` CI took 18.3 minutes, when the mutant lane stopped after its unmutated runs
 because `test=registers` failed, and 48 minutes at the landing before the lanes were split. Two
 things are left out of the CI floorplan check: the CI scan stage skips its repair (441 buffers
