@@ -966,7 +966,10 @@ misses the 3.5 ns limit at the global-route estimate and widens the port-registe
 the flow keeps run 013's tree.
 
 At each leaf node, tap inverters drive up to three cluster inverters within 150 um. Where a leaf
-would need more than four taps, its clusters are grouped in fours within 200 um instead. A tap
+would need more than four taps, its clusters are grouped in fours within 200 um instead. A
+branch feeds at most two taps, each on a compact half of its clusters, because its run through
+the gap alone loads it with up to 0.19 pF at the placement estimate (on the fixed RTL's
+placement, six taps on one branch gave 0.299 pF, over the 0.23 pF limit, and two give 0.211). A tap
 whose clusters lie more than 300 um away along the route is moved towards them on the level-5
 net. A cluster inverter drives the clock gate copies and ``clkbuf_8`` drivers of up to 48
 registers within 120 um. The registers behind one gate are split into compact parts of at most
@@ -985,9 +988,11 @@ has nine branches, eight to the macro rows and one behind HIST.
 
 Only ``clkinv_8``, ``clkbuf_8``, ``clkbuf_4`` and the gate copies sit on the ``core_clk`` tree.
 No clock mux and no logic gate other than the clock gates sits on a clock net. The root, level
-and branch nets are routed on met3 and met4 under a non-default rule of double width and double
-spacing (0.6 um and 0.6 um). The tap nets keep the default rule, which keeps global routing from
-spending its congestion passes on them.
+and branch nets are routed on met3 and met4 and keep the default width and spacing. A rule of
+double width and double spacing on them left run 012's first global route with overflow after
+its 50 passes, and the router then took the rule off one net at a time, so the stage had not
+ended after 47 minutes; with the rule on the tap nets as well, a trial route had not ended after
+86 minutes.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp_4`` behind the clock_gate wrapper) stop the transform,
 cross-spectrum, combine, peak and confirm register groups between uses. The sequencer raises a

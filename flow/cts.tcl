@@ -26,6 +26,7 @@ set gate_fanout 5
 set driver_extent 60.0
 set tap_fanout 3
 set tap_extent 150.0
+set branch_taps 2
 set tree_levels {{x pair median} {x pair median} {xy four median} {y pair median} {x pair median}}
 
 # limits the built tree is checked against
@@ -647,7 +648,9 @@ tree_level $root_net [list [expr {($tree_x0 + $tree_x1) / 2.0}] $channel_y [expr
 
 # taps at the leaf nodes
 # A leaf with more than four taps would load its level-5 net over the limit, so its
-# clusters are grouped again in fours over 200 um. A group further than the tap reach
+# clusters are grouped again in fours over 200 um. A branch's run through its gap alone
+# loads it with up to 0.19 pF, so it feeds at most two taps, each on a compact half of its
+# clusters (with six taps, branch 1 of the fixed RTL's first tree carried 0.299 pF). A group further than the tap reach
 # from the node has its tap moved towards it on the level-5 net, by as much as the reach
 # needs.
 set tap_count 0
@@ -657,6 +660,9 @@ foreach tap $taps {
     set groups [bisect_points $members $tap_fanout $tap_extent]
     if {[llength $groups] > 4} {
         set groups [bisect_points $members 4 200.0]
+    }
+    if {[string match clock_branch_* [$net getName]] && [llength $groups] > $branch_taps} {
+        set groups [chunk_points $members [expr {([llength $members] + $branch_taps - 1) / $branch_taps}] $branch_taps]
     }
     foreach group $groups {
         set target [centroid $group]
