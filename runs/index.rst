@@ -229,3 +229,16 @@ router's violation count.
      -
      - 7,840,000
      - 017-crowded-channel-tree.rst
+   * - 018
+     - 8dd7ede to 3da9ac6 (the fixed RTL), resumed from its own stages
+     - routing stage, stopped on overflow after the antenna repair (12, then 19 after a new
+       route)
+     - 12
+     - 75,286 (synthesis)
+     - -1.176 at global route (after the antenna repair)
+     - -2.513 at global route
+     -
+     - 33, 0, then 12 and 19 (congestion map)
+     -
+     - 7,840,000
+     - 018-fixed-rtl-layout.rst
