@@ -242,3 +242,15 @@ router's violation count.
      -
      - 7,840,000
      - 018-fixed-rtl-layout.rst
+   * - 019
+     - bbce2b6 (routability-driven placement of the fixed RTL), on run 018's synthesis
+     - routing stage passed (0 overflow on every route); detailed routing started
+     - 12
+     - 75,286 (synthesis)
+     - -0.551 at global route (-0.186 before the new route after the antenna repair)
+     - -0.617 at global route
+     - +0.082 at ff (global route)
+     - 0, 0, 14 after the antenna repair, 0 after the new route
+     -
+     - 7,840,000
+     - 019-routability-placement.rst

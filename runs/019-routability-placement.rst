@@ -1,0 +1,128 @@
+Run 019: routability-driven placement of the fixed RTL
+======================================================
+
+Run 018 showed that the fixed RTL's placement leaves a region of the peak-list logic in the
+central channel (about x 2,210 to 2,300 um, y 1,130 to 1,200 um) with more nets than tracks:
+the first global route overflowed there (33), the antenna diodes pushed the route after repair
+back over (12), and a whole new route with the diodes in was worse (19). The same nets made the
+worst setup path of run 018 (-1.176 ns at the global-route estimate) and, in runs 015 and 016,
+the detours of the level-3 tree nets. The cells there are not dense by area, so the
+placement's density target does not see the problem; the placer's own routing estimate does.
+
+Commit ``abe6ed1`` places routability-driven as well as timing-driven
+(``global_placement -routability_driven``, with the placer's default RUDY estimate and no
+other setting changed). Run 019 is ``make groute`` in a build folder of its own that holds run
+018's synthesis, floorplan and power grid (the same inputs, reused by content hash), first
+without the new route after the antenna repair (commit ``1621bc8`` reverts it) and then, at
+commit ``bbce2b6``, with it.
+
+Placement and tree
+------------------
+
+The placer ran ten routability iterations, each inflating the cells of the crowded bins (by
+1.75% of the cell area in the first, 0.2% in the last) and going back to its snapshot; its
+weighted congestion estimate fell from 1.146 to 1.099. Global placement took 1,644 s, against
+1,206 s in run 018, and its repair 315 s against 188 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run 018
+     - Run 019
+   * - Setup after placement (ns)
+     - -1.762, TNS -28.457
+     - -1.297, TNS -17.996
+   * - Setup after scan stitching (ns)
+     -
+     - -1.333, TNS -19.239
+   * - Tree: branch load, largest (pF)
+     - 0.211 (two-tap limit)
+     - 0.226 (``clock_branch_1_out``, 1,040 um)
+   * - Tree: taps, clusters
+     - 258, 506
+     - 239, 490
+   * - Port registers at the placement estimate (ns)
+     - 2.946 to 3.281 against a mean of 3.117
+     - 2.950 to 3.315 against a mean of 3.118
+   * - Hold buffers after the tree
+     - 104 for 72 endpoints
+     - 100 for 69 endpoints
+   * - Scan: the ``reg_clk`` segment's end
+     - ``u_reg_port.u_core_ready_sync.stage2``
+     - ``u_reg_port.u_core_ready_sync.stage2``, the register that the crossing entry names
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Step
+     - Run 018
+     - Run 019, first attempt
+   * - First global route
+     - 33 overflows, 1,131 s
+     - 0 overflows, 304 s
+   * - Timing repair on it
+     - 1,822 s
+     - 211 s
+   * - Route after repair
+     - 0 overflows, 542 s
+     - 0 overflows, 189 s
+   * - Antenna repair (violations at its first and last iteration)
+     - 1,316 to 8, one net left, 347 s
+     - 1,206 to 4, none left, 260 s
+   * - Map after the antenna repair
+     - 12 overflows (met1 2, met2 4, met3 5, met4 1)
+     - 14 overflows (met1 9, met2 3, met3 2), the router reporting none
+   * - Setup at the global-route estimate (ns)
+     - -1.176, TNS -2.513
+     - -0.186, TNS -0.411
+   * - Recovery at the global-route estimate (ns)
+     - -0.203
+     - +0.275
+
+The worst setup path of the first attempt ends at ``u_sequencer.next_bin[3]`` (-0.186 ns), and
+every other group passes at both corners. With the placement spread, both routes before the
+antenna repair are clean and the stage's steps take a fifth of run 018's time, but the
+incremental reroute of the antenna repair again leaves the map over by 14, and the stage
+refused detailed routing::
+
+   Error: groute.tcl, 93 groute: the global route after antenna repair has 14 overflows by the congestion map (met1 9 met2 3 met3 2 met4 0) and the global router reports no congestion, and detailed routing needs none.
+
+The global router writes no congestion report for the repair's incremental reroute, so the
+tiles of these 14 are not known.
+
+Second attempt: a new route after the antenna repair
+----------------------------------------------------
+
+On this placement the cheapest remedy of run 018 was tried again (commit ``bbce2b6``): where
+the map shows overflow after the antenna repair, the whole design is routed again with the
+diodes kept. Every step before it repeated the first attempt's figures (the route after
+repair 657,704 of usage, the 14 overflows after the antenna repair), and the new route is
+clean::
+
+   groute: the antenna repair left 14 overflows (met1 9 met2 3 met3 2 met4 0), so the design is routed again
+   Total          3119488        659172           21.13%             0 /  0 /  0
+   flow: global_route_after_antenna_repair took 267 s
+   groute: the global route after antenna repair has no overflow (met1 0 met2 0 met3 0 met4 0)
+
+The checkpoint was written, and the stage took about 22 minutes in all, against 54 minutes for
+run 018's first attempt up to its refusal. The price is that the new routes no longer match the diodes: 415 nets (539 pins) are
+over the antenna ratio on the new route, which detailed routing's three repair rounds and the
+ECO stage take on. Setup at the global-route estimate moved to -0.551 ns (TNS -0.617 ns)::
+
+   rpt_tdata[36] (output)                  9.512   10.063   -0.551 (VIOLATED)
+
+That path is electrical, not logic: the port register ``u_report.rpt_tdata[36]`` (a
+``sedfxbp_1``, clocked at 3.693 ns, a late port register) drives 0.369 pF through the new route
+to its output buffer, at a slew of 5.1 ns and 4.2 ns from clock to Q. That is a slew and load
+miss of the kind that the ECO stage's ``repair_design`` and driver sizing take. The next worst
+paths are in the transform's multipliers at -0.031 ns and better. Hold passes at both corners
+(+0.082 ns at ff).
+
+Run 019 continues as ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the same build folder
+from this checkpoint, started at 05:14 UTC on 2026-12-22 with detailed routing.
