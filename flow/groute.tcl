@@ -75,25 +75,6 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} me
 }
 global_connect
 step_done antenna_repair
-
-# The repair's incremental reroute lets congestion through, and on the fixed RTL's
-# placement it left 12 tiles one track over in the crowded peak-list logic (run 018's first
-# routing stage). Where the map shows any, the whole design is routed again as after
-# repair, which spread run 018's route after repair to no overflow, with the diodes kept;
-# what antenna misses the new routes bring are left to detailed routing's repair rounds.
-set overflow_total 0
-foreach {layer count} [route_overflow] {
-    incr overflow_total $count
-}
-if {$overflow_total > 0} {
-    puts "groute: the antenna repair left $overflow_total overflows ([join [route_overflow] { }]), so the design is routed again"
-    set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
-    step_done global_route_after_antenna_repair
-    if {$failed} {
-        check_overflow "the global route after antenna repair"
-        error $message
-    }
-}
 check_antennas -report_file $flow_dir/groute_antenna.rpt
 
 estimate_parasitics -global_routing
