@@ -20,6 +20,9 @@ read_sdc constraints/dracaena_acq.sdc
 # Nets are reweighted for timing once, late enough that the wires are near their final
 # length. The placer's own repair stays virtual, because buffers inserted while the
 # cells still overlap bloat the netlist, and each such pass costs minutes at this size.
+# The placer also spreads cells where its routing estimate is crowded. Without that, the
+# peak-list logic of the fixed RTL's placement (run 018) left global routing 12 tiles one
+# track over once the antenna diodes went in, and a whole new route of the design then 19.
 # CI places only for the floorplan, scan and constraint checks, so it leaves out the timing
 # reweighting, which takes most of the stage. It keeps the repair below, because the
 # floorplan check's utilization counts the repair's buffers and upsizing.
@@ -28,7 +31,7 @@ if {$ci_flow} {
     global_placement -density $place_density -pad_left 1 -pad_right 1
 } else {
     global_placement -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow \
-        -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+        -routability_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 }
 step_done global_placement
 
