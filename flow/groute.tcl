@@ -75,6 +75,26 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} me
 }
 global_connect
 step_done antenna_repair
+
+# The repair's incremental reroute lets congestion through. Where the map then shows any
+# overflow, the whole design is routed again as after repair, with the diodes kept, and the
+# check below judges that route; what antenna misses the new routes bring are left to
+# detailed routing's repair rounds. On run 018's crowded placement the new route was worse
+# (12 overflows after the repair, 19 after it), which the routability-driven placement
+# addresses.
+set overflow_total 0
+foreach {layer count} [route_overflow] {
+    incr overflow_total $count
+}
+if {$overflow_total > 0} {
+    puts "groute: the antenna repair left $overflow_total overflows ([join [route_overflow] { }]), so the design is routed again"
+    set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
+    step_done global_route_after_antenna_repair
+    if {$failed} {
+        check_overflow "the global route after antenna repair"
+        error $message
+    }
+}
 check_antennas -report_file $flow_dir/groute_antenna.rpt
 
 estimate_parasitics -global_routing
