@@ -76,11 +76,12 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} me
 global_connect
 step_done antenna_repair
 
-# The repair's incremental reroute lets congestion through, and on the fixed RTL's
-# placement it left 12 tiles one track over in the crowded peak-list logic (run 018's first
-# routing stage). Where the map shows any, the whole design is routed again as after
-# repair, which spread run 018's route after repair to no overflow, with the diodes kept;
-# what antenna misses the new routes bring are left to detailed routing's repair rounds.
+# The repair's incremental reroute lets congestion through. Where the map then shows any
+# overflow, the whole design is routed again as after repair, with the diodes kept, and the
+# check below judges that route; what antenna misses the new routes bring are left to
+# detailed routing's repair rounds. On run 018's crowded placement the new route was worse
+# (12 overflows after the repair, 19 after it), which the routability-driven placement
+# addresses.
 set overflow_total 0
 foreach {layer count} [route_overflow] {
     incr overflow_total $count
