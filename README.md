@@ -32,7 +32,7 @@ the specification's SRAM currents.
 | Function against the reference model | every bench run passes | 12 of 12 runs pass at commit `1e7c06b` (170 s in all), as in run 008. The checks for requests that meet failed in `test=registers` (a write cut by a core reset was acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step was replica late) until the register-port and replica fixes of `51a002e` and `1e7c06b` | bench check at `1e7c06b`, run 008 | closed |
 | Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.59% of branches at commit `1e7c06b` (98.68% and 97.58% at `3c44a58`, 98.52% and 97.46% in run 008) | coverage check at `1e7c06b` | closed |
 | Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `1e7c06b`, as at `3c44a58` (29 of 30 and 15 of 20 in run 008). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | mutants check at `1e7c06b`, run 008 | closed |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. No netlist of the fixed RTL has been simulated. Run 008 passed 24 of 24, before those checks were added | run 016, run 008 | open |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 on run 016 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. The fixed RTL's synthesized netlist (run 018) passes all 12 runs from every start; no final netlist of the fixed RTL exists yet. Run 008 passed 24 of 24, before those checks were added | run 016, run 018 (`--only gatesim`), run 008 | open |
 | Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 016 | closed |
 | Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 016, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
@@ -54,7 +54,7 @@ the specification's SRAM currents.
 | Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2. The `core_clk` pin stood 0.5 um outside the die, which commit `8f4e6ff` corrects for the next layout | run 008, `scripts/pin_table.tcl` | closed |
 | Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,328 signal nets, 4,687 mm of wire. By layer on run 015 before its ECO: 1,623.2 mm on met1, 1,538.3 on met2, 1,091.6 on met3 and 461.2 on met4 | run 016 routing check, run 015 | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
-| Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow | run 008 routing, runs 010, 012 and 015 | closed |
+| Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow, which stopped run 018 on 12 overflows that the antenna diodes left in the peak-list logic. Run 019's routability-driven placement routes clean before the antenna repair, and a new route clears the 14 that the repair leaves | run 008 routing, runs 010, 012, 015, 018 and 019 | closed |
 | Antennas | no violation | none on the final layout. Detailed routing's three rounds took the nets over the ratio to 0, and the ECO stage repaired 19, 3 and 3 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 016 antenna check, ECO stage | closed |
 | DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items, on the final layout after the ECO | run 016 drc and lvs checks | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
@@ -97,23 +97,37 @@ IR drop, routing, crossings and the constraints pass, and so do the project's sc
 four-state, floorplan and cell-list checks. The hand-off views of that layout pass their check
 and read back with the same slacks.
 
-These items are open, and each has a row with its figures in `signoff/pending`:
+These items are open. The first three have a row with run 016's figures in `signoff/pending`:
 
 - the `core_clk` insertion delay, 4.040 ns routed and extracted against 3.5 ns, after four trees
   (runs 008, 012, 015 and 017)
 - port register skew of 0.517 ns at ss, 23 of 118 over 0.5 ns
 - slew, 2 pins at 0.865 ns at ss, both on one level-3 tree net, which belongs with the tree
 - `test=registers` and `test=flagged_first fault=last` at gate level, which fail on run 016's
-  netlists. Both runs pass on the RTL since the fixes of `51a002e` and `1e7c06b`, which no
-  layout has taken up yet. Bench, coverage and mutants failed in run 016's sign-off for the same
-  reason, and pass on the RTL at the README's commit
+  netlists. Both runs pass on the RTL since the fixes of `51a002e` and `1e7c06b`, and on the
+  fixed RTL's synthesized netlist (run 018). Their pending rows were taken out for the next
+  sign-off, which is of the fixed RTL (run 019), so run 016's layout would now end FAIL on
+  them. Bench, coverage and mutants failed in run 016's sign-off for the same reason, and pass
+  on the RTL at the README's commit
 
-The next full run rebuilds the layout from the fixed RTL. Its gate-level runs then have to pass
-and their pending rows have to go, and the scan order may change with the one added `reg_clk`
-flop, so the crossing entry for the last chain's end (`u_reg_port.u_core_ready_sync.stage2`) has
-to be checked again. A clean `make signoff` takes about eight hours on this machine (run 016:
-6.0 hours of flow up to the ECO checkpoint, of which the ECO stage 3.1 to 3.4, and 2.0 hours of
-sign-off), so it needs its build folder to survive between working sessions.
+The layout of the fixed RTL is under way and has not reached a sign-off. Run 018 (record
+`runs/018-fixed-rtl-layout.rst`) stopped twice: the tree stage's own load check refused a branch
+net of 0.299 pF, which the two-tap limit of commit `b6ead9d` mends, and the routing stage refused
+detailed routing on 12 one-track overflows that the antenna diodes left in the crowded
+peak-list logic. Run 019 (record `runs/019-routability-placement.rst`, commit `bbce2b6`, whose flow files
+are those of the README's commit) places routability-driven: its first routes are clean in a
+fifth of the time, setup at the global-route estimate is -0.186 ns before and -0.551 ns after a
+new route that clears what the antenna repair left (one port register's slew-bound path), and
+its routing checkpoint has no overflow. Its `make signoff SIGNOFF_ARGS=--record THREADS=8`
+was at detailed routing when this README was written; the ECO stage and sign-off follow in the
+same build folder (about five more hours on this machine). The fixed RTL's synthesized netlist
+already passes every gate-level test from every start (`signoff run --only gatesim` on run
+018's synthesis); the final netlist has not been simulated. The scan chains of both runs still
+end on `u_reg_port.u_core_ready_sync.stage2`, the register that the crossing entry names.
+
+A clean `make signoff` took about eight hours on this machine in run 016 (6.0 hours of flow up
+to the ECO checkpoint, of which the ECO stage 3.1 to 3.4, and 2.0 hours of sign-off), so it
+needs its build folder to survive between working sessions.
 
 The review findings and their tests are in `doc/design_review.rst`.
 
