@@ -338,7 +338,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        It was not routed further, and the flow keeps run 013's tree. Run 016, the recorded
        sign-off of run 013's tree rebuilt from a clean build folder, measures 4.040 ns
        (skew 1.506 ns) and port skew 0.517 ns at ss, and its two remaining slew pins
-       (0.865 ns) are on the same crowded level-3 net.
+       (0.865 ns) are on the same crowded level-3 net. On the fixed RTL's placement (run 018)
+       the tree stage's load check refused a branch with six taps (0.299 pF), and a branch now
+       feeds at most two (0.211 pF there, 0.226 pF in run 019). Run 019's routability-driven
+       placement spreads the peak-list logic that the level-3 net was routed round; its
+       insertion has not been measured on a routed layout yet.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -405,7 +409,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - passes. Run 010's placement and repaired database route without overflow (without
        timing), and so does every global route of run 015's routing stage (timing-driven,
        after repair and after antenna repair). Both refusals were seen to fire on run 008's
-       databases.
+       databases, and the refusal after the antenna repair stopped run 018, whose diodes left
+       12 one-track overflows in the peak-list logic (19 after a whole new route). Run 019
+       places routability-driven: its first route and its route after repair are clean, and a
+       new route clears the 14 that the antenna repair leaves, so its checkpoint has none
+       (records of runs 018 and 019).
    * - C7
      - The scan_in bound of commit ``bc595c7`` was not on a layout, and the pending list held
        a stale DRC row.
