@@ -124,5 +124,24 @@ miss of the kind that the ECO stage's ``repair_design`` and driver sizing take. 
 paths are in the transform's multipliers at -0.031 ns and better. Hold passes at both corners
 (+0.082 ns at ff).
 
+Clock insertion at the global-route estimate
+--------------------------------------------
+
+``scripts/clock_insertion.tcl`` was run once on the routing checkpoint with a wrapper (kept out
+of the repository) that routes the design globally with the routing stage's layer settings and
+takes the global-route parasitics in place of the placement estimate. It is a probe, not the
+check, which judges the routed layout with sign-off's parasitics::
+
+   clock_insertion: core_clk pins 8054 insertion max 3.583 ns (3.762 ns with the late derate) min 2.632 ns mean 2.999 ns skew 0.951 ns
+   clock_insertion: core_clk latest pin u_combine.offer_power[28]$_DFF_P_/CLK
+   clock_insertion: smp_clk pins 178 insertion max 1.506 ns (1.581 ns with the late derate) min 1.391 ns mean 1.443 ns skew 0.115 ns
+   clock_insertion: reg_clk pins 125 insertion max 1.731 ns (1.817 ns with the late derate) min 1.673 ns mean 1.701 ns skew 0.058 ns
+
+Run 013's tree on the run 015 placement gave 3.860 ns at this estimate and 4.067 ns routed, and
+run 017's tree 3.697 ns. With the peak-list logic spread, the latest path no longer runs round
+it: it ends behind the combine group's gate copy (0.35 ns of the 3.583) on a level-4 net
+(0.53 ns). The limit of 3.5 ns is still missed at the estimate, by 0.08 ns, and routing and
+extraction added about 0.2 ns in run 015.
+
 Run 019 continues as ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the same build folder
 from this checkpoint, started at 05:14 UTC on 2026-12-22 with detailed routing.
