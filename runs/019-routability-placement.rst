@@ -139,8 +139,8 @@ check, which judges the routed layout with sign-off's parasitics::
 
 Run 013's tree on the run 015 placement gave 3.860 ns at this estimate and 4.067 ns routed, and
 run 017's tree 3.697 ns. With the peak-list logic spread, the latest path no longer runs round
-it: it ends behind the combine group's gate copy (0.35 ns of the 3.583) on a level-4 net
-(0.53 ns). The limit of 3.5 ns is still missed at the estimate, by 0.08 ns, and routing and
+it: it ends behind the combine group's gate copy (0.35 ns of the 3.583), and its largest
+stage is the level-4 inverter ``clock_tree_1121`` (0.53 ns). The limit of 3.5 ns is still missed at the estimate, by 0.08 ns, and routing and
 extraction added about 0.2 ns in run 015.
 
 Run 019 continues as ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the same build folder
