@@ -341,8 +341,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        (0.865 ns) are on the same crowded level-3 net. On the fixed RTL's placement (run 018)
        the tree stage's load check refused a branch with six taps (0.299 pF), and a branch now
        feeds at most two (0.211 pF there, 0.226 pF in run 019). Run 019's routability-driven
-       placement spreads the peak-list logic that the level-3 net was routed round; its
-       insertion has not been measured on a routed layout yet.
+       placement spreads the peak-list logic that the level-3 net was routed round. A probe of
+       ``scripts/clock_insertion.tcl`` at its global-route estimate gives 3.583 ns (skew
+       0.951 ns, against 3.860 ns for run 013's tree on run 015's placement); it has not been
+       measured on a routed layout yet.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
