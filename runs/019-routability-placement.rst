@@ -145,3 +145,18 @@ extraction added about 0.2 ns in run 015.
 
 Run 019 continues as ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in the same build folder
 from this checkpoint, started at 05:14 UTC on 2026-12-22 with detailed routing.
+
+Detailed routing
+----------------
+
+The detailed-routing stage of ``make signoff`` ended at 07:40 UTC with its checkpoint written
+and its cell-list check passing. The first route converged to 0 violations in 3,917 s (43,716,
+21,470, 19,975, ..., 0), against 2,954 s in run 016. The 415 antenna nets of the new global
+route came out of it as 368, and the three repair rounds took them to 40, 8 and 2 in 2,278,
+1,583 and 956 s, each round's route ending at 0 violations (run 016: 64 nets, to 0, in 3,163 s).
+The two nets left go to the ECO stage, whose antenna repair takes them. The stage took about
+2.4 hours against 1.7 in run 016; the price of the new route after the antenna repair is these
+extra rounds.
+
+The ECO stage started at once and was stopped with the session; run 019's stages up to
+detailed routing are saved in its build folder, and the same make command resumes from there.
