@@ -244,13 +244,13 @@ router's violation count.
      - 018-fixed-rtl-layout.rst
    * - 019
      - bbce2b6 (routability-driven placement of the fixed RTL), on run 018's synthesis
-     - routing stage passed (0 overflow on every route); detailed routing started
+     - detailed routing (0 violations, 2 antenna nets left to the ECO); ECO stage started
      - 12
      - 75,286 (synthesis)
      - -0.551 at global route (-0.186 before the new route after the antenna repair)
      - -0.617 at global route
      - +0.082 at ff (global route)
      - 0, 0, 14 after the antenna repair, 0 after the new route
-     -
+     - 0 (every route of the routing stage)
      - 7,840,000
      - 019-routability-placement.rst

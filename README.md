@@ -119,8 +119,9 @@ are those of the README's commit) places routability-driven: its first routes ar
 fifth of the time, setup at the global-route estimate is -0.186 ns before and -0.551 ns after a
 new route that clears what the antenna repair left (one port register's slew-bound path), and
 its routing checkpoint has no overflow. Its `make signoff SIGNOFF_ARGS=--record THREADS=8`
-was at detailed routing when this README was written; the ECO stage and sign-off follow in the
-same build folder (about five more hours on this machine). The fixed RTL's synthesized netlist
+finished detailed routing with 0 violations and 2 antenna nets left for the ECO (2.4 hours);
+the ECO stage and sign-off follow in the same build folder (about five more hours on this
+machine). The fixed RTL's synthesized netlist
 already passes every gate-level test from every start (`signoff run --only gatesim` on run
 018's synthesis); the final netlist has not been simulated. The scan chains of both runs still
 end on `u_reg_port.u_core_ready_sync.stage2`, the register that the crossing entry names.
