@@ -168,7 +168,8 @@ make signoff
 rebuilds the block from a clean checkout to GDS (synthesis, floorplan, power grid, placement,
 scan, clock tree, repair, global and detailed routing, post-route ECO, fill and the GDS merge),
 with each stage saved as `build/flow/STAGE.odb` and redone only when the content of its inputs
-changes. It then runs `signoff run signoff/dracaena_acq.toml` on all of it, followed by the
+changes. The ECO stage also keeps each routed round (`build/flow/eco_round_N.odb`) with a stamp
+of the content it rests on, so that a stopped stage starts again at its first unsaved round. It then runs `signoff run signoff/dracaena_acq.toml` on all of it, followed by the
 project's own checks on the final layout: the scan shift through every chain, the clock
 insertion delay and skew at ss with the extracted parasitics, the four-state check, the
 floorplan and scan check, and each check's bad input. `FLOW_DIR` moves the flow to another
