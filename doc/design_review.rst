@@ -343,8 +343,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        feeds at most two (0.211 pF there, 0.226 pF in run 019). Run 019's routability-driven
        placement spreads the peak-list logic that the level-3 net was routed round. A probe of
        ``scripts/clock_insertion.tcl`` at its global-route estimate gives 3.583 ns (skew
-       0.951 ns, against 3.860 ns for run 013's tree on run 015's placement); it has not been
-       measured on a routed layout yet.
+       0.951 ns, against 3.860 ns for run 013's tree on run 015's placement). On run 019's
+       routed layout, with the ECO stage's extraction (which gives run 016's 4.040 ns as
+       sign-off's parasitics do), the probe gives 3.506 ns (skew 0.966 ns), 6 ps over the limit,
+       with the latest pins behind gate copies (0.345 ns). The check on the final layout has not
+       run yet.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -360,7 +363,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        global-route estimate gave -0.475 ns of setup against -0.479 ns routed. The placement
        estimate of the clock tree missed the routed insertion by 0.77 ns on run 015, where the
        global router takes two tree nets round the crowded peak-list logic and round HIST. Run
-       017 judged its tree at the global-route estimate as well.
+       017 judged its tree at the global-route estimate as well. On run 019 the global-route
+       estimate was pessimistic: -0.551 ns of setup against +0.181 ns routed and extracted
+       before the ECO (a port register at 5.1 ns of slew at the estimate), and 3.583 ns of
+       insertion against 3.506 ns routed, so the setup figure misses the 0.1 ns aim there.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in
@@ -439,7 +445,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        stage routed two rounds to 0 violations, with 264 and 27 cells changed. In run 016 the
        cell-list check on its checkpoint fired on ten ``buf_16`` from the new sizing step, as it
        must. The stage of commit ``f63240a`` passes it on run 016's ECO and final checkpoints
-       (11,094 s, two rounds, 291 and 13 cells changed).
+       (11,094 s, two rounds, 291 and 13 cells changed). In run 019 the detailed route of the
+       first round (546 nets) took 11,263 s, most of it in passes that ran on one thread, and
+       commit ``cdcccf5`` keeps each routed round with a content stamp so that a stopped stage
+       starts again at its first unsaved round.
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.

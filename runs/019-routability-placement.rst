@@ -160,3 +160,71 @@ extra rounds.
 
 The ECO stage started at once and was stopped with the session; run 019's stages up to
 detailed routing are saved in its build folder, and the same make command resumes from there.
+
+ECO stage, round 0
+------------------
+
+The same ``make signoff SIGNOFF_ARGS=--record THREADS=8`` was started again at 08:30 UTC on
+2026-12-22 and began the ECO stage anew from the routing checkpoint. The extraction of the
+routed layout gave (the stage's own lines)::
+
+   eco: round 0 start: slew 142 load 1 setup 0.181 hold 0.063 antenna nets 2
+   eco: round 0 slew pins after repair_design 25, 1 drivers sized up and 3 buffered, 20 pins left
+   eco: 133 cells changed, 219 cells in their row that touch them (themselves included)
+   eco: round 0 546 nets touched, slanted wires on 0 nets before the incremental global route and 0 after (both expected 0)
+   eco: eco_route.tcl took 11263 s, exit 0
+
+So the routed layout meets setup at ss (+0.181 ns) and hold at ff (+0.063 ns) before any ECO
+edit, against -0.551 ns of setup at the global-route estimate: the estimate's worst path, the
+port register ``u_report.rpt_tdata[36]`` at 5.1 ns of slew, is not slow once routed, and the
+estimate was pessimistic by 0.73 ns on this layout (run 016: optimistic, -0.475 ns estimated
+against -0.479 ns routed). ``repair_design`` took the slew misses from 142 pins to 25, and the
+stage's own sizing and buffering to 20; no setup or hold repair was needed.
+
+The detailed route of the 546 touched nets took 11,263 s (2 h 58 min), against 3,745 s for
+1,070 nets in run 016. Its first pass left 9,583 violations, and the passes from the ninth to
+the twentieth (780 down to 82 violations) ran on one thread: each reports a CPU time equal to
+its elapsed time (the ninth 14 min 56 s of CPU in 14 min 57 s), where the first passes used
+four to five threads' worth. The violations had gathered in a few regions, and the router
+gives each region to one worker. Why the first pass leaves so many for so few nets has not
+been found; it is listed as a weakness, since it sets the time of every ECO round.
+
+The ECO stage is one step of the flow, and a stopped session used to lose all of it. Commit
+``cdcccf5`` keeps each routed round with a stamp of the content it rests on, and a rerun takes
+up the last round whose stamp matches. The running stage had started before that commit, so
+its round-0 result (and round 1's, if reached) was saved from the running stage by a shell
+script of the session with the stamp that the new driver computes from the same files.
+
+Clock insertion on the routed layout
+------------------------------------
+
+``scripts/clock_insertion.tcl`` was run on the detailed-routing checkpoint with the ECO
+stage's own slow-corner extraction of it (a probe; the check itself runs on the final layout
+with sign-off's parasitics). The same probe on run 016's ECO database with that stage's last
+extraction gives 4.040 ns, the figure that the check gave there with sign-off's parasitics, so
+the two extractions agree on this figure::
+
+   clock_insertion: core_clk pins 8054 insertion max 3.506 ns (3.682 ns with the late derate) min 2.540 ns mean 2.929 ns skew 0.966 ns
+   clock_insertion: core_clk latest pin u_combine.offer_power[24]$_DFF_P_/CLK
+       clock_root sky130_fd_sc_hd__clkinv_8 0.527
+       clock_tree_1 sky130_fd_sc_hd__clkinv_8 1.067
+       clock_tree_11 sky130_fd_sc_hd__clkinv_8 1.531
+       clock_tree_112 sky130_fd_sc_hd__clkinv_8 1.969
+       clock_tree_1121 sky130_fd_sc_hd__clkinv_8 2.493
+       clock_tree_11210 sky130_fd_sc_hd__clkinv_8 2.760
+       clock_tap_219 sky130_fd_sc_hd__clkinv_8 2.986
+       clock_cluster_348 sky130_fd_sc_hd__clkinv_8 3.161
+       u_combine.u_clock_gate.u_cell_clock_cluster_348_4 sky130_fd_sc_hd__sdlclkp_4 3.506
+   clock_insertion: core_clk insertion delay 3.506 ns is over the limit of 3.500 ns
+   clock_insertion: smp_clk pins 178 insertion max 1.397 ns
+   clock_insertion: reg_clk pins 125 insertion max 1.518 ns
+
+The routed tree misses 3.5 ns by 6 ps (4.040 ns in run 016, 3.583 ns at run 019's global-route
+estimate). The latest pins sit behind clock gate copies, whose ``sdlclkp_4`` adds 0.345 ns
+after the cluster inverter, where an ungated register's ``clkbuf_8`` adds about 0.2 ns (Liberty at ss); the
+gate copy already drives only three registers (0.015 pF), and a smaller gate is slower at that
+load (Liberty at ss: about 0.33 ns for ``sdlclkp_2``). The slowest stages drive the longest nets:
+``clock_tree_1`` drives 0.28 pF routed (0.52 ns of slew) and ``clock_tree_112`` 0.25 pF (0.46 ns),
+both over the 0.23 pF that the tree stage allows a tree net at the placement estimate. The ECO
+leaves tree nets alone, so the final figure is expected within a few picoseconds of this one;
+the check on the final layout decides it.

@@ -244,12 +244,12 @@ router's violation count.
      - 018-fixed-rtl-layout.rst
    * - 019
      - bbce2b6 (routability-driven placement of the fixed RTL), on run 018's synthesis
-     - detailed routing (0 violations, 2 antenna nets left to the ECO); ECO stage started
+     - ECO round 0 routed (11,263 s); round 1, sign-off not reached. Clock insertion on the routed layout 3.506 ns (probe)
      - 12
      - 75,286 (synthesis)
-     - -0.551 at global route (-0.186 before the new route after the antenna repair)
+     - +0.181 routed before the ECO; -0.551 at global route (-0.186 before the new route after the antenna repair)
      - -0.617 at global route
-     - +0.082 at ff (global route)
+     - +0.063 at ff routed before the ECO; +0.082 at global route
      - 0, 0, 14 after the antenna repair, 0 after the new route
      - 0 (every route of the routing stage)
      - 7,840,000

@@ -60,7 +60,7 @@ the specification's SRAM currents.
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
 | Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 016 exceptions and constrained checks | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.040 ns on the final layout (mean 3.053 ns, skew 1.506 ns, latest pin in `u_peak`), 4.051 ns on run 015's, against 3.298 ns at the placement estimate. The level-3 tree nets are routed round the crowded peak-list logic and round HIST, up to 1,822 um where the estimate took 553 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. On run 019's routability-driven placement the same tree gives 3.583 ns at the global-route estimate (skew 0.951 ns, a probe with the script), against 3.860 ns on run 015's placement. `smp_clk` 1.375 ns, `reg_clk` 1.466 ns | run 016, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015 and 017 | open |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.040 ns on the final layout (mean 3.053 ns, skew 1.506 ns, latest pin in `u_peak`), 4.051 ns on run 015's, against 3.298 ns at the placement estimate. The level-3 tree nets are routed round the crowded peak-list logic and round HIST, up to 1,822 um where the estimate took 553 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. On run 019's routability-driven placement the same tree gives 3.583 ns at the global-route estimate (skew 0.951 ns, a probe with the script), against 3.860 ns on run 015's placement, and 3.506 ns on its routed layout before the ECO with the ECO stage's extraction (skew 0.966 ns, latest pins behind the combine group's gate copies; the same probe gives run 016's 4.040 ns), 6 ps over the limit; the check on run 019's final layout has not run. `smp_clk` 1.375 ns, `reg_clk` 1.466 ns | run 016, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015 and 017 | open |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
 | Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 016 clocks check | closed |
@@ -119,9 +119,12 @@ are those of the README's commit) places routability-driven: its first routes ar
 fifth of the time, setup at the global-route estimate is -0.186 ns before and -0.551 ns after a
 new route that clears what the antenna repair left (one port register's slew-bound path), and
 its routing checkpoint has no overflow. Its `make signoff SIGNOFF_ARGS=--record THREADS=8`
-finished detailed routing with 0 violations and 2 antenna nets left for the ECO (2.4 hours);
-the ECO stage and sign-off follow in the same build folder (about five more hours on this
-machine). The fixed RTL's synthesized netlist
+finished detailed routing with 0 violations and 2 antenna nets left for the ECO (2.4 hours).
+The routed layout meets setup (+0.181 ns at ss) and hold (+0.063 ns at ff) before any ECO
+edit, with 142 pins over the slew limit, which the ECO's first round takes to 20; that round's
+detailed route took 2 h 58 min, mostly on one thread. The ECO stage's second round and the
+sign-off were not reached in that session. Commit `cdcccf5` keeps each routed ECO round, so
+the next start resumes at the first unsaved round. The fixed RTL's synthesized netlist
 already passes every gate-level test from every start (`signoff run --only gatesim` on run
 018's synthesis); the final netlist has not been simulated. The scan chains of both runs still
 end on `u_reg_port.u_core_ready_sync.stage2`, the register that the crossing entry names.
