@@ -189,11 +189,26 @@ four to five threads' worth. The violations had gathered in a few regions, and t
 gives each region to one worker. Why the first pass leaves so many for so few nets has not
 been found; it is listed as a weakness, since it sets the time of every ECO round.
 
+The round's two antenna routes then took 7 nets (4,088 s) and 1 net (754 s), so round 0 took
+4.5 hours in all. The second round started from its extraction with::
+
+   eco: round 1 start: slew 33 load 1 setup 0.162 hold 0.063 antenna nets 0
+   eco: round 1 slew pins after repair_design 16, 1 drivers sized up and 0 buffered, 0 pins left
+   eco: 22 cells changed, 34 cells in their row that touch them (themselves included)
+   eco: round 1 55 nets touched, slanted wires on 0 nets before the incremental global route and 0 after (both expected 0)
+
+Its detailed route was running when the session ended; the pin over its load limit is not
+named in the stage's lines and has not been looked up. The cells that round 0 changed are
+spread over the channel, with most of them (sized cells) in x 2,100 to 2,400 um, y 1,200 to
+1,400 um, the crowded peak-list logic; the router's one-thread passes were probably there,
+which has not been confirmed.
+
 The ECO stage is one step of the flow, and a stopped session used to lose all of it. Commit
 ``cdcccf5`` keeps each routed round with a stamp of the content it rests on, and a rerun takes
 up the last round whose stamp matches. The running stage had started before that commit, so
-its round-0 result (and round 1's, if reached) was saved from the running stage by a shell
-script of the session with the stamp that the new driver computes from the same files.
+its round-0 result was saved from the running stage, right after its last route, by a shell
+script of the session with the stamp that the new driver computes from the same files (checked
+against the driver's own computation); round 1's is saved the same way if the route ends.
 
 Clock insertion on the routed layout
 ------------------------------------

@@ -244,7 +244,7 @@ router's violation count.
      - 018-fixed-rtl-layout.rst
    * - 019
      - bbce2b6 (routability-driven placement of the fixed RTL), on run 018's synthesis
-     - ECO round 0 routed (11,263 s); round 1, sign-off not reached. Clock insertion on the routed layout 3.506 ns (probe)
+     - ECO round 0 routed and saved (4.5 h); round 1 route running at the session's end, sign-off not reached. Clock insertion on the routed layout 3.506 ns (probe)
      - 12
      - 75,286 (synthesis)
      - +0.181 routed before the ECO; -0.551 at global route (-0.186 before the new route after the antenna repair)

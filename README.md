@@ -121,8 +121,9 @@ new route that clears what the antenna repair left (one port register's slew-bou
 its routing checkpoint has no overflow. Its `make signoff SIGNOFF_ARGS=--record THREADS=8`
 finished detailed routing with 0 violations and 2 antenna nets left for the ECO (2.4 hours).
 The routed layout meets setup (+0.181 ns at ss) and hold (+0.063 ns at ff) before any ECO
-edit, with 142 pins over the slew limit, which the ECO's first round takes to 20; that round's
-detailed route took 2 h 58 min, mostly on one thread. The ECO stage's second round and the
+edit, with 142 pins over the slew limit. The ECO's first round took 4.5 hours (its first detailed
+route 2 h 58 min, mostly on one thread) and left 33 slew pins, setup +0.162 ns and hold
++0.063 ns; the second round's repair leaves none over the limit, and its route and the
 sign-off were not reached in that session. Commit `cdcccf5` keeps each routed ECO round, so
 the next start resumes at the first unsaved round. The fixed RTL's synthesized netlist
 already passes every gate-level test from every start (`signoff run --only gatesim` on run
