@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/route_check.tcl
 load_design $flow_dir/groute.odb
 load_settings
+set_thread_count $route_thread_count
 
 # The detailed router is given only a global route without overflow.
 set overflow [route_overflow]

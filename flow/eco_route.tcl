@@ -9,6 +9,7 @@
 source flow/load.tcl
 load_design $::env(ECO_ODB)
 load_settings
+set_thread_count $route_thread_count
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
     -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 

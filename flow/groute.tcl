@@ -95,6 +95,42 @@ if {$overflow_total > 0} {
         error $message
     }
 }
+
+# Repair on the last route. The new route after the antenna repair gives many nets new
+# shapes that no repair has seen: in run 019 it left the port register
+# u_report.rpt_tdata[36] driving 0.369 pF at 5.1 ns of slew, and the routed layout had 142
+# pins over their slew limit, which the ECO stage then repaired at a price of 3 to 4.5 hours
+# of detailed routing per round. So slew, load, setup and hold are repaired here on the
+# last global route, and the nets that the repair touched are routed again incrementally.
+# Where that leaves overflow, the whole design is routed again, and the check below judges
+# that route.
+estimate_parasitics -global_routing
+puts "groute: before the repair on the last route, [sta::max_slew_violation_count] slew pins and [sta::max_capacitance_violation_count] load pins"
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "groute: the incremental route after the last repair stopped: $message"
+    set overflow_total 1
+} else {
+    set overflow_total 0
+    foreach {layer count} [route_overflow] {
+        incr overflow_total $count
+    }
+}
+step_done repair_after_last_route
+if {$overflow_total > 0} {
+    puts "groute: the incremental route after the last repair left $overflow_total overflows ([join [route_overflow] { }]), so the design is routed again"
+    set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
+    step_done global_route_after_last_repair
+    if {$failed} {
+        check_overflow "the global route after the last repair"
+        error $message
+    }
+}
 check_antennas -report_file $flow_dir/groute_antenna.rpt
 
 estimate_parasitics -global_routing
@@ -110,5 +146,5 @@ foreach corner {slow fast} {
 report_tns -digits 3
 report_design_area
 
-check_overflow "the global route after antenna repair"
+check_overflow "the last global route"
 write_checkpoint groute

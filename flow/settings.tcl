@@ -7,6 +7,9 @@ set word_width [expr {[info exists ::env(W)] ? $::env(W) : ""}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
 set thread_count 8
+# Detailed routing (the routing stage's and the ECO's) runs alone on the machine's 15
+# cores, where its 8 threads took 2.4 h in run 019; it takes 14, pinned like the rest.
+set route_thread_count 14
 
 # kit
 set pdk_dir $::env(PDK_ROOT)/sky130A/libs.ref
