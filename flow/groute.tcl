@@ -106,10 +106,13 @@ if {$overflow_total > 0} {
 # that route.
 estimate_parasitics -global_routing
 puts "groute: before the repair on the last route, [sta::max_slew_violation_count] slew pins and [sta::max_capacitance_violation_count] load pins"
-global_route -start_incremental
+# With the global-route parasitics the repair routes its own new nets incrementally, and
+# the incremental route is opened only round the legalization (a -start_incremental before
+# repair_design stopped it on EST-0104, inconsistent parasitics state).
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 detailed_placement
 global_connect
 if {[catch {global_route -end_incremental -allow_congestion} message]} {
