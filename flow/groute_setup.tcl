@@ -1,0 +1,34 @@
+# Routing layers, capacity adjustments and the overflow check of the routing stage, read by
+# both of its sessions (flow/groute.tcl and flow/groute_last.tcl)
+
+# layers
+# Global-route capacity kept back on met1 to met4, so that detailed routing finds room
+# at the cell pins and in the crowded central channel.
+set route_adjustment {0.45 0.35 0.15 0.10}
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+    -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+foreach layer $signal_layers adjustment $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Detailed routing needs a global route without overflow, so the stage stops on any.
+# The router's own verdict is asked as well, because its count and the map's differed by
+# one on run 008's route after repair.
+proc check_overflow {route} {
+    global flow_dir
+    set overflow [route_overflow]
+    if {[llength $overflow] == 0} {
+        error "groute: no congestion map in the database after $route"
+    }
+    set total 0
+    foreach {layer count} $overflow {
+        incr total $count
+    }
+    grt::set_allow_congestion 0
+    set clear [grt::have_routes]
+    if {$total > 0 || !$clear} {
+        error "groute: $route has $total overflows by the congestion map ([join $overflow { }]) and the global router reports [expr {$clear ? "no congestion" : "congestion"}], and detailed routing needs none. The tiles are listed in $flow_dir/congestion_repair.rpt."
+    }
+    puts "groute: $route has no overflow ([join $overflow { }])"
+}
