@@ -1,0 +1,78 @@
+Run 020: repair on the last global route, from a clean build folder
+===================================================================
+
+Run 019's build folder did not survive the change of machine, so its ECO rounds were lost and
+the fixed RTL's layout had to be built again from a clean checkout. Run 020 is
+``make signoff SIGNOFF_ARGS=--record THREADS=14`` in an empty build folder, with run 019's
+flow and two changes:
+
+- The routing stage repairs slew, load, setup and hold on its last global route. In run 019
+  the new route after the antenna repair gave many nets shapes that no repair had seen, and
+  the routed layout had 142 pins over the slew limit, which the ECO stage repaired at a price
+  of 3 to 4.5 hours of detailed routing per round.
+- Detailed routing (the routing stage's and the ECO's) takes 14 threads in place of 8, since
+  it runs alone on the machine's 15 cores. The other stages keep 8.
+
+Stages up to the routing stage
+------------------------------
+
+With the same inputs and thread count, every stage up to the routing stage gave run 019's
+figures again (the flow's own lines)::
+
+   flow: synth took 75 s
+   flow: place took 1075 s
+   wns max -1.297
+   tns max -17.996
+   flow: scan took 125 s
+   scan: 8335 flops, 2 lockup latches, 8 tie cells removed, longest 1042, shortest 1041
+   wns max -1.333
+   cts: trunk H-tree of 5 levels, 127 tree inverters, 239 taps, 490 clusters, 1162 clock gate copies, 616 ungated drivers
+   flow: repair took 69 s
+
+Placement took 1,075 s against 1,959 s in run 019, on the same thread count; the machine is
+not the same one.
+
+Routing stage
+-------------
+
+The first global route, its repair, the route after it and the antenna repair repeat run 019
+(no overflow after the repair, 410 nets over the antenna ratio, 14 overflows left by the
+antenna repair's incremental reroute, so a new route of the whole design). On that new route
+the stage's lines show what run 019 left to the ECO::
+
+   groute: before the repair on the last route, 127 slew pins and 2 load pins
+
+Two tries of the repair in the stage's own session stopped at ``repair_design`` with::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+first with the incremental route opened before the repair and then with it opened only round
+the legalization, as the stage's first repair does. The same commands after the first route
+run, so the state is left by the antenna repair's incremental reroute, which is the only step
+between the two. Commit ``f904d84`` moves the last route and its repair into a session of their
+own (``flow/groute_last.tcl``), started by the stage on a database written after the antenna
+repair; the layer settings and the overflow check are shared (``flow/groute_setup.tcl``). That
+session's new route differs a little from the one in the stage's session (116 slew pins in
+place of 127), and its lines are::
+
+   groute: the antenna repair left met1 9 met2 3 met3 2 met4 0 overflows on the map, and the design is routed again
+   flow: global_route_after_antenna_repair took 119 s
+   groute: before the repair on the last route, 116 slew pins and 0 load pins
+   flow: repair_after_last_route took 49 s
+   groute: after the repair on the last route, 16 slew pins and 0 load pins
+   tns max 0.000
+   groute: the last global route has no overflow (met1 0 met2 0 met3 0 met4 0)
+   flow: groute took 576 s
+
+The repair sized 27 cells and put 60 buffers on 61 nets for slew, sized 8 for setup and added
+5 hold buffers, and the incremental route round the legalization left no overflow. At the
+global-route estimate setup is met in every group at ss (worst ``core_clk`` path +0.001 ns,
+into ``u_spectral.u_transform.u_butterfly_b.u_multiply.ri_low[17]``), where run 019 had
+-0.551 ns, and hold at ff is +0.106 ns. The 16 slew pins left are all on one net, the output of
+``_099339_`` into ``_099340_/B1`` and 14 antenna diodes, at 1.62 ns; ``repair_design`` does not
+take it, and the ECO's driver sizing is there for such nets.
+
+Detailed routing
+----------------
+
+Started at 17:09 UTC on 14 threads; this section is written when the stage ends.
