@@ -201,7 +201,7 @@ proc next_size {master excluded} {
 # not found. Here each such net's driver steps to the next size of its own cell that the
 # cell list allows, and a driver that has no larger size (a flop, an SRAM output) gets a
 # buffer in front of all its loads. Clock nets are the tree's and stay as they are.
-proc size_slew_drivers {} {
+proc size_slew_drivers {allow_buffers} {
     global cell_prefix
     set block [ord::get_db_block]
     set sized 0
@@ -239,7 +239,7 @@ proc size_slew_drivers {} {
         set next [next_size $master $excluded]
         if {$next ne "" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
             lappend sizes $inst_name $next
-        } else {
+        } elseif {$allow_buffers} {
             lappend buffers $net_name
         }
     }
@@ -260,13 +260,29 @@ proc size_slew_drivers {} {
 }
 
 # repair
+# Every changed cell costs a detailed route of its region, and a legalized upsize in the
+# crowded peak-list logic moves its neighbours (up to 73.7 um in run 020's first round, where
+# repair_design changed 74 cells for 13 nets with margins of 10%). The extraction is the
+# sign-off extraction's, so the margins are 2%. The sizing steps run up to three passes, since
+# one size up left run 020's nand2 into a gate 345 um away and 14 antenna diodes at 16 pins
+# over the limit, for a second round; buffers go in on the first pass only (EST-0104 after a
+# replace_cell).
 set before [instance_marks]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 2 -cap_margin 2
 set slew_before [llength [slew_violators]]
-lassign [size_slew_drivers] sized buffered
+set sized 0
+set buffered 0
+for {set pass 0} {$pass < 3 && [llength [slew_violators]] > 0} {incr pass} {
+    lassign [size_slew_drivers [expr {$pass == 0}]] pass_sized pass_buffered
+    incr sized $pass_sized
+    incr buffered $pass_buffered
+    if {$pass_sized + $pass_buffered == 0} {
+        break
+    }
+}
 puts "eco: round $::env(ECO_ROUND) slew pins after repair_design $slew_before,\
-    $sized drivers sized up and $buffered buffered, [llength [slew_violators]] pins left"
+    $sized drivers sized up and $buffered buffered in $pass passes, [llength [slew_violators]] pins left"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.02
 place_changed $before

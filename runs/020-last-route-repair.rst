@@ -75,4 +75,35 @@ take it, and the ECO's driver sizing is there for such nets.
 Detailed routing
 ----------------
 
-Started at 17:09 UTC on 14 threads; this section is written when the stage ends.
+The stage ran on 14 threads from 17:09 to 17:47 UTC (its lines)::
+
+   droute: the global route has no overflow
+   flow: detailed_route took 1036 s
+   [INFO ANT-0002] Found 351 net violations.
+   flow: antenna_round_0 took 692 s
+   [INFO ANT-0002] Found 35 net violations.
+   flow: antenna_round_1 took 302 s
+   [INFO ANT-0002] Found 6 net violations.
+   flow: antenna_round_2 took 413 s
+   [INFO ANT-0002] Found 0 net violations.
+   flow: droute took 2451 s
+
+Every route ended with 0 violations, and no net is left over the antenna ratio. The stage took
+41 minutes, against 2.4 hours in run 019 on 8 threads (first route 3,917 s there, 1,036 s here;
+the first pass used about 12.5 threads' worth, 41 min 16 s of CPU in 3 min 17 s).
+
+ECO stage
+---------
+
+The extraction of the routed layout and the first repair gave (the stage's own lines)::
+
+   eco: round 0 start: slew 29 load 0 setup -0.009 hold 0.058 antenna nets 0
+   eco: round 0 slew pins after repair_design 16, 1 drivers sized up and 0 buffered, 16 pins left
+   eco: 104 cells changed, 178 cells in their row that touch them (themselves included)
+   eco: round 0 440 nets touched, slanted wires on 0 nets before the incremental global route and 0 after (both expected 0)
+
+So the routed layout starts the ECO with 29 slew pins in place of run 019's 142, and with
+setup 9 ps short at ss (``u_sequencer.next_bin[3]``), which one sized cell takes to +0.115 ns.
+``repair_design`` sized 70 cells and added 4 buffers for its 10% slew and load margins, and
+the 16 pins that it leaves are those of the one net that the routing stage had left, whose
+driver the stage's sizing step took one size up.
