@@ -283,10 +283,10 @@ for {set pass 0} {$pass < 3 && [llength [slew_violators]] > 0} {incr pass} {
 }
 puts "eco: round $::env(ECO_ROUND) slew pins after repair_design $slew_before,\
     $sized drivers sized up and $buffered buffered in $pass passes, [llength [slew_violators]] pins left"
-# Setup is repaired by sizing alone: a buffering move needs the net's tree from the global
+# Setup is repaired by sizing alone: a buffering or buffer-removal move needs the net's tree from the global
 # routes, which the guides of a routed database do not always give (RSZ-0074 on a ten-pin
 # net in run 020, "found route to 1 pins, expected 10").
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02
 place_changed $before
 
