@@ -95,15 +95,62 @@ the first pass used about 12.5 threads' worth, 41 min 16 s of CPU in 3 min 17 s)
 ECO stage
 ---------
 
-The extraction of the routed layout and the first repair gave (the stage's own lines)::
+The extraction of the routed layout gave (the stage's own lines)::
 
    eco: round 0 start: slew 29 load 0 setup -0.009 hold 0.058 antenna nets 0
+
+So the routed layout starts the ECO with 29 slew pins in place of run 019's 142, and with
+setup 9 ps short at ss (``u_sequencer.next_bin[3]``). The 16 pins of the one net that the
+routing stage left are a ``nand2_1`` at x 2,059 um driving one ``o21ai_0`` 345 um to the west and
+the 14 antenna diodes round it; ``repair_design`` does not take such a net, as on run 015.
+
+First try, the ECO of the routing stage's commit::
+
    eco: round 0 slew pins after repair_design 16, 1 drivers sized up and 0 buffered, 16 pins left
    eco: 104 cells changed, 178 cells in their row that touch them (themselves included)
    eco: round 0 440 nets touched, slanted wires on 0 nets before the incremental global route and 0 after (both expected 0)
 
-So the routed layout starts the ECO with 29 slew pins in place of run 019's 142, and with
-setup 9 ps short at ss (``u_sequencer.next_bin[3]``), which one sized cell takes to +0.115 ns.
-``repair_design`` sized 70 cells and added 4 buffers for its 10% slew and load margins, and
-the 16 pins that it leaves are those of the one net that the routing stage had left, whose
-driver the stage's sizing step took one size up.
+``repair_design`` with its 10% margins resized 70 cells and added 4 buffers for 13 nets, and
+the legalization then moved 76 cells by 380 um in all, one by 73.7 um. The detailed route of the
+touched nets started at 7,511 violations after its first pass and was at 1,514 after the
+tenth, 46 minutes in, with each pass using fewer threads (4.4 threads' worth in the first, 1.45
+in the sixth): the violations were gathered round the moved cells. One size up left the
+diode-loaded net over the limit, so a second round would have followed. It was stopped.
+
+Second try, commits ``a04c3bc`` to ``07dbca7``: the repair's margins are 2% (the ECO's
+extraction is the sign-off extraction's), the slew sizing runs up to three passes, and the setup
+repair sizes only (its buffering and buffer-removal moves stopped twice on RSZ-0074, "Failed to
+build tree from global routes ... found route to 1 pins, expected 10", on a routed database's
+guides). The stage's lines::
+
+   eco: round 0 start: slew 29 load 0 setup -0.009 hold 0.058 antenna nets 0
+   eco: round 0 slew pins after repair_design 16, 2 drivers sized up and 0 buffered in 2 passes, 0 pins left
+   eco: 13 cells changed, 24 cells in their row that touch them (themselves included)
+   eco: round 0 72 nets touched, slanted wires on 0 nets before the incremental global route and 0 after (both expected 0)
+   eco: eco_repair.tcl took 101 s, exit 0
+   eco: eco_route.tcl took 319 s, exit 0
+   eco: 0 antenna nets before repair
+   eco: round 0 routed
+   eco: round 1 start: slew 0 load 0 setup 0.103 hold 0.058 antenna nets 0
+   eco: eco_repair.tcl took 52 s, exit 4
+   eco: final: slew 0 load 0 setup 0.103 hold 0.058 antenna nets 0
+
+``repair_design`` resized 11 cells for 5 nets, the sizing passes took the diode net's driver two
+sizes up, and one cell sized for setup took ``u_sequencer.next_bin[3]`` to +0.115 ns. The
+legalization moved cells by 24.2 um in all (10.0 um at most), and the route converged to 0
+violations in 319 s. The stage took about 11 minutes, against 4.5 hours for run 019's first
+round alone, and ends with no slew, load, setup, hold or antenna miss at the ECO's own
+extraction. The final stage (fill) and the GDS merge followed in under a minute, and the
+cell-list check passes on the final checkpoint::
+
+   cell_list: build/flow/final.odb: 721848 instances, 2680 on clock nets, 0 don't-use, 0 not allowed on a clock net
+
+C8: the cost of the ECO's detailed route is set by how many cells the repair changes in the
+crowded logic, where each legalized upsize moves its neighbours onto routed wires; the number
+of touched nets matters less. The router's passes on few threads in runs 019 and 020's first try
+follow from that.
+
+.. image:: 020-routed.png
+
+The routed layout after the ECO, before fill (``scripts/layout_png.py`` on the ECO database):
+cell and macro outlines with the met3 signal wires in blue.
