@@ -154,3 +154,33 @@ follow from that.
 
 The routed layout after the ECO, before fill (``scripts/layout_png.py`` on the ECO database):
 cell and macro outlines with the met3 signal wires in blue.
+
+Hand-off views and read-back
+----------------------------
+
+``make handoff`` and ``make handoff-readback`` of commit ``b1170f4`` on run 020's final layout,
+run beside the sign-off run. The view check's lines::
+
+   check_handoff: SPEF ss_100C_1v60 (max RC) 92072 nets, 875.9 pF
+   check_handoff: SPEF tt_025C_1v80 (nom RC) 92072 nets, 803.8 pF
+   check_handoff: SPEF ff_n40C_1v95 (min RC) 92072 nets, 716.3 pF
+   HANDOFF PASS: 17 views in build/flow/handoff
+
+The read-back in fresh OpenROAD sessions, with the hand-off SDC of ``func`` (``flat`` is the
+final netlist with its SPEF, ``model`` the Liberty model under a wrapper; the worst path of
+each kind)::
+
+   readback: flat func ss_100C_1v60 setup: 0.103 ns, u_sequencer.assign_state[0]$_DFFE_PN0P_/Q to u_sequencer.next_bin[3]$_DFFE_PN0P_/D
+   readback: flat func ss_100C_1v60 setup from inputs: 0.415 ns, rpt_tready to u_report.drop_count[13]$_DFFE_PN0P_/D
+   readback: flat func ss_100C_1v60 setup to outputs: 3.276 ns, u_report.rpt_tdata[58]$_SDFFCE_PN0P_/Q to rpt_tdata[58]
+   readback: flat func ff_n40C_1v95 hold: 0.058 ns, u_peak.held_power[14]$_DFF_P_/Q to u_peak.applied_power[14]$_DFF_P_/D
+   readback: flat func ff_n40C_1v95 hold from inputs: 0.109 ns, smp_data[7] to u_sample_fifo.sample_data[7]$_DFF_P_/D
+   readback: flat func ff_n40C_1v95 hold to outputs: 0.184 ns, u_reg_port.u_core_ready_sync.stage2$_DFF_PN0_/Q_N to scan_out[7]
+   readback: model func ss_100C_1v60 setup from inputs: 0.783 ns, rpt_tready to u_acq/rpt_tready
+   readback: model func ss_100C_1v60 hold from inputs: 0.594 ns, smp_data[7] to u_acq/smp_data[7]
+   readback: model func ff_n40C_1v95 hold from inputs: 0.150 ns, smp_data[5] to u_acq/smp_data[5]
+
+The flat read-back gives the ECO's final figures (+0.103 ns of setup at ss, +0.058 ns of hold
+at ff). The Liberty model is optimistic on input setup at ss (0.783 against 0.415 ns), since it
+ignores the SDC's derates, as recorded in run 011. Figures on paths through the SRAMs rest on
+their typical-only views and are estimates.

@@ -254,3 +254,15 @@ router's violation count.
      - 0 (every route of the routing stage)
      - 7,840,000
      - 019-routability-placement.rst
+   * - 020
+     - b1170f4 (repair on the last global route, the lean ECO), from a clean build folder
+     - final layout and ``make signoff SIGNOFF_ARGS=--record THREADS=14``; about 1 h 27 min of stage time from synthesis to GDS. Clock insertion 3.518 ns (project check)
+     - 12
+     - 75,286 (synthesis), 721,848 instances with fill
+     - +0.103 at the ECO's extraction; +0.001 at global route; -0.009 routed before the ECO
+     - 0.000 at global route
+     - +0.058 at ff at the ECO's extraction; +0.106 at global route
+     - 0, 0, 14 after the antenna repair, 0 after the new route and after the repair on it
+     - 0 (every route of the routing stage and of the ECO)
+     - 7,840,000
+     - 020-last-route-repair.rst
