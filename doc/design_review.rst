@@ -326,7 +326,7 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        off.
      - ``scripts/clock_insertion.tcl`` at ss on the routed, extracted layout, and the
        sign-off clocks check at ss and tt.
-     - open, four attempts missed. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
+     - open, five trees missed. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
        3.600 ns at the placement estimate and was not routed. Run 013's tree, which fixes the
        review's findings except the gate copies' load, gave 3.298 ns at the placement estimate
        and 4.067 ns routed and extracted in run 015. Port skew fell from 1.034 to 0.516 ns at
@@ -346,8 +346,12 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        0.951 ns, against 3.860 ns for run 013's tree on run 015's placement). On run 019's
        routed layout, with the ECO stage's extraction (which gives run 016's 4.040 ns as
        sign-off's parasitics do), the probe gives 3.506 ns (skew 0.966 ns), 6 ps over the limit,
-       with the latest pins behind gate copies (0.345 ns). The check on the final layout has not
-       run yet.
+       with the latest pins behind gate copies (0.345 ns). Run 020 rebuilt the same tree and
+       placement from a clean build folder, and the check on its final layout with the sign-off
+       run's parasitics gives 3.518 ns (skew 0.984 ns), 18 ps over the limit, with the latest
+       pin ``u_combine.offer_power[24]`` behind the combine group's gate copy (``sdlclkp_4``,
+       0.346 ns after its cluster inverter). Port skew passes the sign-off clocks check at ss and
+       tt on run 020, and its tree nets have no slew pin.
    * - C2
      - Ideas were judged by optimistic estimates: -0.020 ns of setup at the global-route
        estimate against -0.509 ns routed, and 3.128 ns of insertion at the placement estimate
@@ -366,7 +370,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        017 judged its tree at the global-route estimate as well. On run 019 the global-route
        estimate was pessimistic: -0.551 ns of setup against +0.181 ns routed and extracted
        before the ECO (a port register at 5.1 ns of slew at the estimate), and 3.583 ns of
-       insertion against 3.506 ns routed, so the setup figure misses the 0.1 ns aim there.
+       insertion against 3.506 ns routed, so the setup figure misses the 0.1 ns aim there. On
+       run 020, where the routing stage repairs its last route, the estimate gave +0.001 ns
+       of setup against -0.009 ns routed and extracted before the ECO, within the aim, and the
+       routed insertion with sign-off's parasitics is 3.518 ns.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in
@@ -377,8 +384,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        0.97 ns of slew, ``nand2_1`` into 50 fF) are sizing work for repair. The post-route
        ECO sizes them on the extracted layout.
      - The sign-off slack check in both modes at every corner.
-     - passes at run 016's recorded sign-off: +0.197 ns of setup and +0.024 ns of hold, all 45
-       slack items in both modes at every corner. Before the ECO the routed layout missed by
+     - passes at run 020's recorded sign-off: +0.103 ns of setup at ss (the same sequencer
+       path, ``u_sequencer.next_bin[3]``) and +0.058 ns of hold at ff, all 45 slack items in
+       both modes at every corner. Before its ECO the routed layout missed by 9 ps, and one
+       sized cell took it to +0.115 ns. Run 016's sign-off had +0.197 ns and +0.024 ns. Before the ECO the routed layout missed by
        -0.479 ns (10 endpoints, the same sequencer paths). Run 014 had shown the same repair
        on run 008's layout (-0.509 to +0.081 ns) before routing.
    * - C4
@@ -389,8 +398,12 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        post-route ECO repairs slew and load on the extracted layout after every diode or
        buffer insertion, with an incremental route.
      - The sign-off electrical check at every corner in both modes.
-     - passes on every data net at run 016's recorded sign-off, and 2 pins stay open on one
-       tree net. On run 015, 262 pins at ss before the ECO (10 at tt, none at ff, none over
+     - passes at run 020's recorded sign-off (electrical 19 of 19 items, no pin over its slew
+       or load limit at any corner in either mode). Its routing stage repairs the last global
+       route, which had left 116 slew pins, so the routed layout started the ECO with 29 (142 in
+       run 019), 16 of them on one net where a ``nand2_1`` drives a gate 345 um away and 14
+       antenna diodes; the ECO's sizing passes take its driver two sizes up. Run 016 passed on
+       every data net and left 2 pins on one tree net. On run 015, 262 pins at ss before the ECO (10 at tt, none at ff, none over
        their load), and 54 at ss after its two rounds. Run 016's ECO also sizes up or buffers
        the drivers that the repair leaves. Its first try failed the cell-list check (ten
        ``buf_16``), and the stage of commit ``f63240a`` ends at 2 pins at ss in both modes,
@@ -403,8 +416,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - medium
      - As C4, and the ECO repairs what is left with diodes and a detailed route.
      - The sign-off antenna check.
-     - passes at run 016's recorded sign-off. Detailed routing left no net over the ratio
-       after three rounds, and the ECO stage repaired 19, 3 and 3 nets and ends with none.
+     - passes at run 020's recorded sign-off. Detailed routing took the nets over the ratio
+       from 351 to 35, 6 and 0 in three rounds, and the ECO left none. Run 016 passed as well.
    * - C6
      - 196 global-route overflows, most in capacity-0 tiles along the top edge of
        ``u_hist``, let through to detailed routing.
@@ -429,8 +442,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - The stale row was removed. Every row of the pending list carries a figure of the last
        full run (run 008) or of the run it names.
      - The sign-off constrained check on the next layout.
-     - passes. All 19 items of the constrained check pass at run 016's recorded sign-off,
-       and the pending list carries run 016's figures.
+     - passes. All 19 items of the constrained check pass at run 020's recorded sign-off,
+       and the pending list carries run 020's figure for its one row (clock insertion).
    * - C8
      - The last violations were left to reruns of routing.
      - medium
@@ -448,7 +461,14 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        (11,094 s, two rounds, 291 and 13 cells changed). In run 019 the detailed route of the
        first round (546 nets) took 11,263 s, most of it in passes that ran on one thread, and
        commit ``cdcccf5`` keeps each routed round with a content stamp so that a stopped stage
-       starts again at its first unsaved round.
+       starts again at its first unsaved round. Run 020 found the cause of the slow routes: with
+       10% margins ``repair_design`` changed 74 cells for 13 nets, and the legalized upsizes in
+       the crowded logic moved cells by up to 73.7 um onto routed wires, so the route's
+       violations gathered in a few regions that the router's passes take one at a time
+       (7,511 violations after the first pass, 1,514 after the tenth, stopped). With 2% margins
+       (the extraction is the sign-off extraction's), repeated sizing passes and setup repair by
+       sizing alone, the stage changed 13 cells, routed them in 319 s and ended in 11 minutes
+       with no slew, load, setup, hold or antenna miss (run 020).
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.

@@ -1,15 +1,15 @@
 name,figure,value
 dracaena_acq,bench_step_cycles,11701
-dracaena_acq,cell_area_um2,788633
+dracaena_acq,cell_area_um2,791024
 dracaena_acq,core_area_um2,7.84023e+06
 dracaena_acq,die_area_um2,7.96254e+06
-dracaena_acq,excepted_endpoints,312
+dracaena_acq,excepted_endpoints,310
 dracaena_acq,exceptions,16
-dracaena_acq,hold_slack_ns,0.024043
+dracaena_acq,hold_slack_ns,0.05846
 dracaena_acq,max_delays_ns,12.218
 dracaena_acq,period_ns,12.218
-dracaena_acq,power_mw,184.687
-dracaena_acq,setup_slack_ns,0.196966
-dracaena_acq,synth_cells,75309
-dracaena_acq,timed_endpoints,46394
-dracaena_acq,wire_length_um,4.68732e+06
+dracaena_acq,power_mw,184.432
+dracaena_acq,setup_slack_ns,0.102848
+dracaena_acq,synth_cells,75276
+dracaena_acq,timed_endpoints,46400
+dracaena_acq,wire_length_um,4.61714e+06

@@ -8,33 +8,32 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-![Routed layout](runs/016-routed.png)
+![Routed layout](runs/020-routed.png)
 
-The picture is the routed design of run 016 after its post-route ECO and before fill, drawn by
+The picture is the routed design of run 020 after its post-route ECO and before fill, drawn by
 `scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
-signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the snapshot buffer
-at the west end and the candidate history at the east end of the central channel, and the
-logic fills the channel between them.
+signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the
+snapshot buffer at the west end and the candidate history at the east end of the central
+channel, and the logic fills the channel between them.
 
 The table holds every target of the specification, the specification's limits locked in
 `signoff/dracaena_acq.limits.toml` included, with the figure measured against it. Layout and
-sign-off figures come from run 016 unless the row names another run: `make signoff
-SIGNOFF_ARGS=--record` from a clean build folder, whose final layout is that of commit
-`7780bd4` and whose sign-off ended SIGNOFF OPEN with every miss on the pending list (record
-`runs/016-clean-rebuild.rst`, figures in `runs/signoff.csv`). The RTL at the README's commit
-carries two fixes made after that layout (`51a002e` and `1e7c06b`), so the function rows give
-the RTL's figures at `1e7c06b` and later, and the layout rows those of the RTL before them.
-"Estimate" in the last column means that the figure rests on the typical-only SRAM views or on
-the specification's SRAM currents.
+sign-off figures come from run 020 unless the row names another run: the layout of the fixed
+RTL, built from a clean build folder with the flow of commit `07dbca7` and signed by
+`make signoff SIGNOFF_ARGS=--record THREADS=14` at commit `b1170f4`, whose sign-off run ended
+**SIGNOFF PASS** (record `runs/020-last-route-repair.rst`, figures in `runs/signoff.csv`). The
+project's own clock insertion check on that layout misses its limit by 18 ps, so the block is
+not signed off (Status). "Estimate" in the last column means that the figure rests on the
+typical-only SRAM views or on the specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Function against the reference model | every bench run passes | 12 of 12 runs pass at commit `1e7c06b` (170 s in all), as in run 008. The checks for requests that meet failed in `test=registers` (a write cut by a core reset was acknowledged but lost, at 5 of 24 points) and in `test=flagged_first fault=last` (after a window with a 257th chip every later step was replica late) until the register-port and replica fixes of `51a002e` and `1e7c06b` | bench check at `1e7c06b`, run 008 | closed |
-| Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.59% of branches at commit `1e7c06b` (98.68% and 97.58% at `3c44a58`, 98.52% and 97.46% in run 008) | coverage check at `1e7c06b` | closed |
-| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 at commit `1e7c06b`, as at `3c44a58` (29 of 30 and 15 of 20 in run 008). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | mutants check at `1e7c06b`, run 008 | closed |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7. Gatesim passes 20 of 24 on run 016 (every run from three random starts and from all ones, on the synthesized and the final netlist). The four that fail are `test=registers` and `test=flagged_first fault=last` on both netlists, which predate the RTL fixes of `51a002e` and `1e7c06b`. The fixed RTL's synthesized netlist (run 018) passes all 12 runs from every start; no final netlist of the fixed RTL exists yet. Run 008 passed 24 of 24, before those checks were added | run 016, run 018 (`--only gatesim`), run 008 | open |
-| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved. With run 006's synthesis 2,993 of 8,242 registers were not matched (run 007) | run 016 | closed |
-| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 016, `scripts/xcheck.sh` | closed |
+| Function against the reference model | every bench run passes | every bench run passes (17 of 17 items, the runs 81 s in all) at commit `b1170f4`. The checks for requests that meet failed in `test=registers` and in `test=flagged_first fault=last` until the register-port and replica fixes of `51a002e` and `1e7c06b` | run 020 bench check | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.68% of lines and 97.59% of branches | run 020 coverage check | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 (96.7% and 85%). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | run 020 mutants check | closed |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist of the fixed RTL). Run 016, whose netlists predate the RTL fixes, passed 20 of 24 | run 020 | closed |
+| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved | run 020 rtl check | closed |
+| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 020, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
 | Step phases | forward and inverse about 5,200 cycles each (10 stages of at most 522, drain under 10 cycles), cross about 1,050, combine about 260 | 5,196, 5,193, 1,036 and 267 cycles | unit simulation, on unit benches that are not in the repository | closed |
 | Step rate | stride S even and at least 314 samples (12,560 cycles), one step every 153.5 us, a full E1 search of 16 windows and 64 bins at M = 4 in about 629 ms | `test=workload` runs S = 314 without an overrun. `test=stride_clamp` reads STRIDE 312 and 313 back as 314, and reports a boundary that comes during a step with the overrun bit. The full search time is derived, not measured | run 008 bench check | closed |
@@ -44,42 +43,42 @@ the specification's SRAM currents.
 | Sample FIFO | 16 entries, of which forward stage 0 fills at most 15 at 2.046 Msps | no sample-gap flag at the real sample rate in `test=workload`. A forced overflow in `test=restart` is flagged and restarts the search as specified. The fill level itself is not measured | run 008 bench check | closed |
 | Confirm dwell | S = 372 with 22 slots, start chips from 32 to 3,804, each candidate's steps exactly 8,184 samples apart over 25 periods, code Doppler correction held to 64 half chips | `test=confirm case=confirm_drift` passes with corrections up to 7 half chips, slots, spacing, corrected start chips and results against the model. Every E1 confirm request starts at chip 3,836 or below in every run. The 41 cycles of the drift computation in acq_code_drift are not measured on their own | run 008 bench check | closed |
 | Restart after a sample gap | the rule of the specification | `test=restart` matches the model's restarted search, and `test=resets` finds one restart bit for each `smp_rst_n` pulse | run 008 bench check | closed |
-| Resets | own active-low reset per domain, asserted asynchronously and released through reset_sync. `smp_rst_n` and `reg_rst_n` reach `core_clk` logic only through sync_reset, as a synchronous reset, and no reset of either side replays an access or gives a false acknowledge | every raw reset is held to its synchronizer (crossings check), recovery and removal pass at every corner (worst +0.066 ns at ff), and `test=resets` passes. The core-reset sweep of `test=registers` added since finds 5 of 24 writes acknowledged and not performed | run 008, bench check at `2d52647` | open |
+| Resets | own active-low reset per domain, asserted asynchronously and released through reset_sync. `smp_rst_n` and `reg_rst_n` reach `core_clk` logic only through sync_reset, as a synchronous reset, and no reset of either side replays an access or gives a false acknowledge | every raw reset is held to its synchronizer (crossings check), recovery and removal pass at every corner, and `test=resets` passes. The core-reset sweep of `test=registers` (24 points) passes since the register-port fix of `51a002e`, on the RTL and on both netlists of run 020 | run 020 crossings, slack, bench and gatesim checks | closed |
 | Word width and surface | W = 12 (12 to 16 allowed), signed 32-bit surface with saturation, M clamped so that M full-scale passes fit in 31 bits | W = 12 with a correlator SNR loss of 0.026 dB in the model. `test=fullscale` at M = 31 equals the model with no wrap | run 001, run 008 bench check | closed |
 | Combine weight | p(l) = \|Y_B(l)\|² − (w/8)·\|Y_P(l)\|² with w programmable from 8 to 12 (β from 1.0 to 1.5), signed surface words | WEIGHT clamps to 8 to 12 in `test=registers`, and the cases at w = 8 (`workload`), 10 (`dwell`) and 12 (`l1c`) match the model | run 008 bench check | closed |
-| Cell count | about 72,000 cells at W = 12 (corrected from the first 38,000), a ceiling of 76,000 in the specification's limits | 75,319 cells after synthesis (75,309 in `runs/signoff.csv`). The size check counts 72,246 without buffers and ties and allows up to 114,000. Run 006's synthesis had 75,403 | run 008 synthesis and size check | closed |
+| Cell count | about 72,000 cells at W = 12 (corrected from the first 38,000), a ceiling of 76,000 in the specification's limits | 75,276 cells after synthesis, 72,216 without buffers and ties, 92,267 placed cells on the final layout (the size check allows up to 114,000) | run 020 size check | closed |
 | Die area | at most 7,963,000 um2 (goal `die_area_um2`) | 3,561.32 x 2,235.84 um = 7,962,541.7 um2, 458 um2 inside. The goal was added to the specification's limits after run 008 (commit `2ac4b8d`), so that run's goals check judged only the step time | run 008 placement check | closed |
 | Outline and utilization | core at 1.6:1 and 44% starting utilization, fixed at RTL freeze | core 3,541.08 x 2,214.08 um (7.840 mm2, 1.599:1), 44.09% at run 006's placement and 44.06% at run 008's | runs 006 and 008, `scripts/check_floorplan.tcl` | closed |
 | Macro rows and channels | ten macros in two rows with the north row mirrored (MX) so that port 1 faces the central channel, edge channels of 40 um, outer channels of about 100 um | the floorplan and scan check passes every item on run 008's stitched database (outline, utilization, keep-outs, pin sides, macro orientation, layers, chains). Edge channels 39.6 and 40.0 um | run 008, run 006 for the channel widths | closed |
 | Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2. The `core_clk` pin stood 0.5 um outside the die, which commit `8f4e6ff` corrects for the next layout | run 008, `scripts/pin_table.tcl` | closed |
-| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,328 signal nets, 4,687 mm of wire. By layer on run 015 before its ECO: 1,623.2 mm on met1, 1,538.3 on met2, 1,091.6 on met3 and 461.2 on met4 | run 016 routing check, run 015 | closed |
+| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,128 signal nets, 4,617 mm of wire: 1,670.7 mm on met1, 1,529.3 on met2, 1,020.6 on met3 and 396.5 on met4, 654,069 vias | run 020 routing check | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
 | Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow, which stopped run 018 on 12 overflows that the antenna diodes left in the peak-list logic. Run 019's routability-driven placement routes clean before the antenna repair, and a new route clears the 14 that the repair leaves | run 008 routing, runs 010, 012, 015, 018 and 019 | closed |
-| Antennas | no violation | none on the final layout. Detailed routing's three rounds took the nets over the ratio to 0, and the ECO stage repaired 19, 3 and 3 nets after its routes and ends with none. Run 008 left one net (462.6 against 400) | run 016 antenna check, ECO stage | closed |
-| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items, on the final layout after the ECO | run 016 drc and lvs checks | closed |
+| Antennas | no violation | none on the final layout. Detailed routing took the nets over the ratio from 351 to 35, 6 and 0 in three rounds, and the ECO left none. Run 008 left one net (462.6 against 400) | run 020 antenna check | closed |
+| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items, on the final layout | run 020 drc and lvs checks | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
 | Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
-| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 312 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 016 exceptions and constrained checks | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 4.040 ns on the final layout (mean 3.053 ns, skew 1.506 ns, latest pin in `u_peak`), 4.051 ns on run 015's, against 3.298 ns at the placement estimate. The level-3 tree nets are routed round the crowded peak-list logic and round HIST, up to 1,822 um where the estimate took 553 um, and the gate copies take 0.38 ns. Run 008's trunk gave 3.844 ns and run 012's first H-tree 3.600 ns at the placement estimate. Run 017's tree, with the level nodes kept out of the crowded channel, gave 3.697 ns at the global-route estimate (run 013's tree 3.860 ns there) and is not in the flow, so four trees have missed the limit. On run 019's routability-driven placement the same tree gives 3.583 ns at the global-route estimate (skew 0.951 ns, a probe with the script), against 3.860 ns on run 015's placement, and 3.506 ns on its routed layout before the ECO with the ECO stage's extraction (skew 0.966 ns, latest pins behind the combine group's gate copies; the same probe gives run 016's 4.040 ns), 6 ps over the limit; the check on run 019's final layout has not run. `smp_clk` 1.375 ns, `reg_clk` 1.466 ns | run 016, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015 and 017 | open |
+| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 310 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 020 exceptions and constrained checks | closed |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 3.518 ns on the final layout (mean 2.942 ns, skew 0.984 ns), 18 ps over. The latest pin, `u_combine.offer_power[24]`, sits behind the combine group's gate copy (`sdlclkp_4`, 0.346 ns after its cluster inverter, the largest gate in the list). Five trees have missed the limit: run 008's trunk 3.844 ns routed, run 012's first H-tree 3.600 ns at the placement estimate, run 013's tree 4.051 and 4.040 ns routed (runs 015 and 016), run 017's tree 3.697 ns at the global-route estimate, and the present tree on the routability-driven placement 3.506 ns (run 019, a probe before its ECO) and 3.518 ns (run 020). `smp_clk` 1.408 ns, `reg_clk` 1.514 ns | run 020, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015, 016, 017 and 019 | open |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159` | runs 012, 013 and 015 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
-| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.2 ps, 0 of 8,336 pins over | run 016 clocks check | closed |
-| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.517 ns at ss (23 of 118 port registers over, worst `u_report.rpt_tdata[8]`), 0.310 ns at tt and 0.202 ns at ff. Run 008 had 1.034 ns and 0.564 ns. The tree stage had kept all 118 within 0.194 ns at the placement estimate | run 016 clocks check, run 013 | open |
+| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 143.5 ps, 0 of 8,337 pins over | run 020 clocks check | closed |
+| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.470 ns at ss (worst `u_report.rpt_tdata[59]`, 0 of 118 port registers over), 0.278 ns at tt. Run 016 had 0.517 ns at ss, run 008 1.034 ns | run 020 clocks check | closed |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.197 ns in `func` (sequencer, `assign_state[0]` to `next_lag[0]`), all 45 slack items pass in both modes at every corner. Before the ECO the routed layout missed by 0.479 ns (run 015) against -0.475 ns at the global-route estimate. Run 008 had -0.509 ns | run 016 slack check | closed |
-| Hold at ss and ff | no violation | +0.024 ns at ff (`u_confirm.byte_held[4]` into a scan input). Before the ECO, -0.019 ns at ff on 3 scan-input endpoints (run 015). Run 008 passed with +0.066 ns | run 016 slack check | closed |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.103 ns in `func` (sequencer, `assign_state[0]` to `next_bin[3]`), all 45 slack items pass in both modes at every corner. Before the ECO the routed layout missed by 9 ps, against +0.001 ns at the global-route estimate. Run 008 had -0.509 ns | run 020 slack check | closed |
+| Hold at ss and ff | no violation | +0.058 ns at ff (`u_peak.held_power[14]` to `u_peak.applied_power[14]`), +0.223 ns at ss | run 020 slack check | closed |
 | Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Hold +0.419 ns at ss and +0.098 ns at ff from `smp_data[5]`, the worst port hold path. Setup is not reported for this interface alone | run 008 slack check, run 011 | closed |
 | Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Not reported for this interface alone, and every port path has more setup slack than the `rpt_*` paths | run 008 slack check, run 011 | closed |
 | Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
 | Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Output hold +1.083 ns at ss (`reg_rdata[21]`) and +0.319 ns at ff (`reg_rdata[0]`) | run 008 slack check, run 011 | closed |
 | Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +23.926 ns at ss | run 008 slack check | closed |
-| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 2 pins over at ss in both modes, `clock_tree_1011/A` and `clock_tree_1010/A` at 0.865 ns, both on the level-3 tree net that the router takes round the peak-list logic. Every data pin is within the limit at every corner, and no pin is over its load. Before the ECO 262 at ss, 10 at tt (run 015). Run 008 had 1,479, 103 and 45, and 3 over their load | run 016 electrical check | open |
+| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 0 pins over at every corner in both modes, and no pin over its load (electrical 19 of 19 items). The routed layout had 29 slew pins before the ECO, 142 in run 019 and 1,479 in run 008 | run 020 electrical check | closed |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
-| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.7 mW at tt on `test=workload`, 100% of pins annotated. In run 015, 131.9 mW of it were in the SRAMs and 26.9 mW in the clock network | run 016 power check, run 015 | estimate |
-| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on `vssd1` and 0.522% (9.39 mV) on `vccd1` | run 016 ir check | estimate |
-| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains of 1,041 and 1,042 flops with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (810 output bits and 133,344 flop states without an error). A capture cycle has not been simulated | run 016, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
-| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of run 016, the ECO and final checkpoints included (158,069 instances, 2,664 on clock nets). The first ECO of run 016 (commit `b3936b5`) had failed with ten `buf_16` from its sizing step, which commit `f63240a` mends | runs 008, 015 and 016, `scripts/cell_list.py` | closed |
-| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass | run 016 | closed |
+| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.4 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 27.0 mW in the clock network | run 020 power check | estimate |
+| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.540% (9.72 mV) on `vssd1` and 0.522% (9.39 mV) on `vccd1` | run 020 ir check | estimate |
+| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains, seven of 1,042 flops and one of 1,041, with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (809 output bits and 133,360 flop states without an error). A capture cycle has not been simulated | run 020, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
+| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of run 020, the ECO and final checkpoints included (721,848 instances with fill, 2,680 on clock nets) | runs 008, 016 and 020, `scripts/cell_list.py` | closed |
+| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass. Crossings 11 of 11 items over 402 crossings, constrained 19 of 19, exceptions 16 with reasons over 310 endpoints | run 020 | closed |
 
 ## Status
 
@@ -88,51 +87,33 @@ an RTL change needs a reason from a report, a review or a failing test. The repo
 L = 12,544 core cycles is frozen with it, and the outline was fixed at the frozen RTL's derived
 core (recorded in run 006).
 
-Run 016 is the last full run: `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean build
-folder, whose final layout is that of commit `7780bd4`. Its flow equals run 015's through
-detailed routing, and its ECO stage sizes or buffers the drivers that `repair_design` leaves over
-the slew limit. The recorded sign-off ended **SIGNOFF OPEN**, with 23 checks passing and every
-failing item on the pending list. Setup (+0.197 ns), hold (+0.024 ns), DRC, LVS, antennas,
-IR drop, routing, crossings and the constraints pass, and so do the project's scan shift,
-four-state, floorplan and cell-list checks. The hand-off views of that layout pass their check
-and read back with the same slacks.
+Run 020 is the last full run and the layout of the fixed RTL. Its stages were built from a
+clean build folder, and `make signoff SIGNOFF_ARGS=--record THREADS=14` at commit `b1170f4`
+ran the sign-off command and the project's own checks on the result. The sign-off command
+ended **SIGNOFF PASS**, with 29 checks passing and nothing on its pending list: setup
+(+0.103 ns at ss), hold (+0.058 ns at ff), slew and load, port skew, DRC, LVS, antennas, IR
+drop, routing, crossings, the constraints, the bench, coverage, mutants and the gate-level runs
+of both netlists. Of the project's own checks, the scan shift, four-state, floorplan and scan,
+and cell-list checks pass, each with its bad input failing as it must.
 
-These items are open. The first three have a row with run 016's figures in `signoff/pending`:
+One item is open, with its row in `signoff/pending`:
 
-- the `core_clk` insertion delay, 4.040 ns routed and extracted against 3.5 ns, after four trees
-  (runs 008, 012, 015 and 017)
-- port register skew of 0.517 ns at ss, 23 of 118 over 0.5 ns
-- slew, 2 pins at 0.865 ns at ss, both on one level-3 tree net, which belongs with the tree
-- `test=registers` and `test=flagged_first fault=last` at gate level, which fail on run 016's
-  netlists. Both runs pass on the RTL since the fixes of `51a002e` and `1e7c06b`, and on the
-  fixed RTL's synthesized netlist (run 018). Their pending rows were taken out for the next
-  sign-off, which is of the fixed RTL (run 019), so run 016's layout would now end FAIL on
-  them. Bench, coverage and mutants failed in run 016's sign-off for the same reason, and pass
-  on the RTL at the README's commit
+- the `core_clk` insertion delay, 3.518 ns routed and extracted against 3.5 ns (skew
+  0.984 ns), after five trees (runs 008, 012, 015 and 016, 017, and 019 and 020). Its latest
+  registers sit behind the combine group's clock-gate copies.
 
-The layout of the fixed RTL is under way and has not reached a sign-off. Run 018 (record
-`runs/018-fixed-rtl-layout.rst`) stopped twice: the tree stage's own load check refused a branch
-net of 0.299 pF, which the two-tap limit of commit `b6ead9d` mends, and the routing stage refused
-detailed routing on 12 one-track overflows that the antenna diodes left in the crowded
-peak-list logic. Run 019 (record `runs/019-routability-placement.rst`, commit `bbce2b6`, whose flow files
-are those of the README's commit) places routability-driven: its first routes are clean in a
-fifth of the time, setup at the global-route estimate is -0.186 ns before and -0.551 ns after a
-new route that clears what the antenna repair left (one port register's slew-bound path), and
-its routing checkpoint has no overflow. Its `make signoff SIGNOFF_ARGS=--record THREADS=8`
-finished detailed routing with 0 violations and 2 antenna nets left for the ECO (2.4 hours).
-The routed layout meets setup (+0.181 ns at ss) and hold (+0.063 ns at ff) before any ECO
-edit, with 142 pins over the slew limit. The ECO's first round took 4.5 hours (its first detailed
-route 2 h 58 min, mostly on one thread) and left 33 slew pins, setup +0.162 ns and hold
-+0.063 ns; the second round's repair leaves none over the limit, and its route and the
-sign-off were not reached in that session. Commit `cdcccf5` keeps each routed ECO round, so
-the next start resumes at the first unsaved round. The fixed RTL's synthesized netlist
-already passes every gate-level test from every start (`signoff run --only gatesim` on run
-018's synthesis); the final netlist has not been simulated. The scan chains of both runs still
-end on `u_reg_port.u_core_ready_sync.stage2`, the register that the crossing entry names.
+The stages of run 020 were built in three starts of make in the same folder, each redoing only
+the stages whose inputs had changed: the routing stage stopped twice on the repair of its last
+route (EST-0104) until that repair moved into a session of its own, and the first ECO was stopped
+after 46 minutes and replaced by the lean repair of commits `a04c3bc` to `07dbca7`. A further
+`make gds` of commit `b1170f4` from an empty build folder is recorded in the run's record.
 
-A clean `make signoff` took about eight hours on this machine in run 016 (6.0 hours of flow up
-to the ECO checkpoint, of which the ECO stage 3.1 to 3.4, and 2.0 hours of sign-off), so it
-needs its build folder to survive between working sessions.
+The flow now takes about 1.5 hours from synthesis to GDS on this machine (run 020's stage
+times: placement 18 minutes, routing stage 10, detailed routing 41 on 14 threads, ECO 11), and
+the sign-off run about an hour, most of it in the gate-level runs (3,000 s). The two changes
+that took run 019's 7 hours of routing and ECO down to under one are the repair on the last
+global route, which leaves the detailed router 29 slew pins in place of 142, and the ECO's 2%
+repair margins, which change 13 cells in place of 104 (record of run 020).
 
 The review findings and their tests are in `doc/design_review.rst`.
 
@@ -150,14 +131,15 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-`.ci/run` took 22.9 minutes (1,375 s) from an empty build folder and an empty `HOME` at
-commit `82f320d`, on this machine (15 cores), with the global-routing stage of the flow
+At the landing of commit `46b12a9` CI took 26.1 minutes (1,565 s), every lane passing. The
+lanes were last timed one by one when `.ci/run` took 22.9 minutes (1,375 s) from an empty
+build folder and an empty `HOME` at commit `82f320d`, on this machine (15 cores), with the global-routing stage of the flow
 (up to eight threads) running beside it. Every lane passed, the mutants at 29 of 30 and 17 of 20
 with the same four survivors as before. The mutant lane sets that time (1,372 s: building the
 mutated testbench, the unmutated runs, then the 52 mutants on twelve cores). The coverage lane
 took 840 s and the bench lane 709 s; the flow lane's stages took 116 s (synthesis), 41 s
 (floorplan and power grid), 366 s (CI placement) and 29 s (scan) before its checks. The aim of
-about 20 minutes is missed by about three minutes, and most of the time goes into building the
+about 20 minutes is missed by three to six minutes, and most of the time goes into building the
 testbench, once in each of the three function lanes, and into the mutant runs. At commit
 `366a7b3`, with the mutants on seven cores, CI took 30.2 minutes (1,813 s).
 At commit `a25f69f` CI took 18.3 minutes, when the mutant lane stopped after its unmutated runs
@@ -177,10 +159,11 @@ of the content it rests on, so that a stopped stage starts again at its first un
 project's own checks on the final layout: the scan shift through every chain, the clock
 insertion delay and skew at ss with the extracted parasitics, the four-state check, the
 floorplan and scan check, and each check's bad input. `FLOW_DIR` moves the flow to another
-folder, and `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. In run 016
-the flow took 6.0 hours up to the ECO checkpoint (placement 21 minutes, global routing 25,
-detailed routing with its three antenna rounds 102, the first ECO stage 204 and the second 185),
-fill and GDS under a minute, and the sign-off run 7,006 s, most of it in the gate-level runs.
+folder, and `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. In run 020
+the stages took 5,200 s in all (synthesis 75 s, placement 1,075, scan 125, tree 62, repair 69,
+global routing 576, detailed routing with its three antenna rounds 2,451, ECO 688, fill and GDS
+about a minute), and the sign-off run took about an hour, most of it in the gate-level runs
+(3,000 s).
 
 Each stage has its own target (`make synth` to `make gds`), and `make early`, `make bench`,
 `make cases`, `make xcheck`, `make scan-shift` and `make clock-insertion` run parts of the checks on their own.
