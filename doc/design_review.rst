@@ -476,9 +476,9 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - ``make handoff`` extracts each corner with its own rules, writes Liberty at ss, tt and
        ff in sessions of their own, and writes a stand-alone SDC for each mode and corner.
      - Runs 011, 015 and 016, the views read back in fresh sessions.
-     - passes on run 008's layout (run 011), on run 015's after its ECO, and on run 016's
-       final layout, whose 17 views pass the view check and whose flat read-back gives
-       +0.197 ns of setup at ss and +0.024 ns of hold at ff, the sign-off figures. The Liberty
+     - passes on run 008's layout (run 011), on run 015's after its ECO, on run 016's final
+       layout, and on run 020's, whose 17 views pass the view check and whose flat read-back
+       gives +0.103 ns of setup at ss and +0.058 ns of hold at ff, the sign-off figures. The Liberty
        models ignore the SDC's derates (0.32 ns optimistic on input setup at ss in run 011),
        which the integration notes state.
    * - H3
@@ -516,7 +516,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - open, the aim is missed by about three minutes. ``.ci/run`` took 22.9 minutes
+     - open, the aim is missed by three to six minutes. CI took 26.1 minutes (1,565 s) at the
+       landing of commit ``46b12a9``. ``.ci/run`` took 22.9 minutes
        (1,375 s) from an empty build folder and an empty ``HOME`` at commit ``82f320d``, every
        lane passing, with the flow's global-routing stage beside it. The mutant lane sets the
        time (1,372 s: the testbench built and run unmutated, then the 52 mutants on twelve
@@ -525,7 +526,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
 Run time and mutants
 --------------------
 
-The bench check records 147 to 180 s for the twelve runs, most of it in the ``confirm_drift``
+The bench check records 147 to 180 s for the twelve runs (81 s at run 020's sign-off, on
+another machine of the same kind), most of it in the ``confirm_drift``
 run, whose 25 periods and second dwell are 108 ms of simulated time. That is over the 40 s that
 the sign-off tool suggests, above which gate-level simulation and mutant runs become slow.
 

@@ -184,3 +184,78 @@ The flat read-back gives the ECO's final figures (+0.103 ns of setup at ss, +0.0
 at ff). The Liberty model is optimistic on input setup at ss (0.783 against 0.415 ns), since it
 ignores the SDC's derates, as recorded in run 011. Figures on paths through the SRAMs rest on
 their typical-only views and are estimates.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=14`` at commit ``b1170f4`` found every stage up to
+date and ran the sign-off command and the project's own checks. Before it, a run of the
+command with ``--only electrical,clocks`` on the same layout had found nothing failing under the
+pending rows of both checks, so the commit removes them. The command's verdict and the checks
+that take longest::
+
+   PASS  electrical   19 of 19 items passed, 1229 s
+   PASS  slack        45 of 45 items passed, 1232 s
+   PASS  clocks       22 of 22 items passed, 1430 s
+   PASS  mutants      2 of 2 items passed, 1942 s
+   PASS  drc          3 of 3 items passed, 2255 s
+   PASS  gatesim      24 of 24 items passed, 3000 s
+   SIGNOFF PASS dracaena_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +0.103 ns at ss, hold +0.058 ns at ff, port skew
+0.470 ns at ss (0.517 ns in run 016), clock pin slew 143.5 ps at tt, 184.4 mW at tt, IR drop
+0.540%, 4,617 mm of wire. The gate-level runs pass on both netlists of the fixed RTL, where run
+016's netlists failed four.
+
+The project's own checks after it::
+
+   SCAN PASS: chain lengths 1042 1042 1042 1042 1042 1042 1042 1041
+   clock_insertion: core_clk pins 8054 insertion max 3.518 ns (3.694 ns with the late derate) min 2.534 ns mean 2.942 ns skew 0.984 ns
+   clock_insertion: core_clk insertion delay 3.518 ns is over the limit of 3.500 ns
+   XCHECK PASS: 200 core cycles after reset, no control output unknown
+   check_floorplan: PASS on build/flow/scan.odb
+
+and every bad input failed as it must. So ``make signoff`` ends with a failure, on the clock
+insertion check alone, 18 ps over the limit. Its latest path is that of run 019 (the same
+tree on the same placement), with the stage delays 0.527, 1.067, 1.533, 1.973, 2.504, 2.769,
+2.996, 3.172 and 3.518 ns from the root inverter to the combine group's gate copy.
+
+.. list-table:: Runs 016, 019 and 020
+   :header-rows: 1
+
+   * - Figure
+     - Run 016 (old RTL)
+     - Run 019
+     - Run 020
+   * - Slew pins at ss before the ECO
+     - 262 (run 015)
+     - 142
+     - 29
+   * - Cells changed by the ECO's first round
+     - 291
+     - 133
+     - 13
+   * - Detailed routing, routing stage
+     - 1.7 h (8 threads)
+     - 2.4 h (8 threads)
+     - 41 min (14 threads)
+   * - ECO stage
+     - 3.1 h
+     - over 4.5 h, not finished
+     - 11 min
+   * - Setup at ss, hold at ff (sign-off)
+     - +0.197, +0.024 ns
+     - not reached
+     - +0.103, +0.058 ns
+   * - core_clk insertion at ss
+     - 4.040 ns
+     - 3.506 ns (probe before the ECO)
+     - 3.518 ns
+   * - Port skew at ss
+     - 0.517 ns
+     - not measured
+     - 0.470 ns
+   * - Sign-off command's verdict
+     - OPEN
+     - not reached
+     - PASS
