@@ -259,3 +259,10 @@ tree on the same placement), with the stage delays 0.527, 1.067, 1.533, 1.973, 2
      - OPEN
      - not reached
      - PASS
+
+.. image:: 020-clock-tree.png
+
+The ``core_clk`` tree of the final layout (``scripts/clock_tree_dump.tcl`` on the final database,
+drawn by ``scripts/clock_tree_png.py``): root, H-tree level and branch nets in red, tap nets in
+orange, cluster nets in blue, over the core outline and the macros in grey. It is the tree of
+commit ``b6ead9d`` (two taps at most per branch), as in run 019.
