@@ -266,3 +266,35 @@ The ``core_clk`` tree of the final layout (``scripts/clock_tree_dump.tcl`` on th
 drawn by ``scripts/clock_tree_png.py``): root, H-tree level and branch nets in red, tap nets in
 orange, cluster nets in blue, over the core outline and the macros in grey. It is the tree of
 commit ``b6ead9d`` (two taps at most per branch), as in run 019.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The stages of run 020 were built in three starts of make (the routing stage stopped twice on
+EST-0104, and the first ECO was stopped and replaced). So ``make gds`` of commit ``b1170f4`` was
+run once more in an empty build folder, beside the sign-off and release runs. Every stage
+repeated the figures above (the ECO's lines, for example)::
+
+   eco: round 0 start: slew 29 load 0 setup -0.009 hold 0.058 antenna nets 0
+   eco: 13 cells changed, 24 cells in their row that touch them (themselves included)
+   eco: final: slew 0 load 0 setup 0.103 hold 0.058 antenna nets 0
+
+and its final DEF (date line left out) and final netlist have the same SHA-256 as those of the
+signed layout, so one ``make`` from a clean checkout gives exactly that layout. Its stages took
+5,900 s with the other runs sharing the cores (detailed routing 3,045 s, ECO 776 s).
+
+Release run
+-----------
+
+``signoff run signoff/dracaena_acq.toml --release -D flow=build/flow -j 14`` on the signed layout,
+started after the recorded run::
+
+   PASS  mutants      2 of 2 items passed, 2332 s
+   PASS  drc          3 of 3 items passed, 2668 s
+   PASS  gatesim      24 of 24 items passed, 3617 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dracaena_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars pass, and the record check finds the figures of ``runs/signoff.csv``. The
+project's clock insertion check is not one of the command's checks, and it stays open (3.518 ns
+against 3.5 ns).

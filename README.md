@@ -105,8 +105,9 @@ One item is open, with its row in `signoff/pending`:
 The stages of run 020 were built in three starts of make in the same folder, each redoing only
 the stages whose inputs had changed: the routing stage stopped twice on the repair of its last
 route (EST-0104) until that repair moved into a session of its own, and the first ECO was stopped
-after 46 minutes and replaced by the lean repair of commits `a04c3bc` to `07dbca7`. A further
-`make gds` of commit `b1170f4` from an empty build folder is recorded in the run's record.
+after 46 minutes and replaced by the lean repair of commits `a04c3bc` to `07dbca7`. A single
+`make gds` of commit `b1170f4` in an empty build folder then gave a final DEF and netlist with
+the same SHA-256 as the signed layout (record of run 020).
 
 The flow now takes about 1.5 hours from synthesis to GDS on this machine (run 020's stage
 times: placement 18 minutes, routing stage 10, detailed routing 41 on 14 threads, ECO 11), and
@@ -200,18 +201,15 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-Release 1.0 is the layout of run 016 (commit `7780bd4`), and it is **not signed off**.
-`signoff run signoff/dracaena_acq.toml --release` on that layout ended SIGNOFF FAIL on exactly
-the six checks that the recorded sign-off left open (record `runs/016-clean-rebuild.rst`), with
-figures equal to those in `runs/signoff.csv`:
+Release 1.0 is the layout of run 020 (commit `b1170f4`, record
+`runs/020-last-route-repair.rst`), and it is **not signed off**. The recorded sign-off run ended
+SIGNOFF PASS, and `signoff run signoff/dracaena_acq.toml --release` on the same layout ended
+SIGNOFF PASS with 30 checks, the record check included, and figures equal to those in
+`runs/signoff.csv`. One item of the project's own checks is open:
 
-- `core_clk` insertion 4.040 ns at ss against 3.5 ns (the project's clock insertion check)
-- port register skew 0.517 ns at ss against 0.5 ns (clocks)
-- 2 slew pins at 0.865 ns at ss on one tree net (electrical)
-- `test=registers` and `test=flagged_first fault=last` on the RTL and both netlists of that
-  commit (bench, gatesim), and with them coverage and mutants, which need every bench run to
-  pass
+- `core_clk` insertion 3.518 ns at ss against 3.5 ns (`scripts/clock_insertion.tcl` with the
+  sign-off run's parasitics, skew 0.984 ns), after five trees
 
-The last item is fixed in the RTL at `51a002e` and `1e7c06b`, after the release layout, and the
-release netlist keeps both faults. The integration notes say what software and the replica
-generator must do about them.
+The hand-off views of that layout (`make handoff`) pass their check and read back with the
+sign-off slacks (run 020's record). The earlier release candidate, run 016's layout, is
+replaced; its netlist kept the two faults that the RTL fixes of `51a002e` and `1e7c06b` remove.
