@@ -492,8 +492,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        core reset was acknowledged but lost (5 of 24 points), and a chip offered after an early
        ``rep_last`` was lost, so every later step was replica late. The register side now
        requests such a write again, and ``rep_ready`` falls at the edge that takes a chip with
-       ``rep_last``. The gate-level runs still fail on the netlists of runs 015 and 016, which
-       predate the fix. With ``rep_ready`` now falling on time, a 257th chip from the generator
+       ``rep_last``. The gate-level runs fail on the netlists of runs 015 and 016, which
+       predate the fix, and pass on both netlists of run 020. With ``rep_ready`` now falling on time, a 257th chip from the generator
        leaves every later fill holding the window of the request before its own, and those
        steps are reported clean against the wrong code window until a core reset. The
        interface document states that outcome, the bench checks each fill at the pins
