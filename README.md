@@ -132,15 +132,20 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-At the landing of commit `46b12a9` CI took 26.1 minutes (1,565 s), every lane passing. The
-lanes were last timed one by one when `.ci/run` took 22.9 minutes (1,375 s) from an empty
-build folder and an empty `HOME` at commit `82f320d`, on this machine (15 cores), with the global-routing stage of the flow
+`.ci/run` took 12.5 minutes (753 s) from a fresh clone, an empty build folder and an empty
+`HOME` at commit `0566e2b`, on this machine with nothing else running, every lane passing (the
+mutants at 29 of 30 and 17 of 20, in 752 s, which set the time; the bench 354 s, coverage
+405 s). The CI that ran at the landing of commit `46b12a9`, whose checks are the same, took
+26.1 minutes (1,565 s), and the bench runs take about half as long on this session's machine
+as on the earlier one (81 s against 147 to 180 s at sign-off), so the time depends on the
+machine. The lanes were last timed one by one when `.ci/run` took 22.9 minutes (1,375 s) from
+an empty build folder and an empty `HOME` at commit `82f320d`, on this machine (15 cores), with the global-routing stage of the flow
 (up to eight threads) running beside it. Every lane passed, the mutants at 29 of 30 and 17 of 20
 with the same four survivors as before. The mutant lane sets that time (1,372 s: building the
 mutated testbench, the unmutated runs, then the 52 mutants on twelve cores). The coverage lane
 took 840 s and the bench lane 709 s; the flow lane's stages took 116 s (synthesis), 41 s
-(floorplan and power grid), 366 s (CI placement) and 29 s (scan) before its checks. The aim of
-about 20 minutes is missed by three to six minutes, and most of the time goes into building the
+(floorplan and power grid), 366 s (CI placement) and 29 s (scan) before its checks. There the aim
+of about 20 minutes was missed by three to six minutes, and most of the time goes into building the
 testbench, once in each of the three function lanes, and into the mutant runs. At commit
 `366a7b3`, with the mutants on seven cores, CI took 30.2 minutes (1,813 s).
 At commit `a25f69f` CI took 18.3 minutes, when the mutant lane stopped after its unmutated runs
