@@ -51,7 +51,7 @@ proc worst {label delay args} {
         }
     }
     if {$best eq ""} {
-        puts "readback: $label: no path"
+        puts "readback: $::view $::mode $::corner $label: no path"
         return 0
     }
     puts [format "readback: %s %s %s %s: %.3f ns, %s to %s" $::view $::mode $::corner $label \
@@ -67,9 +67,47 @@ worst "setup from inputs" max -from [all_inputs -no_clocks]
 worst "hold from inputs" min -from [all_inputs -no_clocks]
 worst "setup to outputs" max -to [all_outputs]
 worst "hold to outputs" min -to [all_outputs]
+
+# Worst port paths of each interface, for the port budgets of the integration notes: the
+# data ports of each interface, and the resets apart, which the SDC bounds with a maximum
+# delay and no hold check. Every interface must have its paths, or the read-back fails.
+set missing 0
+foreach {interface patterns checks} {
+    smp {smp_valid smp_data*} {setup hold}
+    rep {rep_req_* rep_valid rep_chip rep_last rep_ready} {setup hold}
+    rpt {rpt_*} {setup hold}
+    reg {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} {setup hold}
+    scan {scan_in* scan_out*} {setup hold}
+    resets {*_rst_n} {setup}
+} {
+    set inputs {}
+    set outputs {}
+    foreach pattern $patterns {
+        set ports [get_ports -quiet $pattern]
+        if {[llength $ports] == 0} {
+            error "readback: no ports match $pattern"
+        }
+        foreach port $ports {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+    }
+    foreach check $checks {
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        if {[llength $inputs] > 0 && ![worst "$interface $check from inputs" $delay -from $inputs]} {
+            incr missing
+        }
+        if {[llength $outputs] > 0 && ![worst "$interface $check to outputs" $delay -to $outputs]} {
+            incr missing
+        }
+    }
+}
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
-if {$timed != 2} {
+if {$timed != 2 || $missing > 0} {
     puts "READBACK FAIL"
     exit 1
 }

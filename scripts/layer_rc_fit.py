@@ -2,12 +2,13 @@
 """Wire resistance and capacitance per um of each routing layer, fitted over every routed
 net of a layout against its extracted SPEF.
 
-  layer_rc_fit.py LAYOUT.def EXTRACTED.spef [--nets clock|signal|all]
+  layer_rc_fit.py LAYOUT.def EXTRACTED.spef [--nets clock|signal|ndr|all]
 
 Each net's total capacitance and the sum of its resistors are fitted, by least squares, to
 its routed length on each layer and its via count on each cut layer. The capacitance is
 also fitted to the length alone, which spreads the capacitance of the vias over the wire
-as an estimate without vias needs it.
+as an estimate without vias needs it. "ndr" takes the nets that carry a non-default rule
+(the spaced upper clock tree nets), which the flow's per-layer estimate does not tell apart.
 """
 
 import argparse
@@ -50,7 +51,10 @@ def read_def(path):
             elif section == "NETS":
                 if words[0] == "-":
                     name = words[1].replace("\\", "")
-                    nets[name] = {"length": defaultdict(float), "vias": defaultdict(int), "use": "SIGNAL"}
+                    nets[name] = {"length": defaultdict(float), "vias": defaultdict(int), "use": "SIGNAL",
+                                  "rule": None}
+                if "+ NONDEFAULTRULE" in line:
+                    nets[name]["rule"] = line.split("+ NONDEFAULTRULE")[1].split()[0]
                 if "+ USE" in line:
                     nets[name]["use"] = line.split("+ USE")[1].split()[0]
                 if words[0] == "-":
@@ -142,7 +146,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("def_file")
     parser.add_argument("spef_file")
-    parser.add_argument("--nets", choices=("clock", "signal", "all"), default="all")
+    parser.add_argument("--nets", choices=("clock", "signal", "ndr", "all"), default="all")
     arguments = parser.parse_args()
 
     layout = read_def(arguments.def_file)
@@ -153,14 +157,18 @@ def main():
     for name, net in layout.items():
         if name not in extracted or not net["length"]:
             continue
-        if arguments.nets != "all" and (net["use"] == "CLOCK") != (arguments.nets == "clock"):
+        if arguments.nets == "ndr":
+            if net["rule"] is None:
+                continue
+        elif arguments.nets != "all" and (net["use"] == "CLOCK") != (arguments.nets == "clock"):
             continue
         rows.append([net["length"][layer] for layer in LAYERS] + [net["vias"][cut] for cut in CUTS])
         capacitance.append(extracted[name][0])
         resistance.append(extracted[name][1])
         for layer in LAYERS:
             totals[layer] += net["length"][layer]
-    if len(rows) < 100:
+    # A fit over fewer nets than this says little; the non-default rule sits on a few dozen.
+    if len(rows) < (30 if arguments.nets == "ndr" else 100):
         sys.exit(f"layer_rc_fit: only {len(rows)} nets matched between {arguments.def_file} and {arguments.spef_file}")
 
     length_rows = [row[:len(LAYERS)] for row in rows]

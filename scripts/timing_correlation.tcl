@@ -57,7 +57,12 @@ proc report_label {label} {
     set ends [open $folder/reference_end.rpt w]
     foreach path [reference_paths] {
         lassign $path start end
-        puts $stream [sta::redirect_string_begin; report_checks -path_delay max -from [get_pins $start] -to [get_pins $end] \
+        # a path may start at an input port (rpt_tready on run 021's layout)
+        set from [get_pins -quiet $start]
+        if {[llength $from] == 0} {
+            set from [get_ports $start]
+        }
+        puts $stream [sta::redirect_string_begin; report_checks -path_delay max -from $from -to [get_pins $end] \
             -format full_clock_expanded -fields $fields -digits 4; sta::redirect_string_end]
         puts $ends [sta::redirect_string_begin; report_checks -path_delay max -to [get_pins $end] \
             -format full_clock_expanded -fields $fields -digits 4; sta::redirect_string_end]
