@@ -386,10 +386,23 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        of setup against -0.009 ns routed and extracted before the ECO, within the aim, and the
        routed insertion with sign-off's parasitics is 3.518 ns. On run 021 the estimate is
        outside the aim again: +0.010 ns of setup against -0.203 ns routed and extracted before
-       the ECO, on the sequencer path launched under the west level-1 net and captured under
-       the east one. The spacing rule makes the east side's clock earlier once routed, and the
-       flow's clock wire RC, one figure per layer, does not see the rule. Listed as a weakness;
-       the ECO takes that path to +0.130 ns.
+       the ECO, on the sequencer path ``assign_state[0]`` to ``multiply_bin[2]``; the ECO takes
+       that path to +0.130 ns. Run 021's record put the gap down to the spacing rule's earlier
+       clock on the east side. That was wrong: a probe on run 021's routed database before the
+       ECO (record of run 022), timed with a fresh global route and with its own extraction,
+       splits the path's 0.273 ns of optimism into cell delays 0.285 ns faster in the estimate
+       and launch and capture clocks 0.118 and 0.080 ns later (so the clock makes the estimate
+       0.038 ns pessimistic). The cells are the buffers of the wide select net, whose long met3
+       and met4 nets carry 17 to 24% more capacitance routed than estimated: the flow's met3 and
+       met4 figures come from run 008's clock nets, and on run 021 the signal nets' own fit is
+       23% higher on met3 and 8% on met4, the clock nets' 10% and 8% lower. Over the 20 worst
+       routed paths the estimate is unbiased (mean +0.019 ns) but scatters from -0.438 to
+       +0.467 ns path by path, and insertion is 0.171 ns over, outside its 0.15 ns aim. A trial
+       with the signal fit on met3 and met4 takes the worst path's error to -0.007 ns but the
+       mean to -0.207 ns and the insertion error to 0.445 ns, so no single figure per layer
+       meets both aims; the estimate would need its own figures for clock and signal nets,
+       which the global-route estimate takes only per layer and corner (``set_layer_rc``). Listed as a
+       weakness.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in
@@ -462,8 +475,9 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - The stale row was removed. Every row of the pending list carries a figure of the last
        full run (run 008) or of the run it names.
      - The sign-off constrained check on the next layout.
-     - passes. All 19 items of the constrained check pass at run 021's recorded sign-off,
-       and the pending list is empty since run 021 passed its one row (clock insertion).
+     - passes. All 19 items of the constrained check pass at run 021's recorded sign-off and
+       at run 022's (the same layout rebuilt from a clean checkout), and the pending list is
+       empty since run 021 passed its one row (clock insertion).
    * - C8
      - The last violations were left to reruns of routing.
      - medium
@@ -489,7 +503,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        (the extraction is the sign-off extraction's), repeated sizing passes and setup repair by
        sizing alone, the stage changed 13 cells, routed them in 319 s and ended in 11 minutes
        with no slew, load, setup, hold or antenna miss (run 020). In run 021 it changed 16
-       cells, the sequencer path's among them, and ended in 12 minutes with no miss.
+       cells, the sequencer path's among them, and ended in 12 minutes with no miss; run 022,
+       from a clean checkout, changed the same 16 cells in 14 minutes.
    * - H1
      - The hand-off views extracted every corner with one RC model and wrote the SDC of
        ``func`` alone.
@@ -501,9 +516,14 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        layout, on run 020's, and on run 021's, whose 17 views pass the view check and whose flat
        read-back gives +0.130 ns of setup at ss and +0.075 ns of hold (a removal check) at ff
        in ``func``, the sign-off figures (sign-off's worst hold, +0.042 ns, is in ``shift``,
-       which the read-back does not time). The Liberty
+       which the read-back does not time). Since commit ``adb6e9d`` the read-back also
+       reports the worst port paths of each interface and fails when one has none (seen to
+       fail with the ``smp_*`` input delays taken out of the SDC); on run 021's views the
+       tightest are ``rpt_tready`` (+0.323 ns setup at ss) and ``smp_data[5]`` (+0.111 ns hold
+       at ff), record of run 022. The Liberty
        models ignore the SDC's derates (0.32 ns optimistic on input setup at ss in run 011),
-       which the integration notes state.
+       which the integration notes state, and are 2.9 ns pessimistic on ``scan_out`` setup in
+       ``func`` (cause not looked into).
    * - H3
      - The interface document left the outcome of requests that meet unstated in several
        cases (register writes during a dwell, STOP in a step, resets of one domain during a

@@ -300,6 +300,54 @@ The output setup on ``rpt_tdata[29]`` is 1.7 ns smaller than run 020's worst out
 wire buffers, with the port's buffer at its far end, where run 020's register drove the port's
 buffer directly.
 
+The read-back also reports each interface on its own (``make handoff-readback``, whose script
+fails when an interface has no timed path; run 022's record, on run 021's views). Worst slack
+in ``func``, flat at ss and ff, with the Liberty model's figure after the slash:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Ports, slack (ns)
+     - Setup from inputs, ss
+     - Hold from inputs, ff
+     - Setup to outputs, ss
+     - Hold to outputs, ff
+   * - ``smp_valid``, ``smp_data``
+     - +34.110 / +34.148 (``smp_data[4]``)
+     - +0.111 / +0.152 (``smp_data[5]``)
+     - no outputs
+     - no outputs
+   * - ``rep_*``
+     - +4.359 / +4.519 (``rep_req_ready``)
+     - +0.113 / +0.178 (``rep_last``)
+     - +4.154 / +4.096 (``rep_req_start[13]``)
+     - +0.405 / +0.436 (``rep_ready``)
+   * - ``rpt_*``
+     - +0.323 / +0.668 (``rpt_tready``)
+     - +0.346 / +0.424 (``rpt_tready``)
+     - +1.549 / +1.492 (``rpt_tdata[29]``)
+     - +0.461 / +0.501 (``rpt_tdata[0]``, model ``rpt_tdata[7]``)
+   * - ``reg_*``
+     - +10.043 / +10.075 (``reg_addr[5]``)
+     - +0.244 / +0.296 (``reg_wdata[14]``)
+     - +10.484 / +10.473 (``reg_rdata[2]``)
+     - +0.328 / +0.370 (``reg_rdata[24]``)
+   * - ``scan_in``, ``scan_out``
+     - +0.766 / +1.825 (``scan_in[7]``)
+     - +0.168 / +0.242 (``scan_in[6]``)
+     - +5.663 / +2.797 (``scan_out[2]``)
+     - +0.204 / +0.229 (``scan_out[7]``)
+   * - Resets (bound of 12.218 ns)
+     - +11.793 / +12.921
+     - hold not timed
+     -
+     -
+
+The model is 2.9 ns more pessimistic than flat timing on ``scan_out`` setup in ``func``; the
+cause was not looked into, and the flat figure is the block's. The ``smp_*`` setup slack is
+large because the budget counts against the 61.094 ns ``smp_clk`` period.
+
 ``scan_in[7]`` feeds the scan input of a ``smp_clk`` flop at the head of chain 7, so in ``func``
 its path is a crossing that the SDC bounds to one ``core_clk`` period.
 

@@ -1188,8 +1188,10 @@ register beside the north-west corner of HIST) sees 3.265 ns at ss, within the 3
 a mean of 2.822 ns, a skew of 0.760 ns and every port register within 0.343 ns of the mean. The
 level-3 and level-4 nets round HIST kept to met3 and met4 and were routed 301 um and 112 um
 shorter than in run 020, and the east level-1 net's coupling fell from 0.125 to 0.041 pF. The
-flow's estimates do not see the rule, because their clock wire RC is one figure per layer, so
-the rule is judged on the routed, extracted layout.
+flow's estimates do not see the rule, because their wire capacitance is one figure per layer
+(on run 021's layout the clock nets' own fit is 10% under the flow's met3 figure and 8% under
+its met4 figure, and the 59 nets with a non-default rule 11% and 9%; record of run 022), so the
+rule is judged on the routed, extracted layout.
 
 
 

@@ -132,6 +132,13 @@ one, which gave this path time. The global-route estimate had +0.010 ns: it time
 with the per-layer wire RC, which does not see the spacing rule, so it missed the earlier
 capture by about 0.2 ns. This is a C2 figure outside the 0.1 ns aim, and it is listed.
 
+Correction (record of run 022): the cause given above is wrong. A probe on this run's routed
+database before the ECO, with a fresh global route and its own extraction, puts the capture
+clock 0.080 ns and the launch clock 0.118 ns later in the estimate than routed, which makes the
+estimate pessimistic on this path by 0.038 ns. The estimate's optimism (0.273 ns on that
+probe's route) is in the cells of the data path, 0.285 ns faster than routed, whose long met3
+and met4 select nets carry 17 to 24% more capacitance routed than estimated.
+
 ECO stage
 ---------
 

@@ -278,3 +278,15 @@ router's violation count.
      - 0 (every route of the routing stage and of the ECO)
      - 7,840,000
      - 021-spaced-tree-nets.rst
+   * - 022
+     - 251131e (the flow of cd818dd), from a fresh clone and an empty build folder
+     - final layout and ``make signoff SIGNOFF_ARGS=--record THREADS=14``: SIGNOFF PASS and every own check passing, 157 min in all. Every stage's netlist and the final DEF equal run 021's. Probes on run 021's layout: the global-route estimate's gap (C2) and the read-back by interface
+     - 12
+     - 75,286 (synthesis), 720,612 instances with fill
+     - +0.130 at sign-off; +0.010 at global route; -0.203 routed before the ECO
+     - 0.000 at global route
+     - +0.042 at ff at sign-off (shift)
+     - 0, 0, 6 after the antenna repair, 0 after the new route and after the repair on it
+     - 0 (every route of the routing stage and of the ECO)
+     - 7,840,000
+     - 022-clean-checkout-signoff.rst

@@ -22,7 +22,9 @@ sign-off figures come from run 021 unless the row names another run: the layout 
 RTL with the spacing rule on the upper clock tree nets (flow of commit `cd818dd`), signed by
 `make signoff SIGNOFF_ARGS=--record THREADS=14` at commit `7bdaeb3`, whose sign-off run ended
 **SIGNOFF PASS** with every check of the project's own passing (record
-`runs/021-spaced-tree-nets.rst`, figures in `runs/signoff.csv`). "Estimate" in the last column means that the figure rests on the
+`runs/021-spaced-tree-nets.rst`, figures in `runs/signoff.csv`). Run 022 rebuilt the same layout
+from a fresh clone of commit `251131e` and an empty build folder and signed it again with the
+same figures (record `runs/022-clean-checkout-signoff.rst`). "Estimate" in the last column means that the figure rests on the
 typical-only SRAM views or on the specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
@@ -49,14 +51,14 @@ typical-only SRAM views or on the specification's SRAM currents.
 | Die area | at most 7,963,000 um2 (goal `die_area_um2`) | 3,561.32 x 2,235.84 um = 7,962,541.7 um2, 458 um2 inside. The goal was added to the specification's limits after run 008 (commit `2ac4b8d`), so that run's goals check judged only the step time | run 008 placement check | closed |
 | Outline and utilization | core at 1.6:1 and 44% starting utilization, fixed at RTL freeze | core 3,541.08 x 2,214.08 um (7.840 mm2, 1.599:1), 44.09% at run 006's placement and 44.06% at run 008's | runs 006 and 008, `scripts/check_floorplan.tcl` | closed |
 | Macro rows and channels | ten macros in two rows with the north row mirrored (MX) so that port 1 faces the central channel, edge channels of 40 um, outer channels of about 100 um | the floorplan and scan check passes every item on run 008's stitched database (outline, utilization, keep-outs, pin sides, macro orientation, layers, chains). Edge channels 39.6 and 40.0 um | run 008, run 006 for the channel widths | closed |
-| Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2. The `core_clk` pin stood 0.5 um outside the die, which commit `8f4e6ff` corrects for the next layout | run 008, `scripts/pin_table.tcl` | closed |
+| Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2, every pin inside the die with its outer side on the die edge, where run 008's `core_clk` pin stood 0.5 um outside it | run 021, `scripts/pin_table.tcl` | closed |
 | Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,213 signal nets, 4,663 mm of wire: 1,712.9 mm on met1, 1,569.3 on met2, 987.2 on met3 and 393.8 on met4, 651,397 vias | run 021 routing check | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
 | Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow, which stopped run 018 on 12 overflows that the antenna diodes left in the peak-list logic. Run 019's routability-driven placement routes clean before the antenna repair, and a new route clears the 14 that the repair leaves | run 008 routing, runs 010, 012, 015, 018 and 019 | closed |
 | Antennas | no violation | none on the final layout. Detailed routing took the nets over the ratio from 303 to 23, 6 and 0 in three rounds, and the ECO repaired the 2 that its route left. Run 008 left one net (462.6 against 400) | run 021 antenna check | closed |
 | DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items, on the final layout | run 021 drc and lvs checks | closed |
 | Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings | run 008 sdc, bench and crossings checks | closed |
-| Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. Shift setup +11.893 ns at ss, hold +0.076 ns at ff | run 008 sdc and slack checks | closed |
+| Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. In `shift`, setup +21.260 ns at ss and hold +0.042 ns at ff (`u_reg_port.access_wdata[0]` to `u_regfile.pending_wdata[0]`, the block's worst hold) | run 021 sdc and slack checks | closed |
 | Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 305 endpoints, every bound 12.218 ns. The constrained check passes all 19 items, `scan_in[7]` into the last chain's `smp_clk` flops included, which run 008 left unbounded | run 021 exceptions and constrained checks | closed |
 | Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 3.265 ns on the final layout (mean 2.822 ns, skew 0.760 ns), 0.235 ns inside. The latest pin, `u_combine.offer_power[24]`, sits behind the combine group's gate copy beside HIST. Five trees missed the limit before it: run 008's trunk 3.844 ns routed, run 012's first H-tree 3.600 ns at the placement estimate, run 013's tree 4.051 and 4.040 ns routed (runs 015 and 016), run 017's tree 3.697 ns at the global-route estimate, and the present tree without the spacing rule 3.506 ns (run 019, a probe before its ECO) and 3.518 ns (run 020). The spacing rule on the root and level-1 to level-4 nets (run 021) cut the coupling on the long runs. `smp_clk` 1.373 ns, `reg_clk` 1.425 ns. The 3.1 ns aim at the placement estimate is not met: the tree stage's latency report gives 3.47 ns, as for run 020's tree, since the estimate does not see the rule | run 021, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008, 012, 013, 015, 016, 017, 019 and 020 | closed |
 | core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159`. Since commit `cd818dd` the root and level-1 to level-4 nets carry a spacing rule of one free track on each side at the default width, and run 021's global routes have no overflow | runs 012, 013, 015 and 021 | closed |
@@ -64,13 +66,13 @@ typical-only SRAM views or on the specification's SRAM currents.
 | Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 140.7 ps, 0 of 8,337 pins over | run 021 clocks check | closed |
 | Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.343 ns at ss (worst `u_report.rpt_tdata[59]`, 0 of 118 port registers over), 0.220 ns at tt, 0.149 ns at ff. Run 020 had 0.470 ns at ss, run 016 0.517 ns, run 008 1.034 ns | run 021 clocks check | closed |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.130 ns in `func` (sequencer, `assign_state[0]` to `multiply_bin[2]`), all 45 slack items pass in both modes at every corner. Before the ECO the routed layout missed by 0.203 ns on that path, against +0.010 ns at the global-route estimate, which does not see the spacing rule's earlier clock on the east side. Run 008 had -0.509 ns | run 021 slack check | closed |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.130 ns in `func` (sequencer, `assign_state[0]` to `multiply_bin[2]`), all 45 slack items pass in both modes at every corner. Before the ECO the routed layout missed by 0.203 ns on that path, against +0.010 ns at the global-route estimate, which put too little capacitance on the long met3 and met4 nets of the path's select buffers (review item C2, record of run 022). Run 008 had -0.509 ns | run 021 slack check | closed |
 | Hold at ss and ff | no violation | +0.042 ns at ff in `shift` (`u_reg_port.access_wdata[0]` to `u_regfile.pending_wdata[0]`), +0.082 ns at ff in `func` (`u_peak.held_power[14]` to `u_peak.applied_power[14]`), +0.401 ns at ss | run 021 slack check | closed |
-| Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Hold +0.419 ns at ss and +0.098 ns at ff from `smp_data[5]`, the worst port hold path. Setup is not reported for this interface alone | run 008 slack check, run 011 | closed |
-| Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Not reported for this interface alone, and every port path has more setup slack than the `rpt_*` paths | run 008 slack check, run 011 | closed |
-| Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | setup +0.644 ns to `rpt_tdata[33]` and +1.120 ns from `rpt_tready` at ss, the worst port paths of the block | run 008 slack check, run 011 | closed |
-| Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Output hold +1.083 ns at ss (`reg_rdata[21]`) and +0.319 ns at ff (`reg_rdata[0]`) | run 008 slack check, run 011 | closed |
-| Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +23.926 ns at ss | run 008 slack check | closed |
+| Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Setup +34.110 ns at ss (`smp_data[4]`), hold +0.451 ns at ss and +0.111 ns at ff (`smp_data[5]`) | run 021 slack check, and the read-back of its views by interface (record of run 022) | closed |
+| Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Setup +4.359 ns from `rep_req_ready` and +4.154 ns to `rep_req_start[13]` at ss, hold +0.113 ns from `rep_last` and +0.405 ns to `rep_ready` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022) | closed |
+| Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | met. Setup +0.323 ns from `rpt_tready` and +1.549 ns to `rpt_tdata[29]` at ss, the worst port paths of the block, hold +0.346 ns from `rpt_tready` and +0.461 ns to `rpt_tdata[0]` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022) | closed |
+| Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Setup +10.043 ns from `reg_addr[5]` and +10.484 ns to `reg_rdata[2]` at ss, hold +0.244 ns from `reg_wdata[14]` and +0.328 ns to `reg_rdata[24]` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022) | closed |
+| Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +24.832 ns at ss (`rpt_tdata[29]`) | run 021 slack check | closed |
 | Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 0 pins over at every corner in both modes, and no pin over its load (electrical 19 of 19 items). The routed layout had 30 slew pins before the ECO, 29 in run 020, 142 in run 019 and 1,479 in run 008 | run 021 electrical check | closed |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
 | Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.3 mW at tt on `test=workload`, of which 131.9 mW in the SRAMs and 26.9 mW in the clock network | run 021 power check | estimate |
@@ -98,20 +100,26 @@ passes, each with its bad input failing as it must: the clock insertion check (3
 against 3.5 ns, skew 0.760 ns), the scan shift, the four-state check, the floorplan and scan
 check, and the cell-list check at every checkpoint. `signoff/pending` lists nothing.
 
-A single `make gds` of commit `cd818dd` in an empty build folder gave a final DEF and netlist
-with the same SHA-256 as the signed layout (record of run 021), so one `make signoff` from a
-clean checkout builds the layout whose sign-off is recorded above.
+Run 022 repeats that sign-off in one step from a clean checkout: `make signoff SIGNOFF_ARGS=--record THREADS=14` in a fresh
+clone of commit `251131e` with an empty build folder ended SIGNOFF PASS (29 checks) with every
+check of the project's own passing and make exiting 0, in 157 minutes. Every stage's netlist
+and the final DEF came out with the same SHA-256 as run 021's, and `runs/signoff.csv` with the
+same figures (record `runs/022-clean-checkout-signoff.rst`). An earlier `make gds` of commit
+`cd818dd` in an empty build folder had shown the same (record of run 021).
 
 Release 1.1 is run 021's layout, and its release run ends SIGNOFF PASS (Release).
 
-The flow takes about 1.5 hours from synthesis to GDS on this machine (run 020's stages from
-synthesis to scan, 21 minutes, and run 021's from the tree on: routing stage 11 minutes, detailed
-routing 37 on 14 threads, ECO 12), and the sign-off run about an hour, most of it in the
-gate-level runs (3,033 s in run 021).
+The flow takes about 1.5 hours from synthesis to GDS on this machine (run 022: 5,373 s of
+stages, of which placement 14 minutes, the routing stage 12, detailed routing 44 on 14 threads
+and the ECO 14), and the sign-off run about an hour, most of it in the gate-level runs (3,402 s
+in run 022).
 
 Weaknesses that stay listed: the global-route estimate of setup missed the routed figure by
 0.213 ns in run 021 (+0.010 against -0.203 ns before the ECO), outside the 0.1 ns aim of review
-item C2, because the flow's clock wire RC does not see the spacing rule; the tree meets 3.5 ns
+item C2, and its insertion by 0.171 ns, outside the 0.15 ns aim. Its one capacitance figure per
+layer is 23% under the signal nets' own on met3 and 10% over the clock nets', so over the 20
+worst paths it is unbiased but scatters from -0.44 to +0.47 ns (record of run 022, which also
+corrects run 021's record: the spacing rule was not the cause); the tree meets 3.5 ns
 routed but not the 3.1 ns aim at the placement estimate; the ECO's setup repair sizes only
 (RSZ-0074 on buffering moves); the repair on the last global route runs in a second OpenROAD
 session (EST-0104 in the first); the hand-off Liberty models ignore the derates; the CI scan
@@ -213,7 +221,10 @@ record `runs/021-spaced-tree-nets.rst`), and it is **signed off**. The recorded 
 SIGNOFF PASS with every check of the project's own passing, and `signoff run
 signoff/dracaena_acq.toml --release` on the same layout at commit `9db715c` ended SIGNOFF PASS
 with 30 checks, the record check included, and nothing open. The hand-off views of that layout
-(`make handoff`) pass their check and read back with the sign-off slacks (run 021's record).
+(`make handoff`) pass their check and read back with the sign-off slacks (run 021's record), and
+by interface with the port slacks of the integration notes (run 022's record). Run 022 rebuilt
+the same layout, bit for bit, from a fresh clone and an empty build folder, and its recorded
+sign-off ended SIGNOFF PASS with every own check passing.
 
 Release 1.0, the layout of run 020 (commit `b1170f4`), was not signed off: the project's clock
 insertion check read 3.518 ns at ss against 3.5 ns. Release 1.1 closes that item (3.265 ns) and
