@@ -520,7 +520,8 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        reports the worst port paths of each interface and fails when one has none (seen to
        fail with the ``smp_*`` input delays taken out of the SDC); on run 021's views the
        tightest are ``rpt_tready`` (+0.323 ns setup at ss) and ``smp_data[5]`` (+0.111 ns hold
-       at ff), record of run 022. The Liberty
+       at ff), record of run 022. Run 022's clean build gave the same 17 views (``HANDOFF PASS``)
+       and the same read-back. The Liberty
        models ignore the SDC's derates (0.32 ns optimistic on input setup at ss in run 011),
        which the integration notes state, and are 2.9 ns pessimistic on ``scan_out`` setup in
        ``func`` (cause not looked into).

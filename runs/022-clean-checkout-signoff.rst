@@ -238,3 +238,20 @@ delay lines, read with the other views of run 021 in the flat view at ss::
    READBACK FAIL
 
 and the session exited 1.
+
+Hand-off views of the clean build
+---------------------------------
+
+After the sign-off, ``make handoff THREADS=8`` and ``make handoff-readback`` ran in run 022's
+checkout, brought to commit ``6d22106`` (which changes no stage input, so no stage ran again)::
+
+   HANDOFF FAIL: 74 faults
+   check_handoff: SPEF ss_100C_1v60 (max RC) 92157 nets, 876.8 pF
+   check_handoff: SPEF tt_025C_1v80 (nom RC) 92157 nets, 803.8 pF
+   check_handoff: SPEF ff_n40C_1v95 (min RC) 92157 nets, 716.7 pF
+   HANDOFF PASS: 17 views in build/flow/handoff
+
+(the first line is the view check on the bad hand-off folder, which must fail) in 7 min 44 s,
+and the four read-back sessions passed with every line equal to those of run 021's
+views above (flat: setup +0.130 ns at ss, hold +0.075 ns at ff; by interface as in the
+integration notes). So ``make handoff`` builds every view from a clean checkout.
