@@ -400,9 +400,13 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        +0.467 ns path by path, and insertion is 0.171 ns over, outside its 0.15 ns aim. A trial
        with the signal fit on met3 and met4 takes the worst path's error to -0.007 ns but the
        mean to -0.207 ns and the insertion error to 0.445 ns, so no single figure per layer
-       meets both aims; the estimate would need its own figures for clock and signal nets,
-       which the global-route estimate takes only per layer and corner (``set_layer_rc``). Listed as a
-       weakness.
+       meets both aims. The global-route estimate takes its figures only per layer and corner
+       (``set_layer_rc``); ``scripts/estimate_split_trial.tcl`` estimates the clock nets with
+       their own fit and reads that part back over an estimate with the signal fit, and on the
+       same database it is within 0.030 ns of routed setup and 0.015 ns of routed insertion,
+       inside both aims, while reading the other worst paths up to 0.51 ns pessimistic. It is a
+       correlation trial, not yet in the routing stage, since that changes every repair from
+       there on and needs a new layout and sign-off. Listed as a weakness on run 021.
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in

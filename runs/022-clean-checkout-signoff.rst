@@ -176,18 +176,41 @@ standard deviation 0.207), and the placement estimate's from -0.391 to +0.319 ns
 The trial meets the 0.1 ns aim on the worst path but moves the mean 0.2 ns pessimistic and the
 insertion error to 0.445 ns.
 
-Reading: run 021's C2 gap is the scatter of an estimate that is unbiased over the worst paths
-but misses single paths by up to 0.47 ns, depending on how crowded their nets' surroundings
-are; the worst routed path happened to be one it read 0.27 ns optimistic. One figure per layer
-cannot serve both the signal and the clock nets, and the global-route estimate takes its
-figures only per layer and corner (``set_layer_rc``). The fix would give the clock nets their
-own figures, for example by annotating their estimate from a second estimate with the clock
-fit; that changes every stage's repair from the routing stage on and so needs a new routed
-layout and sign-off, which this session did not run. C2 stays listed for run 021, with this
-cause, and run 021's record carries a correction. The global-route insertion error (0.171 ns)
-is also outside its 0.15 ns aim on run 021.
+A second trial, ``scripts/estimate_split_trial.tcl``, gives the clock nets and the signal nets
+their own met3 and met4 figures. The global-route estimate takes one figure per layer and
+corner (``set_layer_rc``), so the trial estimates the design with the clock nets' fit, writes
+the 2,683 clock nets' part of that estimate out (``scripts/spef_subset.py``), estimates again
+with the signal nets' fit and reads the clock part back over it::
 
-Probe commands, from ``/work/main`` at commit ``adb6e9d`` (the scripts as committed), with
+   estimate_split_trial: 2683 clock nets
+   spef_subset: 2683 of 92156 nets kept
+
+   parasitics                        WNS    error  insertion    error    mean    error
+   global_route_estimate_split_trial   -0.233   -0.030      3.246   -0.015   2.826    0.006
+
+   u_sequencer.multiply_bin[2]$_DFFE_PN0P_           -0.203   -0.030   -0.026   -0.063    0.006   -0.018   -0.006    0.001
+   orm.u_butterfly_a.u_multiply.rr_high[11]$_DFF_P_   0.418   -0.491   -0.018    0.031    0.540   -0.000   -0.002    0.002
+   mean                                                       -0.194   -0.036   -0.025    0.210   -0.009   -0.005    0.001
+
+(in a first run of the trial's steps, the wire capacitance of the east level-1 tree net was
+0.260 pF with the signal fit and 0.196 pF after the clock part was read back). Setup at the estimate is within 0.030 ns of routed and insertion
+within 0.015 ns, inside both of C2's aims, and the clock arrivals are within 0.08 ns on every
+path. Over the 20 paths the slack error runs from -0.508 to +0.120 ns (mean -0.194): with the
+signal fit the estimate reads the butterfly and ``start_count`` paths 0.3 to 0.5 ns slow, whose
+met3 and met4 nets carry less capacitance routed than the average signal net.
+
+Reading: run 021's C2 gap comes from the estimate's one capacitance figure per layer, which
+is low for the signal wires on met3 and high for the clock wires, and the spacing rule widened
+the second gap; the clock part of the gap runs the other way to what run 021's record said.
+With its own figures for clock and signal nets the estimate meets both aims on this layout,
+and it is pessimistic, not optimistic, on the other worst paths. Taking that into the routing
+stage (``flow/groute.tcl`` and ``flow/groute_last.tcl``) changes every repair from that stage
+on, so it needs a new routed layout and sign-off (about 2.5 hours on this machine), which this
+session did not start after run 022; the trial is committed for it. C2 stays listed for run
+021, with this cause, and run 021's record carries a correction.
+
+Probe commands, from ``/work/main`` with the scripts as committed (``adb6e9d``, and the split
+trial as committed with this record), with
 ``FLOW_DIR=/var/cache/dracaena-ndr/flow KIT_DIR=/var/cache/dracaena-ndr/kit TMPDIR=/tmp``:
 
 - ``ECO_ODB=$FLOW_DIR/droute.odb ECO_SPEF=/var/cache/probe-c2/droute openroad -no_init
@@ -196,7 +219,9 @@ Probe commands, from ``/work/main`` at commit ``adb6e9d`` (the scripts as commit
   ``CHECK_SPEF=/var/cache/probe-c2/droute_slow.spef CORRELATION_PARASITICS=spef`` and once with
   ``CORRELATION_PARASITICS="global_route placement"`` and ``CORRELATION_PATHS`` naming the paths
   that ``scripts/timing_correlation.py paths`` picked from the first; the trial in a third
-  session with ``CORRELATION_PARASITICS=global_route CORRELATION_SETTINGS=`` the two lines above.
+  session with ``CORRELATION_PARASITICS=global_route CORRELATION_SETTINGS=`` a file of the two
+  lines above, and the split trial likewise with
+  ``CORRELATION_SETTINGS=scripts/estimate_split_trial.tcl`` on eight threads.
 - ``python3 scripts/layer_rc_fit.py $FLOW_DIR/final.def
   /var/cache/dracaena-ndr/signoff/full/parasitics/ss_100C_1v60.spef --nets signal`` (and
   ``clock``, ``ndr``).

@@ -119,7 +119,10 @@ Weaknesses that stay listed: the global-route estimate of setup missed the route
 item C2, and its insertion by 0.171 ns, outside the 0.15 ns aim. Its one capacitance figure per
 layer is 23% under the signal nets' own on met3 and 10% over the clock nets', so over the 20
 worst paths it is unbiased but scatters from -0.44 to +0.47 ns (record of run 022, which also
-corrects run 021's record: the spacing rule was not the cause); the tree meets 3.5 ns
+corrects run 021's record: the spacing rule was not the cause). A trial with separate clock and
+signal figures (`scripts/estimate_split_trial.tcl`) meets both aims on run 021's routed
+database (0.030 and 0.015 ns) but is not yet in the routing stage, which needs a new layout and
+sign-off; the tree meets 3.5 ns
 routed but not the 3.1 ns aim at the placement estimate; the ECO's setup repair sizes only
 (RSZ-0074 on buffering moves); the repair on the last global route runs in a second OpenROAD
 session (EST-0104 in the first); the hand-off Liberty models ignore the derates; the CI scan
