@@ -205,8 +205,8 @@ the second gap; the clock part of the gap runs the other way to what run 021's r
 With its own figures for clock and signal nets the estimate meets both aims on this layout,
 and it is pessimistic, not optimistic, on the other worst paths. Taking that into the routing
 stage (``flow/groute.tcl`` and ``flow/groute_last.tcl``) changes every repair from that stage
-on, so it needs a new routed layout and sign-off (about 2.5 hours on this machine), which this
-session did not start after run 022; the trial is committed for it. C2 stays listed for run
+on, so it needs a new routed layout and sign-off (about 2.5 hours on this machine), which was
+not started after run 022; the trial is committed for it. C2 stays listed for run
 021, with this cause, and run 021's record carries a correction.
 
 Probe commands, from ``/work/main`` with the scripts as committed (``adb6e9d``, and the split
