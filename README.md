@@ -122,11 +122,11 @@ worst paths it is unbiased but scatters from -0.44 to +0.47 ns (record of run 02
 corrects run 021's record: the spacing rule was not the cause). A trial with separate clock and
 signal figures (`scripts/estimate_split_trial.tcl`) meets both aims on run 021's routed
 database (0.030 and 0.015 ns) but is not yet in the routing stage, which needs a new layout and
-sign-off; the tree meets 3.5 ns
-routed but not the 3.1 ns aim at the placement estimate; the ECO's setup repair sizes only
-(RSZ-0074 on buffering moves); the repair on the last global route runs in a second OpenROAD
-session (EST-0104 in the first); the hand-off Liberty models ignore the derates; the CI scan
-stage skips repair; and the CI time depends on the machine.
+sign-off. The tree meets 3.5 ns routed but not the 3.1 ns aim at the placement estimate; the
+ECO's setup repair sizes only (RSZ-0074 on buffering moves); the repair on the last global route
+runs in a second OpenROAD session (EST-0104 in the first); the hand-off Liberty models ignore
+the derates and read `scan_out` setup in `func` 2.9 ns more pessimistic than flat timing (cause
+not looked into); the CI scan stage skips repair; and the CI time depends on the machine.
 
 The review findings and their tests are in `doc/design_review.rst`.
 
