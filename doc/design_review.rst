@@ -567,7 +567,7 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
      - passes on this machine: ``.ci/run`` took 13.4 minutes (805 s) from a fresh clone, an
        empty build folder and an empty ``HOME`` at commit ``ba3233b``, every lane passing, the
        mutant lane setting the time (804 s); 13.9 minutes (832 s) at commit ``6d22106``, the
-       same way; 12.5 minutes (753 s) at commit ``0566e2b``. On the earlier machine the aim was
+       same way, and 16.3 minutes (975 s) at ``ece15d0`` with the same checks; 12.5 minutes (753 s) at commit ``0566e2b``. On the earlier machine the aim was
        missed by three to six minutes (26.1 minutes at the landing of ``46b12a9``, with the same
        checks), and the bench runs there took about twice as long. ``.ci/run`` took 22.9 minutes
        (1,375 s) from an empty build folder and an empty ``HOME`` at commit ``82f320d``, every

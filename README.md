@@ -148,7 +148,9 @@ that database. `build/` should be a link to a folder outside the checkout (for e
 `HOME` at commit `ba3233b`, on this machine with nothing else running, every lane passing (the
 mutants at 29 of 30 and 17 of 20, in 804 s, which set the time; the bench 391 s, coverage
 437 s). At commit `6d22106` it took 13.9 minutes (832 s) the same way, every lane passing (mutants
-832 s, bench 391 s, coverage 441 s). At commit `0566e2b` it took 12.5 minutes (753 s). The CI that ran at the landing of commit `46b12a9`, whose checks are the same, took
+832 s, bench 391 s, coverage 441 s), and at commit `ece15d0`, whose checks are the same, 16.3
+minutes (975 s: mutants 974 s, bench 449 s, coverage 490 s) with nothing else running, so the
+time varies by about 15% from run to run. At commit `0566e2b` it took 12.5 minutes (753 s). The CI that ran at the landing of commit `46b12a9`, whose checks are the same, took
 26.1 minutes (1,565 s), and the bench runs take about half as long on this session's machine
 as on the earlier one (81 s against 147 to 180 s at sign-off), so the time depends on the
 machine. The lanes were last timed one by one when `.ci/run` took 22.9 minutes (1,375 s) from
