@@ -6,7 +6,7 @@ CONFIG := signoff/dracaena_acq.toml
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all test ci-mutants ci-bench ci-coverage ci-pdn ci-checks bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final
+.PHONY: all test ci-mutants ci-bench ci-coverage ci-pdn ci-checks bench early xcheck xcheck-bad cases clean handoff handoff-check-bad handoff-readback clock-latency pin-table signoff own-checks scan-shift-final clock-insertion-final xcheck-final reset-data reset-data-bad
 
 all: place
 
@@ -33,6 +33,22 @@ xcheck-bad: $(FLOW_DIR)/synth.v
 	@if bash scripts/xcheck.sh $< $(BUILD)/xcheck_bad +no_reset > /dev/null; then \
 		echo "xcheck passed a design that was never reset"; exit 1; fi
 
+# Reset-state signals (a reset synchronizer's output, a ready flag) taken as data in their
+# own clock domain only through a synchronizer, checked on the RTL, and its bad input.
+RESET_DATA_LIBERTY = --liberty $(CELL_LIBERTY) $(foreach liberty,$(SRAM_LIBERTY),--liberty $(liberty))
+
+reset-data: $(SRAM_LIBERTY) reset-data-bad
+	$(PYTHON) scripts/reset_data_check.py $(RESET_DATA_LIBERTY) --out $(BUILD)/reset_data
+
+reset-data-bad: $(SRAM_LIBERTY)
+	@if $(PYTHON) scripts/reset_data_check.py $(RESET_DATA_LIBERTY) --files rtl/reset_sync.sv tests/reset_data/bad.sv \
+		--top reset_data_bad --out $(BUILD)/reset_data_bad > $(BUILD)/reset_data_bad.log; then \
+		cat $(BUILD)/reset_data_bad.log; echo "reset_data_check passed its bad input"; exit 1; fi
+	@for fault in "FAULT	u_ready_sync.stage2	acknowledge" "FAULT	ready_flag	issued"; do \
+		grep -qF "$$fault" $(BUILD)/reset_data_bad.log || { cat $(BUILD)/reset_data_bad.log; echo "reset_data_check missed: $$fault"; exit 1; }; \
+	done
+	@tail -1 $(BUILD)/reset_data_bad.log
+
 # The whole level from a clean checkout to GDS, the sign-off command on all of it, and
 # the project's own checks. A failure of either part fails the target after both ran.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -43,7 +59,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift-final clock-insertion-final xcheck-final check-floorplan clock-insertion-bad scan-shift-bad xcheck-bad cell-list-bad
+own-checks: scan-shift-final clock-insertion-final xcheck-final check-floorplan clock-insertion-bad scan-shift-bad xcheck-bad cell-list-bad reset-data reset-data-bad
 
 scan-shift-final: $(FLOW_DIR)/final.odb
 	scripts/scan_shift.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt $(BUILD)/scan_shift_final
@@ -169,7 +185,7 @@ ci-pdn:
 # buffers and upsizing in the utilization. The CI scan stage still leaves out its own
 # repair, so the buffers on the stitched nets are not counted.
 ci-checks: ci-pdn
-	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 check-cells check-floorplan early xcheck
+	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 check-cells check-floorplan early xcheck reset-data
 
 clean:
 	rm -rf $(FLOW_DIR) $(BUILD)/signoff $(CI_DIR)

@@ -771,9 +771,10 @@ the pin, in assertion as well as release. The exact count is under Resets in the
      - Every core register returns to its reset value, the sample count restarts from 0 and any
        search ends without DONE. The queue and the output register are emptied, so due packets
        of earlier steps are never sent. ``rep_ready``, ``rep_req_valid`` and ``rpt_tvalid`` stay
-       low. ``reg_ack`` stays low, and a pending register request waits and is performed after the
-       reset. Both halves of the sample FIFO reset, samples arriving meanwhile are lost, and
-       snapshots that span the reset are flagged as a sample gap.
+       low. ``reg_ack`` rises at no ``reg_clk`` edge after the first one that follows the pin's
+       fall, and a pending register request waits and is performed after the reset. Both halves
+       of the sample FIFO reset, samples arriving meanwhile are lost, and snapshots that span the
+       reset are flagged as a sample gap.
    * - ``smp_rst_n``
      - No samples are taken and both halves of the FIFO reset. The sample count stops, so no
        boundary occurs, and the steps after the reset are flagged as a sample gap until 1,024
@@ -803,7 +804,10 @@ A reset of one domain can meet a transfer on a port of another domain.
    * - ``core_rst_n``
      - register access
      - Waits with ``reg_ack`` low and is performed once the core is out of reset, on the reset
-       values.
+       values. The register side sees the pin one ``reg_clk`` edge late, so an access whose
+       ``reg_ack`` rises at the first rising edge of ``reg_clk`` after the pin falls was performed
+       before the reset and is not performed again. Where the fall meets the setup window of that
+       edge, the same holds for the second edge.
    * - ``core_rst_n``
      - replica request or fill
      - ``rep_req_valid`` and ``rep_ready`` fall at once. A request on the pins is withdrawn

@@ -62,16 +62,28 @@ module acq_reg_port (
     logic [31:0] core_rdata;
     logic        acknowledge_toggle;
 
+    // The acknowledge toggle takes one stage more than a plain synchronizer, as
+    // core_ready_sync takes one to become core_ready_stages[0] below.
+    logic acknowledge_crossed;
+
     sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
         .clk      (reg_clk),
         .rst_n    (reg_rst_n),
         .async_in (acknowledge_toggle),
-        .sync_out (acknowledge_sync)
+        .sync_out (acknowledge_crossed)
     );
 
+    always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            acknowledge_sync <= 1'b0;
+        end else begin
+            acknowledge_sync <= acknowledge_crossed;
+        end
+    end
+
     // The core reset pin clears this at once and releases it two reg_clk
-    // cycles later, so an acknowledge still crossing when the core reset
-    // asserts arrives while the core is held off.
+    // cycles later. It changes between reg_clk edges when the core reset
+    // asserts, so the handshake flops take it only after one more stage.
     reset_sync u_core_ready_sync (
         .clk       (reg_clk),
         .rst_in_n  (core_rst_in_n),
@@ -79,22 +91,23 @@ module acq_reg_port (
         .rst_out_n (core_ready_sync)
     );
 
-    // We take the core as ready one reg_clk cycle after core_ready_sync. A core
-    // reset can be shorter than a reg_clk cycle, and an acknowledge flipped just
-    // before it then leaves sync_2ff at the same edge as the release leaves
-    // reset_sync.
-    logic core_ready_delayed;
-    logic core_serving;
+    // The held-off state changes only at reg_clk edges. We take the core as
+    // ready one reg_clk cycle after core_ready_stages[0]: a core reset can be
+    // shorter than a reg_clk cycle, and an acknowledge flipped just before it
+    // then reaches acknowledge_sync at the same edge as the release reaches
+    // core_ready_stages[0].
+    logic [1:0] core_ready_stages;
+    logic       core_serving;
 
     always_ff @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
-            core_ready_delayed <= 1'b0;
+            core_ready_stages <= '0;
         end else begin
-            core_ready_delayed <= core_ready_sync;
+            core_ready_stages <= {core_ready_stages[0], core_ready_sync};
         end
     end
 
-    assign core_serving = core_ready_sync && core_ready_delayed;
+    assign core_serving = core_ready_stages[0] && core_ready_stages[1];
 
     logic take;
 
@@ -155,13 +168,26 @@ module acq_reg_port (
     assign request_sync = request_stages[2];
 
     // core half
-    logic seen_toggle;
-    logic issued;
-    logic pending;
-    logic issue;
+    logic       seen_toggle;
+    logic       issued;
+    logic       pending;
+    logic       issue;
+    logic       core_ready_core;
+
+    // core_ready falls between clk edges when the core reset asserts, and this
+    // half is not reset by it, so it is taken through one stage first. An access
+    // issued in that cycle meets the register file in reset, gets no
+    // access_done, and goes out again after the reset.
+    always_ff @(posedge clk) begin
+        if (!handshake_rst_n) begin
+            core_ready_core <= 1'b0;
+        end else begin
+            core_ready_core <= core_ready;
+        end
+    end
 
     assign pending = seen_toggle != acknowledge_toggle;
-    assign issue   = core_ready && pending && !issued;
+    assign issue   = core_ready_core && pending && !issued;
 
     // An access cut off by a core reset never returns access_done, so issued
     // is dropped while the core is in reset and the access goes out again
@@ -181,7 +207,7 @@ module acq_reg_port (
 
             access_valid <= issue;
 
-            if (!core_ready) begin
+            if (!core_ready_core) begin
                 issued <= 1'b0;
             end else if (issue) begin
                 issued <= 1'b1;

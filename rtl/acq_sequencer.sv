@@ -483,15 +483,13 @@ module acq_sequencer (
                         busy             <= 1'b1;
                         done             <= 1'b0;
                         setup_step       <= '0;
+                        peak_clear       <= 1'b1;
+                        confirm_clear    <= 1'b1;
                         run_state        <= RUN_SETUP;
                     end
                 end
 
                 RUN_SETUP: begin
-                    if (setup_step == 3'd1 && !divide_busy) begin
-                        peak_clear    <= 1'b1;
-                        confirm_clear <= 1'b1;
-                    end
                     if (setup_step != 3'd4 && !divide_busy) begin
                         setup_step <= setup_step + 3'd1;
                     end else if (setup_step == 3'd4 && !plan_busy) begin
@@ -514,9 +512,11 @@ module acq_sequencer (
                         end else begin
                             done <= 1'b1;
                             if (cfg_continuous) begin
-                                start_count <= boundary_previous;
-                                setup_step  <= '0;
-                                run_state   <= RUN_SETUP;
+                                start_count   <= boundary_previous;
+                                setup_step    <= '0;
+                                peak_clear    <= 1'b1;
+                                confirm_clear <= 1'b1;
+                                run_state     <= RUN_SETUP;
                             end else begin
                                 busy      <= 1'b0;
                                 run_state <= RUN_IDLE;
@@ -547,9 +547,11 @@ module acq_sequencer (
                         end else begin
                             done <= 1'b1;
                             if (cfg_continuous) begin
-                                start_count <= boundary_previous;
-                                setup_step  <= '0;
-                                run_state   <= RUN_SETUP;
+                                start_count   <= boundary_previous;
+                                setup_step    <= '0;
+                                peak_clear    <= 1'b1;
+                                confirm_clear <= 1'b1;
+                                run_state     <= RUN_SETUP;
                             end else begin
                                 busy      <= 1'b0;
                                 run_state <= RUN_IDLE;
