@@ -219,7 +219,8 @@ gap. The sample count used for boundaries counts samples written into the snapsh
 the core reset, so a lost sample is not counted. After at least 1,024 contiguous samples, a gap
 restarts a running search from its first window and bin pair. The first packet of the restarted
 round carries the restart bit. The exact rule is in the specification under "Restart after a
-sample gap".
+sample gap". A stream that brings a second boundary into a running step, which takes more than
+about twice the nominal rate, is outside the specification.
 
 A sample is written into the ring 8.0003 to 9.0003 core cycles after the ``smp_clk`` edge at
 which the port takes it, so beat 0 of a step's packet is taken L + 9.0003 to L + 10.0003 core
@@ -250,6 +251,8 @@ takes more than 256 chips for one request. A fill ends at the 256th chip or at a
 ``rep_last`` high, whichever comes first, and it counts as complete only if the 256th chip
 carries ``rep_last``. The chips go into the idle half of a double buffer, which the next step's
 start makes active. A step whose half is not complete at its start runs flagged as replica late.
+A fill counts for the step with time reference T if its last chip is taken in cycle T − 1 or
+earlier.
 Chips that arrive after the start still go into that half, but the step stays flagged. It writes
 nothing, and a search step is repeated at the next boundary. For example, the testbench holds
 back one window of the ``flagged_first`` case and releases it 200 core cycles after its step's
@@ -276,7 +279,8 @@ Backpressure
 
 A queue of four packets absorbs ``rpt_tready`` low. A due packet that cannot enter the output
 register at L goes into the queue, and if the queue is full it is dropped, DROP_COUNT counts it
-and the next packet sent carries the queue-overflow bit. A queued packet starts only if both of
+and the next packet sent carries the queue-overflow bit. A queued packet leaves the queue when its
+beat 0 enters the output register. A queued packet starts only if both of
 its beats can end before the next due slot. Queued packets leave in step order among themselves,
 but a due packet never waits for the queue, so a packet that leaves at L can overtake older queued
 packets. The receiver orders packets by their step number.
@@ -323,7 +327,8 @@ Beat 0
      - The snapshot spans a FIFO overflow or a reset
    * - [47]
      - overrun
-     - The boundary came while the previous step ran, and this step was skipped
+     - The boundary came while the previous step ran, and this step was skipped. A skipped
+       step's packet has bits [45] and [46] at 0.
    * - [48]
      -
      - Zero
@@ -542,16 +547,19 @@ Control and status
    * - CONTINUOUS
      - 1 starts the search again when it is done, with the configuration of the first START. The
        first boundary of the new round follows from the last boundary b as if START had been
-       written at count b. The candidate list and confirm results are cleared, the counters are
-       not, and DONE stays set from the first round on.
+       written at count b. The candidate list, the confirm results and the newest result of
+       beat 1 are cleared when the round ends. The counters are not, and DONE stays set from the
+       first round on.
    * - BUSY
      - 1 from the START until the search has ended. It falls once the last step has handed its
        result to the report unit, which can be several hundred cycles before that step's packet
-       is due, so a testbench waits for the last packet as well.
+       is due, so a testbench waits for the last packet as well. In a confirm dwell whose last
+       step is a candidate's 25th period, BUSY falls only when that candidate's result is ready,
+       about 420 cycles after the step's packet is due.
    * - DONE
      - Set when a search ends without STOP, cleared by START.
    * - PHASE
-     - 0 idle, 1 search, 2 confirm dwell.
+     - 0 idle, 1 search, 2 confirm dwell, from the end of the last search step.
    * - candidate count
      - Valid entries in the candidate list, 0 to 16. A confirm dwell runs only for these entries,
        and not at all when there are none.
@@ -592,7 +600,8 @@ Results
 SURF_DATA returns the signed surface word at SURF_ADDR. After a search the surface holds the last
 dwell. CAND_POS c and CAND_POWER c read entry c of the candidate list, sorted by power with
 candidate 0 the strongest. An invalid entry reads 0 in both registers. CONFIRM c holds candidate
-c's best rotation and magnitude once its 25 periods are done, and reads 0 before.
+c's best rotation and magnitude once its 25 periods are done, and reads 0 before. A candidate's
+result is ready about 420 cycles after its 25th step's packet is due.
 
 STEP_COUNT counts boundaries since START, skipped ones included, and gives the next step number.
 OVERRUN_COUNT counts skipped steps and FLAGGED_COUNT the steps that ran flagged as replica late or
@@ -648,10 +657,13 @@ Control and registers
        packet.
    * - STOP during the confirm dwell
      - As in the search. The candidates whose 25th period has not run get no result, and their
-       CONFIRM registers read 0 until the next confirm dwell.
+       CONFIRM registers read 0 until the next confirm dwell. In a confirm dwell whose last step
+       is a candidate's 25th period, BUSY falls only when that candidate's result is ready, about
+       420 cycles after the step's packet is due.
    * - A boundary right after a STOP write
      - Order free. A boundary in the core cycle that performs the write or in the two after it
-       still starts its step, which then finishes and is reported normally.
+       still starts its step, which then finishes and is reported normally, and requests no
+       replica for the step after it.
    * - SURF_DATA during a combine pass
      - The read waits until the pass ends and returns the word as that pass left it. This
        applies to the combine pass of a confirm step as well, which writes nothing.
@@ -774,7 +786,7 @@ the pin, in assertion as well as release. The exact count is under Resets in the
        low. ``reg_ack`` rises at no ``reg_clk`` edge after the first one that follows the pin's
        fall, and a pending register request waits and is performed after the reset. Both halves
        of the sample FIFO reset, samples arriving meanwhile are lost, and snapshots that span the
-       reset are flagged as a sample gap.
+       reset are flagged as a sample gap. The surface and the confirm history keep their contents.
    * - ``smp_rst_n``
      - No samples are taken and both halves of the FIFO reset. The sample count stops, so no
        boundary occurs, and the steps after the reset are flagged as a sample gap until 1,024
@@ -825,5 +837,4 @@ or a replica transfer started in the first cycle after a reset pin rises is ther
 afterwards, and a register access waits for the core as well. The sample stream has no
 handshake, so a sample in the first cycles after a reset is not taken. After ``smp_rst_n``
 rises every sample from the fourth rising edge of ``smp_clk`` on is taken, and one at the third
-edge may or may not be. After ``core_rst_n`` rises the release must first pass the core's own
-synchronizer, so the same holds one ``smp_clk`` edge later.
+edge may or may not be. After ``core_rst_n`` rises the same holds.

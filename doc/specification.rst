@@ -513,7 +513,8 @@ the replica starts at chip
 with a code length of 4,092 chips for E1 and 10,230 for L1C. The code advances by a/2 chips over
 a samples, so a given code phase lands on the same lag in every step of a dwell. This is why S
 must be even. The sequencer knows a one step ahead and requests the replica during the step
-before, or at once for the first step of a search or of a restarted round. The code generator
+before, or at once, about 110 core cycles after START or the restart, for the first step of a
+search or of a restarted round. The code generator
 sends 256 chips with ``rep_last`` on the 256th into the idle half of the double chip buffer, and
 the halves swap at the step start. If the half made active is incomplete or its ``rep_last`` was
 misplaced, the step is flagged as replica late.
@@ -558,8 +559,9 @@ A restart does the following.
   with the configuration copied at the original START. The first boundary of the new round is
   therefore (floor((g + 1)/S) + 2)·S, and its replica is requested at once, a full stride ahead.
   The round begins at WINDOW_FIRST and bin pair 0 with no clean passes and no written bits.
-* The candidate list and the confirm results are cleared at the start of the first step of the
-  new round. A confirm result due from a step of the old round is not computed.
+* The candidate list, the confirm results and the newest result of beat 1 are cleared at the
+  start of the first step of the new round. A confirm result due from a step of the old round is
+  not computed.
 * The first packet of the new round carries the restart bit, beat 0 bit [56]. Every other packet
   has it at 0, so each restarting gap shows exactly once.
 * The step, overrun and flagged counters, STEP_CYCLES_MAX and DONE are left alone, and step
@@ -649,7 +651,8 @@ Each candidate's steps are exactly one period apart, so the uncorrected start ch
 same modulo 4,092 in every period. A confirm step writes nothing to the surface. Its
 combine pass stores the candidate's prompt in ``u_hist`` at (candidate, period), or zero if the
 step is flagged, because the period cannot be repeated. After a candidate's 25th history write the
-confirm unit computes its 25 rotations. The newest result rides in the second beat of every
+confirm unit computes its 25 rotations. A candidate whose step in its 25th period is skipped gets
+no result. The newest result rides in the second beat of every
 later packet and stays readable in the CONFIRM registers.
 
 Code Doppler
@@ -1254,15 +1257,26 @@ alone safe:
 
 A core reset can also undo a write that the core has performed while its acknowledge is still
 crossing into ``reg_clk``. The register side keeps its own copy of ``core_rst_n`` (reset_sync on
-``reg_clk``), which falls with the pin, and takes the core as ready one flop after that copy,
-at the third or fourth ``reg_clk`` edge after the pin rises. An acknowledge that arrives before
-then belongs to an access performed before the reset, because after the reset the core performs
-none until at least five core cycles (61 ns) after the pin rises. The register side then flips
-the request toggle again, so the access is performed on the reset values and only that second
-performance is acknowledged. The extra flop is needed for a core reset shorter than a
-``reg_clk`` cycle. The acknowledge of a write performed just before such a reset can leave
-sync_2ff at the same edge as the release leaves reset_sync, and without the flop it would end
-the access as if it had been performed after the reset.
+``reg_clk``), which falls with the pin and so changes between ``reg_clk`` edges. The handshake
+flops never take that copy directly. One more flop brings it to ``reg_clk`` edges, and the
+acknowledge toggle passes one flop more than a plain synchronizer, which keeps the two in the
+same order as before. The register side sees the fall one edge late, so an acknowledge already
+at the handshake can still rise at the first ``reg_clk`` edge after the pin falls. That access
+was performed before the reset, which then undoes it. An acknowledge that arrives later meets
+the core held off, and the core is taken as ready again at the fourth or fifth ``reg_clk`` edge
+after the pin rises. Such an acknowledge belongs to an access performed before the reset,
+because after the reset the core performs none until at least six core cycles (73 ns) after the
+pin rises. The register side then flips the request toggle again, so the access is performed on
+the reset values and only that second performance is acknowledged. The release takes one flop
+more than the fall for a core reset shorter than a ``reg_clk`` cycle. The acknowledge of a write
+performed just before such a reset can reach the handshake at the same edge as the release, and
+without that flop it would end the access as if it had been performed after the reset.
+
+The core half takes ``core_ready`` from the register file through one flop as well, because that
+flag falls between ``core_clk`` edges when the core reset asserts and the core half is not reset
+by it. An access issued in that cycle meets the register file in reset, gets no ``access_done``
+and goes out again after the reset. ``make reset-data`` checks every such use of a reset-state
+flop in its own clock domain.
 
 Sample FIFO
 ~~~~~~~~~~~
