@@ -648,7 +648,9 @@ tree_level $root_net [list [expr {($tree_x0 + $tree_x1) / 2.0}] $channel_y [expr
 
 # taps at the leaf nodes
 # A leaf with more than four taps would load its level-5 net over the limit, so its
-# clusters are grouped again in fours over 200 um. A branch's run through its gap alone
+# clusters are grouped again in fours over 200 um, or over up to 400 um where that still
+# leaves more than four groups (one leaf of the mended RTL's placement got five taps and
+# 0.246 pF from groups of 200 um). A branch's run through its gap alone
 # loads it with up to 0.19 pF, so it feeds at most two taps, each on a compact half of its
 # clusters (with six taps, branch 1 of the fixed RTL's first tree carried 0.299 pF). A group further than the tap reach
 # from the node has its tap moved towards it on the level-5 net, by as much as the reach
@@ -658,8 +660,10 @@ set tap_loads {}
 foreach tap $taps {
     lassign $tap net tap_x tap_y members
     set groups [bisect_points $members $tap_fanout $tap_extent]
-    if {[llength $groups] > 4} {
-        set groups [bisect_points $members 4 200.0]
+    set extent 200.0
+    while {[llength $groups] > 4 && $extent <= 400.0} {
+        set groups [bisect_points $members 4 $extent]
+        set extent [expr {$extent + 50.0}]
     }
     if {[string match clock_branch_* [$net getName]] && [llength $groups] > $branch_taps} {
         set groups [chunk_points $members [expr {([llength $members] + $branch_taps - 1) / $branch_taps}] $branch_taps]
