@@ -17,6 +17,7 @@ module dracaena_acq_tb;
     localparam int          E1_START_LIMIT = 3836;
     localparam int          DRIFT_MARGIN = 32;
     localparam int          CONFIRM_SLOTS = 22;
+    localparam int          STEP_CYCLES_MEASURED = 11701;
 
     // register map
     localparam logic [7:0] ADDR_ID = 8'h00;
@@ -712,6 +713,8 @@ module dracaena_acq_tb;
     bit  gap_active = 1'b0;
     bit  gap_modelled = 1'b0;
     int  gap_count = 0;
+    int  stopped_rounds = 0;
+    int  lost_confirm_steps = 0;
 
     // received packets
     logic [63:0] received_beat0 [0:MAX_PACKETS-1];
@@ -737,32 +740,46 @@ module dracaena_acq_tb;
 
     // A sample gap after a long contiguous run restarts the search as if START had been written
     // at the count after it. Step numbers go on, and the new round's steps take new boundaries.
+    // A search can restart more than once, so every round keeps its first step and boundary.
     int          restart_step = -1;
-    int          round_step = -1;
-    int          round_first_boundary = 0;
+    int          round_step [$];
+    int          round_first_boundary [$];
     int          restart_count = 0;
     bit          restart_exact = 1'b1;
     int          contiguous_since = 0;
 
     function automatic int search_boundary(input int step);
-        if (round_step >= 0 && step >= round_step) begin
-            return round_first_boundary + (step - round_step) * stride;
+        for (int r = round_step.size() - 1; r >= 0; r--) begin
+            if (step >= round_step[r]) begin
+                return round_first_boundary[r] + (step - round_step[r]) * stride;
+            end
         end
         return first_boundary + (step - first_step) * stride;
     endfunction
 
+    function automatic void start_round(input int step, input int boundary);
+        round_step.push_back(step);
+        round_first_boundary.push_back(boundary);
+    endfunction
+
     // g is the count of the first sample written after the loss. Boundaries up to g + 1 of the
-    // old round still take their steps.
-    function automatic void note_sample_gap(input int gap);
+    // old round still take their steps. In a confirm dwell the caller gives the next step number.
+    function automatic void note_sample_gap(input int gap, input int next_step = -1);
         if (search_active && gap - contiguous_since >= SNAPSHOT_SAMPLES) begin
-            restart_step = first_step;
-            if (gap + 1 >= first_boundary) begin
-                restart_step += (gap + 1 - first_boundary) / stride + 1;
+            int base_step;
+            int base_boundary;
+            base_step = (round_step.size() > 0) ? round_step[$] : first_step;
+            base_boundary = (round_step.size() > 0) ? round_first_boundary[$] : first_boundary;
+            restart_step = next_step;
+            if (next_step < 0) begin
+                restart_step = base_step;
+                if (gap + 1 >= base_boundary) begin
+                    restart_step += (gap + 1 - base_boundary) / stride + 1;
+                end
             end
-            round_step = restart_step;
-            round_first_boundary = ((gap + 1) / stride + 2) * stride;
+            start_round(restart_step, ((gap + 1) / stride + 2) * stride);
             $display("sample gap at count %0d: the search restarts with step %0d at boundary %0d", gap,
-                     restart_step, round_first_boundary);
+                     restart_step, round_first_boundary[$]);
         end
         contiguous_since = gap;
     endfunction
@@ -1033,7 +1050,8 @@ module dracaena_acq_tb;
         first_boundary = (start_sample / stride + 2) * stride;
         first_step = expected_first_step;
         restart_step = -1;
-        round_step = -1;
+        round_step.delete();
+        round_first_boundary.delete();
         assign_confirm_slots();
         confirm_first_period = (search_boundary(expected_last_search_step) + CONFIRM_GUARD
                                 + PERIOD_SAMPLES - 1) / PERIOD_SAMPLES;
@@ -1117,7 +1135,8 @@ module dracaena_acq_tb;
             overruns += int'(report_memory[2*i][BIT_OVERRUN]);
             flagged += int'(report_memory[2*i][BIT_REPLICA_LATE] | report_memory[2*i][BIT_SAMPLE_GAP]);
         end
-        reg_expect(ADDR_STATUS, 32'h2 | (32'(candidate_total) << 4), "STATUS after the search");
+        reg_expect(ADDR_STATUS, (stopped_rounds > 0 ? 32'h0 : 32'h2) | (32'(candidate_total) << 4),
+                   "STATUS after the search");
         reg_expect(ADDR_STEP_COUNT, 32'(packet_total), "STEP_COUNT");
         reg_expect(ADDR_OVERRUN_COUNT, 32'(overruns), "OVERRUN_COUNT");
         reg_expect(ADDR_FLAGGED_COUNT, 32'(flagged), "FLAGGED_COUNT");
@@ -1135,9 +1154,10 @@ module dracaena_acq_tb;
         steps = 0;
         requests = generator_requests - request_base;
 
-        // a restart may leave the request of the old round's next step unused
+        // A restart may leave the request of the old round's next step unused, and a round
+        // stopped before its first boundary leaves its own first request.
         unused = requests - received_count;
-        if (unused < 0 || unused > int'(restart_step >= 0)) begin
+        if (unused < 0 || unused > int'(restart_step >= 0) + stopped_rounds) begin
             fail($sformatf("%0d replica requests for %0d steps", requests, received_count));
             unused = 0;
         end
@@ -1758,11 +1778,11 @@ module dracaena_acq_tb;
         return phase < margin_ns || phase > SMP_PERIOD_NS - margin_ns;
     endfunction
 
-    task automatic lose_sample_slots(input int slots, input real core_fraction);
+    task automatic lose_sample_slots(input int slots, input real core_fraction, input int next_step = -1);
         assert_sample_reset(core_fraction);
         gap_count = sample_count;
         gap_active = 1'b1;
-        note_sample_gap(sample_count);
+        note_sample_gap(sample_count, next_step);
         repeat (slots) @(slot_captured);
         #(0.25 * SMP_PERIOD_NS);
         release_offers = 2;
@@ -2015,6 +2035,7 @@ module dracaena_acq_tb;
         end
         gap_active = 1'b0;
         gap_modelled = 1'b0;
+        check_list_through_restarts();
         restart_after_overflow();
     endtask
 
@@ -2322,8 +2343,7 @@ module dracaena_acq_tb;
         wait_for_samples(sample_count + 4 * stride);
         start_unmodelled_search();
         round_steps = packet_total;
-        round_step = first_step + round_steps;
-        round_first_boundary = search_boundary(first_step + round_steps - 1) + 2 * stride;
+        start_round(first_step + round_steps, search_boundary(first_step + round_steps - 1) + 2 * stride);
         wait_for_received(round_steps + 2);
         reg_read(ADDR_STATUS, status);
         reg_write(ADDR_CONTROL, CONTROL_STOP);
@@ -2418,7 +2438,7 @@ module dracaena_acq_tb;
                 end
             end
         end
-        if (confirm_packets != 25 * candidate_total) begin
+        if (confirm_packets != 25 * candidate_total - lost_confirm_steps) begin
             fail($sformatf("%0d confirm packets for %0d candidates", confirm_packets, candidate_total));
         end
     endtask
@@ -2488,6 +2508,7 @@ module dracaena_acq_tb;
         int          requests;
 
         start_unmodelled_search();
+        check_start_clear(0, READ_CAND_POWER, "after the dwell case");
         stopped_step = first_step + 1;
         expected_packets = bad("stop") ? 3 : 2;
         wait_after_sample(search_boundary(stopped_step), 4000.0);
@@ -2997,6 +3018,7 @@ module dracaena_acq_tb;
         expected_last_search_step = expected_first_step + SECOND_DWELL_STEPS - 1;
         reg_write(ADDR_WINDOW_FIRST, 32'(SECOND_DWELL_WINDOW));
         start_unmodelled_search();
+        check_start_clear(0, READ_CONFIRM, "after the first confirm dwell");
         $display("second confirm dwell: window %0d, candidate 0 in slot %0d of period %0d", SECOND_DWELL_WINDOW,
                  confirm_slot[0], confirm_first_period);
 
@@ -3019,6 +3041,313 @@ module dracaena_acq_tb;
                      || received_beat0[SECOND_DWELL_STEPS][55:52] != 4'd0) begin
             fail($sformatf("second confirm dwell starts with %s", describe(received_beat0[SECOND_DWELL_STEPS])));
         end
+    endtask
+
+    // START clears DONE, the list and the confirm results for the very next access. Only the
+    // first read can meet a clear that is still on its way, so each caller puts another of the
+    // four registers first.
+    localparam int READ_STATUS = 0;
+    localparam int READ_CAND_POS = 1;
+    localparam int READ_CAND_POWER = 2;
+    localparam int READ_CONFIRM = 3;
+
+    task automatic check_start_clear(input int entry, input int first, input string when);
+        logic [7:0]  address [4];
+        string       name [4];
+        logic [31:0] value;
+        logic [31:0] expected;
+        bit          held;
+        address = '{ADDR_STATUS, ADDR_CAND_BASE + 8'(2 * entry), ADDR_CAND_BASE + 8'(2 * entry + 1),
+                    ADDR_CONFIRM_BASE + 8'(entry)};
+        name = '{"STATUS", $sformatf("CAND_POS %0d", entry), $sformatf("CAND_POWER %0d", entry),
+                 $sformatf("CONFIRM %0d", entry)};
+
+        // the search before must have left something to clear in the first register read
+        held = (first == READ_CONFIRM) ? confirm_memory[entry][31] : candidate_memory[2*entry][31];
+        if (!held) begin
+            fail($sformatf("%s held nothing before START %s, so its clear cannot be seen", name[first], when));
+        end
+
+        for (int k = 0; k < 4; k++) begin
+            int i;
+            i = (first + k) % 4;
+            expected = (i == READ_STATUS) ? 32'h5 : 32'h0;
+            reg_read(address[i], value);
+            if (value !== expected) begin
+                fail($sformatf("%s reads 0x%08h in access %0d after START %s, expected 0x%08h", name[i], value,
+                               k + 1, when, expected));
+            end
+        end
+    endtask
+
+    // START after a finished search, then STOP before the first boundary
+    task automatic check_start_after_search(input int entry, input int first);
+        logic [31:0] status;
+        int          polls;
+        requests_allowed = 1'b1;
+        request_base = generator_requests;
+        rises_base = generator_rises;
+        fills_base = generator_fills;
+        reg_write(ADDR_CONTROL, CONTROL_START);
+        check_start_clear(entry, first, $sformatf("after the %s case", case_name));
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        polls = 0;
+        do begin
+            reg_read(ADDR_STATUS, status);
+            polls++;
+        end while (status[0] && polls < 200);
+        if (status !== 32'h0) begin
+            fail($sformatf("STATUS reads 0x%08h after STOP before the first boundary, expected 0", status));
+        end
+        repeat (400) @(posedge core_clk);
+        check_transfers();
+        requests_allowed = 1'b0;
+    endtask
+
+    // A restart keeps the list until the first step of the new round starts, and a step still
+    // running at the gap may add its offers. Both gaps here come after more than 1,024 contiguous
+    // samples, in a search at M = 1 over two windows, so that a clean pass of bin 1 is not the
+    // last step. The first gap falls while no step runs, the second 1,000 cycles into that pass.
+    task automatic check_list_through_restarts();
+        int          kept_between;
+        logic [31:0] status;
+        logic [31:0] value;
+        logic [31:0] listed [16];
+        int          kept;
+        int          index_offset;
+        int          clean_boundary;
+        int          running_boundary;
+        int          running_step;
+        int          p;
+        watchdog_ns += 3.0e6;
+        reg_write(ADDR_PASSES, 32'd1);
+        reg_write(ADDR_WINDOW_COUNT, 32'd2);
+
+        // the case's samples once more, so that the list fills with real peaks
+        index_offset = data_index - sample_count;
+        data_index = 0;
+        start_unmodelled_search();
+        check_start_clear(0, READ_CAND_POS, "after the restart case");
+
+        // first gap about 250 cycles after step 0 has ended
+        wait_after_sample(first_boundary, real'(STEP_CYCLES_MEASURED) + 250.0);
+        reg_read(ADDR_STEP_CYCLES_MAX, value);
+        reg_read(ADDR_STATUS, status);
+        kept = int'(status[8:4]);
+
+        // A sample that the port has just taken can still be lost in the FIFO reset, which the
+        // bench would not see, so smp_rst_n falls well clear of a capture.
+        align_after_slot(4.25);
+        if (value == 0 || kept == 0 || sample_count + 2 >= first_boundary + stride) begin
+            fail($sformatf("gap between steps: STEP_CYCLES_MAX %0d and %0d candidates at count %0d, next boundary %0d",
+                           value, kept, sample_count, first_boundary + stride));
+        end
+        lose_sample_slots(2, 0.3);
+        check_list_kept(kept, "gap between steps");
+        check_list_cleared(kept, "gap between steps");
+        kept_between = kept;
+
+        // the round's first clean pass takes bin 0 and the next one bin 1
+        clean_boundary = round_first_boundary[$];
+        while (clean_boundary - gap_count < SNAPSHOT_SAMPLES) begin
+            clean_boundary += stride;
+        end
+        running_boundary = clean_boundary + stride;
+        running_step = round_step[$] + (running_boundary - round_first_boundary[$]) / stride;
+
+        // second gap 1,000 cycles into the pass of bin 1
+        wait_after_sample(running_boundary, 100.0);
+        for (int c = 0; c < 16; c++) begin
+            reg_read(ADDR_CAND_BASE + 8'(2 * c), listed[c]);
+        end
+        reg_read(ADDR_STATUS, status);
+        kept = int'(status[8:4]);
+        if (kept == 0) begin
+            fail("no candidate after the clean pass of bin 0");
+        end
+        wait_after_sample(running_boundary, 1000.0);
+        align_after_slot(4.25);
+        if (sample_count >= running_boundary + stride / 2) begin
+            fail($sformatf("second gap at count %0d, too far into the step at %0d", sample_count, running_boundary));
+        end
+        lose_sample_slots(2, 0.7);
+        check_list_kept(kept, "gap in the last clean pass of bin 1");
+
+        // the running step finishes, and only its own offers change the list
+        while (packet_of_step(running_step) < 0 && sample_count < round_first_boundary[$] - 40) begin
+            @(received_count or sample_count);
+        end
+        p = packet_of_step(running_step);
+        if (p < 0) begin
+            fail($sformatf("step %0d, running at the second gap, was not reported before the new round", running_step));
+        end else begin
+            if (received_beat0[p][47:45] != 3'b000 || !received_beat0[p][BIT_WRITTEN]
+                || received_beat0[p][27:22] != 6'd1) begin
+                fail($sformatf("step %0d, running at the second gap, did not finish as a clean pass of bin 1: %s",
+                               running_step, describe(received_beat0[p])));
+            end
+            repeat (500) @(posedge core_clk);
+            for (int c = 0; c < 16; c++) begin
+                bit known;
+                reg_read(ADDR_CAND_BASE + 8'(2 * c), value);
+                known = !value[31];
+                for (int k = 0; k < 16; k++) begin
+                    known |= value === listed[k];
+                end
+                known |= value[29:24] == received_beat0[p][21:16] && value[21:16] == received_beat0[p][27:22];
+                if (!known) begin
+                    fail($sformatf("CAND_POS %0d reads 0x%08h after the step running at the second gap, which is neither an earlier entry nor in its window and bin",
+                                   c, value));
+                end
+            end
+        end
+        check_list_cleared(kept, "gap in the last clean pass of bin 1");
+        $display("list through restarts: %0d candidates kept over the gap between steps, %0d over the gap in step %0d",
+                 kept_between, kept, running_step);
+
+        end_unmodelled_search();
+        if (restart_count != 2) begin
+            fail($sformatf("%0d packets carry the restart bit after two restarting gaps", restart_count));
+        end
+        gap_active = 1'b0;
+        configure_from_case();
+        data_index = sample_count + index_offset;
+    endtask
+
+    // The new round is set up at once, but the list keeps at least what it held before the gap.
+    task automatic check_list_kept(inout int kept, input string what);
+        logic [31:0] status;
+        wait_after_sample(gap_count + 1, 1000.0);
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] != 4'h5 || int'(status[8:4]) < kept) begin
+            fail($sformatf("%s: STATUS reads 0x%08h 1000 cycles after the gap, expected BUSY in phase 1 and at least the %0d candidates from before it",
+                           what, status, kept));
+        end
+        kept = int'(status[8:4]);
+    endtask
+
+    // The list is still there just before the new round's first step and empty once it has
+    // started. That step spans the gap, so it offers nothing.
+    task automatic check_list_cleared(input int kept, input string what);
+        logic [31:0] status;
+        int          boundary;
+        boundary = round_first_boundary[$];
+        wait_for_samples(boundary - 4);
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] != 4'h5 || int'(status[8:4]) < kept) begin
+            fail($sformatf("%s: STATUS reads 0x%08h just before the new round's first boundary %0d, expected BUSY in phase 1 and at least %0d candidates",
+                           what, status, boundary, kept));
+        end
+        wait_after_sample(boundary, 300.0);
+        reg_expect(ADDR_STATUS, 32'h5, $sformatf("%s: STATUS after the new round's first step started", what));
+        reg_expect(ADDR_CAND_BASE, 32'h0, $sformatf("%s: CAND_POS 0 after the new round's first step started", what));
+        reg_expect(ADDR_CAND_BASE + 8'd1, 32'h0,
+                   $sformatf("%s: CAND_POWER 0 after the new round's first step started", what));
+    endtask
+
+    // A sample gap in the last confirm period, 1,000 cycles into the step of the last slot but
+    // one and after the result of the slot before it. The dwell's last step then never starts,
+    // and the gap step's result is not computed. STOP follows before the new round's first
+    // boundary, so no step of that round clears the list or the results.
+    int confirm_gap_packet = -1;
+
+    task automatic plan_confirm_gap();
+        int last;
+        last = packet_total - 1;
+        if (packet_total < 3 || !report_memory[2*last][BIT_CONFIRM] || !report_memory[2*(last-1)][BIT_CONFIRM]
+            || !report_memory[2*(last-2)][BIT_CONFIRM]) begin
+            fail($sformatf("case %s does not end with three confirm steps", case_name));
+            return;
+        end
+        confirm_gap_packet = last - 1;
+        expected_index.delete(int'(report_memory[2*last][15:0]));
+        confirm_memory[report_memory[2*last][55:52]] = 32'h0;
+        confirm_memory[report_memory[2*confirm_gap_packet][55:52]] = 32'h0;
+        packet_total--;
+        lost_confirm_steps = 1;
+        stopped_rounds = 1;
+    endtask
+
+    task automatic confirm_gap_in_last_period();
+        int          gap_candidate;
+        int          result_candidate;
+        int          boundary;
+        int          window;
+        int          chip;
+        logic [31:0] value;
+        logic [31:0] status;
+        if (confirm_gap_packet < 0) begin
+            return;
+        end
+        gap_candidate = int'(report_memory[2*confirm_gap_packet][55:52]);
+        result_candidate = int'(report_memory[2*(confirm_gap_packet-1)][55:52]);
+        wait (search_active);
+        boundary = PERIOD_SAMPLES * (confirm_first_period + 24) + CONFIRM_STRIDE * confirm_slot[gap_candidate];
+        wait_after_sample(boundary, 500.0);
+        reg_read(ADDR_CONFIRM_BASE + 8'(result_candidate), value);
+        if (value !== confirm_memory[result_candidate]) begin
+            fail($sformatf("CONFIRM %0d reads 0x%08h before the gap, expected 0x%08h, so the gap does not follow its result",
+                           result_candidate, value, confirm_memory[result_candidate]));
+        end
+        wait_after_sample(boundary, 1000.0);
+        align_after_slot(4.25);
+        lose_sample_slots(2, 0.45, int'(report_memory[2*confirm_gap_packet][15:0]) + 1);
+
+        // the new round's first replica is requested at once, from WINDOW_FIRST
+        window = int'(report_memory[0][21:16]);
+        chip = (256 * window + (round_first_boundary[$] - SNAPSHOT_SAMPLES) / 2) % code_length;
+        if (replica_start_total > 0 && replica_start_total < 4096) begin
+            replica_start_memory[replica_start_total] = 32'(chip);
+            replica_start_total++;
+        end
+
+        wait_after_sample(gap_count + 1, 1000.0);
+        reg_read(ADDR_STATUS, status);
+        if (status !== (32'h5 | (32'(candidate_total) << 4))) begin
+            fail($sformatf("STATUS reads 0x%08h 1000 cycles after a gap in the confirm dwell, expected 0x%08h",
+                           status, 32'h5 | (32'(candidate_total) << 4)));
+        end
+        reg_expect(ADDR_CONFIRM_BASE + 8'(result_candidate), confirm_memory[result_candidate],
+                   $sformatf("CONFIRM %0d after a gap in the confirm dwell", result_candidate));
+        reg_write(ADDR_CONTROL, CONTROL_STOP);
+        if (sample_count + 2 >= round_first_boundary[$]) begin
+            fail($sformatf("STOP after the gap in the confirm dwell came at count %0d, the new round starts at %0d",
+                           sample_count, round_first_boundary[$]));
+        end
+        $display("confirm dwell: gap at count %0d in the step of candidate %0d, STOP before boundary %0d", gap_count,
+                 gap_candidate, round_first_boundary[$]);
+    endtask
+
+    // The step running at the gap reports normally, with the newest result in beat 1.
+    task automatic check_confirm_gap_packet();
+        int          step;
+        int          candidate;
+        int          p;
+        logic [31:0] result;
+        logic [63:0] beat1;
+        if (confirm_gap_packet < 0) begin
+            return;
+        end
+        step = int'(report_memory[2*confirm_gap_packet][15:0]);
+        candidate = int'(report_memory[2*(confirm_gap_packet-1)][55:52]);
+        result = confirm_memory[candidate];
+        p = packet_of_step(step);
+        if (p < 0) begin
+            fail($sformatf("step %0d, running at the gap in the confirm dwell, was not reported", step));
+        end else begin
+            beat1 = received_beat1[p];
+            if (!beat1[41] || int'(beat1[40:37]) != candidate || beat1[36:32] != result[28:24]
+                || beat1[63:43] != result[20:0]) begin
+                fail($sformatf("step %0d, running at the gap, carries result valid %0d candidate %0d rotation %0d magnitude %0d, expected candidate %0d with rotation %0d and magnitude %0d",
+                               step, beat1[41], beat1[40:37], beat1[36:32], beat1[63:43], candidate, result[28:24],
+                               result[21:0]));
+            end
+        end
+        gap_active = 1'b0;
+        stopped_rounds = 0;
+
+        // the next search must not start with a snapshot that spans the gap
+        wait_for_samples(gap_count + SNAPSHOT_SAMPLES - stride);
     endtask
 
     // finish
@@ -3099,12 +3428,15 @@ module dracaena_acq_tb;
                 end
                 power_on_reset();
                 if (test_name == "confirm") begin
+                    plan_confirm_gap();
                     fork
                         rewrite_during_confirm();
+                        confirm_gap_in_last_period();
                     join_none
                 end
                 run_case_search(test_name != "confirm" && fault_name == "");
                 if (test_name == "confirm") begin
+                    check_confirm_gap_packet();
                     check_confirm_spacing();
                     check_second_confirm_dwell();
                 end
@@ -3113,6 +3445,7 @@ module dracaena_acq_tb;
                 if (test_name == "dwell") begin
                     check_stop_in_step();
                     run_neighbours_case();
+                    check_start_after_search(0, READ_STATUS);
                 end
                 if (test_name == "flagged_first") begin
                     if (fault_name == "last") begin
