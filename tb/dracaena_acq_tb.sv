@@ -543,7 +543,14 @@ module dracaena_acq_tb;
     logic   ack_seen = 1'b0;
     logic   request_seen = 1'b0;
     logic   core_seen = 1'b0;
+    logic   core_fell_seen = 1'b0;
+    int     core_falls = 0;
+    int     core_falls_seen = 0;
     longint access_duration_ps = 0;
+
+    always @(negedge core_rst_n) begin
+        core_falls++;
+    end
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
@@ -559,7 +566,10 @@ module dracaena_acq_tb;
                 if (request_seen !== 1'b1) begin
                     fail("reg_ack rose without a request");
                 end
-                if (core_seen !== 1'b1) begin
+                // The register side sees core_rst_n one edge late, so a rise at the first edge
+                // after the fall is allowed. Falls that can meet an acknowledge are kept 0.5 ns
+                // clear of reg_clk edges, so a rise at the second edge always fails.
+                if (core_seen !== 1'b1 && !core_fell_seen) begin
                     fail("reg_ack rose during the core reset");
                 end
             end
@@ -569,6 +579,8 @@ module dracaena_acq_tb;
         ack_seen = reg_ack;
         request_seen = reg_req;
         core_seen = core_rst_n;
+        core_fell_seen = core_falls != core_falls_seen;
+        core_falls_seen = core_falls;
     end
 
     task automatic register_access(input bit write, input logic [7:0] address,
@@ -2890,8 +2902,9 @@ module dracaena_acq_tb;
     endtask
 
     // core_rst_n at many points of a DOPPLER_BASE write, from the request to past its
-    // acknowledge, at another core_clk phase each time. An access without reg_ack when the reset
-    // falls must be performed after it, and one acknowledged before it is undone by the reset.
+    // acknowledge, at another core_clk phase each time. A write whose reg_ack has risen by the
+    // first reg_clk edge after the fall was performed before the reset, which undoes it. Any
+    // other write must be performed after the reset.
     localparam int CORE_RESET_POINTS = 24;
 
     function automatic bit core_rise_near(input real margin_ns);
@@ -2938,9 +2951,15 @@ module dracaena_acq_tb;
             while (reg_edge_near(0.5) || core_rise_near(0.5)) begin
                 #0.3;
             end
-            acknowledged = ack_rises != rises || reg_ack === 1'b1;
             core_rst_n = 1'b0;
-            repeat (10) @(posedge core_clk);
+            fork
+                repeat (10) @(posedge core_clk);
+                begin
+                    @(posedge reg_clk);
+                    @(negedge reg_clk);
+                    acknowledged = ack_rises != rises || reg_ack === 1'b1;
+                end
+            join
             @(negedge core_clk);
             core_rst_n = 1'b1;
             wait (access_done);
