@@ -2907,9 +2907,17 @@ module dracaena_acq_tb;
     // other write must be performed after the reset.
     localparam int CORE_RESET_POINTS = 24;
 
-    function automatic bit core_rise_near(input real margin_ns);
+    // The points above are spread in time and can miss the reg_clk cycle where a late acknowledge
+    // would show. These falls go in the cycle that ends at the edge where reg_ack rose in the
+    // first write and in the two before it, each from requests at three core_clk phases. The
+    // request phase moves the acknowledge by one edge at most, so at least one fall lands in the
+    // cycle before the one that ends at its own acknowledge.
+    localparam int CORE_RESET_ACKNOWLEDGE_CYCLES = 3;
+    localparam int CORE_RESET_REQUEST_PHASES = 3;
+
+    function automatic bit core_phase_near(input real fraction, input real margin_ns);
         real phase;
-        phase = $realtime - real'(CORE_START_PS) / 1000.0;
+        phase = $realtime - real'(CORE_START_PS) / 1000.0 - fraction * core_period_ns;
         phase = phase - core_period_ns * $floor(phase / core_period_ns);
         return phase < margin_ns || phase > core_period_ns - margin_ns;
     endfunction
@@ -2918,24 +2926,46 @@ module dracaena_acq_tb;
         int  performed_after;
         int  undone;
         int  acknowledged_before;
+        int  total;
         real span_ns;
+        real acknowledge_ns;
 
         // the sweep runs to half a write beyond the acknowledge
         reg_write(ADDR_DOPPLER_BASE, 32'h0);
         span_ns = 1.5 * real'(access_duration_ps) / 1000.0;
-        for (int point = 0; point < points; point++) begin
+
+        // The access ends at the edge where reg_ack is seen, one edge after it rose.
+        acknowledge_ns = real'(access_duration_ps) / 1000.0 - REG_PERIOD_NS;
+        total = points + CORE_RESET_ACKNOWLEDGE_CYCLES * CORE_RESET_REQUEST_PHASES;
+        for (int point = 0; point < total; point++) begin
             logic [31:0] written;
             logic [31:0] value;
             logic [31:0] expected;
             logic [31:0] unused;
             int          rises;
+            int          acknowledge_point;
             bit          acknowledged;
             bit          access_done;
+            real         request_ns;
+            real         fall_ns;
 
             written = 32'h5a5a0000 | 32'(point + 1);
             rises = ack_rises;
             access_done = 1'b0;
+            acknowledge_point = point - points;
             @(negedge reg_clk);
+
+            // A core_clk period that divides 25 ns leaves the phase fixed, so the search for it
+            // gives up after 40 cycles.
+            if (acknowledge_point >= 0) begin
+                for (int cycle = 0; cycle < 40; cycle++) begin
+                    if (core_phase_near((acknowledge_point % CORE_RESET_REQUEST_PHASES + 0.5) / CORE_RESET_REQUEST_PHASES, 0.6)) begin
+                        break;
+                    end
+                    @(negedge reg_clk);
+                end
+            end
+            request_ns = $realtime;
             fork
                 begin
                     register_access(1'b1, ADDR_DOPPLER_BASE, written, unused, 1'b1);
@@ -2943,15 +2973,20 @@ module dracaena_acq_tb;
                 end
             join_none
 
-            #(span_ns * point / points);
-            @(posedge core_clk);
-            #((0.05 + 0.9 * phase_fraction(point)) * core_period_ns);
+            if (acknowledge_point < 0) begin
+                #(span_ns * point / points);
+                @(posedge core_clk);
+                #((0.05 + 0.9 * phase_fraction(point)) * core_period_ns);
+            end else begin
+                #(acknowledge_ns - (acknowledge_point / CORE_RESET_REQUEST_PHASES + 0.5) * REG_PERIOD_NS);
+            end
 
             // clear of reg_clk edges too, since the pin also clears the register side's copy
-            while (reg_edge_near(0.5) || core_rise_near(0.5)) begin
+            while (reg_edge_near(0.5) || core_phase_near(0.0, 0.5)) begin
                 #0.3;
             end
             core_rst_n = 1'b0;
+            fall_ns = $realtime - request_ns;
             fork
                 repeat (10) @(posedge core_clk);
                 begin
@@ -2971,7 +3006,7 @@ module dracaena_acq_tb;
             end
             if (value !== expected) begin
                 fail($sformatf("DOPPLER_BASE reads %08h after core_rst_n fell %0.1f ns into its write of %08h (%s), expected %08h",
-                               value, span_ns * point / points, written,
+                               value, fall_ns, written,
                                acknowledged ? string'("acknowledged before the reset") : string'("not yet acknowledged"),
                                expected));
             end
@@ -2980,8 +3015,8 @@ module dracaena_acq_tb;
             undone += int'(!acknowledged && value === 32'h0);
         end
         $display("core-domain resets over %0.1f ns of a write: %0d of %0d writes acknowledged before the reset, %0d performed after it, %0d undone",
-                 span_ns, acknowledged_before, points, performed_after, undone);
-        if (acknowledged_before == 0 || acknowledged_before == points) begin
+                 span_ns, acknowledged_before, total, performed_after, undone);
+        if (acknowledged_before == 0 || acknowledged_before == total) begin
             fail("the core resets did not straddle the acknowledge of a write");
         end
     endtask
