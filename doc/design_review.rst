@@ -326,8 +326,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        off.
      - ``scripts/clock_insertion.tcl`` at ss on the routed, extracted layout, and the
        sign-off clocks check at ss and tt.
-     - passes on run 021: 3.265 ns at ss (skew 0.760 ns) on the final layout with the sign-off
-       run's parasitics, port skew 0.343 ns at ss and 0.220 ns at tt. Five trees missed
+     - open on run 023, the mended RTL's layout: 3.670 ns at ss and port skew 0.732 ns at ss
+       (0.421 ns at tt), because its level-3 net round HIST (``clock_tree_112_out``) was
+       routed about 1,430 um where about 460 um would do. Passed on run 021: 3.265 ns at ss
+       (skew 0.760 ns) on the final layout with the sign-off run's parasitics, port skew
+       0.343 ns at ss and 0.220 ns at tt. Five trees missed
        before it. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
        3.600 ns at the placement estimate and was not routed. Run 013's tree, which fixes the
        review's findings except the gate copies' load, gave 3.298 ns at the placement estimate
@@ -574,6 +577,68 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        lane passing, with the flow's global-routing stage beside it. The mutant lane sets the
        time (1,372 s: the testbench built and run unmutated, then the 52 mutants on twelve
        cores). With the mutants on seven cores, at ``366a7b3``, CI took 30.2 minutes.
+
+Findings on the frozen RTL
+--------------------------
+
+These faults of the frozen RTL were found by reading it against the interface document after
+release 1.1. Each needed an RTL change (commit ``2e9cb1a``), which run 023 lays out. That
+layout is not signed off yet (port skew and clock insertion at ss, see the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - ``core_rst_n`` falls inside the setup window of the ``reg_clk`` edge that takes an
+       acknowledge. The register side's copy of the reset falls with the pin and fed 35
+       handshake flops as data, so ``reg_ack`` could rise while the request toggle flipped for a
+       second performance (an acknowledged START then starts another search), or ``reg_rdata``
+       could load only in part. The core half took the register file's ready flag the same way.
+     - high
+     - The held-off state is taken one ``reg_clk`` flop after the copy, and the acknowledge one
+       flop later than before, so the handshake decides from state that changes only at edges.
+       The core half takes the ready flag through one flop. An acknowledge can now still rise
+       at the first ``reg_clk`` edge after the pin falls, for an access performed before the
+       reset, and the interface document's Resets tables say so.
+     - ``make reset-data``, which finds 35 ``reg_clk`` and 3 ``core_clk`` flops that take a
+       reset-state flop as data on the released RTL and none on the mended one, and fails its
+       bad input. The sign-off crossings check does not judge this (a same-clock use behind a
+       reset synchronizer). The core-reset sweep of ``test=registers``, whose nine added points
+       fail a port that acknowledges one edge later.
+     - passes at ``4099ab6``: ``make reset-data`` and every bench run, and on run 023's
+       netlists the gate-level runs
+   * - F2
+     - After an E1 search that ends with 16 candidates, CONTROL = 0x1 and then a STATUS read as
+       the next access. The read returns 0x105 (16 candidates) and CAND_POS c, CAND_POWER c and
+       CONFIRM c the old entries for about 36 core cycles, because the list and results were
+       cleared only in the second setup step.
+     - medium
+     - START clears them in its own cycle, and a continuous round when it ends.
+     - ``test=dwell ready=held``, ``test=restart`` and ``test=confirm case=confirm_drift``
+       read STATUS, the list or CONFIRM as the first access after four STARTs. Each fails on
+       the released RTL.
+     - passes at ``4099ab6``, and on run 023's netlists
+   * - F3
+     - A sample gap restarts a search that holds 16 candidates. The list, the confirm results
+       and the newest result of beat 1 were cleared about 36 cycles after the gap instead of at
+       the first step of the new round, so a running step's packet lost its beat-1 result
+       (result valid 0 where candidate 3's result was due) and the list read empty too early.
+     - medium
+     - A restart no longer clears anything in its setup. The clear at the first step of the new
+       round, which was already there, is the only one.
+     - ``test=restart`` reads STATUS 1,000 cycles after a gap between steps and after one in a
+       last clean pass, and around the new round's first step. ``test=confirm
+       case=confirm_drift`` checks beat 1 of the step that runs at a gap in the dwell. Each
+       fails on the released RTL. The clear of beat 1's newest result at the new round's first
+       step is not observed.
+     - passes at ``4099ab6``, and on run 023's netlists
 
 Run time and mutants
 --------------------

@@ -7,8 +7,9 @@ the supplies use met1, met4 and met5, and the abstract obstructs met1 to met5 ov
 so no chip wire can cross the block. Every signal joins at a pin on the west, east or
 north edge, and the supplies join at the met5 strap ends on the west and east edges.
 
-Unless a figure names another run, it comes from run 021, the signed-off layout of the fixed
-RTL. Its final layout is that of the flow of commit cd818dd after the post-route ECO stage, and
+Unless a figure names another run, it comes from run 021, the signed-off layout of release 1.1.
+The register port and clears mended since (commit ``2e9cb1a``) are laid out in run 023, which is
+not signed off, and no views were made from it. Its final layout is that of the flow of commit cd818dd after the post-route ECO stage, and
 its figures are timed with the parasitics that its sign-off run extracted. The hand-off SPEF
 files hold that same extraction at each corner. Run 021's sign-off ended SIGNOFF PASS: setup and
 hold pass in both modes at every corner, and the electrical, clocks, antenna, DRC, LVS, static

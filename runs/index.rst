@@ -290,3 +290,15 @@ router's violation count.
      - 0 (every route of the routing stage and of the ECO)
      - 7,840,000
      - 022-clean-checkout-signoff.rst
+   * - 023
+     - 2e9cb1a (mended register port and clears) and 4f145b2 (tap grouping of the tree stage), from an empty build folder; signed at 4099ab6
+     - final layout and ``make signoff SIGNOFF_ARGS=--record THREADS=12``: SIGNOFF FAIL on port skew at ss alone (0.732 ns against 0.5), and the project's clock insertion check 3.670 ns against 3.5, both from the level-3 net round HIST (listed in ``signoff/pending``)
+     - 12
+     - 75,301 (synthesis), 720,047 instances with fill
+     - +0.076 at sign-off; 0.000 at global route; +0.079 routed before the ECO
+     - 0.000 at global route
+     - +0.059 at ff at sign-off (shift)
+     - 0, 0, 2 after the antenna repair, 0 after the new route and after the repair on it
+     - 0 (every route of the routing stage and of the ECO)
+     - 7,840,000
+     - 023-mended-rtl-layout.rst

@@ -1,15 +1,15 @@
 name,figure,value
 dracaena_acq,bench_step_cycles,11701
-dracaena_acq,cell_area_um2,789830
+dracaena_acq,cell_area_um2,794577
 dracaena_acq,core_area_um2,7.84023e+06
 dracaena_acq,die_area_um2,7.96254e+06
-dracaena_acq,excepted_endpoints,305
+dracaena_acq,excepted_endpoints,295
 dracaena_acq,exceptions,16
-dracaena_acq,hold_slack_ns,0.041843
+dracaena_acq,hold_slack_ns,0.058583
 dracaena_acq,max_delays_ns,12.218
 dracaena_acq,period_ns,12.218
-dracaena_acq,power_mw,184.316
-dracaena_acq,setup_slack_ns,0.130197
-dracaena_acq,synth_cells,75276
-dracaena_acq,timed_endpoints,46395
-dracaena_acq,wire_length_um,4.66326e+06
+dracaena_acq,power_mw,184.885
+dracaena_acq,setup_slack_ns,0.076287
+dracaena_acq,synth_cells,75301
+dracaena_acq,timed_endpoints,46425
+dracaena_acq,wire_length_um,4.70504e+06

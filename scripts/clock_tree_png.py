@@ -1,8 +1,8 @@
 """Draws the core_clk tree dumped by clock_tree_dump.tcl: clock_tree_png.py TREE_TXT PNG.
 
 Generates runs/017-clock-tree.png (runs/012- and 013-clock-tree.png are the trees before it),
-runs/020-clock-tree.png, the tree of run 020's final layout, and runs/021-clock-tree.png, that of
-run 021 (TREE_ODB=build/flow/final.odb).
+runs/020-clock-tree.png, the tree of run 020's final layout, runs/021-clock-tree.png, that of
+run 021 (TREE_ODB=build/flow/final.odb), and runs/023-clock-tree.png, run 023's tree stage.
 The root, H-tree level and branch nets are drawn in red and the tap nets in orange, each from
 driver to load along x and then y, and the cluster nets in blue as straight lines to their gate
 copies and clkbuf_8 drivers, over the core outline and the macros in grey. Black squares are
