@@ -41,6 +41,7 @@ reset-data: $(SRAM_LIBERTY) reset-data-bad
 	$(PYTHON) scripts/reset_data_check.py $(RESET_DATA_LIBERTY) --out $(BUILD)/reset_data
 
 reset-data-bad: $(SRAM_LIBERTY)
+	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/reset_data_check.py $(RESET_DATA_LIBERTY) --files rtl/reset_sync.sv tests/reset_data/bad.sv \
 		--top reset_data_bad --out $(BUILD)/reset_data_bad > $(BUILD)/reset_data_bad.log; then \
 		cat $(BUILD)/reset_data_bad.log; echo "reset_data_check passed its bad input"; exit 1; fi

@@ -200,10 +200,17 @@ behind the same branch.
 
 An incremental global route of that one net in a copy of the ECO database was tried as a quick
 repair, but the router kept the old guides, and with them cleared it gave the net no route at
-all, so the probe ended there. No fix has been laid out. Ways to look at next, to be judged at
-global route: a tree node for HIST's east quadrant that does not send a level-3 net round the
-macro's north-west corner, global-route capacity kept for the tree nets beside HIST, or a port
-balance that counts the tree nets' routed length round the macros.
+all, so the probe ended there. The routing stage's congestion map
+(``scripts/congestion_map.tcl`` on ``groute.odb``) shows where the direct way is shut. In the
+50 um west of HIST, met4 has 0 to 2 free tracks per 6.9 um tile from y = 1,325 to 1,410 um, at
+the macro's north-west corner, against 2 to 5 further south where the branch to
+``clock_tree_1120`` found its track, and met3 has 0 to 2 free tracks per tile over most of the
+rows from y = 1,385 to 1,555 um between x = 2,740 and 3,000 um. A net with the spacing rule needs
+a free track on each side as well, so the router took the first met4 column with room (x =
+2,752 um) and the first open met3 rows (y = 1,630 um). No fix has been laid out. Ways to look at
+next, to be judged at global route: a tree node for HIST's east quadrant that does not send a
+level-3 net round the macro's north-west corner, room kept for the tree nets at that corner, or
+a port balance that counts the tree nets' routed length round the macros.
 
 Not run or not shown
 --------------------
