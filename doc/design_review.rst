@@ -567,7 +567,9 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - passes on this machine: ``.ci/run`` took 13.4 minutes (805 s) from a fresh clone, an
+     - passes on this machine: ``.ci/run`` took 12.7 minutes (762 s) at commit ``f2b48f7``
+       from a fresh clone, an empty build folder and an empty ``HOME``, every lane passing;
+       13.4 minutes (805 s) from a fresh clone, an
        empty build folder and an empty ``HOME`` at commit ``ba3233b``, every lane passing, the
        mutant lane setting the time (804 s); 13.9 minutes (832 s) at commit ``6d22106``, the
        same way, and 16.3 minutes (975 s) at ``ece15d0`` with the same checks; 12.5 minutes (753 s) at commit ``0566e2b``. On the earlier machine the aim was

@@ -180,6 +180,10 @@ error), the four-state check, the floorplan and scan check, the cell-list check 
    clock_insertion: core_clk latest pin u_combine.history_base[2]$_DFFE_PP_/CLK
    clock_insertion: core_clk insertion delay 3.670 ns is over the limit of 3.500 ns
 
+With the two rows in ``signoff/pending``, ``signoff run --only clocks`` on the same layout reads
+the port skew as open (``OPEN  clocks  21 of 22 items passed``), so a full run would end SIGNOFF
+OPEN. That full run was not made.
+
 Both misses come from one net
 -----------------------------
 

@@ -159,7 +159,10 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database, and the reset-data check on the RTL with its bad input. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-`.ci/run` took 13.4 minutes (805 s) from a fresh clone, an empty build folder and an empty
+At commit `f2b48f7`, with the reset-data check and the new bench cases, `.ci/run` took 12.7
+minutes (762 s) from a fresh clone, an empty build folder and an empty `HOME`, every lane
+passing (mutants 761 s, bench 369 s, coverage 380 s), with a sign-off clocks check beside its
+first minutes. `.ci/run` took 13.4 minutes (805 s) from a fresh clone, an empty build folder and an empty
 `HOME` at commit `ba3233b`, on this machine with nothing else running, every lane passing (the
 mutants at 29 of 30 and 17 of 20, in 804 s, which set the time; the bench 391 s, coverage
 437 s). At commit `6d22106` it took 13.9 minutes (832 s) the same way, every lane passing (mutants
