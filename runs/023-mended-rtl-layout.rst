@@ -211,10 +211,14 @@ the macro's north-west corner, against 2 to 5 further south where the branch to
 ``clock_tree_1120`` found its track, and met3 has 0 to 2 free tracks per tile over most of the
 rows from y = 1,385 to 1,555 um between x = 2,740 and 3,000 um. A net with the spacing rule needs
 a free track on each side as well, so the router took the first met4 column with room (x =
-2,752 um) and the first open met3 rows (y = 1,630 um). No fix has been laid out. Ways to look at
-next, to be judged at global route: a tree node for HIST's east quadrant that does not send a
-level-3 net round the macro's north-west corner, room kept for the tree nets at that corner, or
-a port balance that counts the tree nets' routed length round the macros.
+2,752 um) and the first open met3 rows (y = 1,630 um). A probe that repeated only the routing stage's first global route on ``repair.odb`` kept the
+net's guides within x = 2,995 to 3,208 um and y = 883 to 1,456 um, with or without the spacing
+rule on it and on ``clock_tree_1121_out``. So the first route takes the way up HIST's west face,
+and the detour came with a later route of the stage (after its repair, after the antenna
+diodes, or the last route), when the corner had filled. No fix has been laid out. Ways to look
+at next, to be judged at global route: keeping the tree nets' guides from the first route, a tree node for HIST's east quadrant that does not send a level-3 net round the macro's
+north-west corner, room kept for the tree nets at that corner, or a port balance that counts
+the tree nets' routed length round the macros.
 
 Not run or not shown
 --------------------
