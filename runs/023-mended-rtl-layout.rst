@@ -216,9 +216,10 @@ net's guides within x = 2,995 to 3,208 um and y = 883 to 1,456 um, with or witho
 rule on it and on ``clock_tree_1121_out``. So the first route takes the way up HIST's west face,
 and the detour came with a later route of the stage (after its repair, after the antenna
 diodes, or the last route), when the corner had filled. No fix has been laid out. Ways to look
-at next, to be judged at global route: keeping the tree nets' guides from the first route, a tree node for HIST's east quadrant that does not send a level-3 net round the macro's
-north-west corner, room kept for the tree nets at that corner, or a port balance that counts
-the tree nets' routed length round the macros.
+at next, to be judged at global route: keeping the tree nets' guides from the first route, a
+tree node for HIST's east quadrant that does not send a level-3 net round the macro's north-west
+corner, room kept for the tree nets at that corner, or a port balance that counts the tree nets'
+routed length round the macros.
 
 Not run or not shown
 --------------------
