@@ -15,7 +15,7 @@ source flow/groute_setup.tcl
 # global route
 # Repair follows this route, so an overflow here is let through. The route after repair
 # must have none.
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose -allow_congestion
+global_route {*}$route_options -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose -allow_congestion
 step_done global_route
 
 # Repair on the routed estimate, then a second global route over the repaired design.
@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 step_done repair_timing
-set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
+set failed [catch {global_route {*}$route_options -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
 step_done global_route_after_repair
 check_overflow "the global route after repair"
 if {$failed} {

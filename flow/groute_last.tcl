@@ -17,7 +17,7 @@ source flow/groute_setup.tcl
 # with no routes of its own, so it routes anew even where the repair left none. What antenna
 # misses the new routes bring are left to detailed routing's repair rounds.
 puts "groute: the antenna repair left [join [route_overflow] { }] overflows on the map, and the design is routed again"
-set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
+set failed [catch {global_route {*}$route_options -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
 step_done global_route_after_antenna_repair
 if {$failed} {
     check_overflow "the global route after antenna repair"
@@ -40,7 +40,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_connect
-if {[catch {global_route -end_incremental -allow_congestion} message]} {
+if {[catch {global_route -end_incremental {*}$route_options -allow_congestion} message]} {
     puts "groute: the incremental route after the last repair stopped: $message"
     set overflow_total 1
 } else {
@@ -52,7 +52,7 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 step_done repair_after_last_route
 if {$overflow_total > 0} {
     puts "groute: the incremental route after the last repair left $overflow_total overflows ([join [route_overflow] { }]), so the design is routed again"
-    set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
+    set failed [catch {global_route {*}$route_options -congestion_iterations 50 -congestion_report_file $flow_dir/congestion_repair.rpt -verbose} message]
     step_done global_route_after_last_repair
     if {$failed} {
         check_overflow "the global route after the last repair"

@@ -12,6 +12,17 @@ foreach layer $signal_layers adjustment $route_adjustment {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Every global route of the stage is resistance-aware. The router then weighs the
+# resistance of the clock nets and of the nets with a spacing rule (the tree's root and
+# level-1 to level-4 nets) in its costs, and keeps them from long detours. In run 023 the
+# stage's full route after the antenna repair took the level-3 net clock_tree_112_out
+# about 1,430 um round HIST's crowded north-west corner, where the route before it had
+# kept the net beside HIST, and the port registers behind it missed the port skew limit.
+# Repeated on run 023's databases, the stage with this option kept the net within 1,021 um
+# of guides beside HIST and gave 0.444 ns of port skew and 3.500 ns of insertion at the
+# global-route estimate, against 0.875 and 3.940 ns without it.
+set route_options {-resistance_aware}
+
 # Detailed routing needs a global route without overflow, so the stage stops on any.
 # The router's own verdict is asked as well, because its count and the map's differed by
 # one on run 008's route after repair.
