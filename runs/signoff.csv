@@ -1,15 +1,15 @@
 name,figure,value
 dracaena_acq,bench_step_cycles,11701
-dracaena_acq,cell_area_um2,794577
+dracaena_acq,cell_area_um2,793402
 dracaena_acq,core_area_um2,7.84023e+06
 dracaena_acq,die_area_um2,7.96254e+06
-dracaena_acq,excepted_endpoints,295
+dracaena_acq,excepted_endpoints,316
 dracaena_acq,exceptions,16
-dracaena_acq,hold_slack_ns,0.058583
+dracaena_acq,hold_slack_ns,0.079944
 dracaena_acq,max_delays_ns,12.218
 dracaena_acq,period_ns,12.218
-dracaena_acq,power_mw,184.885
-dracaena_acq,setup_slack_ns,0.076287
+dracaena_acq,power_mw,184.935
+dracaena_acq,setup_slack_ns,0.158035
 dracaena_acq,synth_cells,75301
-dracaena_acq,timed_endpoints,46425
-dracaena_acq,wire_length_um,4.70504e+06
+dracaena_acq,timed_endpoints,46446
+dracaena_acq,wire_length_um,4.70491e+06
