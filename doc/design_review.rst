@@ -326,9 +326,15 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        off.
      - ``scripts/clock_insertion.tcl`` at ss on the routed, extracted layout, and the
        sign-off clocks check at ss and tt.
-     - open on run 023, the mended RTL's layout: 3.670 ns at ss and port skew 0.732 ns at ss
-       (0.421 ns at tt), because its level-3 net round HIST (``clock_tree_112_out``) was
-       routed about 1,430 um where about 460 um would do. Passed on run 021: 3.265 ns at ss
+     - passes on run 024, the mended RTL's layout: 3.364 ns at ss (skew 0.921 ns) on the
+       final layout with the sign-off run's parasitics, port skew 0.415 ns at ss and 0.248 ns
+       at tt. Run 023, the first layout of the mended RTL, missed with 3.670 ns and port skew
+       0.732 ns at ss, because the routing stage's last full route took its level-3 net round
+       HIST (``clock_tree_112_out``) about 1,430 um where about 460 um would do, although the
+       routes before it had kept the net beside HIST. Since commit ``59d30d6`` every global
+       route of that stage is resistance-aware, and in run 024 the net keeps to HIST's west
+       face with 0.147 pF of wire against 0.302 pF (record of run 024, which also gives the
+       probes that chose this). Passed on run 021: 3.265 ns at ss
        (skew 0.760 ns) on the final layout with the sign-off run's parasitics, port skew
        0.343 ns at ss and 0.220 ns at tt. Five trees missed
        before it. Run 008's trunk gave 3.844 ns routed. Run 012's H-tree gave
@@ -409,7 +415,11 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        same database it is within 0.030 ns of routed setup and 0.015 ns of routed insertion,
        inside both aims, while reading the other worst paths up to 0.51 ns pessimistic. It is a
        correlation trial, not yet in the routing stage, since that changes every repair from
-       there on and needs a new layout and sign-off. Listed as a weakness on run 021.
+       there on and needs a new layout and sign-off. Listed as a weakness on run 021. On run
+       024 the estimate is pessimistic by 0.150 ns: +0.009 ns of setup at the routing stage's
+       last route against +0.159 ns routed, before the ECO, by the ECO stage's extraction
+       (outside the aim), and 3.500 ns of insertion against 3.364 ns with sign-off's
+       parasitics (within it).
    * - C3
      - Setup at ss misses by 0.509 ns on 9 sequencer endpoints (``assign_state[0]`` to
        ``next_lag[1]``). The path is 11.87 ns of data: 1.06 ns clock to output, 4.91 ns in
@@ -584,8 +594,9 @@ Findings on the frozen RTL
 --------------------------
 
 These faults of the frozen RTL were found by reading it against the interface document after
-release 1.1. Each needed an RTL change (commit ``2e9cb1a``), which run 023 lays out. That
-layout is not signed off yet (port skew and clock insertion at ss, see the README).
+release 1.1. Each needed an RTL change (commit ``2e9cb1a``). Run 023 laid it out and missed
+the port skew and the clock insertion delay at ss (review item C1), and run 024 lays it out
+again with resistance-aware global routes and signs it (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +625,7 @@ layout is not signed off yet (port skew and clock insertion at ss, see the READM
        bad input. The sign-off crossings check does not judge this (a same-clock use behind a
        reset synchronizer). The core-reset sweep of ``test=registers``, whose nine added points
        fail a port that acknowledges one edge later.
-     - passes at ``4099ab6``: ``make reset-data`` and every bench run, and on run 023's
+     - passes at ``59d30d6``: ``make reset-data`` and every bench run, and on run 024's
        netlists the gate-level runs
    * - F2
      - After an E1 search that ends with 16 candidates, CONTROL = 0x1 and then a STATUS read as
@@ -626,7 +637,7 @@ layout is not signed off yet (port skew and clock insertion at ss, see the READM
      - ``test=dwell ready=held``, ``test=restart`` and ``test=confirm case=confirm_drift``
        read STATUS, the list or CONFIRM as the first access after four STARTs. Each fails on
        the released RTL.
-     - passes at ``4099ab6``, and on run 023's netlists
+     - passes at ``59d30d6``, and on run 024's netlists
    * - F3
      - A sample gap restarts a search that holds 16 candidates. The list, the confirm results
        and the newest result of beat 1 were cleared about 36 cycles after the gap instead of at
@@ -640,7 +651,7 @@ layout is not signed off yet (port skew and clock insertion at ss, see the READM
        case=confirm_drift`` checks beat 1 of the step that runs at a gap in the dwell. Each
        fails on the released RTL. The clear of beat 1's newest result at the new round's first
        step is not observed.
-     - passes at ``4099ab6``, and on run 023's netlists
+     - passes at ``59d30d6``, and on run 024's netlists
 
 Run time and mutants
 --------------------

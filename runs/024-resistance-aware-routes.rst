@@ -155,5 +155,47 @@ sign-off run's parasitics::
    clock_insertion: core_clk latest pin u_combine.history_base[2]$_DFFE_PP_/CLK
    CLOCK INSERTION PASS
 
-The pending list then lost both rows (the port skew and the clock insertion), and the release
-run below signs the layout.
+The pending list then lost both rows (the port skew and the clock insertion), at commit
+``fe7dee2``.
+
+Release run
+-----------
+
+``signoff run signoff/dracaena_acq.toml --release -D flow=build/flow -j 14 --out
+build/signoff/release`` at commit ``fe7dee2`` on the same layout, beside the hand-off views::
+
+   PASS  clocks       22 of 22 items passed, 1732 s
+   PASS  gatesim      24 of 24 items passed, 3163 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dracaena_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars pass, nothing is open, and the record check finds the figures of
+``runs/signoff.csv``. This layout is release 1.2. The routing check notes that nets with a
+non-default rule were held to the LEF's spacing and not to the rule's own, so the spacing rule
+on the tree nets is not checked by sign-off.
+
+Hand-off views
+--------------
+
+``make handoff``, ``make handoff-readback``, ``make clock-latency`` and ``make pin-table`` on the
+final layout, beside the release run::
+
+   check_handoff: SPEF ss_100C_1v60 (max RC) 92398 nets, 886.0 pF
+   check_handoff: SPEF tt_025C_1v80 (nom RC) 92398 nets, 812.0 pF
+   check_handoff: SPEF ff_n40C_1v95 (min RC) 92398 nets, 723.9 pF
+   HANDOFF PASS: 17 views in build/flow/handoff
+   readback: flat func ss_100C_1v60 rpt setup from inputs: 0.851 ns, rpt_tready to u_report.drop_count[13]$_DFFE_PN0P_/D
+   readback: flat func ff_n40C_1v95 smp hold from inputs: 0.122 ns, smp_data[0] to u_sample_fifo.sample_data[0]$_DFF_P_/D
+   clock_latency: ss_100C_1v60 core_clk registers 8055 min 2.443 mean 2.882 max 3.364 ns
+
+The view check's bad input failed as it must (74 faults). The pin table is unchanged apart from
+its header: the pins are where they were in run 021.
+
+Not run
+-------
+
+* Run 024 started from run 023's database after the tree stage and its repair, whose inputs
+  are unchanged, so those stages were not run again. No rebuild of run 024 from a fresh clone
+  and an empty build folder was made.
+* CI (``.ci/run``) does not route, so the change of the routing stage leaves it as it was, and
+  it was not timed for this commit.

@@ -302,3 +302,15 @@ router's violation count.
      - 0 (every route of the routing stage and of the ECO)
      - 7,840,000
      - 023-mended-rtl-layout.rst
+   * - 024
+     - 59d30d6 (every global route of the routing stage resistance-aware), from run 023's tree stage on
+     - final layout and ``make signoff SIGNOFF_ARGS=--record THREADS=12``: every check passes, port skew 0.415 ns and the project's clock insertion check 3.364 ns at ss, but the verdict is SIGNOFF FAIL on the stale pending row for the port skew; with the pending list empty, the release run at fe7dee2 ends SIGNOFF PASS (release 1.2)
+     - 12
+     - 75,301 (synthesis), 719,743 instances with fill
+     - +0.158 at sign-off; +0.009 at global route; +0.159 routed before the ECO
+     - 0.000 at global route
+     - +0.080 at ff at sign-off (func and shift)
+     - 0 after the first route and after repair, 8 after the antenna repair (met1 1, met2 2, met3 3, met4 2), 0 after the new route and after the repair on it
+     - 0 (every route of the routing stage and of the ECO)
+     - 7,840,000
+     - 024-resistance-aware-routes.rst

@@ -8,9 +8,9 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-![Routed layout](runs/023-routed.png)
+![Routed layout](runs/024-routed.png)
 
-The picture is the routed design of run 023 after its post-route ECO and before fill, drawn by
+The picture is the routed design of run 024 after its post-route ECO and before fill, drawn by
 `scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
 signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the
 snapshot buffer at the west end and the candidate history at the east end of the central
@@ -18,24 +18,22 @@ channel, and the logic fills the channel between them.
 
 The table holds every target of the specification, the specification's limits locked in
 `signoff/dracaena_acq.limits.toml` included, with the figure measured against it. Layout and
-sign-off figures come from run 023 unless the row names another run: the layout of the RTL at
-this commit (the register port and clears mended at commit `2e9cb1a`, the flow of `4f145b2`),
-signed by `make signoff SIGNOFF_ARGS=--record THREADS=12` at commit `4099ab6` (record
-`runs/023-mended-rtl-layout.rst`, figures in `runs/signoff.csv`). That run ended **SIGNOFF
-FAIL** on one item, the `core_clk` port skew at ss, and the project's clock insertion check
-failed as well. Both rows are open below and listed in `signoff/pending`. Rows that name run 021
-give figures of release 1.1, the signed-off layout of the RTL before the mend. "Estimate" in the
-last column means that the figure rests on the typical-only SRAM views or on the
-specification's SRAM currents.
+sign-off figures come from run 024 unless the row names another run: the layout of the RTL at
+this commit (the register port and clears mended at commit `2e9cb1a`) with the flow of commit
+`59d30d6`, signed by `make signoff SIGNOFF_ARGS=--record THREADS=12` at that commit and by the
+release run at commit `fe7dee2` (record `runs/024-resistance-aware-routes.rst`, figures in
+`runs/signoff.csv`). Rows that name run 021 give figures of release 1.1, the signed-off layout
+of the RTL before the mend. "Estimate" in the last column means that the figure rests on the
+typical-only SRAM views or on the specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Function against the reference model | every bench run passes | every bench run passes (17 of 17 items, the runs 98 s in all) at commit `4099ab6`. The cases for the clears at START and at a restart fail on the released RTL, as does the core-reset sweep's point set against a port that acknowledges one edge late (record of run 023) | run 023 bench check | closed |
-| Coverage of the RTL | 90% of lines and of branches | 98.22% of lines and 97.24% of branches | run 023 coverage check | closed |
-| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 (96.7% and 85%). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | run 023 mutants check | closed |
-| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist) | run 023 | closed |
-| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved | run 023 rtl check | closed |
-| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 023, `scripts/xcheck.sh` | closed |
+| Function against the reference model | every bench run passes | every bench run passes (17 of 17 items, the runs 118 s in all) at commit `59d30d6`. The cases for the clears at START and at a restart fail on the released RTL, as does the core-reset sweep's point set against a port that acknowledges one edge late (record of run 023) | run 024 bench check | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.22% of lines and 97.24% of branches | run 024 coverage check | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 (96.7% and 85%). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | run 024 mutants check | closed |
+| Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist) | run 024 | closed |
+| Netlist against the RTL | `signoff` rtl passes | 6 of 6 items, every register proved | run 024 rtl check | closed |
+| Four-state check after reset | no unknown control output | PASS on the final netlist, 200 core cycles after reset | run 024, `scripts/xcheck.sh` | closed |
 | Step time | at most 12,500 core cycles from the time reference to the end of the combine pass (goal `bench_step_cycles`) | 11,701 cycles | run 008 bench check and goals | closed |
 | Step phases | forward and inverse about 5,200 cycles each (10 stages of at most 522, drain under 10 cycles), cross about 1,050, combine about 260 | 5,196, 5,193, 1,036 and 267 cycles | unit simulation, on unit benches that are not in the repository | closed |
 | Step rate | stride S even and at least 314 samples (12,560 cycles), one step every 153.5 us, a full E1 search of 16 windows and 64 bins at M = 4 in about 629 ms | `test=workload` runs S = 314 without an overrun. `test=stride_clamp` reads STRIDE 312 and 313 back as 314, and reports a boundary that comes during a step with the overrun bit. The full search time is derived, not measured | run 008 bench check | closed |
@@ -45,85 +43,87 @@ specification's SRAM currents.
 | Sample FIFO | 16 entries, of which forward stage 0 fills at most 15 at 2.046 Msps | no sample-gap flag at the real sample rate in `test=workload`. A forced overflow in `test=restart` is flagged and restarts the search as specified. The fill level itself is not measured | run 008 bench check | closed |
 | Confirm dwell | S = 372 with 22 slots, start chips from 32 to 3,804, each candidate's steps exactly 8,184 samples apart over 25 periods, code Doppler correction held to 64 half chips | `test=confirm case=confirm_drift` passes with corrections up to 7 half chips, slots, spacing, corrected start chips and results against the model. Every E1 confirm request starts at chip 3,836 or below in every run. The 41 cycles of the drift computation in acq_code_drift are not measured on their own | run 008 bench check | closed |
 | Restart after a sample gap | the rule of the specification | `test=restart` matches the model's restarted search, and `test=resets` finds one restart bit for each `smp_rst_n` pulse | run 008 bench check | closed |
-| Resets | own active-low reset per domain, asserted asynchronously and released through reset_sync. `smp_rst_n` and `reg_rst_n` reach `core_clk` logic only through sync_reset, as a synchronous reset, and no reset of either side replays an access or gives a false acknowledge | every raw reset is held to its synchronizer (crossings check), recovery and removal pass at every corner, and `test=resets` passes. No reset-state flop is taken as data in its own clock domain without a synchronizer stage (`make reset-data`, which reports 38 such flops on the released RTL). The core-reset sweep of `test=registers` (33 points) passes on the RTL and on both netlists. `reg_ack` can rise at the first `reg_clk` edge after `core_rst_n` falls, for an access performed before the reset, as the interface's Resets section says | run 023 crossings, slack, bench and gatesim checks | closed |
+| Resets | own active-low reset per domain, asserted asynchronously and released through reset_sync. `smp_rst_n` and `reg_rst_n` reach `core_clk` logic only through sync_reset, as a synchronous reset, and no reset of either side replays an access or gives a false acknowledge | every raw reset is held to its synchronizer (crossings check), recovery and removal pass at every corner, and `test=resets` passes. No reset-state flop is taken as data in its own clock domain without a synchronizer stage (`make reset-data`, which reports 38 such flops on the released RTL). The core-reset sweep of `test=registers` (33 points) passes on the RTL and on both netlists. `reg_ack` can rise at the first `reg_clk` edge after `core_rst_n` falls, for an access performed before the reset, as the interface's Resets section says | run 024 crossings, slack, bench and gatesim checks | closed |
 | Word width and surface | W = 12 (12 to 16 allowed), signed 32-bit surface with saturation, M clamped so that M full-scale passes fit in 31 bits | W = 12 with a correlator SNR loss of 0.026 dB in the model. `test=fullscale` at M = 31 equals the model with no wrap | run 001, run 008 bench check | closed |
 | Combine weight | p(l) = \|Y_B(l)\|² − (w/8)·\|Y_P(l)\|² with w programmable from 8 to 12 (β from 1.0 to 1.5), signed surface words | WEIGHT clamps to 8 to 12 in `test=registers`, and the cases at w = 8 (`workload`), 10 (`dwell`) and 12 (`l1c`) match the model | run 008 bench check | closed |
-| Cell count | about 72,000 cells at W = 12 (corrected from the first 38,000), a ceiling of 76,000 in the specification's limits | 75,301 cells after synthesis, 72,255 without buffers and ties, 720,047 instances with fill on the final layout (the size check allows up to 114,000 cells) | run 023 size check | closed |
+| Cell count | about 72,000 cells at W = 12 (corrected from the first 38,000), a ceiling of 76,000 in the specification's limits | 75,301 cells after synthesis, 72,255 without buffers and ties, 719,743 instances with fill on the final layout (the size check allows up to 114,000 cells) | run 024 size and lvs checks | closed |
 | Die area | at most 7,963,000 um2 (goal `die_area_um2`) | 3,561.32 x 2,235.84 um = 7,962,541.7 um2, 458 um2 inside. The goal was added to the specification's limits after run 008 (commit `2ac4b8d`), so that run's goals check judged only the step time | run 008 placement check | closed |
 | Outline and utilization | core at 1.6:1 and 44% starting utilization, fixed at RTL freeze | core 3,541.08 x 2,214.08 um (7.840 mm2, 1.599:1), 44.09% at run 006's placement and 44.06% at run 008's | runs 006 and 008, `scripts/check_floorplan.tcl` | closed |
 | Macro rows and channels | ten macros in two rows with the north row mirrored (MX) so that port 1 faces the central channel, edge channels of 40 um, outer channels of about 100 um | the floorplan and scan check passes every item on run 008's stitched database (outline, utilization, keep-outs, pin sides, macro orientation, layers, chains). Edge channels 39.6 and 40.0 um | run 008, run 006 for the channel widths | closed |
-| Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2, every pin inside the die with its outer side on the die edge, where run 008's `core_clk` pin stood 0.5 um outside it | run 021, `scripts/pin_table.tcl` | closed |
-| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,512 signal nets, 4,705 mm of wire. Before the ECO: 1,731.4 mm on met1, 1,578.2 on met2, 996.5 on met3 and 399.0 on met4, 653,882 vias | run 023 routing check | closed |
+| Pins | west 31 (sample stream, replica), east 67 (report stream), north 97 (register port, scan, clocks, resets) | 31 on met3, 67 on met3 and 97 on met2, every pin inside the die with its outer side on the die edge, where run 008's `core_clk` pin stood 0.5 um outside it | run 024 (the pins of run 021), `scripts/pin_table.tcl` | closed |
+| Signal layers | met1 to met4 only, nothing routed over a macro (the specification's `top_layer`) | 0 nets above met4, 0 opens and 0 shorts of 92,454 signal nets, 4,705 mm of wire: 1,736.3 mm on met1, 1,578.1 on met2, 991.2 on met3 and 399.3 on met4, 654,448 vias | run 024 routing check | closed |
 | Supply layers and pins | met1 rails, met4 straps in the channels, met5 straps over the core joined to the macro rings, supply pins only at the met5 strap ends of the west and east edges (the specification's `top_supply_layer`) | the grid check finds both nets fed and nothing cut off, and no supply net lies above met5. The abstract has 40 `vccd1` and 41 `vssd1` met5 strap ends on each of the west and east edges | run 008 grid and routing checks, run 011 view check | closed |
-| Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow, which stopped run 018 on 12 overflows that the antenna diodes left in the peak-list logic. Run 019's routability-driven placement routes clean before the antenna repair, and a new route clears the 14 that the repair leaves Run 023's routes have none either | run 008 routing, runs 010, 012, 015, 018, 019 and 023 | closed |
-| Antennas | no violation | none on the final layout. Detailed routing took the nets over the ratio from 346 to 36, 6 and 2 in three rounds, and the ECO repaired those | run 023 antenna check | closed |
-| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items (720,047 instances, 93,063 nets, 197 ports), on the final layout | run 023 drc and lvs checks | closed |
-| Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings (run 023) | run 008 sdc and bench checks, run 023 crossings check | closed |
-| Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. In `shift`, setup +21.176 ns at ss and hold +0.059 ns at ff (`u_reg_port.access_wdata[1]` to `u_regfile.pending_wdata[1]`, the block's worst hold) | run 023 sdc and slack checks | closed |
-| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 295 endpoints, every bound 12.218 ns. The constrained check passes all 19 items | run 023 exceptions and constrained checks | closed |
-| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | **`core_clk` 3.670 ns** on the final layout (mean 2.868 ns, skew 1.219 ns), 0.170 ns over. The latest pin, `u_combine.history_base[2]`, is behind the same level-3 net round HIST as the late port registers (row Port register skew). Run 021's layout of the released RTL had 3.265 ns with the same tree builder; five trees missed before it (runs 008, 012, 013, 017 and 019 to 020, in the review's row C1). `smp_clk` 1.386 ns, `reg_clk` 1.437 ns. The tree stage's estimate gives 3.117 ns mean and 3.43 ns for the latest port register | run 023, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008 to 021 | open |
-| core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159`. Since commit `cd818dd` the root and level-1 to level-4 nets carry a spacing rule of one free track on each side at the default width, and run 021's global routes have no overflow. Since commit `4f145b2` a leaf whose clusters fall into more than four groups of 200 um is grouped over up to 400 um, so that its level-5 net drives at most four taps (run 023) | runs 012, 013, 015, 021 and 023 | closed |
+| Global routing at the SRAM edges | no overflow, each SRAM top edge 5.7 um above a global-routing tile boundary | 196 one-track overflows, most in tiles of capacity 0 along the top edge of the candidate history, with the edges 0.8 um above a boundary. Detailed routing ended with 0 violations, opens and shorts. Run 010's floorplan (commit `059e651`) gives 0 overflows on its placement and its repaired database, routed without timing, and every route of run 015's routing stage (first route, after repair, after antenna repair) ends with 0 on every layer. The routing stages now stop on any overflow, which stopped run 018 on 12 overflows that the antenna diodes left in the peak-list logic. Run 019's routability-driven placement routes clean before the antenna repair, and a new route clears the 14 that the repair leaves. The last routes of runs 023 and 024 have none either | run 008 routing, runs 010, 012, 015, 018, 019, 023 and 024 | closed |
+| Antennas | no violation | none on the final layout. Detailed routing took the nets over the ratio from 372 to 34 and 2 in three rounds, and the ECO repaired the one left | run 024 antenna check | closed |
+| DRC, LVS | clean | DRC passes with 0 violations (3 of 3 items, SRAMs as black boxes, density not checked), and LVS passes 11 of 11 items (719,743 instances, 93,005 nets, 197 ports), on the final layout | run 024 drc and lvs checks | closed |
+| Clocks | `core_clk` 81.84 MHz (12.218 ns), `smp_clk` 16.368 MHz (61.094 ns), `reg_clk` 40 MHz (25.0 ns), asynchronous to each other in `func` | the SDC's periods pass against the design's targets, and the bench applied 12.22, 61.09 and 25.0 ns. The crossings check passes 11 of 11 items over 402 crossings (run 024) | run 008 sdc and bench checks, run 024 crossings check | closed |
+| Modes | `func`, and `shift` with one 20 MHz tester clock (50 ns) on all three clock ports, timed as synchronous | both modes pass the sdc check at all three corners. In `shift`, setup +21.056 ns at ss and hold +0.080 ns at ff (`u_combine.value_odd[4]` to `u_combine.u_power_prn_odd.power[0]`, the same path and slack as in `func`) | run 024 sdc and slack checks | closed |
+| Crossing bounds | every crossing path bounded by `set_max_delay` of 12.218 ns with hold cut | 16 exceptions with reasons over 316 endpoints, every bound 12.218 ns. The constrained check passes all 19 items | run 024 exceptions and constrained checks | closed |
+| Clock insertion delay at ss | at most 3.5 ns routed and extracted, 3.1 ns aimed for at the placement estimate | `core_clk` 3.364 ns on the final layout (mean 2.882 ns, skew 0.921 ns), latest pin `u_combine.history_base[2]`. Run 023 had 3.670 ns, because the routing stage's last full route took the level-3 net `clock_tree_112_out` about 1,430 um round HIST's crowded north-west corner. Since commit `59d30d6` every global route of that stage is resistance-aware, and the net keeps to HIST's west face (0.147 pF of wire against 0.302 pF). Run 021 had 3.265 ns with the same tree builder; five trees missed before it (runs 008, 012, 013, 017 and 019 to 020, in the review's row C1). `smp_clk` 1.458 ns, `reg_clk` 1.446 ns. The tree stage's estimate gives 3.117 ns mean and 3.43 ns for the latest port register | run 024, `scripts/clock_insertion.tcl` with sign-off's SPEF; runs 008 to 023 | closed |
+| core_clk H-tree | `clkinv_8` root and H-tree levels, own branches for the outer channels, only `clkinv_8`, `clkbuf_8`, `clkbuf_4` and the gate copies on the tree, root and level nets on met3 and met4 | laid out and routed in run 015, with the cell-list check passing at every checkpoint. The double-width rule on the root and level nets kept the first global route of run 012 in its congestion passes (GRT-0273) and was taken off at commit `ea00159`. Since commit `cd818dd` the root and level-1 to level-4 nets carry a spacing rule of one free track on each side at the default width, and run 021's global routes have no overflow. Since commit `4f145b2` a leaf whose clusters fall into more than four groups of 200 um is grouped over up to 400 um, so that its level-5 net drives at most four taps (run 023). Since commit `59d30d6` every global route of the routing stage is resistance-aware, which keeps the tree's nets from detours round the macros (run 024) | runs 012, 013, 015, 021, 023 and 024 | closed |
 | Clock gates | `sdlclkp_4` gates for the transform, cross-spectrum, combine, peak and confirm groups, opened by `scan_en` | five `clock_gate` instances in the RTL and five gates after synthesis. The shift passes through every chain of the final netlist, gated flops included | run 001, run 008 scan shift | closed |
-| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 141.8 ps, 0 of 8,340 pins over | run 023 clocks check | closed |
-| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | **0.732 ns at ss**, 64 of 118 port registers over: the `rpt_tdata` registers at 3.60 ns against a mean of 2.868 ns, behind the level-3 net round HIST (`clock_tree_112_out`), which the global router took about 1,430 um round HIST's crowded north-west corner where about 460 um would do. 0.421 ns at tt and 0.282 ns at ff. Run 021 had 0.343 ns at ss | run 023 clocks check | open |
+| Clock pin slew | at most 150 ps at tt (sign-off clocks check) | 142.3 ps, 0 of 8,340 pins over | run 024 clocks check | closed |
+| Port register skew | within 0.5 ns of the mean of all `core_clk` registers at ss and tt (sign-off clocks check) | 0.415 ns at ss, 0 of 118 port registers over (the latest, `u_report.rpt_tdata[2]`, at 3.297 ns against a mean of 2.882 ns), 0.248 ns at tt and 0.170 ns at ff. Run 023 had 0.732 ns at ss behind the level-3 net round HIST (row Clock insertion delay at ss); run 021 had 0.343 ns | run 024 clocks check | closed |
 | Derates, uncertainty, drivers and loads | 5% OCV, 10% on the SRAMs, 0.37 ns setup and 50 ps hold uncertainty, every input driven by a `buf_4` and every port loaded with 20 fF | the sdc check finds them in both modes at all three corners | run 008 sdc check | closed |
-| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.076 ns in `func` (`u_peak.valid[15]` to `u_sequencer.start_count[21]`), all 45 slack items pass in both modes at every corner. The routed layout had +0.079 ns before the ECO and 0.000 ns at the global-route estimate | run 023 slack check | closed |
-| Hold at ss and ff | no violation | +0.059 ns at ff in `shift` (`u_reg_port.access_wdata[1]` to `u_regfile.pending_wdata[1]`), +0.089 ns at ff in `func` (`u_spectral.u_transform.u_butterfly_a.pass_2_re[0]` to `pass_3_re[0]`), +0.479 ns at ss | run 023 slack check | closed |
-| Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Setup +34.110 ns at ss (`smp_data[4]`), hold +0.451 ns at ss and +0.111 ns at ff (`smp_data[5]`) | run 021 slack check, and the read-back of its views by interface (record of run 022). Run 023's slack check passes every port path at every corner, with no read-back by interface | closed |
-| Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Setup +4.359 ns from `rep_req_ready` and +4.154 ns to `rep_req_start[13]` at ss, hold +0.113 ns from `rep_last` and +0.405 ns to `rep_ready` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022). Run 023's slack check passes every port path at every corner, with no read-back by interface | closed |
-| Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | met. Setup +0.323 ns from `rpt_tready` and +1.549 ns to `rpt_tdata[29]` at ss, the worst port paths of the block, hold +0.346 ns from `rpt_tready` and +0.461 ns to `rpt_tdata[0]` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022). Run 023's slack check passes every port path at every corner, with no read-back by interface | closed |
-| Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Setup +10.043 ns from `reg_addr[5]` and +10.484 ns to `reg_rdata[2]` at ss, hold +0.244 ns from `reg_wdata[14]` and +0.328 ns to `reg_rdata[24]` at ff | run 021 slack check, and the read-back of its views by interface (record of run 022). Run 023's slack check passes every port path at every corner, with no read-back by interface | closed |
-| Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +25.041 ns at ss (`scan_out[2]`) | run 023 slack check | closed |
-| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 0 pins over at every corner in both modes, and no pin over its load (electrical 19 of 19 items). The routed layout had 45 slew pins before the ECO | run 023 electrical check | closed |
+| Setup at ss | no violation with extracted parasitics (11.3 ns a datapath stage, 4.8 ns for an SRAM read from the falling edge) | +0.158 ns in `func` (`u_peak.valid[12]` to `u_sequencer.start_count[21]`), all 45 slack items pass in both modes at every corner. The routed layout had +0.159 ns before the ECO by the ECO stage's extraction and +0.009 ns at the global-route estimate | run 024 slack check | closed |
+| Hold at ss and ff | no violation | +0.080 ns at ff in `func` and in `shift` (`u_combine.value_odd[4]` to `u_combine.u_power_prn_odd.power[0]`), +0.451 ns at ss | run 024 slack check | closed |
+| Port budget, `smp_*` | 24.4 ns outside, 36.7 ns left to the block, minimum 0 ns | met. Setup +34.109 ns at ss (`smp_data[4]`), hold +0.474 ns at ss and +0.122 ns at ff (`smp_data[0]`) | run 024 slack check, and the read-back of its hand-off views by interface (`make handoff-readback`, flat `func`) | closed |
+| Port budget, `rep_*` | 4.9 ns outside in and out, 7.3 ns left to the block | met. Setup +4.059 ns from `rep_req_ready` and +4.306 ns to `rep_req_start[3]` at ss, hold +0.143 ns from `rep_last` and +0.371 ns to `rep_ready` at ff | run 024 slack check, and the read-back of its hand-off views by interface (`make handoff-readback`, flat `func`) | closed |
+| Port budget, `rpt_*` | 5.5 ns outside in and out, 6.7 ns left to the block, `rpt_tready` the tightest input | met. Setup +0.851 ns from `rpt_tready` and +2.978 ns to `rpt_tlast` at ss, hold +0.248 ns from `rpt_tready` and +0.458 ns to `rpt_tdata[10]` at ff | run 024 slack check, and the read-back of its hand-off views by interface (`make handoff-readback`, flat `func`) | closed |
+| Port budget, `reg_*` | 12.5 ns outside in and out, 12.5 ns left to the block | met. Setup +10.119 ns from `reg_req` and +10.543 ns to `reg_rdata[3]` at ss, hold +0.252 ns from `reg_wdata[29]` and +0.303 ns to `reg_rdata[0]` at ff | run 024 slack check, and the read-back of its hand-off views by interface (`make handoff-readback`, flat `func`) | closed |
+| Port budget in `shift` | 20 ns outside on every port, 30 ns left to the block | met, worst output setup +25.043 ns at ss (`scan_out[2]`) | run 024 slack check | closed |
+| Slew, load | 0.75 ns on every pin, the SRAM address and mask pins included (a macro-pin exception with its reason), and Liberty's load limits | 0 pins over at every corner in both modes, and no pin over its load (electrical 19 of 19 items). The routed layout had 33 slew pins before the ECO | run 024 electrical check | closed |
 | SRAM read capture | capture flop within 80 um of `dout`, which drives at most 27.6 fF | placement moves the captures in front of the `dout1` pins (20.7 um at most on run 006's database). `dout1[1]` of `u_spectral.u_boc1` drives 26.49 fF against 27.56 fF at ff | run 006, run 008 electrical check | estimate |
-| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.9 mW at tt on `test=workload` | run 023 power check | estimate |
-| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on `vssd1` and 0.522% (9.40 mV) on `vccd1` | run 023 ir check | estimate |
-| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains, two of 1,043 flops and six of 1,042, with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (814 output bits and 133,408 flop states without an error). A capture cycle has not been simulated | run 023, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
-| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of run 023, the tree, ECO and final checkpoints included | runs 008, 016, 020, 021 and 023, `scripts/cell_list.py` | closed |
-| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass. Crossings 11 of 11 items over 402 crossings, constrained 19 of 19, exceptions 16 with reasons over 295 endpoints | run 023 | closed |
+| Power | about 150 mW at tt (planned), SRAM currents of 6 mA for a 512x32 and 3 mA for a 1024x8 | 184.9 mW at tt on `test=workload` | run 024 power check | estimate |
+| Static IR drop | 3% per rail from the met5 pins (planned under 1.5%) | 0.541% (9.74 mV) on `vssd1` and 0.523% (9.41 mV) on `vccd1` | run 024 ir check | estimate |
+| Scan | full scan, 8 chains within 5%, a lockup latch at each change of clock, no chain ending on a synchronizer's first stage | 8 chains, two of 1,043 flops and six of 1,042, with 2 lockup latches, traced by the floorplan and scan check, which also finds no chain ending on a synchronizer's first stage. The shift through every chain of the final netlist passes (814 output bits and 133,408 flop states without an error). A capture cycle has not been simulated | run 024, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
+| Cell list | approved cells only at every checkpoint, and only the listed clock cells on clock nets | PASS at every checkpoint of run 023, the tree checkpoint included, and of run 024 from the routing stage on, the ECO and final checkpoints included | runs 008, 016, 020, 021, 023 and 024, `scripts/cell_list.py` | closed |
+| Placement, macros, grid, parasitics, corners, sdc, exceptions, routing, crossings | `signoff` passes them | all pass. Crossings 11 of 11 items over 402 crossings, constrained 19 of 19, exceptions 16 with reasons over 316 endpoints | run 024 | closed |
 
 ## Status
 
-The RTL at this commit is **not signed off**. RTL freeze was declared at commit `7eb01e8`, and
-since then an RTL change needs a reason from a report, a review or a failing test. The report
-latency L = 12,544 core cycles is frozen with it, and the outline was fixed at the frozen RTL's
-derived core (recorded in run 006).
+The RTL at this commit is **signed off** on run 024's layout, which is release 1.2. RTL freeze
+was declared at commit `7eb01e8`, and since then an RTL change needs a reason from a report, a
+review or a failing test. The report latency L = 12,544 core cycles is frozen with it, and the
+outline was fixed at the frozen RTL's derived core (recorded in run 006).
 
 Commit `2e9cb1a` changed the frozen RTL for three faults (review items F1 to F3). The register
 side of the handshake took the core-reset copy from reset_sync as data in 35 `reg_clk` flops,
 START cleared the candidate list and the confirm results about 36 core cycles late, and a
 restart after a sample gap cleared them at the gap instead of at the first step of the new
-round. Run 023 laid the mended RTL out from an empty build folder, and `make signoff
-SIGNOFF_ARGS=--record THREADS=12` at commit `4099ab6` ended **SIGNOFF FAIL** with 28 checks
-passing and one failing: the `core_clk` port skew at ss, 0.732 ns against 0.5 ns (64 of 118 port
-registers over, all of them `rpt_tdata` registers at the east edge). The project's clock
-insertion check failed too, 3.670 ns at ss against 3.5 ns. Both come from one level-3 tree net,
-`clock_tree_112_out`, which the global router took about 1,430 um round HIST's crowded
-north-west corner where about 460 um would do, and the tree stage balances the port registers at
-the placement estimate, which cannot see that. Both items stand in `signoff/pending` with their
-figures, and no fix has been laid out yet. Every other check passed: setup +0.076 ns at ss, hold
-+0.059 ns at ff, slew and load, DRC, LVS, antennas, IR drop, routing, crossings, the
-constraints, the bench (with the new cases for the clears, each failing on the released RTL),
-coverage, mutants and the gate-level runs of both netlists. So did the project's own scan shift,
-four-state, floorplan and scan, cell-list and reset-data checks, each with its bad input
-failing as it must (record `runs/023-mended-rtl-layout.rst`).
+round. Run 023 laid the mended RTL out from an empty build folder and missed two clock figures
+at ss: the `core_clk` port skew (0.732 ns against 0.5 ns, which failed sign-off) and the
+project's clock insertion check (3.670 ns against 3.5 ns). Both came from one level-3 tree net,
+`clock_tree_112_out`, which the routing stage's last full route took about 1,430 um round HIST's
+crowded north-west corner, although the routes before it had kept it beside HIST (record
+`runs/023-mended-rtl-layout.rst`).
 
-Release 1.1 is run 021's layout of the RTL before the mend, and it is signed off: `make signoff
-SIGNOFF_ARGS=--record THREADS=14` at commit `7bdaeb3` ended SIGNOFF PASS with 29 checks and
-every own check passing (clock insertion 3.265 ns, port skew 0.343 ns), and its release run
-ended SIGNOFF PASS (Release). Run 022 rebuilt it bit for bit from a fresh clone of commit
-`251131e` and an empty build folder and signed it again (record
-`runs/022-clean-checkout-signoff.rst`). That layout carries faults F1 to F3.
+Commit `59d30d6` makes every global route of the routing stage resistance-aware, so that the
+router weighs the tree nets' resistance and keeps them from such detours. Run 024 took run
+023's database after the tree stage and its repair and laid it out again from the routing
+stage (`make gds THREADS=12`). `make signoff SIGNOFF_ARGS=--record THREADS=12` at that commit
+passed every check but one item: the pending row that run 023 had left for the port skew,
+which now passes (0.415 ns at ss), so the command asked for the row to go and ended SIGNOFF
+FAIL on it. Every own check passed, the clock insertion check with 3.364 ns. With both rows
+gone from `signoff/pending` (commit `fe7dee2`), the release run on the same layout ended
+**SIGNOFF PASS** with 30 checks, the record check included, and nothing open (record
+`runs/024-resistance-aware-routes.rst`).
+
+Release 1.1, run 021's layout of the RTL before the mend, was signed off in the same way
+(clock insertion 3.265 ns, port skew 0.343 ns), and run 022 rebuilt it bit for bit from a
+fresh clone and an empty build folder (record `runs/022-clean-checkout-signoff.rst`). It
+carries faults F1 to F3, and release 1.2 replaces it.
 
 The flow takes about 1.5 hours from synthesis to GDS on this machine (run 022: 5,373 s of
 stages, of which placement 14 minutes, the routing stage 12, detailed routing 44 on 14 threads
-and the ECO 14; run 023 about 1.5 hours on 12 threads with other work beside it), and the
-sign-off run about an hour, most of it in the gate-level runs (3,402 s in run 022, 3,018 s in
-run 023).
+and the ECO 14). In run 024 the resistance-aware routing stage took 27 minutes, detailed routing
+43 and the ECO 15. The sign-off run takes about an hour, most of it in the gate-level runs
+(3,402 s in run 022, 3,730 s in run 024).
 
 Weaknesses that stay listed: the tree stage balances the port registers and bounds its nets'
 loads at the placement estimate, which does not see a tree net that the router takes round a
-macro (run 023's misses); the bench does not observe the restart clearing the newest result of
+macro (run 023's misses, which the resistance-aware routes of run 024 avoid but no check of the
+tree stage foresees); the bench does not observe the restart clearing the newest result of
 beat 1, and the confirm run's sample gap drops the model comparison of candidates 14 and 15's
 results; the core half's acknowledge toggle samples `access_done`, which falls between edges
 when the core reset asserts (either outcome is handled, but the flop can go metastable; found
@@ -240,8 +240,17 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-The mended RTL (commit `2e9cb1a`, run 023) has no release yet: its layout is not signed off
-(see Status), so no release run, hand-off views or read-back were made for it.
+Release 1.2 is the layout of run 024 (the RTL mended at commit `2e9cb1a`, the flow of commit
+`59d30d6`, record `runs/024-resistance-aware-routes.rst`), and it is **signed off**. Its recorded
+sign-off run passed every check and every check of the project's own, and ended SIGNOFF FAIL
+only on the pending row that run 023 had left for the port skew, which by then passed. With the
+pending list empty, `signoff run signoff/dracaena_acq.toml --release -D flow=build/flow -j 14
+--out build/signoff/release` on the same layout at commit `fe7dee2` ended SIGNOFF PASS with 30
+checks, the record check included, and nothing open. The hand-off views of that layout (`make
+handoff`) pass their check and read back, flat and by interface, with the port slacks of the
+integration notes (`make handoff-readback`). Run 024 took run 023's database after the tree
+stage and its repair, built from an empty build folder with the same inputs, and no rebuild of
+release 1.2 from a fresh clone was made.
 
 Release 1.1 is the layout of run 021 (flow of commit `cd818dd`, signed at commit `7bdaeb3`,
 record `runs/021-spaced-tree-nets.rst`), and it is **signed off**. The recorded sign-off run ended
@@ -252,7 +261,7 @@ with 30 checks, the record check included, and nothing open. The hand-off views 
 by interface with the port slacks of the integration notes (run 022's record). Run 022 rebuilt
 the same layout, bit for bit, from a fresh clone and an empty build folder, and its recorded
 sign-off ended SIGNOFF PASS with every own check passing. Its RTL has the three faults that
-commit `2e9cb1a` mends (review items F1 to F3).
+commit `2e9cb1a` mends (review items F1 to F3), and release 1.2 replaces it.
 
 Release 1.0, the layout of run 020 (commit `b1170f4`), was not signed off: the project's clock
 insertion check read 3.518 ns at ss against 3.5 ns. Release 1.1 closes that item (3.265 ns) and
