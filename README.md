@@ -123,7 +123,8 @@ and the ECO 14). In run 024 the resistance-aware routing stage took 27 minutes, 
 Weaknesses that stay listed: the tree stage balances the port registers and bounds its nets'
 loads at the placement estimate, which does not see a tree net that the router takes round a
 macro (run 023's misses, which the resistance-aware routes of run 024 avoid but no check of the
-tree stage foresees); the bench does not observe the restart clearing the newest result of
+tree stage foresees, and sign-off holds the tree nets to the LEF's spacing, not to their spacing
+rule); the bench does not observe the restart clearing the newest result of
 beat 1, and the confirm run's sample gap drops the model comparison of candidates 14 and 15's
 results; the core half's acknowledge toggle samples `access_done`, which falls between edges
 when the core reset asserts (either outcome is handled, but the flop can go metastable; found
