@@ -199,3 +199,14 @@ Not run
   and an empty build folder was made.
 * CI (``.ci/run``) does not route, so the change of the routing stage leaves it as it was, and
   it was not timed for this commit.
+
+``make signoff THREADS=14`` at commit ``b082ae2``, on the same layout with the empty pending
+list, then ran the sign-off command and the project's own checks::
+
+   SIGNOFF PASS dracaena_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN PASS: chain lengths 1043 1043 1042 1042 1042 1042 1042 1042
+   CLOCK INSERTION PASS
+   XCHECK PASS: 200 core cycles after reset, no control output unknown
+   RESET_DATA PASS
+
+and the make target ended without an error.

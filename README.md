@@ -107,7 +107,8 @@ which now passes (0.415 ns at ss), so the command asked for the row to go and en
 FAIL on it. Every own check passed, the clock insertion check with 3.364 ns. With both rows
 gone from `signoff/pending` (commit `fe7dee2`), the release run on the same layout ended
 **SIGNOFF PASS** with 30 checks, the record check included, and nothing open (record
-`runs/024-resistance-aware-routes.rst`).
+`runs/024-resistance-aware-routes.rst`). A plain `make signoff THREADS=14` on the same layout
+at commit `b082ae2` then ended SIGNOFF PASS with 30 checks, and every own check passed.
 
 Release 1.1, run 021's layout of the RTL before the mend, was signed off in the same way
 (clock insertion 3.265 ns, port skew 0.343 ns), and run 022 rebuilt it bit for bit from a
