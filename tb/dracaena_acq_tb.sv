@@ -727,6 +727,7 @@ module dracaena_acq_tb;
     int  gap_count = 0;
     int  stopped_rounds = 0;
     int  lost_confirm_steps = 0;
+    bit  results_cleared = 1'b0;
 
     // received packets
     logic [63:0] received_beat0 [0:MAX_PACKETS-1];
@@ -1126,14 +1127,18 @@ module dracaena_acq_tb;
         end
     endtask
 
+    // A restarted round whose first step has started leaves the list and the results empty.
     task automatic check_candidates();
         for (int c = 0; c < 16; c++) begin
-            reg_expect(ADDR_CAND_BASE + 8'(2 * c), candidate_memory[2*c], $sformatf("CAND_POS %0d", c));
-            reg_expect(ADDR_CAND_BASE + 8'(2 * c + 1), candidate_memory[2*c+1], $sformatf("CAND_POWER %0d", c));
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c), results_cleared ? 32'h0 : candidate_memory[2*c],
+                       $sformatf("CAND_POS %0d", c));
+            reg_expect(ADDR_CAND_BASE + 8'(2 * c + 1), results_cleared ? 32'h0 : candidate_memory[2*c+1],
+                       $sformatf("CAND_POWER %0d", c));
         end
         if (confirm_total > 0) begin
             for (int c = 0; c < 16; c++) begin
-                reg_expect(ADDR_CONFIRM_BASE + 8'(c), confirm_memory[c], $sformatf("CONFIRM %0d", c));
+                reg_expect(ADDR_CONFIRM_BASE + 8'(c), results_cleared ? 32'h0 : confirm_memory[c],
+                           $sformatf("CONFIRM %0d", c));
             end
         end
     endtask
@@ -1147,8 +1152,8 @@ module dracaena_acq_tb;
             overruns += int'(report_memory[2*i][BIT_OVERRUN]);
             flagged += int'(report_memory[2*i][BIT_REPLICA_LATE] | report_memory[2*i][BIT_SAMPLE_GAP]);
         end
-        reg_expect(ADDR_STATUS, (stopped_rounds > 0 ? 32'h0 : 32'h2) | (32'(candidate_total) << 4),
-                   "STATUS after the search");
+        reg_expect(ADDR_STATUS, (stopped_rounds > 0 ? 32'h0 : 32'h2)
+                                | (results_cleared ? 32'h0 : 32'(candidate_total) << 4), "STATUS after the search");
         reg_expect(ADDR_STEP_COUNT, 32'(packet_total), "STEP_COUNT");
         reg_expect(ADDR_OVERRUN_COUNT, 32'(overruns), "OVERRUN_COUNT");
         reg_expect(ADDR_FLAGGED_COUNT, 32'(flagged), "FLAGGED_COUNT");
@@ -1163,16 +1168,19 @@ module dracaena_acq_tb;
         int steps;
         int requests;
         int unused;
+        int skipped_before_round;
         steps = 0;
         requests = generator_requests - request_base;
 
-        // A restart may leave the request of the old round's next step unused, and a round
-        // stopped before its first boundary leaves its own first request.
+        // A restart may leave the request of the old round's next step unused, ahead of the new
+        // round's requests. A stopped round leaves the request of the step after its last one,
+        // which comes after every request that a step used.
         unused = requests - received_count;
         if (unused < 0 || unused > int'(restart_step >= 0) + stopped_rounds) begin
             fail($sformatf("%0d replica requests for %0d steps", requests, received_count));
             unused = 0;
         end
+        skipped_before_round = (unused > stopped_rounds) ? unused - stopped_rounds : 0;
         for (int i = 0; i < received_count; i++) begin
             int step;
             int request;
@@ -1183,7 +1191,7 @@ module dracaena_acq_tb;
             step = int'(received_beat0[i][15:0]);
             request = request_base + step - first_step;
             if (restart_step >= 0 && step >= restart_step) begin
-                request += unused;
+                request += skipped_before_round;
             end
             window = int'(received_beat0[i][21:16]);
             snapshot_start = received_boundary[i] - SNAPSHOT_SAMPLES;
@@ -3072,7 +3080,6 @@ module dracaena_acq_tb;
         expected_last_search_step = expected_first_step + SECOND_DWELL_STEPS - 1;
         reg_write(ADDR_WINDOW_FIRST, 32'(SECOND_DWELL_WINDOW));
         start_unmodelled_search();
-        check_start_clear(0, READ_CONFIRM, "after the first confirm dwell");
         $display("second confirm dwell: window %0d, candidate 0 in slot %0d of period %0d", SECOND_DWELL_WINDOW,
                  confirm_slot[0], confirm_first_period);
 
@@ -3301,25 +3308,37 @@ module dracaena_acq_tb;
 
     // A sample gap in the last confirm period, 1,000 cycles into the step of the last slot but
     // one and after the result of the slot before it. The dwell's last step then never starts,
-    // and the gap step's result is not computed. STOP follows before the new round's first
-    // boundary, so no step of that round clears the list or the results.
-    int confirm_gap_packet = -1;
+    // and the gap step's result is not computed. The new round's first step takes the place of
+    // the model's last packet. It clears the list and the results, and STOP follows while it
+    // runs, so the round ends there.
+    int          confirm_gap_packet = -1;
+    int          confirm_restart_step = -1;
 
     task automatic plan_confirm_gap();
-        int last;
+        int          last;
+        logic [63:0] beat0;
         last = packet_total - 1;
         if (packet_total < 3 || !report_memory[2*last][BIT_CONFIRM] || !report_memory[2*(last-1)][BIT_CONFIRM]
-            || !report_memory[2*(last-2)][BIT_CONFIRM]) begin
-            fail($sformatf("case %s does not end with three confirm steps", case_name));
+            || !report_memory[2*(last-2)][BIT_CONFIRM] || report_memory[0][BIT_CONFIRM]) begin
+            fail($sformatf("case %s does not start with a search step and end with three confirm steps", case_name));
             return;
         end
         confirm_gap_packet = last - 1;
+        confirm_restart_step = int'(report_memory[2*confirm_gap_packet][15:0]) + 1;
+
+        // first window and bin of the search, flagged as a sample gap, nothing written
+        beat0 = '0;
+        beat0[15:0] = 16'(confirm_restart_step);
+        beat0[27:16] = report_memory[0][27:16];
+        beat0[BIT_SAMPLE_GAP] = 1'b1;
+        beat0[BIT_RESTART] = 1'b1;
         expected_index.delete(int'(report_memory[2*last][15:0]));
-        confirm_memory[report_memory[2*last][55:52]] = 32'h0;
-        confirm_memory[report_memory[2*confirm_gap_packet][55:52]] = 32'h0;
-        packet_total--;
+        expected_index[confirm_restart_step] = last;
+        report_memory[2*last] = beat0;
+        report_memory[2*last+1] = 64'h0;
         lost_confirm_steps = 1;
         stopped_rounds = 1;
+        results_cleared = 1'b1;
     endtask
 
     task automatic confirm_gap_in_last_period();
@@ -3327,9 +3346,9 @@ module dracaena_acq_tb;
         int          result_candidate;
         int          boundary;
         int          window;
-        int          chip;
         logic [31:0] value;
         logic [31:0] status;
+        logic [31:0] expected;
         if (confirm_gap_packet < 0) begin
             return;
         end
@@ -3345,16 +3364,19 @@ module dracaena_acq_tb;
         end
         wait_after_sample(boundary, 1000.0);
         align_after_slot(4.25);
-        lose_sample_slots(2, 0.45, int'(report_memory[2*confirm_gap_packet][15:0]) + 1);
+        lose_sample_slots(2, 0.45, confirm_restart_step);
 
-        // the new round's first replica is requested at once, from WINDOW_FIRST
+        // The new round's first replica is requested at once and its second one a few cycles
+        // after the first step starts, both for WINDOW_FIRST. STOP leaves the second unused.
         window = int'(report_memory[0][21:16]);
-        chip = (256 * window + (round_first_boundary[$] - SNAPSHOT_SAMPLES) / 2) % code_length;
-        if (replica_start_total > 0 && replica_start_total < 4096) begin
-            replica_start_memory[replica_start_total] = 32'(chip);
-            replica_start_total++;
+        for (int k = 0; k < 2; k++) begin
+            if (replica_start_total > 0 && replica_start_total < 4096) begin
+                replica_start_memory[replica_start_total] = 32'(replica_chip_for(window, round_first_boundary[$] + k * stride));
+                replica_start_total++;
+            end
         end
 
+        // list and results kept up to the new round's first step
         wait_after_sample(gap_count + 1, 1000.0);
         reg_read(ADDR_STATUS, status);
         if (status !== (32'h5 | (32'(candidate_total) << 4))) begin
@@ -3363,22 +3385,38 @@ module dracaena_acq_tb;
         end
         reg_expect(ADDR_CONFIRM_BASE + 8'(result_candidate), confirm_memory[result_candidate],
                    $sformatf("CONFIRM %0d after a gap in the confirm dwell", result_candidate));
+        wait_for_samples(round_first_boundary[$] - 4);
+        reg_expect(ADDR_CONFIRM_BASE + 8'(result_candidate), confirm_memory[result_candidate],
+                   $sformatf("CONFIRM %0d just before the restarted round's first boundary %0d", result_candidate,
+                             round_first_boundary[$]));
+
+        // cleared once that step has started, with CONFIRM read first
+        expected = bad("restart_clear") ? confirm_memory[result_candidate] : 32'h0;
+        wait_after_sample(round_first_boundary[$], 300.0);
+        reg_expect(ADDR_CONFIRM_BASE + 8'(result_candidate), expected,
+                   $sformatf("CONFIRM %0d after the restarted round's first step started", result_candidate));
+        reg_expect(ADDR_STATUS, 32'h5, "STATUS after the restarted round's first step started");
+        reg_expect(ADDR_CAND_BASE, 32'h0, "CAND_POS 0 after the restarted round's first step started");
+        reg_expect(ADDR_CAND_BASE + 8'd1, 32'h0, "CAND_POWER 0 after the restarted round's first step started");
         reg_write(ADDR_CONTROL, CONTROL_STOP);
-        if (sample_count + 2 >= round_first_boundary[$]) begin
-            fail($sformatf("STOP after the gap in the confirm dwell came at count %0d, the new round starts at %0d",
-                           sample_count, round_first_boundary[$]));
+        if (sample_count + 2 >= round_first_boundary[$] + stride) begin
+            fail($sformatf("STOP in the restarted round's first step came at count %0d, its second boundary is %0d",
+                           sample_count, round_first_boundary[$] + stride));
         end
-        $display("confirm dwell: gap at count %0d in the step of candidate %0d, STOP before boundary %0d", gap_count,
-                 gap_candidate, round_first_boundary[$]);
+        $display("confirm dwell: gap at count %0d in the step of candidate %0d, STOP in the new round's first step at boundary %0d",
+                 gap_count, gap_candidate, round_first_boundary[$]);
     endtask
 
-    // The step running at the gap reports normally, with the newest result in beat 1.
+    // The step running at the gap reports normally, with the newest result in beat 1. The new
+    // round's first step shows that result cleared.
     task automatic check_confirm_gap_packet();
         int          step;
         int          candidate;
         int          p;
         logic [31:0] result;
         logic [63:0] beat1;
+        logic [63:0] expected0;
+        logic [63:0] expected1;
         if (confirm_gap_packet < 0) begin
             return;
         end
@@ -3397,8 +3435,38 @@ module dracaena_acq_tb;
                                result[21:0]));
             end
         end
+
+        // the restarted round's first step
+        expected0 = report_memory[2*(packet_total-1)];
+        expected1 = 64'h0;
+        if (bad("restart_clear")) begin
+            expected1[63:43] = result[20:0];
+            expected1[41] = 1'b1;
+            expected1[40:37] = 4'(candidate);
+            expected1[36:32] = result[28:24];
+        end
+        p = packet_of_step(confirm_restart_step);
+        if (p < 0) begin
+            fail($sformatf("step %0d, the restarted round's first, was not reported", confirm_restart_step));
+        end else begin
+            beat1 = received_beat1[p];
+            if (received_beat0[p] !== expected0) begin
+                fail($sformatf("step %0d, the restarted round's first, is %s, expected %s", confirm_restart_step,
+                               describe(received_beat0[p]), describe(expected0)));
+            end
+            if (beat1 !== expected1) begin
+                fail($sformatf("step %0d, the restarted round's first, carries result valid %0d candidate %0d rotation %0d magnitude %0d and power %0d, expected valid %0d candidate %0d rotation %0d magnitude %0d and power 0",
+                               confirm_restart_step, beat1[41], beat1[40:37], beat1[36:32], beat1[63:43],
+                               $signed(beat1[31:0]), expected1[41], expected1[40:37], expected1[36:32],
+                               expected1[63:43]));
+            end
+        end
+        if (restart_count != 1) begin
+            fail($sformatf("%0d packets carry the restart bit after one gap in the confirm dwell", restart_count));
+        end
         gap_active = 1'b0;
         stopped_rounds = 0;
+        results_cleared = 1'b0;
 
         // the next search must not start with a snapshot that spans the gap
         wait_for_samples(gap_count + SNAPSHOT_SAMPLES - stride);
