@@ -314,3 +314,15 @@ router's violation count.
      - 0 (every route of the routing stage and of the ECO)
      - 7,840,000
      - 024-resistance-aware-routes.rst
+   * - 025
+     - 3164f16, from an empty build folder on a new machine
+     - final layout (``make gds THREADS=14``) and the sign-off command's logic, layout, decks, timing and record groups: every stage gives run 024's figures
+     - 12
+     - 75,301 (synthesis)
+     - +0.158 after the ECO; +0.159 routed before it
+     -
+     - +0.080 at ff after the ECO
+     - 0 after the first route and after repair, 8 after the antenna repair (met1 1, met2 2, met3 3, met4 2), 0 after the new route and after the repair on it
+     - 0 (every route of the routing stage and of the ECO)
+     - 7,840,000
+     - 025-rebuild-on-new-machine.rst
