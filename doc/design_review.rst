@@ -634,9 +634,11 @@ again with resistance-aware global routes and signs it (see the README).
        cleared only in the second setup step.
      - medium
      - START clears them in its own cycle, and a continuous round when it ends.
-     - ``test=dwell ready=held``, ``test=restart`` and ``test=confirm case=confirm_drift``
-       read STATUS, the list or CONFIRM as the first access after four STARTs. Each fails on
-       the released RTL.
+     - ``test=dwell ready=held`` and ``test=restart`` read STATUS or the list as the first
+       access after three STARTs. Each fails on the released RTL. No START check reads CONFIRM
+       first, because the bench's only confirm results are cleared by the restart in
+       ``test=confirm case=confirm_drift`` before its second START (since commit ``73ea080``), so
+       START's clear of the confirm results is not observed.
      - passes at ``59d30d6``, and on run 024's netlists
    * - F3
      - A sample gap restarts a search that holds 16 candidates. The list, the confirm results
@@ -649,9 +651,12 @@ again with resistance-aware global routes and signs it (see the README).
      - ``test=restart`` reads STATUS 1,000 cycles after a gap between steps and after one in a
        last clean pass, and around the new round's first step. ``test=confirm
        case=confirm_drift`` checks beat 1 of the step that runs at a gap in the dwell. Each
-       fails on the released RTL. The clear of beat 1's newest result at the new round's first
-       step is not observed.
-     - passes at ``59d30d6``, and on run 024's netlists
+       fails on the released RTL. Since commit ``73ea080`` that run also lets the new round's
+       first step run and checks that CONFIRM 13 holds its result until then and reads 0 after
+       it, with the list, and that the step's beat 1 is 0. Two changes of the RTL that leave the
+       results or the newest result in place fail it, as does its ``+bad=restart_clear`` input.
+     - passes at ``59d30d6``, and on run 024's netlists. The bench of ``73ea080`` passes the
+       sign-off bench check and CI, and was not run on the netlists
 
 Run time and mutants
 --------------------

@@ -88,6 +88,9 @@ CI
 ``.ci/run`` from a fresh clone of ``3164f16`` with an empty build folder and an empty ``HOME``
 passed every lane in 25.6 minutes (1,536 s, the mutants lane setting the time at 1,534 s),
 with the sign-off command above and the project's checks running beside it.
+At commit ``eb66bca``, whose bench also checks the first step of a restarted round, it passed
+every lane in 26.4 minutes (1,583 s, mutants 1,580 s with the same four survivors), with the
+sign-off command beside its first ten minutes.
 
 Not run
 -------

@@ -28,7 +28,7 @@ typical-only SRAM views or on the specification's SRAM currents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Function against the reference model | every bench run passes | every bench run passes (17 of 17 items, the runs 118 s in all) at commit `59d30d6`. The cases for the clears at START and at a restart fail on the released RTL, as does the core-reset sweep's point set against a port that acknowledges one edge late (record of run 023) | run 024 bench check | closed |
+| Function against the reference model | every bench run passes | every bench run passes (17 of 17 items, the runs 118 s in all) at commit `59d30d6`. The bench of commit `73ea080`, whose confirm run also checks the clears at the first step of a restarted round, passes the sign-off bench check (17 of 17 items) and CI; it was not run on the netlists. The cases for the clears at START and at a restart fail on the released RTL, as does the core-reset sweep's point set against a port that acknowledges one edge late (record of run 023) | run 024 bench check | closed |
 | Coverage of the RTL | 90% of lines and of branches | 98.22% of lines and 97.24% of branches | run 024 coverage check | closed |
 | Mutants caught | 85% over all, 70% in control | 29 of 30 and 17 of 20 (96.7% and 85%). The survivors are 0, 104, 109 and 111. Of these, 0, 109 and 111 change no port by a reading of the RTL, and 104 needs a search of 4,096 steps (`tb/README.rst`) | run 024 mutants check | closed |
 | Equivalence, structure, gate-level runs | `signoff` equiv, structure and gatesim pass | equiv 6 of 6, structure 7 of 7, gatesim 24 of 24 (every run from three random starts and from all ones, on the synthesized and the final netlist) | run 024 | closed |
@@ -109,6 +109,10 @@ gone from `signoff/pending` (commit `fe7dee2`), the release run on the same layo
 **SIGNOFF PASS** with 30 checks, the record check included, and nothing open (record
 `runs/024-resistance-aware-routes.rst`). A plain `make signoff THREADS=14` on the same layout
 at commit `b082ae2` then ended SIGNOFF PASS with 30 checks, and every own check passed.
+Run 025 rebuilt that layout from an empty build folder at commit `3164f16` on a new machine,
+with the same figures at every stage, and the sign-off command's logic, layout, decks, timing
+and record groups and every own check passed on it (record
+`runs/025-rebuild-on-new-machine.rst`).
 
 Release 1.1, run 021's layout of the RTL before the mend, was signed off in the same way
 (clock insertion 3.265 ns, port skew 0.343 ns), and run 022 rebuilt it bit for bit from a
@@ -125,9 +129,9 @@ Weaknesses that stay listed: the tree stage balances the port registers and boun
 loads at the placement estimate, which does not see a tree net that the router takes round a
 macro (run 023's misses, which the resistance-aware routes of run 024 avoid but no check of the
 tree stage foresees, and sign-off holds the tree nets to the LEF's spacing, not to their spacing
-rule); the bench does not observe the restart clearing the newest result of
-beat 1, and the confirm run's sample gap drops the model comparison of candidates 14 and 15's
-results; the core half's acknowledge toggle samples `access_done`, which falls between edges
+rule); the bench observes the restart's clear of the confirm results but not START's
+(the bench's one confirm dwell with results can show only one of the two), and the confirm
+run's sample gap drops the model comparison of candidates 14 and 15's results; the core half's acknowledge toggle samples `access_done`, which falls between edges
 when the core reset asserts (either outcome is handled, but the flop can go metastable; found
 by reasoning, not tested); the sign-off crossings check does not judge a reset-state flop used
 as data in its own clock domain, which `make reset-data` checks on the RTL only. On run 021's
@@ -161,7 +165,13 @@ stitching, and the cell-list, floorplan, early and four-state checks with their 
 that database, and the reset-data check on the RTL with its bad input. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
 
-At commit `f2b48f7`, with the reset-data check and the new bench cases, `.ci/run` took 12.7
+At commit `3164f16` `.ci/run` took 25.6 minutes (1,536 s) from a fresh clone, an empty build
+folder and an empty `HOME`, every lane passing (the mutants 1,534 s), on a new machine that
+laid out run 025 about half as fast as the one before, with a sign-off run beside it (record of
+run 025). At commit `eb66bca`, with the bench's new checks of a restarted round's first step,
+it took 26.4 minutes (1,583 s) the same way, every lane passing (the mutants 1,580 s, 29 of 30
+and 17 of 20 with the same survivors, bench 782 s, coverage 822 s), with the sign-off run
+beside its first ten minutes. These two miss the aim of about 20 minutes on this machine. At commit `f2b48f7`, with the reset-data check and the new bench cases, `.ci/run` took 12.7
 minutes (762 s) from a fresh clone, an empty build folder and an empty `HOME`, every lane
 passing (mutants 761 s, bench 369 s, coverage 380 s), with a sign-off clocks check beside its
 first minutes. `.ci/run` took 13.4 minutes (805 s) from a fresh clone, an empty build folder and an empty
@@ -250,9 +260,11 @@ pending list empty, `signoff run signoff/dracaena_acq.toml --release -D flow=bui
 --out build/signoff/release` on the same layout at commit `fe7dee2` ended SIGNOFF PASS with 30
 checks, the record check included, and nothing open. The hand-off views of that layout (`make
 handoff`) pass their check and read back, flat and by interface, with the port slacks of the
-integration notes (`make handoff-readback`). Run 024 took run 023's database after the tree
-stage and its repair, built from an empty build folder with the same inputs, and no rebuild of
-release 1.2 from a fresh clone was made.
+integration notes (`make handoff-readback`). Run 025 built
+the same layout again from the checkout at commit `3164f16` with an empty build folder, on a
+new machine, and every stage's figures are run 024's (record
+`runs/025-rebuild-on-new-machine.rst`). No hashes of run 024's files were kept, so the two are
+compared by their figures, and run 025's sign-off left out the function group.
 
 Release 1.1 is the layout of run 021 (flow of commit `cd818dd`, signed at commit `7bdaeb3`,
 record `runs/021-spaced-tree-nets.rst`), and it is **signed off**. The recorded sign-off run ended
