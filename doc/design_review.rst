@@ -577,7 +577,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - passes on this machine: ``.ci/run`` took 12.7 minutes (762 s) at commit ``f2b48f7``
+     - passes, but misses the aim on the machine of run 025: ``.ci/run`` took 25.6 minutes
+       (1,536 s) at ``3164f16`` and 26.4 minutes (1,583 s) at ``eb66bca`` from fresh clones, every
+       lane passing, on a machine that lays the block out about half as fast. On the machine
+       before it, ``.ci/run`` took 12.7 minutes (762 s) at commit ``f2b48f7``
        from a fresh clone, an empty build folder and an empty ``HOME``, every lane passing;
        13.4 minutes (805 s) from a fresh clone, an
        empty build folder and an empty ``HOME`` at commit ``ba3233b``, every lane passing, the
