@@ -783,10 +783,11 @@ the pin, in assertion as well as release. The exact count is under Resets in the
      - Every core register returns to its reset value, the sample count restarts from 0 and any
        search ends without DONE. The queue and the output register are emptied, so due packets
        of earlier steps are never sent. ``rep_ready``, ``rep_req_valid`` and ``rpt_tvalid`` stay
-       low. ``reg_ack`` rises at no ``reg_clk`` edge after the first one that follows the pin's
-       fall, and a pending register request waits and is performed after the reset. Both halves
-       of the sample FIFO reset, samples arriving meanwhile are lost, and snapshots that span the
-       reset are flagged as a sample gap. The surface and the confirm history keep their contents.
+       low. ``reg_ack`` rises at no ``reg_clk`` edge after the first one that follows the pin's fall,
+       or after the second where the fall meets the setup window of the first, and a pending
+       register request waits and is performed after the reset. Both halves of the sample FIFO
+       reset, samples arriving meanwhile are lost, and snapshots that span the reset are flagged
+       as a sample gap. The surface and the confirm history keep their contents.
    * - ``smp_rst_n``
      - No samples are taken and both halves of the FIFO reset. The sample count stops, so no
        boundary occurs, and the steps after the reset are flagged as a sample gap until 1,024

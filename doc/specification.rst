@@ -553,8 +553,9 @@ FIFO or from ``smp_rst_n``. The gap restarts the search when both of these hold:
 A restart does the following.
 
 * A step that is running finishes and reports normally. A boundary b with b ≤ g + 1 still takes
-  its step, because sample g may itself be the boundary sample. No later boundary of the old round
-  starts or skips a step, so it gets neither a step number nor a packet.
+  its step, because sample g may itself be the boundary sample. That step is flagged as a sample
+  gap, and beat 0 gives it 0 clean passes. No later boundary of the old round starts or skips a
+  step, so it gets neither a step number nor a packet.
 * The search is set up again as if START had been written while the sample count read g + 1,
   with the configuration copied at the original START. The first boundary of the new round is
   therefore (floor((g + 1)/S) + 2)·S, and its replica is requested at once, a full stride ahead.
