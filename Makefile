@@ -12,14 +12,15 @@ all: place
 
 # flow stages: synth, floorplan, pdn, place and later stages
 include flow/flow.mk
+include eco/eco.mk
 
 # reference model cases
 cases:
 	python3 model/make_cases.py
 
-# function checks on the sources
-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+# function checks on the ECO's sources
+bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the stitched database, where the scan ports meet their chains
 early: scan
@@ -159,6 +160,7 @@ pin-table: $(FLOW_DIR)/final.odb
 # - synthesis, floorplan and power grid, then the CI placement (CI_FLOW=1) and scan
 #   stitching, the cell-list, floorplan and early checks and the four-state check, each
 #   with its bad cases, with one
+# The three function lanes check the ECO's RTL and bench, the patched copies in build/eco1.
 # More cores for the bench or coverage would only run their simulations side by side,
 # because the build takes most of each lane.
 # The flow runs in its own folder under build/ci, so that its databases never meet
@@ -170,14 +172,14 @@ CI_MAKE = OMP_THREAD_LIMIT=1 $(MAKE) --no-print-directory BUILD=$(CI_DIR) THREAD
 
 test: ci-mutants ci-bench ci-coverage ci-checks
 
-ci-mutants:
-	signoff run $(CONFIG) --only mutants -j 12 --out $(CI_DIR)/signoff/mutants
+ci-mutants: eco-sources
+	signoff run $(ECO_CONFIG) --only mutants -j 12 --out $(CI_DIR)/signoff/mutants
 
-ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench -j 1 --out $(CI_DIR)/signoff/bench
+ci-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 1 --out $(CI_DIR)/signoff/bench
 
-ci-coverage:
-	signoff run $(CONFIG) --only coverage -j 1 --out $(CI_DIR)/signoff/coverage
+ci-coverage: eco-sources
+	signoff run $(ECO_CONFIG) --only coverage -j 1 --out $(CI_DIR)/signoff/coverage
 
 ci-pdn:
 	+$(CI_MAKE) FLOW_DIR=$(CI_DIR)/flow CI_FLOW=1 pdn

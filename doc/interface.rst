@@ -547,9 +547,10 @@ Control and status
    * - CONTINUOUS
      - 1 starts the search again when it is done, with the configuration of the first START. The
        first boundary of the new round follows from the last boundary b as if START had been
-       written at count b. The candidate list, the confirm results and the newest result of
-       beat 1 are cleared when the round ends. The counters are not, and DONE stays set from the
-       first round on.
+       written at count b. The candidate list and the confirm results are cleared when the round
+       ends. The newest result of beat 1 is kept until a newer one replaces it, so the last result
+       of a round rides in the packets of the next round. The counters are not cleared, and DONE
+       stays set from the first round on.
    * - BUSY
      - 1 from the START until the search has ended. It falls once the last step has handed its
        result to the report unit, which can be several hundred cycles before that step's packet
