@@ -577,7 +577,10 @@ and run 015 the layout with run 013's tree, its ECO stage and its sign-off.
        electrical repair, so that the floorplan and cell-list checks run on it and the full
        placement leaves CI.
      - ``.ci/run`` from an empty build folder, and each lane timed on its own.
-     - passes, but misses the aim on the machine of run 025: ``.ci/run`` took 25.6 minutes
+     - passes, but misses the aim. With ECO 1's bench, whose ``l1c`` run now simulates 107 ms,
+       ``.ci/run`` took 39.6 minutes (2,373 s) at ``557da2d`` from a fresh clone, every lane
+       passing (mutants 2,370 s, bench 1,048 s, coverage 1,104 s), beside run 026's sign-off run.
+       On the machine of run 025 it took 25.6 minutes
        (1,536 s) at ``3164f16`` and 26.4 minutes (1,583 s) at ``eb66bca`` from fresh clones, every
        lane passing, on a machine that lays the block out about half as fast. On the machine
        before it, ``.ci/run`` took 12.7 minutes (762 s) at commit ``f2b48f7``
@@ -599,7 +602,8 @@ Findings on the frozen RTL
 These faults of the frozen RTL were found by reading it against the interface document after
 release 1.1. Each needed an RTL change (commit ``2e9cb1a``). Run 023 laid it out and missed
 the port skew and the clock insertion delay at ss (review item C1), and run 024 lays it out
-again with resistance-aware global routes and signs it (see the README).
+again with resistance-aware global routes and signs it (see the README). F4 was found on
+release 1.2 and is mended by ECO 1 on that release's layout (``eco/eco1``, run 026).
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +664,20 @@ again with resistance-aware global routes and signs it (see the README).
        results or the newest result in place fail it, as does its ``+bad=restart_clear`` input.
      - passes at ``59d30d6``, and on run 024's netlists. The bench of ``73ea080`` passes the
        sign-off bench check and CI, and was not run on the netlists
+   * - F4
+     - An E1 search with CONFIRM and CONTINUOUS (CONTROL = 0x15) ends its first round with 16
+       candidates. The last candidate's rotations finish about 420 cycles after its final
+       packet is due, and the round end cleared the newest result of beat 1 one cycle later, so
+       no packet ever carried that result. The next round's packets had result valid 0.
+     - medium
+     - The newest result has a clear of its own, raised at START and at a restart's first step
+       only, so it stays across the end of a continuous round. The candidate list and the
+       CONFIRM registers are still cleared there.
+     - ``test=l1c`` runs the ``confirm`` case again with CONTINUOUS set (ECO bench). Every
+       packet of the second round must carry the first round's last result in beat 1, which
+       fails on release 1.2's RTL. The run also reads the CONFIRM registers, STATUS and the
+       list as 0 after the round end.
+     - passes on ECO 1 (run 026, signed off at ``557da2d``), bench and netlists
 
 Run time and mutants
 --------------------

@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/dracaena_acq_eco1.toml
 ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(FLOW_RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-handoff
 
 # Patched copies, rewritten only where their content changes, so that a stage hashed on them
 # is not redone for nothing.
@@ -123,3 +123,20 @@ eco-own-checks: $(ECO_LAYOUT)/final.odb eco-sources $(SRAM_LIBERTY)
 	$(PYTHON) scripts/reset_data_check.py --design $(ECO_DIR)/design.json $(RESET_DATA_LIBERTY) --out $(ECO_DIR)/reset_data || status=1; \
 	$(MAKE) -k check-floorplan clock-insertion-bad scan-shift-bad xcheck-bad cell-list-bad reset-data-bad || status=1; \
 	exit $$status
+
+# hand-off views of the ECO's layout, as make handoff writes them for the base
+ECO_HANDOFF_DIR = $(ECO_LAYOUT)/handoff
+eco-handoff: $(ECO_LAYOUT)/final.gds handoff-check-bad
+	rm -rf $(ECO_HANDOFF_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "eco-handoff: views at $$corner"; \
+		HANDOFF_CORNER=$$corner $(ECO_ENV) $(OPENROAD) flow/handoff.tcl > $(ECO_LAYOUT)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_LAYOUT)/handoff_$$corner.log; exit 1; }; \
+		for mode in $(HANDOFF_MODES); do \
+			HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(ECO_ENV) $(OPENROAD) flow/handoff_sdc.tcl > $(ECO_LAYOUT)/handoff_sdc_$${mode}_$$corner.log 2>&1 \
+				|| { tail -20 $(ECO_LAYOUT)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	cp $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final_pg.v $(FLOW_DIR)/scan_chains.txt $(ECO_HANDOFF_DIR)/
+	$(PYTHON) scripts/check_handoff.py $(ECO_HANDOFF_DIR)

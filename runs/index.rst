@@ -326,3 +326,15 @@ router's violation count.
      - 0 (every route of the routing stage and of the ECO)
      - 7,840,000
      - 025-rebuild-on-new-machine.rst
+   * - 026
+     - 557da2d, ECO 1 on run 025's build of release 1.2
+     - ECO on the final layout (``make eco-gds``) and ``make eco-signoff``: SIGNOFF PASS with 30 checks, every own check passing
+     - 12
+     - 75,638 (synthesis of the patched RTL); 17 cells added and 2 removed on the layout
+     - +0.146 at sign-off
+     -
+     - +0.080 at ff at sign-off
+     - not reported by the incremental global route
+     - 0 in the sign-off routing check
+     - 7,840,000
+     - 026-eco1-newest-result.rst

@@ -8,18 +8,64 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-![Routed layout](runs/024-routed.png)
+The block as delivered is release 1.3: release 1.2's layout (run 024) with ECO 1, which keeps
+the newest confirm result of beat 1 across the end of a continuous round (run 026). `rtl/` and
+`tb/` hold release 1.2, from which make builds the base layout. The ECO's RTL and bench are
+those folders with the patches of `eco/eco1` applied, which make writes into `build/eco1`, and
+`make eco-gds` edits the base's final database with them. `signoff/dracaena_acq_eco1.toml` signs
+the result.
 
-The picture is the routed design of run 024 after its post-route ECO and before fill, drawn by
+![Routed layout](runs/026-routed.png)
+
+The picture is the routed design of run 026 after its post-route ECO and before fill, drawn by
 `scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
 signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the
 snapshot buffer at the west end and the candidate history at the east end of the central
-channel, and the logic fills the channel between them.
+channel, and the logic fills the channel between them. ECO 1 adds 17 cells and removes 2 of
+release 1.2's, so it looks the same as run 024.
 
-The table holds every target of the specification, the specification's limits locked in
-`signoff/dracaena_acq.limits.toml` included, with the figure measured against it. Layout and
-sign-off figures come from run 024 unless the row names another run: the layout of the RTL at
-this commit (the register port and clears mended at commit `2e9cb1a`) with the flow of commit
+## ECO 1
+
+In a continuous search with CONFIRM the packets are the only way to the confirm results, and
+release 1.2 lost the last result of every round: the round end cleared the newest result of
+beat 1 one cycle after the last candidate's rotations were done, before any packet could carry
+it. `eco/eco1/rtl.patch` gives the newest result a clear of its own (`confirm_clear_newest`),
+which START and a restart's first step raise but a round end does not. `eco/eco1/tb.patch` adds a
+continuous confirm search to `test=l1c` and fixes the bench's near-edge period (12,219 ps in
+place of 12,218). `make eco-gds` synthesises the patched RTL, copies the cones of the two changed
+registers into run 024's final database with `scripts/eco_cones.py` (8 gates and the new
+register, with 2 gates of the old logic removed), places and routes them, and runs the flow's
+post-route ECO and final stages on the result in `build/eco1/layout`.
+
+The table gives ECO 1's own targets: the specification's limits, the same as release 1.2's,
+and the [frozen] table of `signoff/dracaena_acq_eco1.toml`. Its figures come from run 026,
+`make eco-signoff THREADS=14 ECO_SIGNOFF_ARGS=--record` at commit `557da2d` (record
+`runs/026-eco1-newest-result.rst`, figures in `runs/signoff.csv` under `dracaena_acq-eco1`), which
+ended **SIGNOFF PASS** with 30 checks, and every own check passed.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Confirm results of a continuous round | every result that the confirm unit computes reaches beat 1 of a later packet (the specification's Confirm dwell) | `test=l1c` runs the `confirm` case with CONTINUOUS, and every packet of the second round carries the first round's last result (candidate 15, rotation 6, magnitude 250). It fails on release 1.2's RTL. The CONFIRM registers, STATUS and the list read 0 after the round end, which fails on a hand-changed RTL that keeps them | run 026 bench check | closed |
+| Function against the reference model | every bench run passes | 17 of 17 items, the twelve runs in 273 s | run 026 bench check | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.75% of lines and 97.61% of branches | run 026 coverage check | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30 and 18 of 20, with 93, 95 and 109 set aside by the tool and the survivors 0, 104 and 111. CI at the same commit drew 17 of 20, with 109 a survivor | run 026 mutants check, CI | closed |
+| Equivalence, netlist against the RTL, structure, gate-level runs | `signoff` equiv, rtl, structure and gatesim pass | equiv 6 of 6 against the patched RTL's synthesis, rtl 6 of 6, structure 7 of 7, gatesim 24 of 24 | run 026 | closed |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2's final layout kept, but for the two freed gates and the new register | frozen 7 of 7. 17 cells added (9 by the edit, 8 by the repair), 2 removed, 1 resized, none moved, 121 nets rerouted | run 026 frozen check | closed |
+| Setup at ss, hold at ff | no violation | setup +0.146 ns (`u_peak.valid[12]` to `u_sequencer.start_count[21]`, +0.158 ns in release 1.2), hold +0.080 ns, all 45 slack items in both modes | run 026 slack check | closed |
+| Clock insertion delay at ss, port skew | at most 3.5 ns, and 0.5 ns at ss and tt | 3.364 ns over 8,056 `core_clk` pins, port skew 0.415 ns at ss, 0.248 ns at tt and 0.170 ns at ff | run 026, `scripts/clock_insertion.tcl` with the run's SPEF, clocks check | closed |
+| Slew, load, antennas | no violation | electrical 19 of 19, antenna 1 of 1. The ECO's repair took 27 slew and 4 load pins after the first route to none | run 026 | closed |
+| Routing, DRC, LVS | clean on met1 to met4 | 0 violations, 4,708 mm of wire and 654,739 vias, DRC 3 of 3 and LVS 11 of 11 (719,758 instances) | run 026 | closed |
+| Static IR drop, power | 3% per rail | 0.541% on `vssd1` and 0.523% on `vccd1`, 184.9 mW at tt on `test=workload` | run 026 ir and power checks | estimate |
+| Cell list | approved cells only | PASS on the edit, ECO and final checkpoints | run 026, `scripts/cell_list.py` | closed |
+| Scan | full scan, 8 chains within 5% | the shift through every chain of the ECO's netlist passes, and the chains are release 1.2's. The new register `u_sequencer.confirm_clear_newest` is a plain `dfrtp_1` on no chain, so 1 of 8,339 flops is not scanned | run 026, `scripts/scan_shift.sh` | open |
+
+## Targets of release 1.2
+
+The table holds every target of the specification for release 1.2, the base of ECO 1, whose own
+table above gives the figures that the ECO moves. Each target, the specification's limits
+locked in `signoff/dracaena_acq.limits.toml` included, stands with the figure measured against
+it. Layout and sign-off figures come from run 024 unless the row names another run: the layout
+of the RTL in `rtl/` (the register port and clears mended at commit `2e9cb1a`) with the flow of commit
 `59d30d6`, signed by `make signoff SIGNOFF_ARGS=--record THREADS=12` at that commit and by the
 release run at commit `fe7dee2` (record `runs/024-resistance-aware-routes.rst`, figures in
 `runs/signoff.csv`). Rows that name run 021 give figures of release 1.1, the signed-off layout
@@ -82,7 +128,14 @@ typical-only SRAM views or on the specification's SRAM currents.
 
 ## Status
 
-The RTL at this commit is **signed off** on run 024's layout, which is release 1.2. RTL freeze
+ECO 1 on release 1.2's layout is **signed off** as release 1.3 (run 026): `make eco-signoff` at
+commit `557da2d` ended SIGNOFF PASS with 30 checks under `signoff/dracaena_acq_eco1.toml`, and
+every own check passed on the ECO's layout. One target of its table stays open: the new
+register is on no scan chain. The ECO's RTL is `rtl/` with `eco/eco1/rtl.patch`, and its bench is
+`tb/` with `eco/eco1/tb.patch`, whose notes stand in the patched `tb/README.rst` that make writes
+into `build/eco1/tb`. The documents in `doc/` describe the block with ECO 1.
+
+The RTL in `rtl/` is **signed off** on run 024's layout, which is release 1.2. RTL freeze
 was declared at commit `7eb01e8`, and since then an RTL change needs a reason from a report, a
 review or a failing test. The report latency L = 12,544 core cycles is frozen with it, and the
 outline was fixed at the frozen RTL's derived core (recorded in run 006).
@@ -149,6 +202,17 @@ runs in a second OpenROAD session (EST-0104 in the first); the hand-off Liberty 
 the derates and read `scan_out` setup in `func` 2.9 ns more pessimistic than flat timing (cause
 not looked into); the CI scan stage skips repair; and the CI time depends on the machine.
 
+ECO 1 adds these. Its new register `u_sequencer.confirm_clear_newest` is on no scan chain, and the
+floorplan and scan check runs on release 1.2's stitched database, not on the ECO's. The ECO's
+first route left 27 slew and 4 load pins that its repair cleared, and their nets were not traced.
+The continuous case of `test=l1c` checks only the first packet of the second round, because STOP
+follows it, and it rests on the `confirm` case ending with candidate 15's 25th step (it fails if
+the case changes). The `l1c` run now simulates 107 ms, like `confirm_drift`, so CI takes about
+40 minutes on this machine. `test=confirm` alone, outside the twelve runs, fails its check of
+the second dwell's first step, which is set for `confirm_drift`. The mutant check set mutant
+109 aside in run 026 and kept it as a survivor in CI at the same commit, so its control score
+was 18 or 17 of 20.
+
 The review findings and their tests are in `doc/design_review.rst`.
 
 ## Test
@@ -162,8 +226,16 @@ comments give the four lanes and their cores: the mutants on twelve, the bench o
 on one, and the flow on one, which runs synthesis, floorplan and power grid, the CI placement
 (`CI_FLOW=1`, global placement without timing reweighting, then the electrical repair), scan
 stitching, and the cell-list, floorplan, early and four-state checks with their bad cases on
-that database, and the reset-data check on the RTL with its bad input. `build/` should be a link to a folder outside the checkout (for example under
+that database, and the reset-data check on the RTL with its bad input. The three function lanes
+check the ECO's RTL and bench (the patched copies in `build/eco1`), and the flow lane release
+1.2's RTL. `build/` should be a link to a folder outside the checkout (for example under
 /var/cache).
+
+At commit `557da2d`, with ECO 1's bench, whose `l1c` run now simulates 107 ms, `.ci/run` took
+39.6 minutes (2,373 s) from a fresh clone, an empty build folder and an empty `HOME`, every lane
+passing (the mutants 2,370 s, 29 of 30 and 17 of 20 with the same four survivors, bench
+1,048 s, coverage 1,104 s), with run 026's sign-off run beside it. That misses the aim of about
+20 minutes by about 20 minutes, most of it the longer `l1c` run in every mutant's bench.
 
 At commit `3164f16` `.ci/run` took 25.6 minutes (1,536 s) from a fresh clone, an empty build
 folder and an empty `HOME`, every lane passing (the mutants 1,534 s), on a new machine that
@@ -217,6 +289,20 @@ about a minute). Run 021's stages from the tree on took 3,755 s (tree 66, repair
 routing 671, detailed routing 2,199, ECO 735, fill 16), and its sign-off run took 57 minutes, most
 of it in the gate-level runs (3,033 s).
 
+```
+make eco-signoff
+```
+
+builds ECO 1 on that layout: the patched copies of `rtl/` and `tb/`, synthesis of the patched
+RTL, the edit and route of the base's final database (which make builds first where it is
+missing), the flow's post-route ECO and final stages in `build/eco1/layout`, and the GDS. It then
+runs `signoff run signoff/dracaena_acq_eco1.toml` and the project's own checks on the ECO's
+layout: the scan shift, the clock insertion delay with that run's parasitics, the four-state
+check and the reset-data check on the patched RTL, with the base's floorplan and bad-input
+checks. `ECO_SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `make
+eco-gds` stops after the GDS, and `make eco-handoff` writes the hand-off views of the ECO's
+layout into `build/eco1/layout/handoff`.
+
 Each stage has its own target (`make synth` to `make gds`), and `make early`, `make bench`,
 `make cases`, `make xcheck`, `make reset-data`, `make scan-shift` and `make clock-insertion` run parts of the checks on their own.
 `make handoff` writes the views for chip integration (GDS, abstract LEF, netlists, scan chain
@@ -244,13 +330,21 @@ flow itself is the project's own Tcl.
 | `tests/` | model cases, the four-state check, the hand-off wrapper and the bad inputs of the project's own checks |
 | `constraints/` | the SDC for the `func` and `shift` modes |
 | `flow/` | one script for each stage from synthesis to the final layout, the hand-off views, and their make rules |
-| `scripts/` | the project's own checks (cell list, floorplan and scan, four-state, scan shift, clock insertion, hand-off views and read-back), the estimate correlation and RC fit, and the pictures, congestion maps, clock latency and pin table |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `scripts/` | the ECO's cone copy, the project's own checks (cell list, floorplan and scan, four-state, scan shift, clock insertion, hand-off views and read-back), the estimate correlation and RC fit, and the pictures, congestion maps, clock latency and pin table |
+| `eco/` | ECO 1: the patches of the RTL and the bench, the edit and route scripts, and their make rules |
+| `signoff/` | the sign-off configurations of release 1.2 and of ECO 1, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, arithmetic, integration notes and the design review |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `.ci/` | the CI entry |
 
 ## Release
+
+Release 1.3 is release 1.2's layout with ECO 1 (run 026, record
+`runs/026-eco1-newest-result.rst`), and it is **signed off**: `make eco-signoff THREADS=14
+ECO_SIGNOFF_ARGS=--record` at commit `557da2d` ended SIGNOFF PASS with 30 checks and nothing
+open in `signoff/pending`, and every own check passed. Its GDS, netlists and database are
+`build/eco1/layout/final.*`, and `make eco-handoff` writes its hand-off views, which were not written or checked for run 026's record. The
+`--release` run of the sign-off command was not made on it.
 
 Release 1.2 is the layout of run 024 (the RTL mended at commit `2e9cb1a`, the flow of commit
 `59d30d6`, record `runs/024-resistance-aware-routes.rst`), and it is **signed off**. Its recorded
