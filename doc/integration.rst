@@ -7,6 +7,13 @@ the supplies use met1, met4 and met5, and the abstract obstructs met1 to met5 ov
 so no chip wire can cross the block. Every signal joins at a pin on the west, east or
 north edge, and the supplies join at the met5 strap ends on the west and east edges.
 
+The block to integrate is release 1.3, which is run 026: ECO 1 on run 024's final layout. Its
+ports, pins, outline, placement and clock tree are run 024's, as the sign-off frozen check
+confirms, so the pin table and the supply figures below hold for it. Its views come from ``make
+eco-handoff`` (17 views, which pass the view check), and flat timing of them in ``func`` gives
++0.146 ns of setup at ss and +0.080 ns of hold at ff, as its sign-off run does. The other
+figures of these notes are run 024's.
+
 Unless a figure names another run, it comes from run 024, the signed-off layout of release 1.2.
 Run 024 lays out the RTL with the register port and clears mended at commit ``2e9cb1a``, and its
 final layout is that of the flow of commit ``59d30d6`` after the post-route ECO stage. Its

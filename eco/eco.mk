@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/dracaena_acq_eco1.toml
 ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(FLOW_RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-handoff
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-handoff eco-handoff-readback
 
 # Patched copies, rewritten only where their content changes, so that a stage hashed on them
 # is not redone for nothing.
@@ -140,3 +140,14 @@ eco-handoff: $(ECO_LAYOUT)/final.gds handoff-check-bad
 	done
 	cp $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final_pg.v $(FLOW_DIR)/scan_chains.txt $(ECO_HANDOFF_DIR)/
 	$(PYTHON) scripts/check_handoff.py $(ECO_HANDOFF_DIR)
+
+eco-handoff-readback:
+	@set -o pipefail; for corner in $(HANDOFF_READBACK_CORNERS); do \
+		for view in model flat; do \
+			READBACK_DIR=$(ECO_HANDOFF_DIR) READBACK_CORNER=$$corner READBACK_VIEW=$$view $(ECO_ENV) \
+				$(OPENROAD) scripts/handoff_readback.tcl > $(ECO_LAYOUT)/readback_$${view}_$$corner.log 2>&1 \
+				&& grep -q "^READBACK DONE" $(ECO_LAYOUT)/readback_$${view}_$$corner.log \
+				|| { tail -20 $(ECO_LAYOUT)/readback_$${view}_$$corner.log; exit 1; }; \
+			grep "^readback:" $(ECO_LAYOUT)/readback_$${view}_$$corner.log; \
+		done; \
+	done | tee $(ECO_LAYOUT)/readback.txt

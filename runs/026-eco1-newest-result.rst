@@ -118,6 +118,16 @@ must::
    RESET_DATA PASS
    check_floorplan: PASS on build/flow/scan.odb
 
+Hand-off views
+--------------
+
+``make eco-handoff`` after the sign-off run wrote the 17 views, which pass their check
+(``HANDOFF PASS: 17 views in build/eco1/layout/handoff``, SPEF of 92,413 nets with 812.8 pF at
+tt and 724.5 pF at ff). ``make eco-handoff-readback`` read them back at ss and ff::
+
+   readback: flat func ss_100C_1v60 setup: 0.146 ns, u_peak.valid[12]$_DFFE_PN0P_/Q to u_sequencer.start_count[21]$_DFFE_PN0P_/D
+   readback: flat func ff_n40C_1v95 hold: 0.080 ns, u_combine.value_odd[4]$_DFF_P_/Q to u_combine.u_power_prn_odd.power[0]$_DFF_P_/SCD
+
 CI
 --
 
