@@ -27,12 +27,11 @@ release 1.2's, so it looks the same as run 024.
 ## ECO 1
 
 In a continuous search with CONFIRM the packets are the only way to the confirm results, and
-release 1.2 lost the last result of every round: the round end cleared the newest result of
-beat 1 one cycle after the last candidate's rotations were done, before any packet could carry
-it. `eco/eco1/rtl.patch` gives the newest result a clear of its own (`confirm_clear_newest`),
-which START and a restart's first step raise but a round end does not. `eco/eco1/tb.patch` adds a
-continuous confirm search to `test=l1c` and fixes the bench's near-edge period (12,219 ps in
-place of 12,218). `make eco-gds` synthesises the patched RTL, copies the cones of the two changed
+ECO 1 lets the last result of each round reach them (review item F4, record of run 026).
+`eco/eco1/rtl.patch` gives the newest result of beat 1 a clear of its own
+(`confirm_clear_newest`), which START and a restart's first step raise but a round end does not.
+`eco/eco1/tb.patch` adds a continuous confirm search to `test=l1c` and rounds the bench's
+near-edge period to 12,218 ps. `make eco-gds` synthesises the patched RTL, copies the cones of the two changed
 registers into run 024's final database with `scripts/eco_cones.py` (8 gates and the new
 register, with 2 gates of the old logic removed), places and routes them, and runs the flow's
 post-route ECO and final stages on the result in `build/eco1/layout`.
