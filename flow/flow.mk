@@ -165,6 +165,10 @@ scan-shift-bad: $(FLOW_DIR)/scan.odb
 	  if scripts/scan_shift.sh $(FLOW_DIR)/scan.v $(FLOW_DIR)/scan_chains_$$mode.txt $(FLOW_DIR)/scan_shift_$$mode > $(FLOW_DIR)/scan_shift_$$mode.log 2>&1; \
 	  then echo "scan_shift passed a chain list with a $$mode"; exit 1; fi; \
 	  grep -E "^SCAN FAIL: [0-9]+ output errors" $(FLOW_DIR)/scan_shift_$$mode.log || exit 1; done
+	@$(PYTHON) tests/cases/scan_netlist_unchained.py $(FLOW_DIR)/scan.v $(FLOW_DIR)/scan_unchained.v
+	@if scripts/scan_shift.sh $(FLOW_DIR)/scan_unchained.v $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_shift_unchained > $(FLOW_DIR)/scan_shift_unchained.log 2>&1; \
+	then echo "scan_shift passed a flop on no chain"; exit 1; fi; \
+	grep -E "^SCAN FAIL: chain list against netlist: 1 flops on no chain" $(FLOW_DIR)/scan_shift_unchained.log
 
 # floorplan and scan targets on the placed and stitched design, and the check's own bad cases
 check-floorplan: $(FLOW_DIR)/scan.odb check-floorplan-bad
@@ -180,6 +184,10 @@ check-floorplan-bad: $(FLOW_DIR)/scan.odb
 	@if $(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/broken_chain.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_chain_bad.log 2>&1; then \
 		cat $(FLOW_DIR)/check_chain_bad.log; echo "check_floorplan passed a broken scan chain"; exit 1; \
 	else grep FAIL $(FLOW_DIR)/check_chain_bad.log; fi
+	$(FLOW_ENV) $(OPENROAD) tests/cases/scan_flop_unchained.tcl
+	@if $(FLOW_ENV) CHECK_ODB=$(FLOW_DIR)/unchained_flop.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_unchained_bad.log 2>&1; then \
+		cat $(FLOW_DIR)/check_unchained_bad.log; echo "check_floorplan passed a flop on no scan chain"; exit 1; \
+	else grep FAIL $(FLOW_DIR)/check_unchained_bad.log; grep -q "FAIL scan_coverage" $(FLOW_DIR)/check_unchained_bad.log; fi
 
 # The stages check every checkpoint as they write it; this repeats the check on
 # the placed database and shows it failing on its bad netlist.

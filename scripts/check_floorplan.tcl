@@ -38,11 +38,25 @@ set die [microns [$block getDieArea]]
 set core [microns [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 
-# utilization of cells, taps and macros
+# A database with routed wires comes after the clock tree, repair and routing stages.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+# utilization of cells, taps and macros, without filler cells
+# The plan holds at placement, and the tree, repair and ECO stages add cells to it, so a
+# routed database gets the figure and no verdict.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -50,9 +64,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$used / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% of %.3f mm2 (plan %.0f%% within %.1f points)" [expr {100 * $utilization}] [expr {$core_area / 1e6}] \
-        [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+set utilization_text [format "%.2f%% of %.3f mm2 (plan %.0f%% within %.1f points)" [expr {100 * $utilization}] [expr {$core_area / 1e6}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+if {$routed} {
+    puts "check_floorplan: NOT JUDGED utilization: $utilization_text; the plan is judged on the placed database, and this one is routed"
+} else {
+    verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization $utilization_text
+}
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 verdict [expr {abs($aspect - $aspect_ratio) < 0.01}] aspect [format "%.3f (plan %.2f)" $aspect $aspect_ratio]
 
@@ -261,8 +279,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getGeometry] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
                 incr high_signal
             }
         }
@@ -309,12 +330,15 @@ foreach net_name [list $power_net $ground_net] {
 # scan flops
 set scan_flops 0
 set plain_flops {}
+set all_flops {}
 foreach inst [$block getInsts] {
     set name [string range [[$inst getMaster] getName] [string length $cell_prefix] end]
     if {[regexp {^s(e)?df} $name]} {
         incr scan_flops
+        lappend all_flops $inst
     } elseif {[regexp {^(e)?df} $name]} {
         lappend plain_flops [$inst getName]
+        lappend all_flops $inst
     }
 }
 verdict [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 2]"
@@ -405,6 +429,7 @@ if {$stitched == 0} {
 } else {
     set lengths {}
     set chain_failures {}
+    set chained [dict create]
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set net [net_of_port "scan_in\[$chain\]"]
         set length 0
@@ -422,6 +447,7 @@ if {$stitched == 0} {
                 break
             }
             dict set seen [$element getName] 1
+            dict set chained [$element getName] $chain
             set domain [clock_port_of $element]
             set is_latch [string match *dlxtn* [[$element getMaster] getName]]
             if {!$is_latch} {
@@ -460,6 +486,15 @@ if {$stitched == 0} {
     verdict [expr {[llength $chain_failures] == 0}] scan_chains "[llength $lengths] chains traced [join [lrange $chain_failures 0 2] {, }]"
     verdict [expr {$shortest > 0 && ($longest - $shortest) <= $scan_balance * $longest}] scan_balance \
         "chain lengths $lengths (plan within [expr {100 * $scan_balance}]%)"
+    # every flop of the database, scan or not, on one of the traced chains
+    set unchained {}
+    foreach inst $all_flops {
+        if {![dict exists $chained [$inst getName]]} {
+            lappend unchained [$inst getName]
+        }
+    }
+    verdict [expr {[llength $all_flops] > 0 && [llength $unchained] == 0}] scan_coverage \
+        "[expr {[llength $all_flops] - [llength $unchained]}] of [llength $all_flops] flops on the chains, [llength $unchained] on none [lrange $unchained 0 2]"
 }
 
 if {$failures} {

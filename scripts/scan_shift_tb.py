@@ -8,8 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-# Cells that the chains must hold: every mux-scan flop of the kit.
-SCAN_CELL = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:df|edf)\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+# Cells that the chains must hold: every flop of the kit, and each must be a mux-scan flop.
+FLOP_CELL = re.compile(r"^\s*(sky130_fd_sc_hd__s?e?df\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+SCAN_MASTER = re.compile(r"^sky130_fd_sc_hd__s(?:df|edf)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 CLOCK_PORTS = ["core_clk", "smp_clk", "reg_clk"]
@@ -53,9 +54,11 @@ def read_netlist(path):
     ports = {}
     for direction, high, low, name in PORT.findall(text):
         ports[name] = (direction, int(high) - int(low) + 1 if high else 1)
-    flops = {name[1:] if name.startswith("\\") else name for _, name in SCAN_CELL.findall(text)}
+    flops = {}
+    for master, name in FLOP_CELL.findall(text):
+        flops[name[1:] if name.startswith("\\") else name] = master
     if not ports or not flops:
-        fail(f"can't find the ports or scan flops of {path}")
+        fail(f"can't find the ports or flops of {path}")
     return ports, flops
 
 
@@ -73,14 +76,18 @@ def main():
     if ports.get("scan_in") != ("input", count) or ports.get("scan_out") != ("output", count):
         fail(f"the netlist's scan_in and scan_out are not {count} bits wide")
 
-    # every scan flop of the netlist exactly once
+    # every flop of the netlist exactly once, and each of them a scan flop
     listed = [element["name"] for elements in chains.values() for element in elements if element["kind"] == "flop"]
-    missing = sorted(netlist_flops - set(listed))
-    unknown = sorted(set(listed) - netlist_flops)
+    scan_flops = {name for name, master in netlist_flops.items() if SCAN_MASTER.match(master)}
+    missing = sorted(set(netlist_flops) - set(listed))
+    plain = sorted(set(netlist_flops) - scan_flops)
+    unknown = sorted(set(listed) - scan_flops)
     twice = sorted(name for name, times in collections.Counter(listed).items() if times > 1)
-    if missing or unknown or twice:
-        fail(f"chain list against netlist: {len(missing)} scan flops unlisted {missing[:3]}, "
-             f"{len(unknown)} listed flops not in the netlist {unknown[:3]}, {len(twice)} listed twice {twice[:3]}")
+    print(f"scan_shift: {len(netlist_flops)} flops in the netlist, {len(scan_flops)} with scan, {len(listed)} on the chains")
+    if missing or plain or unknown or twice:
+        fail(f"chain list against netlist: {len(missing)} flops on no chain {missing[:3]}, "
+             f"{len(plain)} flops without scan {plain[:3]}, "
+             f"{len(unknown)} listed flops not scan flops of the netlist {unknown[:3]}, {len(twice)} listed twice {twice[:3]}")
 
     # A lockup latch adds no cycle: it opens while its clock is low and closes on the
     # edge at which the next flop captures, so a chain delays by its flop count.
