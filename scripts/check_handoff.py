@@ -53,8 +53,13 @@ def check_lef(text, ports, faults):
         faults.append(f"LEF: signal pins differ from the netlist's ports: {sorted(bits ^ ports)[:6]}")
 
 
-def check_chains(text, faults):
+# every flop instance of a netlist
+FLOP = re.compile(r"^\s*sky130_fd_sc_hd__s?e?df\w+\s+(\\\S+|\w+)\s*\(", re.M)
+
+
+def check_chains(text, netlist, faults):
     chains = {}
+    listed = set()
     for line in text.splitlines():
         fields = line.split()
         if line.startswith("#") or not fields:
@@ -63,8 +68,17 @@ def check_chains(text, faults):
             faults.append(f"scan_chains.txt: unreadable line: {line}")
             return
         chains.setdefault(fields[0], []).append(fields[4])
+        if fields[4] == "flop":
+            listed.add(fields[2])
     if sorted(chains) != [str(chain) for chain in range(8)]:
         faults.append(f"scan_chains.txt: chains {sorted(chains)}, not 0 to 7")
+    if netlist is not None:
+        flops = {name[1:] if name.startswith("\\") else name for name in FLOP.findall(netlist)}
+        unlisted = sorted(flops - listed)
+        unknown = sorted(listed - flops)
+        if unlisted or unknown or not flops:
+            faults.append(f"scan_chains.txt: {len(unlisted)} of the netlist's {len(flops)} flops on no chain {unlisted[:3]}, "
+                          f"{len(unknown)} listed flops not in the netlist {unknown[:3]}")
 
 
 def check_liberty(text, corner, faults):
@@ -125,7 +139,7 @@ def main():
         faults.append("final.v: no module dracaena_acq")
     chains = folder / "scan_chains.txt"
     if chains.is_file():
-        check_chains(chains.read_text(), faults)
+        check_chains(chains.read_text(), netlist.read_text() if netlist.is_file() else None, faults)
     lef = folder / "dracaena_acq.lef"
     if lef.is_file():
         check_lef(lef.read_text(), ports, faults)
