@@ -41,7 +41,7 @@ ECO_ENV = FLOW_DIR=$(ECO_LAYOUT) KIT_DIR=$(KIT_DIR) W=$(W) CI_FLOW= TMPDIR=/tmp
 ECO_LIBERTY = --liberty $(CELL_LIBERTY) $(foreach liberty,$(SRAM_LIBERTY),--liberty $(liberty))
 
 ECO_INPUTS_droute = eco/eco1/edit.tcl eco/eco1/route.tcl flow/eco_common.tcl flow/eco_route.tcl flow/load.tcl \
-	$(FLOW_COMMON) constraints/dracaena_acq.sdc $(ECO_LAYOUT)/cones.tcl $(FLOW_DIR)/final.odb
+	$(FLOW_COMMON) constraints/dracaena_acq.sdc $(ECO_LAYOUT)/cones.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_chains.txt
 ECO_INPUTS_eco = $(subst $(FLOW_DIR)/droute.odb,$(ECO_LAYOUT)/droute.odb,$(FLOW_INPUTS_eco))
 ECO_INPUTS_final = flow/final.tcl flow/load.tcl $(FLOW_COMMON) $(ECO_LAYOUT)/eco.odb
 
@@ -77,9 +77,13 @@ define eco_stage
 endef
 
 # edit and route, then the flow's post-route ECO stage and its final stage in the ECO's folder
+# The edit also writes the ECO's scan chain list, the base's with the new register in it.
 $(ECO_LAYOUT)/droute.odb: $(ECO_LAYOUT)/droute.inputs
-	$(call eco_stage,droute,$(OPENROAD) eco/eco1/route.tcl,$@)
-	@grep -E "^eco: [0-9]+ cells added|^eco: removed|^eco: placed|without a guide|violations" $(ECO_LAYOUT)/droute_stage.log
+	$(call eco_stage,droute,ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt $(OPENROAD) eco/eco1/route.tcl,$@)
+	@grep -E "^eco: [0-9]+ cells added|^eco: removed|^eco: placed|joins chain|without a guide|violations" $(ECO_LAYOUT)/droute_stage.log
+
+$(ECO_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/droute.odb
+	@test -f $@ || { echo "eco: the edit wrote no $@"; exit 1; }
 
 $(ECO_LAYOUT)/eco.odb: $(ECO_LAYOUT)/eco.inputs
 	$(call eco_stage,eco,$(OPENROAD) flow/eco.tcl,$@)
@@ -101,21 +105,24 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; rm -f $@; exit 1; }
 	@grep -i -E "error" $(ECO_LAYOUT)/gds.log && { rm -f $@; exit 1; } || true
 
-eco-layout: $(ECO_LAYOUT)/final.odb
-eco-gds: $(ECO_LAYOUT)/final.gds
+eco-layout: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/scan_chains.txt
+eco-gds: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/scan_chains.txt
 
-# Sign-off of the ECO, and the project's own checks on its layout. The floorplan, cell-list and
-# bad-input checks are the base's, on the base's databases, which the ECO does not change.
+# Sign-off of the ECO, and the project's own checks on its layout. The floorplan and scan check
+# and the scan shift run on the ECO's final database and netlist with its chain list. The
+# bad-input checks are the base's, on the base's databases.
 ECO_SIGNOFF_ARGS ?=
-eco-signoff: $(ECO_LAYOUT)/final.gds
+eco-signoff: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/scan_chains.txt
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_DIR)/signoff/full || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
-eco-own-checks: $(ECO_LAYOUT)/final.odb eco-sources $(SRAM_LIBERTY)
+eco-own-checks: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/scan_chains.txt eco-sources $(SRAM_LIBERTY)
 	@status=0; \
-	scripts/scan_shift.sh $(ECO_LAYOUT)/final.v $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/scan_shift_final || status=1; \
+	scripts/scan_shift.sh $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_DIR)/scan_shift_final || status=1; \
+	CHECK_ODB=$(ECO_LAYOUT)/final.odb $(ECO_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_DIR)/check_floorplan_final.log 2>&1 || status=1; \
+	grep -E "FAIL|NOT JUDGED|scan_|check_floorplan: PASS on" $(ECO_DIR)/check_floorplan_final.log; \
 	CHECK_ODB=$(ECO_LAYOUT)/final.odb CHECK_SPEF=$(wildcard $(ECO_DIR)/signoff/full/parasitics/ss_100C_1v60*.spef) \
 		$(ECO_ENV) $(OPENROAD) scripts/clock_insertion.tcl > $(ECO_DIR)/clock_insertion_final.log 2>&1 || status=1; \
 	tail -3 $(ECO_DIR)/clock_insertion_final.log; \
@@ -126,7 +133,7 @@ eco-own-checks: $(ECO_LAYOUT)/final.odb eco-sources $(SRAM_LIBERTY)
 
 # hand-off views of the ECO's layout, as make handoff writes them for the base
 ECO_HANDOFF_DIR = $(ECO_LAYOUT)/handoff
-eco-handoff: $(ECO_LAYOUT)/final.gds handoff-check-bad
+eco-handoff: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/scan_chains.txt handoff-check-bad
 	rm -rf $(ECO_HANDOFF_DIR)
 	mkdir -p $(ECO_HANDOFF_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -138,7 +145,7 @@ eco-handoff: $(ECO_LAYOUT)/final.gds handoff-check-bad
 				|| { tail -20 $(ECO_LAYOUT)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done
-	cp $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final_pg.v $(FLOW_DIR)/scan_chains.txt $(ECO_HANDOFF_DIR)/
+	cp $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final_pg.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_HANDOFF_DIR)/
 	$(PYTHON) scripts/check_handoff.py $(ECO_HANDOFF_DIR)
 
 eco-handoff-readback:

@@ -14,13 +14,13 @@ odb = "$eco/layout/final.odb"
 gds = "$eco/layout/final.gds"
 
 # Against the base's final database. The two gates of the old newest-result logic that the
-# patch frees are removed, and the new register is a new sink of the confirm clear register's
-# clock leaf.
+# patch frees are removed, and the new register, a scan flop, is a new sink of the confirm
+# clear register's clock leaf and follows that register on its scan chain.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_080391_", "_080392_", "u_sequencer.confirm_clear_newest*"]
-reason = "the patch frees two gates of the old newest-result logic, and its new register joins the clock tree beside the confirm clear register"
+reason = "the patch frees two gates of the old newest-result logic, and its new register joins the clock tree and the scan chain beside the confirm clear register"
 
 # The layout is made with run-time copies of the SRAM LEFs that give each input an
 # antenna gate area, which the kit's LEFs leave out.

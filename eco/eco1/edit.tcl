@@ -56,21 +56,35 @@ proc eco_gate {master_name} {
     return $inst
 }
 
-# A new register takes the clock leaf and reset of a register beside which it is placed.
+# A new register is the scan flop that the flow's scan replacement (flow/place.tcl) gives
+# its synthesised master: every dfrtp_1 of the base became an sdfrbp_1. It takes the clock
+# leaf, reset and scan enable of a register beside which it is placed, and joins that
+# register's scan chain right after it (eco_stitch).
+set scan_twin [dict create ${cell_prefix}dfrtp_1 ${cell_prefix}sdfrbp_1]
+set new_registers {}
+
 proc eco_register {args} {
     if {[llength $args] == 1} {
         return [find_inst [lindex $args 0]]
     }
     lassign $args master_name name sibling_name
+    if {![dict exists $::scan_twin $master_name]} {
+        error "eco: no scan flop of the flow's scan replacement for $master_name"
+    }
     set sibling [find_inst $sibling_name]
-    set master [[ord::get_db] findMaster $master_name]
+    set master [[ord::get_db] findMaster [dict get $::scan_twin $master_name]]
     set inst [odb::dbInst_create $::block $master $name]
-    foreach pin {CLK RESET_B} {
-        [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+    foreach pin {CLK RESET_B SCE} {
+        set net [[$sibling findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            error "eco: $sibling_name has no net on $pin"
+        }
+        [$inst findITerm $pin] connect $net
     }
     $inst setLocation {*}[$sibling getLocation]
     $inst setPlacementStatus PLACED
     lappend ::new_insts $inst
+    lappend ::new_registers $inst $sibling_name
     return $inst
 }
 
@@ -108,10 +122,136 @@ proc eco_connect_data {inst net} {
 
 source $::env(ECO_CONES)
 
+# scan stitching
+# A new register enters its sibling's chain right after the sibling: it takes the
+# sibling's scan output as its SCD, and what the sibling's scan output drove on the chain
+# (the next SCD, a lockup latch, a hold buffer or the scan_out buffer) moves to the new
+# register's unused output, as flow/scan.tcl stitches. ECO_CHAINS names the base's chain
+# list, and ECO_CHAINS_OUT gets the list with the new registers in it.
+proc verilog_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+# true when every load of the net, through buffers, is a scan input or the scan_out port
+proc scan_only {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
+            continue
+        }
+        if {[regexp {__(buf|dlygate|dlymetal)} $master] && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+            if {[scan_only [[$inst findITerm X] getNet]]} {
+                continue
+            }
+        }
+        return 0
+    }
+    return [expr {$loads > 0}]
+}
+
+proc read_chains {path} {
+    set rows {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 7} {
+            error "eco: can't read '$line' in $path"
+        }
+        lappend rows $line
+    }
+    close $file
+    return $rows
+}
+
+set chain_rows [read_chains $::env(ECO_CHAINS)]
+set stitched_nets {}
+foreach {inst sibling_name} $new_registers {
+    set sibling_row ""
+    foreach row $chain_rows {
+        if {[lindex $row 2] eq [verilog_name $sibling_name] && [lindex $row 4] eq "flop"} {
+            set sibling_row $row
+        }
+    }
+    if {$sibling_row eq ""} {
+        error "eco: $sibling_name is on no chain of $::env(ECO_CHAINS)"
+    }
+    lassign $sibling_row chain position - domain - sibling_pin
+    set sibling [find_inst $sibling_name]
+    set chain_net [[$sibling findITerm $sibling_pin] getNet]
+    if {$chain_net eq "NULL"} {
+        error "eco: $sibling_name/$sibling_pin, its scan output, has no net"
+    }
+    # The sibling's scan output must carry the chain alone, so that all its loads move.
+    if {![scan_only $chain_net]} {
+        error "eco: $sibling_name/$sibling_pin also drives functional loads"
+    }
+    set pin ""
+    foreach output {Q Q_N} {
+        if {[$inst findITerm $output] ne "NULL" && [[$inst findITerm $output] getNet] eq "NULL"} {
+            set pin $output
+            break
+        }
+    }
+    if {$pin eq ""} {
+        error "eco: [$inst getName] has no unused output for the chain"
+    }
+    set scan_net [odb::dbNet_create $block "eco1_scan${chain}_[$inst getName]"]
+    [$inst findITerm $pin] connect $scan_net
+    set moved 0
+    foreach iterm [$chain_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $scan_net
+            incr moved
+        }
+    }
+    foreach term [$chain_net getBTerms] {
+        error "eco: $sibling_name/$sibling_pin drives the port [$term getName] itself"
+    }
+    [$inst findITerm SCD] connect $chain_net
+    lappend stitched_nets [$chain_net getName] [$scan_net getName]
+    puts "eco: [$inst getName] joins chain $chain after $sibling_name ($sibling_pin), its $pin takes $moved scan loads"
+
+    # the chain list, with the chain's later positions moved up by one
+    set new_rows {}
+    foreach row $chain_rows {
+        lassign $row row_chain row_position
+        if {$row_chain == $chain && $row_position > $position} {
+            set row [lreplace $row 1 1 [expr {$row_position + 1}]]
+        }
+        lappend new_rows $row
+        if {$row eq $sibling_row} {
+            lappend new_rows [list $chain [expr {$position + 1}] [verilog_name [$inst getName]] $domain flop $pin [expr {$pin eq "Q_N"}]]
+        }
+    }
+    set chain_rows $new_rows
+}
+set chain_file [open $::env(ECO_CHAINS_OUT) w]
+puts $chain_file "# generated by eco/eco1/edit.tcl from the base's list of flow/scan.tcl: chain position instance domain kind pin inverted"
+foreach row $chain_rows {
+    puts $chain_file [join $row " "]
+}
+close $chain_file
+
 # freed logic
 # A net that drives nothing but antenna diodes is dead, and so is its driver unless that
 # is a register or macro. Its wires go with it.
 set touched [dict create]
+foreach name $stitched_nets {
+    dict set touched $name 1
+}
 set removed {}
 proc live_loads {net} {
     set loads 0

@@ -56,7 +56,9 @@ foreach log {edit eco_route} {
     file delete $flow_dir/$log.log
 }
 set edited $flow_dir/edit.odb
-if {[session eco/eco1/edit.tcl [list ECO_BASE $::env(ECO_BASE) ECO_CONES $flow_dir/cones.tcl ECO_OUT $edited]] != 0} {
+set chains [list ECO_CHAINS $::env(ECO_CHAINS) ECO_CHAINS_OUT $flow_dir/scan_chains.txt]
+file delete $flow_dir/scan_chains.txt
+if {[session eco/eco1/edit.tcl [concat [list ECO_BASE $::env(ECO_BASE) ECO_CONES $flow_dir/cones.tcl ECO_OUT $edited] $chains]] != 0} {
     error "eco: the edit stopped (see $flow_dir/edit.log)"
 }
 set routed $flow_dir/droute_work.odb
