@@ -603,7 +603,8 @@ These faults of the frozen RTL were found by reading it against the interface do
 release 1.1. Each needed an RTL change (commit ``2e9cb1a``). Run 023 laid it out and missed
 the port skew and the clock insertion delay at ss (review item C1), and run 024 lays it out
 again with resistance-aware global routes and signs it (see the README). F4 was found on
-release 1.2 and is mended by ECO 1 on that release's layout (``eco/eco1``, run 026).
+release 1.2 and is mended by ECO 1 on that release's layout (``eco/eco1``, runs 026 and
+027).
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +678,7 @@ release 1.2 and is mended by ECO 1 on that release's layout (``eco/eco1``, run 0
        packet of the second round must carry the first round's last result in beat 1, which
        fails on release 1.2's RTL. The run also reads the CONFIRM registers, STATUS and the
        list as 0 after the round end.
-     - passes on ECO 1 (run 026, signed off at ``557da2d``), bench and netlists
+     - passes on ECO 1 (run 027, signed off at ``87db0d3``), bench and netlists
 
 Run time and mutants
 --------------------

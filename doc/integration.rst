@@ -7,12 +7,13 @@ the supplies use met1, met4 and met5, and the abstract obstructs met1 to met5 ov
 so no chip wire can cross the block. Every signal joins at a pin on the west, east or
 north edge, and the supplies join at the met5 strap ends on the west and east edges.
 
-The block to integrate is release 1.3, which is run 026: ECO 1 on run 024's final layout. Its
-ports, pins, outline, placement and clock tree are run 024's, as the sign-off frozen check
-confirms, so the pin table and the supply figures below hold for it. Its views come from ``make
-eco-handoff`` (17 views, which pass the view check), and flat timing of them in ``func`` gives
-+0.146 ns of setup at ss and +0.080 ns of hold at ff, as its sign-off run does. The other
-figures of these notes are run 024's.
+The block to integrate is release 1.4, which is run 027: ECO 1 on run 024's final layout, its
+new register a scan flop on chain 6. Its ports, pins, outline, placement and clock tree are run
+024's, as the sign-off frozen check confirms, so the pin table and the supply figures below hold
+for it. Its views come from ``make eco-handoff`` (17 views, which pass the view check), and flat
+timing of them in ``func`` gives +0.150 ns of setup at ss and +0.080 ns of hold at
+ff, as its sign-off run does. The scan section gives its chains. The other figures of these
+notes are run 024's.
 
 Unless a figure names another run, it comes from run 024, the signed-off layout of release 1.2.
 Run 024 lays out the RTL with the register port and clears mended at commit ``2e9cb1a``, and its
@@ -405,8 +406,10 @@ inactive.
 Scan
 ----
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from run 024's
-``scan_chains.txt``. Chain 7 carries every ``smp_clk`` and ``reg_clk`` flop, with a lockup
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths below come from release 1.4's
+``scan_chains.txt`` (run 027), which is run 024's with ECO 1's new register
+``u_sequencer.confirm_clear_newest`` at position 72 of chain 6, right after
+``u_sequencer.confirm_clear``. Chain 7 carries every ``smp_clk`` and ``reg_clk`` flop, with a lockup
 latch at each change of clock, so no lockup is needed outside the block. The RTL ties
 ``scan_out`` low, so a chip simulation with the RTL sees zeros there.
 
@@ -420,8 +423,11 @@ latch at each change of clock, so no lockup is needed outside the block. The RTL
    * - 0 and 1
      - 1,043 each
      - ``core_clk``
-   * - 2 to 6
+   * - 2 to 5
      - 1,042 each
+     - ``core_clk``
+   * - 6
+     - 1,043
      - ``core_clk``
    * - 7
      - 1,042
@@ -431,9 +437,10 @@ To shift, the chip holds ``test_mode`` and ``scan_en`` at 1 and clocks all three
 the same tester clock. 1,043 shift cycles load or unload every chain. For a
 capture cycle ``scan_en`` goes to 0, and ``test_mode`` stays at 1 so that the resets stay
 inactive. Only the shift has been simulated through every chain, on the final netlists of runs
-008, 015, 016, 020, 021 and 024 (``make scan-shift-final``, in the record of each run), and a
-capture has not. Run 024 shifted 814 output bits and 133,408 flop states without an error. Two
-thirds of the links (5,591 of 8,340 in run 024) take the scan flop's inverted output,
+008, 015, 016, 020, 021 and 024 (``make scan-shift-final``) and of run 027 (``make
+eco-own-checks``), in the record of each run, and a capture has not. Run 027 shifted 813 output
+bits and 133,424 flop states without an error. Two thirds of the links (5,592 of 8,341 in run
+027) take the scan flop's inverted output,
 which ``scan_chains.txt`` marks, so the pattern tool must read that file. The ``shift`` mode
 times the capture cycle too, because the flops' setup and hold checks on D do not depend on
 ``scan_en``. It is timed with the same edge at all three clock pins. Its worst hold slack at ff

@@ -338,3 +338,15 @@ router's violation count.
      - 0 in the sign-off routing check
      - 7,840,000
      - 026-eco1-newest-result.rst
+   * - 027
+     - 87db0d3, ECO 1 on run 025's build of release 1.2, with the new register a scan flop on chain 6
+     - ECO on the final layout (``make eco-gds``) and ``make eco-signoff``: SIGNOFF PASS with 30 checks, every own check passing, the floorplan and scan check on the ECO's final database included; release run at 07b2636
+     - 12
+     - 75,638 (synthesis of the patched RTL); 19 cells added and 2 removed on the layout
+     - +0.150 at sign-off
+     -
+     - +0.080 at ff at sign-off
+     - not reported by the incremental global route
+     - 0 in the sign-off routing check
+     - 7,840,000
+     - 027-eco1-scan-chain.rst

@@ -8,55 +8,63 @@ confirms E1 candidates against all 25 rotations of the secondary code. It is one
 `dracaena_acq`, on sky130_fd_sc_hd (sky130A) with ten SRAM macros, built for 81.84 MHz at
 ss_100C_1v60 with the fab's yield-approved cell list.
 
-The block as delivered is release 1.3: release 1.2's layout (run 024) with ECO 1, which keeps
-the newest confirm result of beat 1 across the end of a continuous round (run 026). `rtl/` and
+The block as delivered is release 1.4: release 1.2's layout (run 024) with ECO 1, which keeps
+the newest confirm result of beat 1 across the end of a continuous round, with its new register
+a scan flop on chain 6 (run 027). `rtl/` and
 `tb/` hold release 1.2, from which make builds the base layout. The ECO's RTL and bench are
 those folders with the patches of `eco/eco1` applied, which make writes into `build/eco1`, and
 `make eco-gds` edits the base's final database with them. `signoff/dracaena_acq_eco1.toml` signs
 the result.
 
-![Routed layout](runs/026-routed.png)
+![Routed layout](runs/027-routed.png)
 
-The picture is the routed design of run 026 after its post-route ECO and before fill, drawn by
+The picture is the routed design of run 027 after its post-route ECO and before fill, drawn by
 `scripts/layout_png.py` from the ECO stage's database: cell and macro outlines with the met3
 signal wires in blue. The four 512x32 banks of SIG, BOC, PRN and SURF stand in two rows, the
 snapshot buffer at the west end and the candidate history at the east end of the central
-channel, and the logic fills the channel between them. ECO 1 adds 17 cells and removes 2 of
+channel, and the logic fills the channel between them. ECO 1 adds 19 cells and removes 2 of
 release 1.2's, so it looks the same as run 024.
 
 ## ECO 1
 
 In a continuous search with CONFIRM the packets are the only way to the confirm results, and
-ECO 1 lets the last result of each round reach them (review item F4, record of run 026).
+ECO 1 lets the last result of each round reach them (review item F4, records of runs 026 and
+027).
 `eco/eco1/rtl.patch` gives the newest result of beat 1 a clear of its own
 (`confirm_clear_newest`), which START and a restart's first step raise but a round end does not.
 `eco/eco1/tb.patch` adds a continuous confirm search to `test=l1c` and rounds the bench's
 near-edge period to 12,218 ps. `make eco-gds` synthesises the patched RTL, copies the cones of the two changed
 registers into run 024's final database with `scripts/eco_cones.py` (8 gates and the new
 register, with 2 gates of the old logic removed), places and routes them, and runs the flow's
-post-route ECO and final stages on the result in `build/eco1/layout`.
+post-route ECO and final stages on the result in `build/eco1/layout`. The new register is the
+scan flop that the flow's scan replacement gives its synthesised master (`sdfrbp_1` for
+`dfrtp_1`), on the clock leaf, reset and scan enable of `u_sequencer.confirm_clear`, and
+`eco/eco1/edit.tcl` stitches it right after that register on chain 6. The edit writes the ECO's
+chain list, `build/eco1/layout/scan_chains.txt`, which the ECO's own checks and hand-off views
+use.
 
 The table gives ECO 1's own targets: the specification's limits, the same as release 1.2's,
-and the [frozen] table of `signoff/dracaena_acq_eco1.toml`. Its figures come from run 026,
-`make eco-signoff THREADS=14 ECO_SIGNOFF_ARGS=--record` at commit `557da2d` (record
-`runs/026-eco1-newest-result.rst`, figures in `runs/signoff.csv` under `dracaena_acq-eco1`), which
-ended **SIGNOFF PASS** with 30 checks, and every own check passed.
+and the [frozen] table of `signoff/dracaena_acq_eco1.toml`. Its figures come from run 027,
+`make eco-signoff THREADS=14 ECO_SIGNOFF_ARGS=--record` at commit `87db0d3` (record
+`runs/027-eco1-scan-chain.rst`, figures in `runs/signoff.csv` under `dracaena_acq-eco1`), which
+ended **SIGNOFF PASS** with 30 checks, and every own check passed. The first row names run 026's
+bench check, whose RTL and bench are run 027's.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Confirm results of a continuous round | every result that the confirm unit computes reaches beat 1 of a later packet (the specification's Confirm dwell) | `test=l1c` runs the `confirm` case with CONTINUOUS, and every packet of the second round carries the first round's last result (candidate 15, rotation 6, magnitude 250). It fails on release 1.2's RTL. The CONFIRM registers, STATUS and the list read 0 after the round end, which fails on a hand-changed RTL that keeps them | run 026 bench check | closed |
-| Function against the reference model | every bench run passes | 17 of 17 items, the twelve runs in 273 s | run 026 bench check | closed |
-| Coverage of the RTL | 90% of lines and of branches | 98.75% of lines and 97.61% of branches | run 026 coverage check | closed |
-| Mutants caught | 85% over all, 70% in control | 29 of 30 and 18 of 20, with 93, 95 and 109 set aside by the tool and the survivors 0, 104 and 111. CI at the same commit drew 17 of 20, with 109 a survivor | run 026 mutants check, CI | closed |
-| Equivalence, netlist against the RTL, structure, gate-level runs | `signoff` equiv, rtl, structure and gatesim pass | equiv 6 of 6 against the patched RTL's synthesis, rtl 6 of 6, structure 7 of 7, gatesim 24 of 24 | run 026 | closed |
-| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2's final layout kept, but for the two freed gates and the new register | frozen 7 of 7. 17 cells added (9 by the edit, 8 by the repair), 2 removed, 1 resized, none moved, 121 nets rerouted | run 026 frozen check | closed |
-| Setup at ss, hold at ff | no violation | setup +0.146 ns (`u_peak.valid[12]` to `u_sequencer.start_count[21]`, +0.158 ns in release 1.2), hold +0.080 ns, all 45 slack items in both modes | run 026 slack check | closed |
-| Clock insertion delay at ss, port skew | at most 3.5 ns, and 0.5 ns at ss and tt | 3.364 ns over 8,056 `core_clk` pins, port skew 0.415 ns at ss, 0.248 ns at tt and 0.170 ns at ff | run 026, `scripts/clock_insertion.tcl` with the run's SPEF, clocks check | closed |
-| Slew, load, antennas | no violation | electrical 19 of 19, antenna 1 of 1. The ECO's repair took 27 slew and 4 load pins after the first route to none | run 026 | closed |
-| Routing, DRC, LVS | clean on met1 to met4 | 0 violations, 4,708 mm of wire and 654,739 vias, DRC 3 of 3 and LVS 11 of 11 (719,758 instances) | run 026 | closed |
-| Static IR drop, power | 3% per rail | 0.541% on `vssd1` and 0.523% on `vccd1`, 184.9 mW at tt on `test=workload` | run 026 ir and power checks | estimate |
-| Cell list | approved cells only | PASS on the edit, ECO and final checkpoints | run 026, `scripts/cell_list.py` | closed |
-| Scan | full scan, 8 chains within 5% | the shift through every chain of the ECO's netlist passes, and the chains are release 1.2's. The new register `u_sequencer.confirm_clear_newest` is a plain `dfrtp_1` on no chain, so 1 of 8,339 flops is not scanned | run 026, `scripts/scan_shift.sh` | open |
+| Function against the reference model | every bench run passes | 17 of 17 items | run 027 bench check | closed |
+| Coverage of the RTL | 90% of lines and of branches | 98.75% of lines and 97.61% of branches | run 027 coverage check | closed |
+| Mutants caught | 85% over all, 70% in control | 29 of 30 and 18 of 20, with 93, 95 and 109 set aside by the tool and the survivors 0, 104 and 111. CI at run 026's commit drew 17 of 20, with 109 a survivor | run 027 mutants check, CI of run 026 | closed |
+| Equivalence, netlist against the RTL, structure, gate-level runs | `signoff` equiv, rtl, structure and gatesim pass | equiv 6 of 6 against the patched RTL's synthesis (with `scan_en` = 0), rtl 6 of 6, structure 7 of 7, gatesim 24 of 24 | run 027 | closed |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of release 1.2's final layout kept, but for the two freed gates and the new register | frozen 7 of 7. 19 cells added (9 by the edit, 10 by the repair), 2 removed, none resized or moved, 134 nets rerouted | run 027 frozen check | closed |
+| Setup at ss, hold at ff | no violation | setup +0.150 ns (`u_peak.valid[12]` to `u_sequencer.start_count[21]`, +0.158 ns in release 1.2), hold +0.080 ns at ff in both modes, all 45 slack items in both modes | run 027 slack check | closed |
+| Clock insertion delay at ss, port skew | at most 3.5 ns, and 0.5 ns at ss and tt | 3.364 ns over 8,056 `core_clk` pins, port skew 0.415 ns at ss, 0.248 ns at tt and 0.170 ns at ff | run 027, `scripts/clock_insertion.tcl` with the run's SPEF, clocks check | closed |
+| Slew, load, antennas | no violation | electrical 19 of 19, antenna 1 of 1. The ECO's repair took 33 slew and 4 load pins after the first route to none | run 027 | closed |
+| Routing, DRC, LVS | clean on met1 to met4 | 0 violations, 4,708 mm of wire and 654,768 vias, DRC 3 of 3 and LVS 11 of 11 (719,766 instances) | run 027 | closed |
+| Static IR drop, power | 3% per rail | 0.541% on `vssd1` and 0.523% on `vccd1`, 184.9 mW at tt on `test=workload` | run 027 ir and power checks | estimate |
+| Cell list | approved cells only | PASS on the edit, ECO and final checkpoints | run 027, `scripts/cell_list.py` | closed |
+| Scan | full scan, 8 chains within 5% | every flop on a chain: the floorplan and scan check on the ECO's final database traces 8,339 of 8,339 flops, all scan flops, on 8 chains of 1,043, 1,043, 1,042, 1,042, 1,042, 1,042, 1,043 and 1,042 (within 5%). The new register is on chain 6 after `u_sequencer.confirm_clear`. The shift through every chain of the ECO's netlist with its chain list passes (813 output bits and 133,424 flop states without an error). On run 026's layout the same check fails (8,338 of 8,339) | run 027, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` | closed |
 
 ## Targets of release 1.2
 
@@ -127,10 +135,11 @@ typical-only SRAM views or on the specification's SRAM currents.
 
 ## Status
 
-ECO 1 on release 1.2's layout is **signed off** as release 1.3 (run 026): `make eco-signoff` at
-commit `557da2d` ended SIGNOFF PASS with 30 checks under `signoff/dracaena_acq_eco1.toml`, and
-every own check passed on the ECO's layout. One target of its table stays open: the new
-register is on no scan chain. The ECO's RTL is `rtl/` with `eco/eco1/rtl.patch`, and its bench is
+ECO 1 on release 1.2's layout is **signed off** as release 1.4 (run 027): `make eco-signoff` at
+commit `87db0d3` ended SIGNOFF PASS with 30 checks under `signoff/dracaena_acq_eco1.toml`, every
+own check passed on the ECO's layout, the floorplan and scan check on its final database
+included, and the sign-off command's release run on the same layout ended SIGNOFF PASS with
+nothing open. Every target of its table is met. The ECO's RTL is `rtl/` with `eco/eco1/rtl.patch`, and its bench is
 `tb/` with `eco/eco1/tb.patch`, whose notes stand in the patched `tb/README.rst` that make writes
 into `build/eco1/tb`. The documents in `doc/` describe the block with ECO 1.
 
@@ -201,16 +210,15 @@ runs in a second OpenROAD session (EST-0104 in the first); the hand-off Liberty 
 the derates and read `scan_out` setup in `func` 2.9 ns more pessimistic than flat timing (cause
 not looked into); the CI scan stage skips repair; and the CI time depends on the machine.
 
-ECO 1 adds these. Its new register `u_sequencer.confirm_clear_newest` is on no scan chain, and the
-floorplan and scan check runs on release 1.2's stitched database, not on the ECO's. The ECO's
-first route left 27 slew and 4 load pins that its repair cleared, and their nets were not traced.
+ECO 1 adds these. The ECO's first route left 33 slew and 4 load pins (27 and 4 in run 026)
+that its repair cleared, and their nets were not traced.
 The continuous case of `test=l1c` checks only the first packet of the second round, because STOP
 follows it, and it rests on the `confirm` case ending with candidate 15's 25th step (it fails if
 the case changes). The `l1c` run now simulates 107 ms, like `confirm_drift`, so CI takes about
 40 minutes on this machine. `test=confirm` alone, outside the twelve runs, fails its check of
 the second dwell's first step, which is set for `confirm_drift`. The mutant check set mutant
-109 aside in run 026 and kept it as a survivor in CI at the same commit, so its control score
-was 18 or 17 of 20.
+109 aside in runs 026 and 027 and kept it as a survivor in CI at run 026's commit, so its
+control score was 18 or 17 of 20.
 
 The review findings and their tests are in `doc/design_review.rst`.
 
@@ -296,9 +304,11 @@ builds ECO 1 on that layout: the patched copies of `rtl/` and `tb/`, synthesis o
 RTL, the edit and route of the base's final database (which make builds first where it is
 missing), the flow's post-route ECO and final stages in `build/eco1/layout`, and the GDS. It then
 runs `signoff run signoff/dracaena_acq_eco1.toml` and the project's own checks on the ECO's
-layout: the scan shift, the clock insertion delay with that run's parasitics, the four-state
-check and the reset-data check on the patched RTL, with the base's floorplan and bad-input
-checks. `ECO_SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `make
+layout: the scan shift with the ECO's chain list, the floorplan and scan check on the ECO's
+final database (which gives the utilization of a routed database without a verdict, since the
+plan holds at placement), the clock insertion delay with that run's parasitics, the four-state
+check and the reset-data check on the patched RTL, then the base's floorplan and scan check on
+its stitched database and the bad inputs of every own check. `ECO_SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, `make
 eco-gds` stops after the GDS, and `make eco-handoff` writes the hand-off views of the ECO's
 layout into `build/eco1/layout/handoff`.
 
@@ -338,13 +348,20 @@ flow itself is the project's own Tcl.
 
 ## Release
 
-Release 1.3 is release 1.2's layout with ECO 1 (run 026, record
-`runs/026-eco1-newest-result.rst`), and it is **signed off**: `make eco-signoff THREADS=14
-ECO_SIGNOFF_ARGS=--record` at commit `557da2d` ended SIGNOFF PASS with 30 checks and nothing
-open in `signoff/pending`, and every own check passed. Its GDS, netlists and database are
-`build/eco1/layout/final.*`, and `make eco-handoff` writes its hand-off views, which pass their check (17 views) and read back flat with the
-sign-off slacks (`make eco-handoff-readback`: setup +0.146 ns at ss, hold +0.080 ns at ff). The
-`--release` run of the sign-off command was not made on it.
+Release 1.4 is release 1.2's layout with ECO 1, whose new register is a scan flop on chain 6
+(run 027, record `runs/027-eco1-scan-chain.rst`), and it is **signed off**: `make eco-signoff
+THREADS=14 ECO_SIGNOFF_ARGS=--record` at commit `87db0d3` ended SIGNOFF PASS with 30 checks and
+nothing open in `signoff/pending`, and every own check passed. `signoff run signoff/dracaena_acq_eco1.toml --release -j 14 --out
+build/eco1/signoff/release` on the same layout at commit `07b2636` ended SIGNOFF PASS with 31
+checks, the record check included, and nothing open. Its GDS,
+netlists, database and scan chain list are `build/eco1/layout/final.*` and
+`build/eco1/layout/scan_chains.txt`, and `make eco-handoff` writes its hand-off views, which pass their check (17 views, the chain list
+holding every flop of the netlist) and read back flat with the sign-off slacks (`make
+eco-handoff-readback`: setup +0.150 ns at ss, hold +0.080 ns at ff).
+
+Release 1.3, run 026's layout of ECO 1 (commit `557da2d`, record
+`runs/026-eco1-newest-result.rst`), passed its sign-off run, but its new register was a plain
+flop on no scan chain, so it was not full scan. Release 1.4 replaces it.
 
 Release 1.2 is the layout of run 024 (the RTL mended at commit `2e9cb1a`, the flow of commit
 `59d30d6`, record `runs/024-resistance-aware-routes.rst`), and it is **signed off**. Its recorded
